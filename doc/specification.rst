@@ -1,0 +1,606 @@
+Hankora-PCS specification
+=========================
+
+Hankora-PCS is the physical coding sublayer for sixteen SerDes lanes that run
+either PCIe Gen4 (16 GT/s, 128b/130b encoding) or 10GBASE-KR (10.3125 Gb/s,
+64b/66b encoding with the Clause 74 FEC). It is built on ASAP7 at a core clock
+of 1.35 GHz as two levels. The partition ``pcs_quad`` serves one PHY quad. It
+is hardened once and placed four times as ``u_quad_0`` to ``u_quad_3``. The top
+level ``hankora_pcs`` holds the lane steering, sixteen lane buffers with their
+FEC decoders, link deskew and receive descramblers, and the AXI4-Lite register
+block. Each quad chooses its own rate, and both rates share one layout.
+
+The ports and registers are given in the interface description
+(*Hankora-PCS interface*). This document gives the function, the formats on
+every internal boundary, the clocking and the floorplan.
+
+Sizing
+------
+
+The sizing parameter ``LANES`` is the number of lanes in a quad. It is 4 in the
+delivered block and may be set from 2 to 4 (``HANKORA_LANES_2`` or
+``HANKORA_LANES_3`` at build time). The block then has ``4*LANES`` physical
+lanes, one SRAM for each lane, and a widest link of x\ ``4*LANES``. Lane ``l``
+of quad ``q`` is physical lane ``P = LANES*q + l``. All figures below are for
+``LANES = 4``.
+
+Rates and throughput
+--------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - rate
+     - PHY word clock
+     - block on the line
+     - core words a block
+     - core cycles a core word, average
+   * - PCIe Gen4
+     - ``pma_pcie``, 1.0 GHz
+     - 130 bits (2 sync header bits, 128 payload bits)
+     - 2
+     - 5.49
+   * - 10GBASE-KR
+     - ``pma_kr``, 644.53 MHz
+     - 66 bits, carried in a 2112-bit FEC block of 32 words
+     - 1
+     - 8.64
+
+The payload at line rate is 16 x 128 bits every 8.125 ns, 252.1 Gb/s, at PCIe
+rate, and 16 x 2048 bits every 204.8 ns, 160.0 Gb/s, at KR rate. A quad takes
+one 16-bit PHY word on every lane in every word clock cycle and never stalls.
+
+Bit order
+---------
+
+Bit 0 of every PHY word, of every core word's data and of every header is the
+earliest on the line. A core word carries 64 data bits, a 2-bit sync header,
+a block start bit and a valid bit (68 bits). Header values are written as
+``header[1:0]``, so the data block header, sent as 0 then 1, is ``2'b10``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - header
+     - PCIe
+     - KR
+   * - ``2'b10``
+     - data block
+     - data block
+   * - ``2'b01``
+     - ordered set block
+     - control block
+   * - ``2'b00``, ``2'b11``
+     - invalid
+     - invalid; ``2'b11`` also marks an uncorrectable FEC block
+
+PCIe block format
+-----------------
+
+A 130-bit block is the header followed by 16 payload symbols of 8 bits. It
+travels as two core words. The first word has ``start`` set and carries
+symbols 0 to 7 (symbol ``s`` in ``data[8s+7:8s]``). The second has ``start``
+clear and carries symbols 8 to 15. Both words carry the block's header.
+
+Ordered sets that matter to the PCS:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ordered set
+     - symbols
+   * - EIEOS
+     - symbols ``4k`` and ``4k+1`` are ``8'h00``, symbols ``4k+2`` and ``4k+3``
+       are ``8'hFF`` (k = 0 to 3); 16 symbols
+   * - SKP
+     - ``L-4`` symbols of ``8'hAA``, then ``8'hE1`` (SKP_END), then three
+       more symbols; ``L`` is 8, 12, 16, 20 or 24
+
+A SKP ordered set has a variable length because retimers add or remove
+symbols in groups of four. On receive it passes as a single core word with
+``start`` set and header ``2'b01``: ``data[7:0]`` is ``8'hAA``,
+``data[15:8]`` is ``L``, ``data[39:16]`` holds the three symbols after
+SKP_END (the first in ``data[23:16]``), and the other data bits are zero.
+A transmitter that sends SKP writes it as an ordinary 16-symbol block of two
+core words.
+
+PCIe scrambler
+^^^^^^^^^^^^^^
+
+Each lane has an additive scrambler on the polynomial
+``x^23 + x^21 + x^16 + x^8 + x^5 + x^2 + 1``. Its sequence ``v`` obeys
+``v[n] = v[n-2] ^ v[n-7] ^ v[n-15] ^ v[n-18] ^ v[n-21] ^ v[n-23]``. The state
+holds the last 23 values, state bit ``k`` being ``v[n-23+k]``, so the seed
+sets ``v[-23]`` to ``v[-1]``. The seed depends on the lane's position ``i``
+within its link, taken modulo 8:
+
+.. list-table::
+   :header-rows: 1
+
+   * - i mod 8
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+     - 7
+   * - seed
+     - ``23'h1DBFBC``
+     - ``23'h0607BB``
+     - ``23'h1EC760``
+     - ``23'h18C0DB``
+     - ``23'h010F12``
+     - ``23'h19CFC9``
+     - ``23'h0277CE``
+     - ``23'h1BB807``
+
+The rules for each block, in order on the line:
+
+- a data block: each of the 128 payload bits, from bit 0 of symbol 0, is XORed
+  with the next value of ``v``; the scrambler advances 128 values;
+- an EIEOS: not scrambled; the scrambler is loaded with its seed after it;
+- a SKP ordered set: not scrambled, and the scrambler does not advance;
+- any other ordered set: not scrambled; the scrambler advances 128 values.
+
+The scrambler is also loaded with its seed when the lane leaves reset or a
+lane clear.
+
+PCIe block sync
+^^^^^^^^^^^^^^^
+
+A lane hunts for an EIEOS at any of the 16 bit offsets of the PHY word. The
+130 bits of the header ``2'b01`` and the EIEOS payload must match exactly.
+Block lock is taken at the end of that EIEOS, and the next block starts on
+the following bit. While locked, the lane reads a header and then:
+
+- after ``2'b10``, 128 payload bits;
+- after ``2'b01``, 128 payload bits, unless symbol 0 is ``8'hAA``; then it
+  finds SKP_END at symbol 4, 8, 12, 16 or 20 and the set ends three symbols
+  later;
+- after ``2'b00`` or ``2'b11``, block lock is lost and the lane hunts again.
+
+A SKP with symbols other than ``8'hAA`` before SKP_END, or with no SKP_END by
+symbol 20, also drops block lock. Every EIEOS received while locked must
+arrive on the lane's current block boundary; it is passed on as an ordinary
+ordered set.
+
+KR block format and Clause 74 FEC
+---------------------------------
+
+A 66-bit block is the header followed by 64 payload bits. It travels as one
+core word with ``start`` set. The payload is scrambled by the self-synchronous
+scrambler ``x^58 + x^39 + 1``: ``s[n] = d[n] ^ s[n-39] ^ s[n-58]`` over the
+continuous stream of payload bits, bit 0 first; the header is not scrambled.
+The receiver descrambles with ``d[n] = s[n] ^ s[n-39] ^ s[n-58]``. Both ends
+start with an all-ones history, so the first 58 payload bits after a reset or
+lane clear are correct only if the far end's history was also all ones.
+
+An FEC block carries 32 words. Each 66-bit block is transcoded to 65 bits: the
+transcode bit ``T`` is ``header[1]`` (1 for a data block, 0 for a control
+block), followed by payload bits 0 to 63. The FEC block on the line is, in
+order, the 32 transcoded words (bits 0 to 2079) and 32 parity bits (bits 2080
+to 2111), 2112 bits in all, which is exactly 132 PHY words.
+
+Parity
+^^^^^^
+
+Take the block as the polynomial ``c(x)`` whose coefficient of ``x^(2111-t)``
+is the bit at line position ``t``. The 2080 message bits give ``m(x)``, and
+the parity is ``p(x) = m(x) x^32 mod g(x)`` with
+``g(x) = x^32 + x^23 + x^21 + x^11 + x^2 + 1``. Line bit ``2080+j`` is the
+coefficient of ``x^(31-j)`` of ``p(x)``.
+
+PN-2112
+^^^^^^^
+
+Every bit of the FEC block is XORed with the sequence ``u[t]``, t = 0 to 2111,
+where ``u[0]`` to ``u[57]`` are 1 and ``u[t] = u[t-39] ^ u[t-58]`` after that.
+The sequence starts anew in every FEC block.
+
+Syndrome and FEC block lock
+^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The syndrome of a received block ``r(x)``, after PN-2112 is removed, is
+``s(x) = r(x) mod g(x)``. It is zero for a code word. Because the code and
+PN-2112 are linear, the syndrome of the block as received, before PN-2112 is
+removed, equals the syndrome of the PN-2112 sequence itself for a code word
+(the constant ``S_PN``). A lane hunts for FEC block lock by testing the 2112
+bits that start at each of the 16 bit offsets of one PHY word against
+``S_PN``. When no offset matches, it tries the next PHY word as the start.
+It takes lock after four consecutive good blocks at one offset and loses it
+after 8 consecutive bad blocks.
+
+The quad passes the premultiplied syndrome ``S0 = x^40886 s(x) mod g(x)``
+(bit ``k`` is the coefficient of ``x^k``) beside the block's last word. The
+exponent is ``N - 2112 + 11``, where ``N = 42987`` is the period of ``g(x)``.
+
+Error trapping
+^^^^^^^^^^^^^^
+
+The decoder tests the windows of 11 line bits that start at positions
+``p = 0`` to ``2101``, in that order. For window ``p`` it forms
+``T_p = x^p S0 mod g(x)``. The first ``p`` at which bits 31 to 11 of ``T_p``
+are zero traps the burst: bit ``k`` of ``T_p`` (k = 0 to 10) is an error at
+line position ``p + 10 - k``. Errors in parity positions are ignored. A block
+whose syndrome is nonzero and that traps no window is uncorrectable. Its words
+1, 9, 17, 25 and 32 (counting from 1) leave with header ``2'b11``. The decoder
+corrects any single burst of 11 bits or less.
+
+The decoder holds ``T_(16c)`` in a register in step ``c`` (c = 0 to 131),
+computes the 16 windows ``16c`` to ``16c+15`` from it, and registers the 16
+trap tests. A priority encoder in the next stage picks the first. A block
+therefore takes 132 steps.
+
+Data flow
+---------
+
+Receive data runs north and transmit data runs south.
+
+.. list-table:: Receive
+   :header-rows: 1
+
+   * - step
+     - unit
+     - level
+     - clock
+   * - 1
+     - bit slip and block sync, or FEC block lock
+     - quad
+     - rate
+   * - 2
+     - receive gearbox, 16 bits to 130-bit blocks or to 65-bit transcoded words
+     - quad
+     - rate
+   * - 3
+     - PN-2112 descrambler and syndrome calculator (KR)
+     - quad
+     - rate
+   * - 4
+     - receive FIFO, 8 words, Gray pointers, syndrome beside the block's last
+       word
+     - quad
+     - rate to ``clk_core``
+   * - 5
+     - lane steering, physical to logical lane
+     - top
+     - ``clk_core``
+   * - 6
+     - lane buffer in the lane's SRAM
+     - top
+     - ``clk_core``
+   * - 7
+     - error-trapping decoder (KR) or link deskew (PCIe)
+     - top
+     - ``clk_core``
+   * - 8
+     - receive descrambler
+     - top
+     - ``clk_core``
+   * - 9
+     - core receive port
+     - top
+     - ``clk_core``
+
+.. list-table:: Transmit
+   :header-rows: 1
+
+   * - step
+     - unit
+     - level
+     - clock
+   * - 1
+     - core transmit port
+     - top
+     - ``clk_core``
+   * - 2
+     - lane steering, logical to physical lane
+     - top
+     - ``clk_core``
+   * - 3
+     - transmit FIFO, 16 words, Gray pointers, ready from the fill level
+     - quad
+     - ``clk_core`` to rate
+   * - 4
+     - transmit scrambler (PCIe, seeded by the lane's position in its link;
+       KR, self-synchronous)
+     - quad
+     - rate
+   * - 5
+     - FEC encoder: transcoding, parity, PN-2112 (KR)
+     - quad
+     - rate
+   * - 6
+     - transmit gearbox, 130 or 2112 bits to 16
+     - quad
+     - rate
+
+Quad to top interface
+^^^^^^^^^^^^^^^^^^^^^
+
+Each receive lane of a quad delivers core words on ``clk_core`` with two more
+marks and a syndrome field. ``core_rx_skp`` marks a SKP word at PCIe rate.
+``core_rx_last`` marks the last transcoded word of an FEC block at KR rate,
+and ``core_rx_syndrome`` then holds ``S0``; the quad holds that word until the
+parity has arrived. At KR rate the receive header is ``{T, ~T}`` and ``start``
+is set on every word. The receive FIFO is read at most every second core
+cycle, so a lane delivers at most one word in two cycles.
+
+Each transmit lane takes a word in a cycle in which ``core_tx_valid`` is set.
+``core_tx_ready`` from the quad is high in at most every second cycle, and
+only while the transmit FIFO has room for every word that may still be on its
+way (``ready(t+1) = room(t) & ~ready(t)``). The top passes it to the core port
+through the same steering. A word may be sent only in a cycle in which the
+port's ``core_tx_ready`` is high.
+
+Transmit start
+^^^^^^^^^^^^^^
+
+After reset or a lane clear a transmit lane sends zeros and holds its gearbox
+at the start of a block. It starts on the first rate clock edge after its
+synchronized ``tx_enable`` is high. At PCIe rate the top raises ``tx_enable``
+for every lane of a link in one cycle, once every lane of the link holds a
+whole block (two words). At KR rate it raises a lane's ``tx_enable`` when the
+lane leaves the clear. A started lane that finds no whole block in its FIFO
+sends an idle block: at PCIe rate a data block of zero payload (scrambled as
+usual), at KR rate the control block ``8'h1E`` with eight idle characters
+(zero payload bits 8 to 63).
+
+Lane steering
+^^^^^^^^^^^^^
+
+At PCIe rate the lanes form links of one, two or four quads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - code
+     - links, west to east (LANES = 4)
+   * - 0
+     - x16
+   * - 1
+     - x8, x8
+   * - 2
+     - x8, x4, x4
+   * - 3
+     - x4, x4, x8
+   * - 4
+     - x4, x4, x4, x4
+
+For other ``LANES`` the widths scale with the quad: a link of one quad is
+x\ ``LANES`` and a link of four quads x\ ``4*LANES``. A link is named by its
+first quad ``b``; it covers physical lanes ``B = LANES*b`` to ``B+W-1``. A
+link may be reversed. The core port of logical lane ``L`` then takes physical
+lane ``2B+W-1-L``; otherwise it takes lane ``L``. The lane's position in its
+link, which selects its scrambler seed, is ``L-B``. At ``LANES = 4`` the
+steering is a 4:1 choice for each lane: its own lane, or the reversed lane
+within x4, x8 or x16.
+
+A reversed lane that crosses a quad boundary travels on a half-width bus over
+two core cycles. The one-word-in-two-cycles rule on both sides of the quad
+interface keeps that bus free for every word.
+
+At KR rate, and for every quad at KR rate, the steering is the identity.
+Software must not place a quad at KR rate in a link of more than one quad;
+such a link delivers nothing on receive, because its deskew never completes.
+
+Lane buffer
+^^^^^^^^^^^
+
+Each logical lane has one ``fakeram7_128x64`` SRAM behind the wrapper
+``hankora_sram``, with one access in a cycle. Writes go first, from a
+two-entry queue, and reads take the free cycles. The header, start and SKP
+bits of each entry are kept in registers beside the SRAM.
+
+At KR rate the buffer holds three FEC blocks of 32 words at addresses
+``32*slot + word``: one receiving, one being scanned and one leaving. The
+transcode bit of each word stands in the header registers. The syndrome of a
+block is kept in a register for each slot.
+
+At PCIe rate the buffer is a ring of 128 words and is the lane's deskew
+buffer.
+
+FEC decoder and first word bound
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The decoder of a lane starts on a block when the block's last word has been
+written, and scans it in 132 cycles. During the scan it reads the block's
+first word from the SRAM into a register. The first corrected word leaves the
+core receive port within 140 core cycles of the block's last word entering
+the top (its capture in the top's first row): 132 scan steps and 8 cycles for
+the lane input register, trap encoding, correction, descrambling and the port
+register. The other words follow at one word in two cycles.
+
+Link deskew
+^^^^^^^^^^^
+
+At PCIe rate every lane of a link writes its words into its ring as they
+arrive. A lane's words are read out only while every lane of its link has a
+word at the head of its ring, and then all lanes are read in the same cycle.
+When a lane's head is a SKP word, it waits until every lane of the link has a
+SKP word at its head, and all of them leave in one cycle. This realigns the
+link on every SKP, whatever the SKP lengths. Before the first SKP after a
+clear a link delivers nothing. A ring that would overflow drops the lane's
+deskew; the link then starts again at its next SKP.
+
+Receive descrambler
+^^^^^^^^^^^^^^^^^^^
+
+At PCIe rate each logical lane descrambles with the scrambler of the
+transmitter, seeded by its position in its link, and follows the same rules.
+At KR rate it runs the self-synchronous descrambler on every word, after the
+correction. A SKP word passes unchanged and does not advance the scrambler.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock (SDC name)
+     - source
+     - period
+     - reaches
+     - skew, insertion
+   * - ``clk_core``
+     - port, mid-south
+     - 740.7 ps
+     - top and every quad
+     - 120 ps across both levels, 650 ps from the port
+   * - ``clk_cfg``
+     - divide-by-2 register on the ``clk_core`` trunk where it enters the top
+       band; generated clock on the buffer after it; forwarded on
+       ``clk_cfg_out``
+     - 1481.5 ps
+     - register block
+     - 60 ps, 450 ps from the ``clk_core`` port
+   * - ``pma_pcie_<q>``
+     - port south of quad q (``pma_pcie`` at the quad)
+     - 1000 ps
+     - quad q
+     - 60 ps, 380 ps from the quad pin through the switch
+   * - ``pma_kr_<q>``
+     - port south of quad q (``pma_kr`` at the quad)
+     - 1551.5 ps
+     - quad q
+     - 60 ps, 380 ps from the quad pin through the switch
+   * - ``scan_clk``
+     - port, north
+     - 5000 ps
+     - every register in shift
+     -
+
+``clk_cfg`` is synchronous to ``clk_core``. Paths between them are timed as
+ordinary synchronous paths. The PHY clocks are asynchronous to every other
+clock and to each other.
+
+Rate clock switch
+^^^^^^^^^^^^^^^^^
+
+Each quad's rate clock comes from a glitch-free switch of three clock gates,
+one on ``pma_pcie``, one on ``pma_kr`` and one on ``scan_clk``, and one OR3
+cell. The gates' test enables are tied low, so that only ``scan_mode`` opens
+the scan leg. The switch sits at the centre of the rate clock's registers just
+north of the PHY clock pins, and its cells are SLVT, because the 380 ps
+insertion leaves room for one stage before the tree.
+
+A change of ``rate_kr`` starts a switch. The quad holds its rate logic and
+both sides of its FIFOs in reset and reports ``rate_busy``. It drops the
+enable of the running leg, waits until that leg's synchronized enable is seen
+low, and then raises the enable of the other leg. Each enable passes a
+two-stage synchronizer on its own raw PHY clock. The switch is complete when
+the new leg's enable is seen high; the rate logic then leaves reset through
+its synchronizer. A switch completes within 100 cycles of ``pma_kr``. No
+pulse of the rate clock is shorter than 500 ps, because the OR3 only ever
+passes whole pulses of one leg at a time.
+
+Modes
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - clocks
+     - case analysis
+   * - ``pcie``
+     - ``clk_core``, ``clk_cfg``, ``pma_pcie_<q>`` on every quad
+     - ``scan_mode`` and ``scan_en`` low; KR and scan legs off
+   * - ``kr``
+     - ``clk_core``, ``clk_cfg``, ``pma_kr_<q>`` on every quad
+     - ``scan_mode`` and ``scan_en`` low; PCIe and scan legs off
+   * - ``shift``
+     - ``scan_clk`` on every register
+     - ``scan_mode`` and ``scan_en`` high; PHY legs off
+
+Quads are asynchronous to each other, so quads at different rates need no
+mode of their own. Every path on a rate clock meets 1000 ps, because the KR
+logic is timed on the same tree in ``pcie`` mode.
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - clears
+     - minimum length
+   * - ``rst_core_n``
+     - ``clk_core`` and ``clk_cfg`` logic, the register block and both sides of
+       every quad FIFO
+     - 16 ``clk_core`` cycles
+   * - ``rst_pma_n_<q>``
+     - quad q's rate logic, its switch and both sides of its FIFOs; a lane
+       clear in the top for quad q's lanes (for a bonded link, every lane of
+       the link)
+     - 16 ``pma_kr`` cycles with both PHY clocks running
+
+Each reset is asserted asynchronously and released through a synchronizer in
+each clock domain that it clears. The logic behind the synchronizer uses the
+reset synchronously. Either reset clears both sides of every FIFO of a quad.
+Each side leaves reset through its own synchronizer only after it has seen the
+other side in reset, and ready and valid stay low until both sides are out.
+While a domain is in reset, no port behind it accepts a transfer.
+
+A rate change, and a synchronized ``rst_pma_n_<q>``, assert a lane clear on
+``clk_core`` for quad q's logical lanes, or for every lane of the quad's link.
+The clear empties the steering registers, lane buffers, decoders, deskew and
+descramblers of those lanes and lasts while the quad reports ``rate_busy``.
+
+Test and clock gating
+---------------------
+
+Every register except the synchronizers on raw PHY clocks and the reset
+synchronizers is a scan register. Chains hold at most 1,500 registers of one
+clock domain. A quad has 12 chains and the top 10 of its own; the top's scan
+ports ``scan_in_<n>`` and ``scan_out_<n>`` are its own chains for n = 0 to 9,
+and quad q's chain c for ``n = 10 + 12q + c``. In ``scan_mode`` the top's
+``clk_core`` and ``clk_cfg`` roots select ``scan_clk`` through the clock mux
+wrapper, the quads' ``clk_core`` pins receive it from the top, and each rate
+switch selects its scan leg. ``scan_mode`` also holds the outputs of the reset
+synchronizers and of the switch's enable synchronizers. Clock gates are ICG
+cells behind the wrapper ``hankora_clock_gate``, with the test enable on
+``scan_en``.
+
+Floorplan
+---------
+
+The outline is about 3:1. The four quads sit in a row along the south edge,
+quad 0 at the west, with 10 um channels between them. Each quad is sized for
+68% utilization and is wider than tall (about 140 by 112 um), so that the die
+is about 600 by 200 um and the top band about 80 um tall. The band carries the
+reversal buses of an x16 link across its centre beside the SRAMs. The sixteen
+SRAMs stand along the band's north edge in lane order, eight on each side of a
+central gap, each with its pins facing its lane's logic. The register block,
+the ``clk_cfg`` divider and the scan ports sit in the gap. The lane logic lies
+in lane columns above its quad, so that receive and transmit data flow
+straight up and down.
+
+Inside a quad, the PHY ports and both PHY clock pins are on the south edge,
+the rate switch is at the south centre, the rate logic lies in four lane
+slices in the south half, the FIFOs lie across the middle, and the
+``clk_core`` logic and the ports toward the top lie along the north edge.
+
+The south edge of the die is ordered by physical lane, west to east, and
+within each lane the PHY words come before that lane's core words. Each core
+bus leaves the top band and returns south over its quad on M7.
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer use
+     - quad
+     - top
+   * - signal routing
+     - M1 to M6
+     - M1 to M7, M7 over the quads
+   * - supply
+     - rails, M5 and M6 straps, pins on M6
+     - M7 straps onto the quads' M6, M8 and M9 mesh
+   * - static IR drop
+     - 1.5% of the supply
+     - 1.5% of the supply, with 3 mW for each SRAM
+
+The two drops add to the 3% of the specification at every quad cell.
