@@ -604,3 +604,42 @@ bus leaves the top band and returns south over its quad on M7.
      - 1.5% of the supply, with 3 mW for each SRAM
 
 The two drops add to the 3% of the specification at every quad cell.
+
+Sizes and margins
+-----------------
+
+Lane rate against the core clock
+  A lane moves one core word every 5.49 core cycles at PCIe rate
+  (``740.7 ps * 5.49 = 4.06 ns``, half of an 8.125 ns block) and every 8.64 at
+  KR rate (6.4 ns). A lane that may carry one word in two core cycles carries
+  2.7 and 4.3 times its line rate, which leaves room for the half-width
+  reversal bus and for the deskew buffer to drain after a stall.
+
+First corrected word
+  The decoder needs ``ceil(2102 / 16) = 132`` steps for the windows 0 to
+  2101. With the lane input register, the priority encoder, the correction,
+  the descrambler and the port register, the first word leaves 140 core cycles
+  after the block's last word enters the top. A block arrives every
+  ``2112 / 16 * 1551.5 ps = 204.8 ns``, 276 core cycles, so one decoder serves
+  a lane and three slots suffice (one receiving, one scanning, one leaving).
+
+Deskew reach
+  At PCIe rate the 128-word ring holds 64 blocks, 520 ns of line time, so it
+  absorbs far more lane-to-lane skew than a link allows.
+
+Top band
+  A reversed x16 link moves eight lanes each way across the centre of the
+  band. At about 70 wires a lane on the half-width buses (receive, transmit
+  and ready), that is about 1,100 wires. An 80 um band offers 1,660 M4 tracks
+  (48 nm pitch) and 1,250 M6 tracks (64 nm pitch) beside and over the SRAMs,
+  which are 21.6 um tall, against about 1,000 M4 tracks in a 50 um band once
+  the SRAM row is taken out.
+
+Core buses over a quad
+  Each lane has 137 core port wires (68 receive, 69 transmit). Four lanes
+  need 548 wires, which use a quarter of the 2,190 M7 tracks (64 nm pitch)
+  over a quad 140 um wide.
+
+IR drop
+  The quad and the top each get 1.5% of the supply, because their drops add
+  at every quad cell.

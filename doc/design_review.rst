@@ -1,0 +1,126 @@
+Design review
+=============
+
+The plan was reviewed before any design work by reading it against the
+requirements with concrete cases: area and pin counts against the floorplan,
+timing budgets across the boundaries and corners, the clock and power plans,
+and the design's own hazards. Each finding below has its failing case, the
+fix that went into the specification, and the test or run that covers it.
+A run named ``test=NAME`` is a run of the top-level testbench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR-1
+     - ``rst_pma_n_2`` pulses while a transmit FIFO holds words 8 to 10. The
+       read pointer drops to 0 asynchronously, the core side samples a fill
+       of 4 or 12, and words 3 to 10 are sent again. With ``rst_core_n``
+       alone, the receive side reads 13 stale entries with valid set.
+     - serious
+     - Either reset clears both sides of every quad FIFO. Each side leaves
+       reset through its own synchronizer only after it has seen the other
+       side in reset, and ready and valid stay low until both are out.
+     - ``test=reset_core``, ``test=reset_pma``, ``test=reset_random``
+   * - DR-2
+     - Quad 1 at KR rate is scanning block N with block N+1 at word 12 when
+       software selects PCIe. Twenty PCIe words complete block N+1 with no
+       syndrome, or deskew starts from the KR slot pointers.
+     - serious
+     - A rate change and a synchronized ``rst_pma_n_<q>`` assert a lane clear
+       in the top for the quad's lanes, or for its whole link.
+     - ``test=rate_switch``, switching in the middle of an FEC block
+   * - DR-3
+     - On an x8 link one SKP arrives with 12 symbols on lanes 0 to 3 and 20
+       on lanes 4 to 7. Fixed 130-bit framing loses block lock, and two core
+       words cannot carry 162 bits.
+     - serious
+     - Block sync finds SKP_END and takes 8 to 24 symbols. A SKP passes as
+       one marked word with its length, the descrambler does not advance on
+       it, and deskew realigns on every SKP.
+     - ``test=skp``, lengths 8, 12, 16, 20 and 24 on an x8 link over two
+       quads
+   * - DR-4
+     - In shift mode the switch's enable synchronizers on the PHY clocks have
+       no scan clock, so their chain cannot shift.
+     - serious
+     - ``scan_clk`` is the third leg of the switch. Synchronizers on raw PHY
+       clocks and reset synchronizers stay off the chains, and
+       ``scan_mode`` overrides their outputs.
+     - shift-mode timing with no unclocked endpoint; the scan shift
+       simulation through every chain
+   * - DR-5
+     - At ``LANES = 2`` the numbering ``4q+l`` puts quad 3 on lanes 12 and 13
+       of 8.
+     - minor
+     - Lane ``LANES*q+l``, with link widths and reversal choices derived from
+       ``4*LANES``.
+     - synthesis and bench build at ``LANES = 2``
+   * - DR-6
+     - An x4 link whose lane 1 leads by 8 core cycles. A block's two words
+       are read in consecutive cycles while two new words arrive, and the
+       second write finds a single holding register full.
+     - serious
+     - Writes go first from a two-entry queue and reads take free cycles. The
+       decoder reads a block's first word during the scan.
+     - ``test=skew``, lane skew swept over a block period
+   * - DR-7
+     - On an x8 link over quads 0 and 1 the write pointer synchronizer of
+       quad 1 resolves one PHY edge later, and the quads' frequency offset
+       makes the lanes slip.
+     - serious
+     - The transmit lanes of a link start from one link-wide start event.
+       The quads of a link run at one frequency from the PHY, which aligns
+       lanes more finely than a word.
+     - ``test=bifurcation``, one block on every lane of an x8 and an x16
+       link within one PHY word
+   * - DR-8
+     - Three registers on the ready path and three on the data path land
+       five words past the threshold, and a refill takes 12 to 13 core
+       cycles, so an 8-word transmit FIFO has no margin.
+     - minor
+     - 16 words, with the ready threshold derived from the round trip.
+     - ``test=workload`` transmit throughput
+   * - DR-9
+     - A reversed x16 link sends 16 x 137 wires across the centre of a 52 um
+       band, which offers about 1,430 tracks beside and over the SRAMs.
+     - serious
+     - Wider, lower quads (about 140 by 112 um) for a band of about 80 um,
+       and a half-width bus over two cycles for reversed lanes that cross a
+       quad boundary.
+     - the top's global-route congestion map with the reversal buses in
+       place
+   * - DR-10
+     - An AXI master on ``clk_core`` drives ``awvalid`` between two
+       ``clk_cfg`` edges, valid at 740.7 + 815 ps, after the next capture.
+     - serious
+     - ``clk_cfg`` is forwarded on ``clk_cfg_out``, and the AXI delays count
+       from ``clk_cfg``.
+     - ``test=axi`` clocked from ``clk_cfg_out``; sign-off timing of
+       ``s_axi_*`` in ``pcie`` and ``kr``
+   * - DR-11
+     - Leg gate 32 ps, OR 47 ps, scan mux 53 ps and a leaf gate 32 ps at the
+       slow corner give 164 ps before a tree of about 300 ps.
+     - serious
+     - The scan mux becomes the third leg of the switch (one OR3 stage), the
+       switch sits at the centre of the rate registers, and its cells are
+       SLVT.
+     - the clock tree report of each quad in ``pcie`` and ``kr``
+   * - DR-12
+     - 450 ps measured from the ``clk_core`` port through a divider at a
+       balanced leaf comes to about 750 ps.
+     - minor
+     - The limit counts from the ``clk_core`` port, and the divider is
+       tapped from the trunk where it enters the top band.
+     - the clock tree report for ``clk_cfg``
+   * - DR-13
+     - The 68-bit core word has no room for the 32-bit syndrome.
+     - minor
+     - A 32-bit field beside the block's last word on the quad to top
+       interface.
+     - ``test=kr``, correctable and uncorrectable bursts
