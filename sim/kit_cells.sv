@@ -55,3 +55,10 @@ module INVx2_ASAP7_75t_R (
 );
   assign Y = ~A;
 endmodule
+
+module BUFx4f_ASAP7_75t_R (
+  output logic Y,
+  input  logic A
+);
+  assign Y = A;
+endmodule
