@@ -1,0 +1,109 @@
+// PCIe transmit block assembly
+
+module pcs_tx_pcie_block (
+  input  logic         clk,
+  input  logic         rst,
+  input  logic [2:0]   seed_index,
+  input  logic         run,
+  input  logic         block_load,
+  input  logic         fifo_valid,
+  input  logic [4:0]   fifo_count,
+  input  logic [63:0]  fifo_data,
+  input  logic [1:0]   fifo_header,
+  input  logic         fifo_start,
+  output logic         fifo_read,
+  output logic         block_ready,
+  output logic [129:0] block
+);
+
+  logic [2:0]   slice;
+  logic         fill;
+  logic         first_slice;
+  logic         take_head;
+  logic         drop_head;
+  logic         from_fifo;
+  logic         from_fifo_now;
+  logic [1:0]   header;
+  logic [1:0]   header_now;
+  logic         scrambled;
+  logic         scrambled_now;
+  logic         skp;
+  logic         skp_now;
+  logic         eieos;
+  logic         eieos_now;
+  logic         eieos_slice;
+  logic [15:0]  raw_slice;
+  logic [15:0]  keystream;
+  logic [127:0] payload;
+
+  // Fill a block sixteen bits a cycle over eight cycles, so that the
+  // scrambler never runs more than sixteen values ahead in one cycle.
+  assign fill = run & (~block_ready | block_load);
+  assign first_slice = (slice == 3'd0);
+
+  // Choose the block at its first slice
+  assign take_head = fifo_valid & fifo_start & (fifo_count >= 5'd2);
+  assign drop_head = fifo_valid & ~fifo_start;
+
+  assign from_fifo_now = first_slice ? take_head : from_fifo;
+  assign header_now = first_slice ? (take_head ? fifo_header : 2'b10) : header;
+  assign scrambled_now = first_slice ? (header_now == 2'b10) : scrambled;
+  assign skp_now = first_slice ? (take_head & (fifo_header != 2'b10) & (fifo_data[7:0] == 8'hAA)) : skp;
+
+  // Select the slice of the head word
+  always_comb begin
+    case (slice[1:0])
+      2'd0:    raw_slice = fifo_data[15:0];
+      2'd1:    raw_slice = fifo_data[31:16];
+      2'd2:    raw_slice = fifo_data[47:32];
+      default: raw_slice = fifo_data[63:48];
+    endcase
+    if (!from_fifo_now) begin
+      raw_slice = 16'h0000;
+    end
+  end
+
+  // Match the EIEOS pattern slice by slice
+  assign eieos_slice = (raw_slice == {16{slice[0]}});
+  assign eieos_now = (first_slice ? ~scrambled_now : eieos) & eieos_slice;
+
+  pcs_tx_pcie_scrambler u_scrambler (
+    .clk        (clk),
+    .rst        (rst),
+    .seed_index (seed_index),
+    .advance    (fill & ~skp_now),
+    .reload     (fill & (slice == 3'd7) & eieos_now),
+    .keystream  (keystream)
+  );
+
+  // Pop two words for a block, or one word without a block start
+  assign fifo_read = fill & ((first_slice & drop_head) | (from_fifo_now & (slice[1:0] == 2'b11)));
+
+  // Count the slices
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      slice <= 3'd0;
+      block_ready <= 1'b0;
+    end else if (fill) begin
+      slice <= slice + 3'd1;
+      block_ready <= (slice == 3'd7);
+    end
+  end
+
+  // Shift the scrambled slice in
+  always_ff @(posedge clk) begin
+    if (fill) begin
+      payload <= {raw_slice ^ (keystream & {16{scrambled_now}}), payload[127:16]};
+      eieos <= eieos_now;
+    end
+    if (fill && first_slice) begin
+      from_fifo <= take_head;
+      header <= header_now;
+      scrambled <= scrambled_now;
+      skp <= skp_now;
+    end
+  end
+
+  assign block = {payload, header};
+
+endmodule
