@@ -1,0 +1,47 @@
+# hankora_pcs settings
+
+# Netlist
+set sdc_file sdc/hankora_pcs.sdc
+set sdc_mode pcie
+set partition pcs_quad
+set partition_instances {u_quad_0 u_quad_1 u_quad_2 u_quad_3}
+
+# Scan
+set scan_chain_count 10
+set scan_max_length 1500
+set scan_keep_off {u_rst_* *.u_rst_*}
+set scan_raw_clocks {}
+set scan_first_stage [list {*.stage1$*} {*.stage1\[*}]
+
+# Floorplan
+set quad_channel 10.0
+set band_height 80.0
+set core_margin 2.16
+set pin_file flow/pins/hankora_pcs.pins
+set pin_centre_width 40.0
+set pin_clock_width 6.0
+set pin_phy_share 0.40
+set sram_cells {fakeram7_128x64}
+set sram_halo 2.16
+set sram_lane_pattern {g_lane\[(\d+)\]}
+set guide_fill 0.60
+set gap_logic [list {u_regs.*} {u_clk_div*} {u_clk_cfg_mux*} {u_rst_cfg_sync*}]
+set min_routing_layer M2
+set max_routing_layer M7
+
+# Power grid
+set pdn_strap_pitch 5.4
+set pdn_m7_pitch 10.8
+set pdn_mesh_pitch 21.6
+
+# Placement
+set place_density 0.60
+
+# Clock tree
+set cts_root_buffer BUFx12f_ASAP7_75t_R
+set cts_buffers {BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
+set cts_max_skew 60
+set hold_margin 5
+
+# Routing
+set route_adjustment 0.25

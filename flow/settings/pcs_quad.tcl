@@ -1,0 +1,44 @@
+# pcs_quad settings
+
+# Netlist
+set sdc_file sdc/pcs_quad.sdc
+set sdc_mode pcie
+
+# Scan
+set scan_chain_count 12
+set scan_max_length 1500
+set scan_keep_off {u_rate_switch.u_sync_* u_rst_* *.u_rst_*}
+set scan_raw_clocks {pma_pcie pma_kr}
+set scan_first_stage [list {*.stage1$*} {*.stage1\[*}]
+
+# Floorplan
+set core_utilization 68.0
+set core_aspect 0.80
+set core_margin 1.08
+set pin_file flow/pins/pcs_quad.pins
+set pin_centre_width 8.0
+set pin_phy_share 0.40
+set rate_switch_cells {u_rate_switch.*}
+set rate_switch_width 6.0
+set lane_bands [list \
+    rate [list {g_lane\[%d\].u_rx_lane.*} {g_lane\[%d\].u_tx_lane.*}] \
+    fifo [list {g_lane\[%d\].u_rx_fifo.*} {g_lane\[%d\].u_tx_fifo.*}]]
+set guide_fill 0.50
+set min_routing_layer M2
+set max_routing_layer M6
+
+# Power grid
+set pdn_pin_layer M6
+set pdn_strap_pitch 5.4
+
+# Placement
+set place_density 0.74
+
+# Clock tree
+set cts_root_buffer BUFx12f_ASAP7_75t_R
+set cts_buffers {BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
+set cts_max_skew 40
+set hold_margin 5
+
+# Routing
+set route_adjustment 0.25
