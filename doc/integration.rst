@@ -71,8 +71,8 @@ Test
 ----
 
 The block has full scan. Chains hold at most 1,500 registers of one clock
-domain. ``scan_in_<n>`` and ``scan_out_<n>`` for n = 0 to 9 are the top's own
-chains, and n = 10 + 12q + c is chain c of quad q. Hold ``scan_mode`` high for
+domain. ``scan_in_<n>`` and ``scan_out_<n>`` for n = 0 to 19 are the top's own
+chains, and n = 20 + 12q + c is chain c of quad q. Hold ``scan_mode`` high for
 the whole test and ``scan_en`` high while shifting at up to 200 MHz. In
 ``scan_mode`` every register runs on ``scan_clk`` and the PHY clocks are
 shut off inside the block.

@@ -107,7 +107,7 @@ arrival at the port registers.
      - 1
      - ``scan_clk``
      - north
-     - scan chain n (n = 0 to 57)
+     - scan chain n (n = 0 to 67)
 
 The AXI4-Lite ports are ``awaddr``, ``awvalid``, ``awready``, ``wdata``,
 ``wstrb``, ``wvalid``, ``wready``, ``bresp``, ``bvalid``, ``bready``,

@@ -554,9 +554,10 @@ Test and clock gating
 
 Every register except the synchronizers on raw PHY clocks and the reset
 synchronizers is a scan register. Chains hold at most 1,500 registers of one
-clock domain. A quad has 12 chains and the top 10 of its own; the top's scan
-ports ``scan_in_<n>`` and ``scan_out_<n>`` are its own chains for n = 0 to 9,
-and quad q's chain c for ``n = 10 + 12q + c``. In ``scan_mode`` the top's
+clock domain. A quad has 12 chains and the top 20 of its own, because the top holds
+about 25,000 registers; the top's scan ports ``scan_in_<n>`` and
+``scan_out_<n>`` are its own chains for n = 0 to 19, and quad q's chain c
+for ``n = 20 + 12q + c``. In ``scan_mode`` the top's
 ``clk_core`` and ``clk_cfg`` roots select ``scan_clk`` through the clock mux
 wrapper, the quads' ``clk_core`` pins receive it from the top, and each rate
 switch selects its scan leg. ``scan_mode`` also holds the outputs of the reset

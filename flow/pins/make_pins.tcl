@@ -83,6 +83,6 @@ set axi [concat [bus s_axi_awaddr 12] s_axi_awvalid s_axi_awready [bus s_axi_wda
     [bus s_axi_wstrb 4] s_axi_wvalid s_axi_wready [bus s_axi_bresp 2] s_axi_bvalid s_axi_bready \
     [bus s_axi_araddr 12] s_axi_arvalid s_axi_arready [bus s_axi_rdata 32] [bus s_axi_rresp 2] \
     s_axi_rvalid s_axi_rready]
-emit $channel north M5 centre [concat $axi clk_cfg_out [scan_ports 58]]
+emit $channel north M5 centre [concat $axi clk_cfg_out [scan_ports 68]]
 close $channel
 puts "make_pins: wrote $out_dir/pcs_quad.pins and $out_dir/hankora_pcs.pins"

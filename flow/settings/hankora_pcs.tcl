@@ -7,7 +7,7 @@ set partition pcs_quad
 set partition_instances {u_quad_0 u_quad_1 u_quad_2 u_quad_3}
 
 # Scan
-set scan_chain_count 10
+set scan_chain_count 20
 set scan_max_length 1500
 set scan_keep_off {u_rst_* *.u_rst_*}
 set scan_raw_clocks {}
