@@ -204,8 +204,8 @@ Outcomes where requests meet
    * - counter at 65,535 and another event
      - the counter stays at 65,535
    * - SRAM write and read requested in the same cycle
-     - the write goes first; the read waits for a free cycle (at most two
-       cycles, as writes arrive at most every second cycle)
+     - the write goes first; the read waits one cycle, and the word still
+       leaves exactly five cycles after its pop
    * - ``CONTROL`` rate change while traffic runs
      - the quad's lanes are cleared; words in flight in that quad and in the
        top's lanes of its link are dropped; the other quads carry on
@@ -239,6 +239,7 @@ Resets alone
      - 16 ``pma_kr_<q>`` cycles, both PHY clocks running
 
 The first access after a reset ends may come in the first cycle after the
-reset synchronizer releases: AXI4-Lite four ``clk_cfg`` cycles after
-``rst_core_n`` rises. Until then ``s_axi_awready``, ``s_axi_wready`` and
-``s_axi_arready`` are low.
+reset synchronizer releases: AXI4-Lite on the fourth or fifth ``clk_cfg``
+edge after ``rst_core_n`` rises, depending on the divider's phase. Until then ``s_axi_awready``, ``s_axi_wready`` and
+``s_axi_arready`` are low. ``clk_cfg_out`` keeps running through every
+reset.

@@ -389,14 +389,17 @@ Lane buffer
 ^^^^^^^^^^^
 
 Each logical lane has one ``fakeram7_128x64`` SRAM behind the wrapper
-``hankora_sram``, with one access in a cycle. Writes go first, from a
-two-entry queue, and reads take the free cycles. The header, start and SKP
+``hankora_sram``, with one access in a cycle. Writes go first and reads take
+the free cycles. A lane receives at most one word in two cycles, so the
+registered SRAM input holds the only write that can wait, and a read that
+meets a write waits exactly one cycle. The header, start and SKP
 bits of each entry are kept in registers beside the SRAM.
 
 At KR rate the buffer holds three FEC blocks of 32 words at addresses
 ``32*slot + word``: one receiving, one being scanned and one leaving. The
 transcode bit of each word stands in the header registers. The syndrome of a
-block is kept in a register for each slot.
+block goes straight into the decoder with the block's last word, because the
+decoder is free again 136 cycles later and blocks arrive every 276.
 
 At PCIe rate the buffer is a ring of 128 words and is the lane's deskew
 buffer.
