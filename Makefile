@@ -1,0 +1,316 @@
+# Hankora-PCS build
+
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+.SUFFIXES:
+MAKEFLAGS += --no-builtin-rules
+
+.DEFAULT_GOAL := all
+
+include tools/tools.mk
+
+BUILD := build
+QUAD := pcs_quad
+TOP := hankora_pcs
+
+# Sign-off command
+SIGNOFF ?= signoff
+
+# ASAP7 kit
+FLOW_HOME ?= /opt/orfs/flow
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+export FLOW_HOME
+
+# Sources, as the sign-off descriptions list them
+json_get = $(shell python3 -c 'import json, sys, functools; value = functools.reduce(lambda node, key: node[key], sys.argv[2:], json.load(open(sys.argv[1]))); print(" ".join(value) if isinstance(value, list) else value)' $(1) $(2))
+
+TOP_FILES := $(call json_get,design.json,files)
+QUAD_FILES := $(call json_get,designs/$(QUAD).json,files)
+RTL_INCLUDE := $(call json_get,design.json,inc)
+RTL_HEADERS := $(foreach folder,$(RTL_INCLUDE),$(wildcard $(folder)/*.svh))
+BENCH_TOP := $(call json_get,design.json,bench top)
+BENCH_FILES := $(call json_get,design.json,bench files)
+BENCH_TIMESCALE := $(call json_get,design.json,bench timescale)
+CORE_PERIOD_NS := $(shell python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])')
+
+# Simulation models of the kit cells and the SRAM, for the project's own runs
+SIM_MODELS := sim/kit_cells.sv sim/fakeram7_128x64.sv
+
+# Content stamps
+# A stage depends on a stamp of its inputs' content, which is rewritten only
+# when that content changes, so dates alone never redo a stage.
+# $(call refresh_hash,files,settings)
+define refresh_hash
+	@mkdir -p $(@D)
+	@{ sha256sum $(1) /dev/null; printf '%s\n' $(2); } > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; echo "stamp: $@ changed"; fi
+endef
+
+.PHONY: FORCE
+FORCE:
+
+# Everything
+.PHONY: all
+all: lint synth eqcheck place route
+
+# Kit libraries
+# The Liberty files are unpacked at run time, one folder a corner, with the
+# first threshold voltage (RVT) ahead of LVT and SLVT.
+KIT_VTS := RVT LVT SLVT
+kit_libs = $(foreach vt,$(KIT_VTS), \
+  asap7sc7p5t_AO_$(vt)_$(1)_nldm_211120.lib \
+  asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib \
+  asap7sc7p5t_OA_$(vt)_$(1)_nldm_211120.lib \
+  asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib \
+  asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib)
+
+LIB_DIR := $(BUILD)/kit/ss
+FAST_LIB_DIR := $(BUILD)/kit/ff
+TYPICAL_LIB_DIR := $(BUILD)/kit/tt
+SLOW_LIBS := $(addprefix $(LIB_DIR)/,$(call kit_libs,SS))
+FAST_LIBS := $(addprefix $(FAST_LIB_DIR)/,$(call kit_libs,FF))
+TYPICAL_LIBS := $(addprefix $(TYPICAL_LIB_DIR)/,$(call kit_libs,TT))
+SRAM_LIB := $(PLATFORM_DIR)/lib/NLDM/fakeram7_128x64.lib
+TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+CELL_LEFS := $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+SRAM_LEF := $(PLATFORM_DIR)/lef/fakeram7_128x64.lef
+export LIB_DIR FAST_LIB_DIR TYPICAL_LIB_DIR
+
+.PHONY: kit
+kit: $(SLOW_LIBS) $(FAST_LIBS) $(TYPICAL_LIBS)
+
+# $(call unpack_rule,corner folder)
+define unpack_rule
+$(BUILD)/kit/$(1)/%.lib:
+	@mkdir -p $$(@D)
+	@if [ -f $(PLATFORM_DIR)/lib/NLDM/$$*.lib.gz ]; then \
+	  gunzip -c $(PLATFORM_DIR)/lib/NLDM/$$*.lib.gz > $$@; \
+	else \
+	  cp $(PLATFORM_DIR)/lib/NLDM/$$*.lib $$@; \
+	fi
+endef
+
+$(foreach corner,ss ff tt,$(eval $(call unpack_rule,$(corner))))
+
+# Lint
+.PHONY: lint lint-verilator lint-synth
+lint: lint-verilator lint-synth
+
+VERILATOR_LINT := verilator --lint-only $(addprefix -I,$(RTL_INCLUDE))
+
+lint-verilator:
+	@echo "lint: $(QUAD) in Verilator"
+	@$(VERILATOR_LINT) --top-module $(QUAD) $(SIM_MODELS) $(QUAD_FILES)
+	@echo "lint: $(TOP) in Verilator"
+	@$(VERILATOR_LINT) --top-module $(TOP) $(SIM_MODELS) $(TOP_FILES)
+
+lint-synth:
+	@echo "lint: $(QUAD) in the synthesis reader"
+	@$(SYNTH_LINT) $(addprefix -I,$(RTL_INCLUDE)) --top $(QUAD) $(QUAD_FILES)
+	@echo "lint: $(TOP) in the synthesis reader"
+	@$(SYNTH_LINT) $(addprefix -I,$(RTL_INCLUDE)) --top $(TOP) $(TOP_FILES)
+
+# Synthesis
+# The quad is synthesized alone. The top takes it as a black box, since it
+# becomes a hard macro.
+.PHONY: synth synth-quad synth-top
+synth: synth-quad synth-top
+synth-quad: $(BUILD)/$(QUAD)/synth/synth.v
+synth-top: $(BUILD)/$(TOP)/synth/synth.v
+
+SYNTH_LIBS := $(SLOW_LIBS)
+SYNTH_LEFS := $(TECH_LEF) $(CELL_LEFS) $(SRAM_LEF)
+
+# $(call synth_stage,level,files,blackbox,macro libs)
+define synth_stage
+$(BUILD)/$(1)/synth/inputs.sha: FORCE
+	$$(call refresh_hash,$(2) $(RTL_HEADERS) sdc/$(1).sdc $(SYNTH_SCRIPT) tools/tools.mk,$(TOOL_VERSIONS) $(3) $(4) $(PLATFORM_DIR) $(TOOL_THREADS))
+
+$(BUILD)/$(1)/synth/synth.v: $(BUILD)/$(1)/synth/inputs.sha | $(SLOW_LIBS)
+	@echo "synth: $(1)"
+	@SYNTH_TOP=$(1) \
+	SYNTH_FILES="$(2)" \
+	SYNTH_INCLUDE="$(RTL_INCLUDE)" \
+	SYNTH_BLACKBOX="$(3)" \
+	SYNTH_LIBS="$(SYNTH_LIBS)" \
+	SYNTH_MACRO_LIBS="$(4)" \
+	SYNTH_LEFS="$(SYNTH_LEFS)" \
+	SYNTH_SDC=sdc/$(1).sdc \
+	SYNTH_MODE=pcie \
+	SYNTH_OUT=$(BUILD)/$(1)/synth \
+	$(SYNTH_RUN) 2>&1 | tee $(BUILD)/$(1)/synth/synth.log
+	@test -s $$@
+	@cat $(BUILD)/$(1)/synth/cells.rpt
+endef
+
+$(eval $(call synth_stage,$(QUAD),$(QUAD_FILES),,))
+$(eval $(call synth_stage,$(TOP),$(TOP_FILES),$(QUAD),$(SRAM_LIB)))
+
+# SLVT share of a layout's standard cells, at most 28%
+# Taps, fill and decaps carry no logic and are left out of the count.
+# $(call slvt_check,level,DEF)
+define slvt_check
+	@awk '/^COMPONENTS/ { inside = 1; next } /^END COMPONENTS/ { inside = 0 } \
+	  inside && $$1 == "-" && $$3 ~ /_ASAP7_75t_/ && $$3 !~ /^(TAPCELL|FILLER|DECAP)/ { \
+	    cells++; if ($$3 ~ /_ASAP7_75t_SL$$/) slvt++ } \
+	  END { if (!cells) { print "slvt: no standard cells in $(2)"; exit 1 } \
+	    share = 100.0 * slvt / cells; \
+	    printf "slvt: $(1) %.1f%% SLVT of %d cells (at most 28%%)\n", share, cells; \
+	    exit (share > 28.0) }' $(2)
+endef
+
+.PHONY: check-slvt
+check-slvt: $(BUILD)/$(QUAD)/route/$(QUAD).def $(BUILD)/$(TOP)/route/$(TOP).def
+	$(call slvt_check,$(QUAD),$(BUILD)/$(QUAD)/route/$(QUAD).def)
+	$(call slvt_check,$(TOP),$(BUILD)/$(TOP)/route/$(TOP).def)
+
+# Equivalence of the synthesized netlists with the RTL
+QUAD_CLOCKS := $(shell python3 -c 'import json; print(" ".join(c["port"] for c in json.load(open("designs/$(QUAD).json"))["clocks"]))')
+TOP_CLOCKS := $(shell python3 -c 'import json; print(" ".join(c["port"] for c in json.load(open("design.json"))["clocks"]))')
+
+.PHONY: eqcheck eqcheck-quad eqcheck-top
+eqcheck: eqcheck-quad eqcheck-top
+
+eqcheck-quad: $(BUILD)/$(QUAD)/synth/synth.v
+	$(call eqcheck_netlist,$(QUAD),$<,$(BUILD)/$(QUAD)/synth,$(QUAD_CLOCKS),$(SLOW_LIBS))
+
+eqcheck-top: $(BUILD)/$(TOP)/synth/synth.v
+	$(call eqcheck_netlist,$(TOP),$<,$(BUILD)/$(TOP)/synth,$(TOP_CLOCKS),$(SLOW_LIBS) $(SRAM_LIB))
+
+# Place and route
+ifneq ($(wildcard flow/flow.mk),)
+include flow/flow.mk
+else
+.PHONY: place place-quad place-top route route-quad route-top
+place place-quad place-top route route-quad route-top:
+	@echo "place: flow/flow.mk is missing, so nothing can be placed"
+	@exit 1
+endif
+
+# Bench
+# The bench runs in Verilator, as sign-off runs it, and in the four-state
+# simulator. Each run must end on BENCH PASS.
+BENCH_PLUSARGS := $(shell python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))' | tr ' ' '~')
+BENCH_DIR := $(BUILD)/bench/make
+
+.PHONY: bench bench-verilator bench-sim
+bench: bench-verilator bench-sim
+
+$(BENCH_DIR)/verilator/$(BENCH_TOP): $(SIM_MODELS) $(TOP_FILES) $(BENCH_FILES) $(RTL_HEADERS)
+	@echo "bench: building $(BENCH_TOP) in Verilator"
+	@mkdir -p $(@D)
+	@verilator --binary --timing -Wno-fatal -j $(TOOL_THREADS) --timescale $(BENCH_TIMESCALE) $(addprefix -I,$(RTL_INCLUDE)) \
+	  --top-module $(BENCH_TOP) -Mdir $(@D) -o $(BENCH_TOP) \
+	  $(SIM_MODELS) $(TOP_FILES) $(BENCH_FILES) > $(@D).log 2>&1 || { tail -40 $(@D).log; exit 1; }
+
+# $(call bench_verdict,log)
+define bench_verdict
+	if tail -1 $(1) | grep -q '^BENCH PASS' && ! grep -q 'BENCH FAIL' $(1); then \
+	  echo "bench: pass ($(1))"; \
+	else \
+	  echo "bench: FAIL ($(1))"; tail -20 $(1); failed=1; \
+	fi
+endef
+
+bench-verilator: $(BENCH_DIR)/verilator/$(BENCH_TOP)
+	@failed=0; \
+	for words in $(BENCH_PLUSARGS); do \
+	  run=$$(echo "$$words" | tr '~' ' '); \
+	  name=$$(echo "$$words" | tr -d '+' | tr '~' ','); \
+	  echo "bench: Verilator $$run"; \
+	  $< $$run +period_ns=$(CORE_PERIOD_NS) > $(BENCH_DIR)/verilator-$$name.log 2>&1 || true; \
+	  $(call bench_verdict,$(BENCH_DIR)/verilator-$$name.log); \
+	done; \
+	exit $$failed
+
+bench-sim: $(SIM_MODELS) $(TOP_FILES) $(BENCH_FILES)
+	@mkdir -p $(BENCH_DIR)
+	@failed=0; \
+	for words in $(BENCH_PLUSARGS); do \
+	  run=$$(echo "$$words" | tr '~' ' '); \
+	  name=$$(echo "$$words" | tr -d '+' | tr '~' ','); \
+	  echo "bench: simulator $$run"; \
+	  $(SIM_RUN) $(addprefix -I,$(RTL_INCLUDE)) --timescale $(BENCH_TIMESCALE) --top $(BENCH_TOP) --seed 1 \
+	    $(SIM_MODELS) $(TOP_FILES) $(BENCH_FILES) $$run +period_ns=$(CORE_PERIOD_NS) \
+	    > $(BENCH_DIR)/sim-$$name.log 2>&1 || true; \
+	  $(call bench_verdict,$(BENCH_DIR)/sim-$$name.log); \
+	done; \
+	exit $$failed
+
+# Early sign-off on the placed layouts
+.PHONY: early early-quad early-top
+early: early-quad early-top
+
+early-quad: $(BUILD)/$(QUAD)/place/$(QUAD).def
+	$(SIGNOFF) run signoff/$(QUAD).toml --early $<
+
+early-top: $(BUILD)/$(TOP)/place/$(TOP).def
+	$(SIGNOFF) run signoff/$(TOP).toml --early $<
+
+# Floorplan and scan targets of the placed layouts
+.PHONY: check-floorplan
+check-floorplan: $(BUILD)/$(QUAD)/place/$(QUAD).def $(BUILD)/$(TOP)/place/$(TOP).def
+	@script=$$(ls scripts/check_floorplan.* 2>/dev/null | head -1); \
+	if [ -z "$$script" ]; then echo "check-floorplan: scripts/check_floorplan is missing"; exit 1; fi; \
+	case $$script in \
+	  *.tcl) $(PNR_RUN) $$script ;; \
+	  *.py) python3 $$script ;; \
+	  *) $$script ;; \
+	esac
+
+# Sign-off
+# Both levels run whole, the quad first, followed by the project's own
+# checks. Every part runs even when an earlier one fails.
+OWN_CHECKS := check-slvt check-floorplan
+
+.PHONY: signoff
+signoff: all
+	@failed=""; \
+	$(SIGNOFF) run signoff/$(QUAD).toml || failed="$$failed $(QUAD)"; \
+	$(SIGNOFF) run signoff/$(TOP).toml || failed="$$failed $(TOP)"; \
+	for check in $(OWN_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
+	echo "signoff: both levels and the own checks passed"
+
+# Continuous integration
+# Each step is a target. A step that fails counts against the run unless
+# signoff/pending lists it under its own name.
+CI_STEPS := lint \
+  signoff-design \
+  synth-quad synth-top \
+  eqcheck-quad eqcheck-top \
+  place-quad route-quad \
+  place-top route-top \
+  early-quad early-top \
+  check-floorplan check-slvt
+
+.PHONY: signoff-design
+signoff-design:
+	$(SIGNOFF) run signoff/$(QUAD).toml --only lock,design
+	$(SIGNOFF) run signoff/$(TOP).toml --only lock,design,bench
+
+.PHONY: ci
+ci:
+	@passed=0; failed=0; pending=""; \
+	for step in $(CI_STEPS); do \
+	  echo "ci: $$step"; \
+	  listed=$$(awk -v key="$$step" '$$1 == key' signoff/pending 2>/dev/null); \
+	  if $(MAKE) --no-print-directory $$step; then \
+	    passed=$$((passed + 1)); \
+	    if [ -n "$$listed" ]; then echo "ci: $$step passed, so its row in signoff/pending can go"; fi; \
+	  elif [ -n "$$listed" ]; then \
+	    pending="$$pending $$step"; echo "ci: $$step failed as signoff/pending lists"; \
+	  else \
+	    failed=$$((failed + 1)); echo "ci: $$step FAILED"; \
+	  fi; \
+	done; \
+	if [ -n "$$pending" ]; then echo "ci: failed as listed in signoff/pending:$$pending"; fi; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+.PHONY: clean
+clean:
+	rm -rf $(BUILD)/$(QUAD) $(BUILD)/$(TOP) $(BUILD)/kit $(BENCH_DIR)

@@ -1,0 +1,237 @@
+# Hankora-PCS top level constraints
+
+# Mode
+# The flow runs pcie, whose periods and port budgets are the tighter ones.
+if {[info exists ::SIGNOFF_MODE]} {
+  set mode $::SIGNOFF_MODE
+} elseif {[info exists ::env(SIGNOFF_MODE)]} {
+  set mode $::env(SIGNOFF_MODE)
+} else {
+  set mode pcie
+}
+if {$mode ni {pcie kr shift}} {
+  error "SIGNOFF_MODE must be pcie, kr or shift, not $mode"
+}
+set tree_built [expr {[info exists ::clock_tree_built] && $::clock_tree_built}]
+
+source /opt/signoff/sdc.tcl
+
+# Periods in ps, the time unit of the ASAP7 libraries
+set core_period 740.7
+set pcie_period 1000.0
+set kr_period 1551.5
+set scan_period 5000.0
+set hold_uncertainty 8.0
+set quads {0 1 2 3}
+
+# Take 3% of a period, rounded up to 0.1 ps
+proc setup_uncertainty {period} {
+  expr {ceil($period * 0.03 * 10.0) / 10.0}
+}
+
+# Count the lanes of each quad from the PHY ports
+set lane_count 0
+while {[llength [get_ports -quiet phy_rx_data_$lane_count]]} {
+  incr lane_count
+}
+set lanes_per_quad [expr {$lane_count / [llength $quads]}]
+
+# clk_core and clk_cfg
+if {$mode ne "shift"} {
+  create_clock -name clk_core -period $core_period [get_ports clk_core]
+  set_clock_uncertainty -setup [setup_uncertainty $core_period] [get_clocks clk_core]
+  set_clock_uncertainty -hold $hold_uncertainty [get_clocks clk_core]
+
+  # divide-by-2 register on the clk_core trunk, defined on its output buffer
+  create_generated_clock -name clk_cfg -source [get_ports clk_core] -divide_by 2 [get_pins u_clk_div.u_buffer/Y]
+  set_clock_uncertainty -setup [setup_uncertainty [expr {2 * $core_period}]] [get_clocks clk_cfg]
+  set_clock_uncertainty -hold $hold_uncertainty [get_clocks clk_cfg]
+
+  # clk_cfg forwarded to the AXI4-Lite master
+  create_generated_clock -name clk_cfg_out -source [get_pins u_clk_div.u_buffer/Y] -master_clock clk_cfg -divide_by 1 [get_ports clk_cfg_out]
+}
+
+# PHY clocks, one pair for each quad
+if {$mode ne "shift"} {
+  foreach quad $quads {
+    create_clock -name pma_pcie_$quad -period $pcie_period [get_ports pma_pcie_$quad]
+    set_clock_uncertainty -setup [setup_uncertainty $pcie_period] [get_clocks pma_pcie_$quad]
+    set_clock_uncertainty -hold $hold_uncertainty [get_clocks pma_pcie_$quad]
+
+    create_clock -name pma_kr_$quad -period $kr_period [get_ports pma_kr_$quad]
+    set_clock_uncertainty -setup [setup_uncertainty $kr_period] [get_clocks pma_kr_$quad]
+    set_clock_uncertainty -hold $hold_uncertainty [get_clocks pma_kr_$quad]
+  }
+}
+
+# scan_clk
+if {$mode eq "shift"} {
+  create_clock -name scan_clk -period $scan_period [get_ports scan_clk]
+  set_clock_uncertainty -setup [setup_uncertainty $scan_period] [get_clocks scan_clk]
+  set_clock_uncertainty -hold $hold_uncertainty [get_clocks scan_clk]
+
+  # scan_clk leaves on clk_cfg_out through the clk_cfg root mux in shift
+  create_generated_clock -name clk_cfg_out -source [get_ports scan_clk] -divide_by 1 [get_ports clk_cfg_out]
+}
+
+if {$tree_built} {
+  set_propagated_clock [all_clocks]
+}
+
+# Test mode pins
+if {$mode eq "shift"} {
+  # shift: the root muxes take scan_clk and the scan inputs are selected
+  set_case_analysis 1 [get_ports scan_mode]
+  set_case_analysis 1 [get_ports scan_en]
+  # the tester stops the PHY clocks while it shifts
+  set_case_analysis 0 [get_ports {pma_pcie_* pma_kr_*}]
+} else {
+  # functional modes: the test logic is idle
+  set_case_analysis 0 [get_ports scan_mode]
+  set_case_analysis 0 [get_ports scan_en]
+  # scan_clk rests low outside shift
+  set_case_analysis 0 [get_ports scan_clk]
+}
+
+# Quad internals for flat timing
+# The quads are hard macros here, so these pins exist only where the quad
+# netlists are linked in for flat timing. The legs and crossings are then
+# held as in the quad's own constraints.
+set flat_quads {}
+foreach quad $quads {
+  if {[llength [get_pins -quiet u_quad_$quad/u_rate_switch.u_gate_pcie/GCLK]]} {
+    lappend flat_quads $quad
+  }
+}
+foreach quad $flat_quads {
+  set gate_pcie [get_pins u_quad_$quad/u_rate_switch.u_gate_pcie/GCLK]
+  set gate_kr [get_pins u_quad_$quad/u_rate_switch.u_gate_kr/GCLK]
+  set gate_scan [get_pins u_quad_$quad/u_rate_switch.u_gate_scan/GCLK]
+  switch $mode {
+    pcie {
+      # pcie: the KR and scan legs are off
+      set_case_analysis 0 [concat $gate_kr $gate_scan]
+    }
+    kr {
+      # kr: the PCIe and scan legs are off
+      set_case_analysis 0 [concat $gate_pcie $gate_scan]
+    }
+    shift {
+      # shift: both PHY legs are off
+      set_case_analysis 0 [concat $gate_pcie $gate_kr]
+    }
+  }
+  if {$mode eq "shift"} continue
+  set pcie [get_clocks pma_pcie_$quad]
+  set kr [get_clocks pma_kr_$quad]
+  set core [get_clocks clk_core]
+  # FIFO pointers into and out of the quad's rate clock, as in the quad
+  set_max_delay -ignore_clock_latency -from [concat $pcie $kr] -to $core $core_period
+  # unrelated clocks, no hold check
+  set_false_path -hold -from [concat $pcie $kr] -to $core
+  # FIFO pointers from clk_core into the quad's rate clock, as in the quad
+  set_max_delay -ignore_clock_latency -from $core -to [concat $pcie $kr] $core_period
+  # unrelated clocks, no hold check
+  set_false_path -hold -from $core -to [concat $pcie $kr]
+}
+
+# Drive, load (fF) and derates
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 4.0 [all_outputs]
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
+# the lane SRAM has a typical view only, so it takes 10%
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram7_128x64]
+set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram7_128x64]
+
+# Port groups
+set core_inputs [get_ports {core_tx_data_* core_tx_header_* core_tx_start_* core_tx_valid_*}]
+set core_outputs [get_ports {core_rx_* core_tx_ready_*}]
+set axi_inputs [get_ports -filter "direction == input" s_axi_*]
+set axi_outputs [get_ports -filter "direction == output" s_axi_*]
+set scan_inputs [get_ports scan_in_*]
+set scan_outputs [get_ports scan_out_*]
+set reset_inputs [get_ports {rst_core_n rst_pma_n_*}]
+
+# Test interface
+# In shift every port that carries data is timed against scan_clk with a
+# fifth of its period on each side. Outside shift the scan ports take the
+# budgets of the core lane words, although nothing reads them there.
+if {$mode eq "shift"} {
+  set outside [at_mean_arrival scan_clk]
+  set shift_budget [expr {0.2 * $scan_period}]
+  set data_inputs [concat [get_ports phy_rx_data_*] $core_inputs $axi_inputs $scan_inputs]
+  set data_outputs [concat [get_ports phy_tx_data_*] $core_outputs $axi_outputs $scan_outputs]
+  set_input_delay {*}$outside -max $shift_budget $data_inputs
+  set_input_delay {*}$outside -min 0.0 $data_inputs
+  set_output_delay {*}$outside -max $shift_budget $data_outputs
+  set_output_delay {*}$outside -min 0.0 $data_outputs
+}
+
+# PHY interface, on the word clock of each lane's quad
+if {$mode ne "shift"} {
+  if {$mode eq "pcie"} {
+    set phy_budget 350.0
+  } else {
+    set phy_budget 543.0
+  }
+  foreach quad $quads {
+    set outside [at_mean_arrival pma_${mode}_$quad]
+    set phy_inputs {}
+    set phy_outputs {}
+    for {set lane [expr {$quad * $lanes_per_quad}]} {$lane < ($quad + 1) * $lanes_per_quad} {incr lane} {
+      lappend phy_inputs {*}[get_ports phy_rx_data_$lane]
+      lappend phy_outputs {*}[get_ports phy_tx_data_$lane]
+    }
+    set_input_delay {*}$outside -max $phy_budget $phy_inputs
+    set_input_delay {*}$outside -min 0.0 $phy_inputs
+    set_output_delay {*}$outside -max $phy_budget $phy_outputs
+    set_output_delay {*}$outside -min 0.0 $phy_outputs
+  }
+}
+
+# Core lane words
+if {$mode ne "shift"} {
+  set outside [at_mean_arrival clk_core]
+  set_input_delay {*}$outside -max 370.0 [concat $core_inputs $scan_inputs]
+  set_input_delay {*}$outside -min 0.0 [concat $core_inputs $scan_inputs]
+  set_output_delay {*}$outside -max 370.0 [concat $core_outputs $scan_outputs]
+  set_output_delay {*}$outside -min 0.0 [concat $core_outputs $scan_outputs]
+}
+
+# AXI4-Lite, on clk_cfg as forwarded to the master
+if {$mode ne "shift"} {
+  set outside [at_mean_arrival clk_cfg]
+  set_input_delay {*}$outside -max 815.0 $axi_inputs
+  set_input_delay {*}$outside -min 0.0 $axi_inputs
+  set_output_delay {*}$outside -max 815.0 $axi_outputs
+  set_output_delay {*}$outside -min 0.0 $axi_outputs
+}
+
+# Asynchronous resets
+# The resets are asserted at any time and released through synchronizers,
+# so their paths are bounded to one clk_core period and carry no hold check.
+set_max_delay -ignore_clock_latency -from $reset_inputs $core_period
+# released through synchronizers, so no hold check
+set_false_path -hold -from $reset_inputs
+
+# PHY clocks of one quad
+# The quad's timing view carries both PHY clocks at its PHY pins, while its
+# rate switch passes only one of them, so no word ever goes from one to the
+# other. Such paths of the view are bounded like any crossing.
+if {$mode ne "shift"} {
+  foreach quad $quads {
+    set pcie [get_clocks pma_pcie_$quad]
+    set kr [get_clocks pma_kr_$quad]
+    # PCIe words into the view's KR checks, never used together
+    set_max_delay -ignore_clock_latency -from $pcie -to $kr $pcie_period
+    # unrelated clocks, no hold check
+    set_false_path -hold -from $pcie -to $kr
+    # KR words into the view's PCIe checks, never used together
+    set_max_delay -ignore_clock_latency -from $kr -to $pcie $pcie_period
+    # unrelated clocks, no hold check
+    set_false_path -hold -from $kr -to $pcie
+  }
+}

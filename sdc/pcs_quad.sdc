@@ -1,0 +1,202 @@
+# Quad partition constraints
+
+# Mode
+# The flow runs pcie, whose periods and port budgets are the tighter ones.
+# The timing views that the top reads come from abstract, in which both PHY
+# legs are live.
+if {[info exists ::SIGNOFF_MODE]} {
+  set mode $::SIGNOFF_MODE
+} elseif {[info exists ::env(SIGNOFF_MODE)]} {
+  set mode $::env(SIGNOFF_MODE)
+} else {
+  set mode pcie
+}
+if {$mode ni {pcie kr shift abstract}} {
+  error "SIGNOFF_MODE must be pcie, kr, shift or abstract, not $mode"
+}
+set tree_built [expr {[info exists ::clock_tree_built] && $::clock_tree_built}]
+
+source /opt/signoff/sdc.tcl
+
+# Periods in ps, the time unit of the ASAP7 libraries
+set core_period 740.7
+set pcie_period 1000.0
+set kr_period 1551.5
+set scan_period 5000.0
+set hold_uncertainty 8.0
+
+# Take 3% of a period, rounded up to 0.1 ps
+proc setup_uncertainty {period} {
+  expr {ceil($period * 0.03 * 10.0) / 10.0}
+}
+
+# Clocks
+if {$mode eq "shift"} {
+  # The top drives scan_clk into the clk_core pin in shift, so both pins
+  # carry the one test clock.
+  create_clock -name scan_clk -period $scan_period [get_ports {scan_clk clk_core}]
+  set_clock_uncertainty -setup [setup_uncertainty $scan_period] [get_clocks scan_clk]
+  set_clock_uncertainty -hold $hold_uncertainty [get_clocks scan_clk]
+} else {
+  create_clock -name clk_core -period $core_period [get_ports clk_core]
+  set_clock_uncertainty -setup [setup_uncertainty $core_period] [get_clocks clk_core]
+  set_clock_uncertainty -hold $hold_uncertainty [get_clocks clk_core]
+
+  create_clock -name pma_pcie -period $pcie_period [get_ports pma_pcie]
+  set_clock_uncertainty -setup [setup_uncertainty $pcie_period] [get_clocks pma_pcie]
+  set_clock_uncertainty -hold $hold_uncertainty [get_clocks pma_pcie]
+
+  create_clock -name pma_kr -period $kr_period [get_ports pma_kr]
+  set_clock_uncertainty -setup [setup_uncertainty $kr_period] [get_clocks pma_kr]
+  set_clock_uncertainty -hold $hold_uncertainty [get_clocks pma_kr]
+}
+if {$tree_built} {
+  set_propagated_clock [all_clocks]
+}
+
+# Test mode pins
+if {$mode eq "shift"} {
+  # shift: the scan leg and scan inputs are selected
+  set_case_analysis 1 [get_ports scan_mode]
+  set_case_analysis 1 [get_ports scan_en]
+  # the tester stops both PHY clocks while it shifts
+  set_case_analysis 0 [get_ports {pma_pcie pma_kr}]
+} else {
+  # functional modes: the test logic is idle
+  set_case_analysis 0 [get_ports scan_mode]
+  set_case_analysis 0 [get_ports scan_en]
+  # scan_clk rests low outside shift
+  set_case_analysis 0 [get_ports scan_clk]
+}
+
+# Rate switch legs
+# A gate that is held enabled still passes no edge in the timer, so each
+# mode holds the outputs of the legs that it does not use.
+switch $mode {
+  abstract {
+    # abstract: only the scan leg is off
+    set_case_analysis 0 [get_pins u_rate_switch.u_gate_scan/GCLK]
+    # the switch passes one PHY clock at a time, never both
+    set_clock_groups -physically_exclusive -group [get_clocks pma_pcie] -group [get_clocks pma_kr]
+  }
+  pcie {
+    # pcie: the KR and scan legs are off
+    set_case_analysis 0 [get_pins u_rate_switch.u_gate_kr/GCLK]
+    set_case_analysis 0 [get_pins u_rate_switch.u_gate_scan/GCLK]
+  }
+  kr {
+    # kr: the PCIe and scan legs are off
+    set_case_analysis 0 [get_pins u_rate_switch.u_gate_pcie/GCLK]
+    set_case_analysis 0 [get_pins u_rate_switch.u_gate_scan/GCLK]
+  }
+  shift {
+    # shift: both PHY legs are off
+    set_case_analysis 0 [get_pins u_rate_switch.u_gate_pcie/GCLK]
+    set_case_analysis 0 [get_pins u_rate_switch.u_gate_kr/GCLK]
+  }
+}
+
+# Drive, load (fF) and derates
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 4.0 [all_outputs]
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
+
+# Port groups
+set phy_inputs [get_ports phy_rx_data_*]
+set phy_outputs [get_ports phy_tx_data_*]
+set core_inputs [get_ports {core_tx_data_* core_tx_header_* core_tx_start_* core_tx_valid_* core_rst_n rate_kr tx_enable* tx_seed_index*}]
+set core_outputs [get_ports {core_rx_* core_tx_ready_* rate_is_kr rate_busy block_lock*}]
+set scan_inputs [get_ports scan_in_*]
+set scan_outputs [get_ports scan_out_*]
+set reset_input [get_ports rst_pma_n]
+
+# Test interface
+# In shift every port that carries data is timed against scan_clk with a
+# fifth of its period on each side.
+if {$mode eq "shift"} {
+  set outside [at_mean_arrival scan_clk]
+  set shift_budget [expr {0.2 * $scan_period}]
+  set data_inputs [concat $phy_inputs $core_inputs $scan_inputs]
+  set data_outputs [concat $phy_outputs $core_outputs $scan_outputs]
+  set_input_delay {*}$outside -max $shift_budget $data_inputs
+  set_input_delay {*}$outside -min 0.0 $data_inputs
+  set_output_delay {*}$outside -max $shift_budget $data_outputs
+  set_output_delay {*}$outside -min 0.0 $data_outputs
+}
+
+# PHY interface
+if {$mode in {pcie abstract}} {
+  set outside [at_mean_arrival pma_pcie]
+  set_input_delay {*}$outside -max 350.0 $phy_inputs
+  set_input_delay {*}$outside -min 0.0 $phy_inputs
+  set_output_delay {*}$outside -max 350.0 $phy_outputs
+  set_output_delay {*}$outside -min 0.0 $phy_outputs
+}
+if {$mode in {kr abstract}} {
+  set outside [at_mean_arrival pma_kr]
+  set_input_delay {*}$outside -max 543.0 -add_delay $phy_inputs
+  set_input_delay {*}$outside -min 0.0 -add_delay $phy_inputs
+  set_output_delay {*}$outside -max 543.0 -add_delay $phy_outputs
+  set_output_delay {*}$outside -min 0.0 -add_delay $phy_outputs
+}
+
+# Core interface toward the top
+# Every clk_core port is registered at the north edge of the quad and meets
+# a register in the first row of the top band. Of the period T = 740.7 ps,
+# the setup uncertainty U = 22.3 ps and the allowed skew S = 120 ps between
+# the two levels leave T - U - S = 598.4 ps. The launching side takes
+# L = 250 ps (clock to output and the short wire to its pin) and the
+# capturing side the other 348.4 ps. An input therefore arrives L + S =
+# 370 ps after the mean clock, and an output must leave room for
+# S + 348.4 = 468.4 ps. Hold at the boundary is closed at the top, which
+# owns the wires on both sides of the pins and sees the real skew. The scan
+# ports take the same budgets outside shift, where nothing reads them.
+if {$mode ne "shift"} {
+  set launch_share 250.0
+  set level_skew 120.0
+  set capture_share [expr {$core_period - [setup_uncertainty $core_period] - $level_skew - $launch_share}]
+  set outside [at_mean_arrival clk_core]
+  set boundary_inputs [concat $core_inputs $scan_inputs]
+  set boundary_outputs [concat $core_outputs $scan_outputs]
+  set_input_delay {*}$outside -max [expr {$launch_share + $level_skew}] $boundary_inputs
+  set_input_delay {*}$outside -min 0.0 $boundary_inputs
+  set_output_delay {*}$outside -max [expr {$level_skew + $capture_share}] $boundary_outputs
+  set_output_delay {*}$outside -min 0.0 $boundary_outputs
+}
+
+# Asynchronous reset
+# rst_pma_n is asserted at any time and released through synchronizers, so
+# its paths are bounded to one clk_core period and carry no hold check.
+# core_rst_n comes synchronized from the top and is timed with the core
+# interface.
+set_max_delay -ignore_clock_latency -from $reset_input $core_period
+# released through synchronizers, so no hold check
+set_false_path -hold -from $reset_input
+
+# Clock domain crossings
+# The PHY clocks are asynchronous to clk_core. Every crossing is a Gray
+# pointer, an enable or a quasi-static setting into a synchronizer, so
+# each path is bounded by the shorter of the two periods, which keeps the
+# bits of a pointer within one cycle of the capturing clock. Hold between
+# unrelated clocks has no meaning.
+if {$mode ne "shift"} {
+  # FIFO pointers and switch enables, clk_core to pma_pcie
+  set_max_delay -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks pma_pcie] $core_period
+  # unrelated clocks, no hold check
+  set_false_path -hold -from [get_clocks clk_core] -to [get_clocks pma_pcie]
+  # FIFO pointers and switch enables, pma_pcie to clk_core
+  set_max_delay -ignore_clock_latency -from [get_clocks pma_pcie] -to [get_clocks clk_core] $core_period
+  # unrelated clocks, no hold check
+  set_false_path -hold -from [get_clocks pma_pcie] -to [get_clocks clk_core]
+  # FIFO pointers and switch enables, clk_core to pma_kr
+  set_max_delay -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks pma_kr] $core_period
+  # unrelated clocks, no hold check
+  set_false_path -hold -from [get_clocks clk_core] -to [get_clocks pma_kr]
+  # FIFO pointers and switch enables, pma_kr to clk_core
+  set_max_delay -ignore_clock_latency -from [get_clocks pma_kr] -to [get_clocks clk_core] $core_period
+  # unrelated clocks, no hold check
+  set_false_path -hold -from [get_clocks pma_kr] -to [get_clocks clk_core]
+}

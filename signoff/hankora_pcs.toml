@@ -1,0 +1,80 @@
+# Hankora-PCS top level sign-off
+include = "signoff/hankora_pcs.limits.toml"
+design = "design.json"
+patience = 3
+
+[files]
+synth = "build/hankora_pcs/synth/synth.v"
+def = "build/hankora_pcs/final/hankora_pcs.def"
+gds = "build/hankora_pcs/final/hankora_pcs.gds"
+
+# Modes, all from one constraints file that reads SIGNOFF_MODE
+[[mode]]
+name = "pcie"
+sdc = ["sdc/hankora_pcs.sdc"]
+
+[[mode]]
+name = "kr"
+sdc = ["sdc/hankora_pcs.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["sdc/hankora_pcs.sdc"]
+
+# Lane SRAM, with the project's own model
+[[macro]]
+name = "fakeram7_128x64"
+model = ["sim/fakeram7_128x64.sv"]
+
+# Quad partition, hardened once and placed four times
+[[macro]]
+name = "pcs_quad"
+lef = "build/pcs_quad/abstract/pcs_quad.lef"
+gds = "build/pcs_quad/final/pcs_quad.gds"
+lib = { slow = "build/pcs_quad/abstract/pcs_quad.lib", typical = "build/pcs_quad/abstract/pcs_quad_typical.lib", fast = "build/pcs_quad/abstract/pcs_quad_fast.lib" }
+
+# Port budgets beyond the specification's
+# Scan ports outside shift, with the core lane words
+[[timing.port]]
+name = "scan_*"
+modes = ["pcie", "kr"]
+input_ns = [0.0, 0.370]
+output_ns = [0.0, 0.370]
+
+# Every data port in shift, at a fifth of the scan_clk period
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 1.0]
+output_ns = [0.0, 1.0]
+
+# Drive and load of every port
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
+# Scan
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the registers are swapped for scan registers after the floorplan and stitched by place after the first global placement"
+
+# Clock domain crossings
+# Those inside the quads stand in the quad's own configuration.
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n"]
+reason = "asynchronous reset assertion, released through the reset synchronizer of each clock"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_pma_n_*"]
+reason = "asynchronous reset of a quad, which passes straight to the quad's pin and is released by the quad's own synchronizers, checked at that level"
+
+[[crossing]]
+scheme = "other"
+modes = ["pcie", "kr"]
+from = ["scan_in_*", "u_quad_*.scan_out_*"]
+reason = "scan chain data, which only moves in shift, where scan_clk clocks every chain of both levels"

@@ -1,0 +1,117 @@
+# Quad partition sign-off
+include = "signoff/pcs_quad.limits.toml"
+design = "designs/pcs_quad.json"
+patience = 3
+
+[files]
+synth = "build/pcs_quad/synth/synth.v"
+def = "build/pcs_quad/final/pcs_quad.def"
+gds = "build/pcs_quad/final/pcs_quad.gds"
+
+# Modes, all from one constraints file that reads SIGNOFF_MODE
+[[mode]]
+name = "pcie"
+sdc = ["sdc/pcs_quad.sdc"]
+
+[[mode]]
+name = "kr"
+sdc = ["sdc/pcs_quad.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["sdc/pcs_quad.sdc"]
+
+# Port budgets of the quad, which the top level does not lock
+# PHY words, by rate
+[[timing.port]]
+name = "phy_*"
+modes = ["pcie"]
+input_ns = [0.0, 0.350]
+output_ns = [0.0, 0.350]
+
+[[timing.port]]
+name = "phy_*"
+modes = ["kr"]
+input_ns = [0.0, 0.543]
+output_ns = [0.0, 0.543]
+
+# clk_core ports toward the top, registered at the north edge (see the
+# derivation in the constraints)
+[[timing.port]]
+name = "core_*"
+modes = ["pcie", "kr"]
+input_ns = [0.0, 0.370]
+output_ns = [0.0, 0.4684]
+
+[[timing.port]]
+name = "rate_*"
+modes = ["pcie", "kr"]
+input_ns = [0.0, 0.370]
+output_ns = [0.0, 0.4684]
+
+[[timing.port]]
+name = "tx_*"
+modes = ["pcie", "kr"]
+input_ns = [0.0, 0.370]
+
+[[timing.port]]
+name = "block_lock*"
+modes = ["pcie", "kr"]
+output_ns = [0.0, 0.4684]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["pcie", "kr"]
+input_ns = [0.0, 0.370]
+output_ns = [0.0, 0.4684]
+
+# Every data port in shift, at a fifth of the scan_clk period
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 1.0]
+output_ns = [0.0, 1.0]
+
+# Drive and load of every port
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
+# Scan
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the registers are swapped for scan registers after the floorplan and stitched by place after the first global placement"
+
+# Clock domain crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["g_lane[*].u_rx_fifo.u_write_pointer.gray", "g_lane[*].u_rx_fifo.u_read_pointer.gray", "g_lane[*].u_tx_fifo.u_write_pointer.gray", "g_lane[*].u_tx_fifo.u_read_pointer.gray"]
+reason = "Gray-coded FIFO pointers, one bit changing a word, into two-stage synchronizers on the reading clock"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_rate_control.pcie_enable", "u_rate_control.kr_enable", "u_rate_switch.u_sync_pcie_enable.stage2", "u_rate_switch.u_sync_kr_enable.stage2"]
+reason = "rate switch enables into the leg synchronizers on the raw PHY clocks, and their synchronized values back into clk_core"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["tx_enable_in", "g_lane[*].u_rx_lane.block_lock"]
+reason = "lane start enables into the rate clock and block lock into clk_core, each a level that holds for many cycles"
+
+[[crossing]]
+scheme = "qualified"
+from = ["g_lane[*].u_rx_fifo.g_entry[*].entry", "g_lane[*].u_tx_fifo.g_entry[*].entry"]
+reason = "FIFO words, read only once the synchronized write pointer shows them written"
+
+[[crossing]]
+scheme = "static"
+from = ["u_rate_control.rate_is_kr", "tx_seed_index_in"]
+reason = "rate and seed settings, which change only while both legs are off or the lanes are cleared, ahead of the start bit's synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_pma_n", "u_reset.rate_release", "u_reset.u_rst_rate.stage2"]
+reason = "asynchronous reset assertion, released through the reset synchronizers of each clock"
