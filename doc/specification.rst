@@ -162,7 +162,9 @@ the following bit. While locked, the lane reads a header and then:
 - after ``2'b00`` or ``2'b11``, block lock is lost and the lane hunts again.
 
 A SKP with symbols other than ``8'hAA`` before SKP_END, or with no SKP_END by
-symbol 20, also drops block lock. Every EIEOS received while locked must
+symbol 20, also drops block lock, and no word of a block with an invalid
+header leaves. The EIEOS on which lock is taken is passed on as two words, so
+that the receive descrambler is seeded after every relock. Every EIEOS received while locked must
 arrive on the lane's current block boundary; it is passed on as an ordinary
 ordered set.
 
@@ -209,8 +211,12 @@ removed, equals the syndrome of the PN-2112 sequence itself for a code word
 (the constant ``S_PN``). A lane hunts for FEC block lock by testing the 2112
 bits that start at each of the 16 bit offsets of one PHY word against
 ``S_PN``. When no offset matches, it tries the next PHY word as the start.
-It takes lock after four consecutive good blocks at one offset and loses it
-after 8 consecutive bad blocks.
+It takes lock after four consecutive good blocks at one offset (the first
+match counts as the first good block; the lowest offset wins a tie) and loses
+it after 8 consecutive bad blocks. A failed test or a loss of lock restarts
+the hunt one PHY word later, so a relock on an unchanged stream takes 132
+blocks plus 4. The first block delivered is the one after the fourth good
+block, and every block whose first word has left is delivered whole.
 
 The quad passes the premultiplied syndrome ``S0 = x^40886 s(x) mod g(x)``
 (bit ``k`` is the coefficient of ``x^k``) beside the block's last word. The

@@ -1,9 +1,14 @@
-# Partition abstract and timing view
+# Partition abstract and timing views
 
 source [file join [file dirname [info script]] setup.tcl]
 set stage abstract
 set source_stage $::env(ABSTRACT_SOURCE)
+set corner $::env(ABSTRACT_CORNER)
 file mkdir $build_dir/$level/$stage
+
+# Time both PHY legs, with the scan leg off
+set sdc_mode abstract
+set sdc_corner $corner
 
 # Drop set_driving_cell, which the timing view would count into every arc
 set model_sdc $build_dir/$level/$stage/model.sdc
@@ -25,7 +30,10 @@ close $input
 close $output
 set sdc_file $model_sdc
 
-# Load the layout at the slow corner alone, with its tree if it has one
+# Load the layout with this corner's libraries alone, since a view written
+# with several corners loaded takes the slow clock-to-output
+set library_folders {slow LIB_DIR typical TYPICAL_LIB_DIR fast FAST_LIB_DIR}
+set ::env(LIB_DIR) $::env([dict get $library_folders $corner])
 if {$source_stage in {cts route}} {
     set ::clock_tree_built 1
 }
@@ -37,7 +45,13 @@ if {$source_stage eq "route"} {
     estimate_parasitics -placement
 }
 
-# Write the abstract and the slow-corner timing view
-write_abstract_lef -bloat_occupied_layers [stage_file $stage lef]
-write_timing_model -library_name ${level}_slow [stage_file $stage lib]
-puts "abstract: wrote [stage_file $stage lef] and [stage_file $stage lib] from the $source_stage stage"
+# Write the abstract once, with the slow view
+if {$corner eq "slow"} {
+    write_abstract_lef -bloat_occupied_layers [stage_file $stage lef]
+    puts "abstract: wrote [stage_file $stage lef] from the $source_stage stage"
+    set view [stage_file $stage lib]
+} else {
+    set view $build_dir/$level/$stage/${level}_$corner.lib
+}
+write_timing_model -library_name ${level}_$corner $view
+puts "abstract: wrote the $corner view $view from the $source_stage stage"

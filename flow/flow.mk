@@ -23,7 +23,9 @@ $(BUILD)/$(1)/$(2)/$(1).def: $(BUILD)/$(1)/$(2)/$(1).odb
 	@test -s $$@
 endef
 
-QUAD_ABSTRACT := $(BUILD)/$(QUAD)/abstract/$(QUAD).lef $(BUILD)/$(QUAD)/abstract/$(QUAD).lib
+QUAD_ABSTRACT_DIR := $(BUILD)/$(QUAD)/abstract
+QUAD_ABSTRACT := $(QUAD_ABSTRACT_DIR)/$(QUAD).lef $(QUAD_ABSTRACT_DIR)/$(QUAD).lib \
+  $(QUAD_ABSTRACT_DIR)/$(QUAD)_typical.lib $(QUAD_ABSTRACT_DIR)/$(QUAD)_fast.lib
 
 $(eval $(call flow_stage,$(QUAD),scan_swap,$(BUILD)/$(QUAD)/synth/synth.v))
 $(eval $(call flow_stage,$(TOP),scan_swap,$(BUILD)/$(TOP)/synth/synth.v $(QUAD_ABSTRACT)))
@@ -36,17 +38,31 @@ $(foreach level,$(QUAD) $(TOP), \
   $(eval $(call flow_stage,$(level),cts,$(BUILD)/$(level)/place/$(level).odb)) \
   $(eval $(call flow_stage,$(level),route,$(BUILD)/$(level)/cts/$(level).odb)))
 
-# Quad abstract and slow-corner timing view, for the top
-$(BUILD)/$(QUAD)/abstract/inputs.sha: FORCE
+# Quad abstract and timing views, one session a corner
+$(QUAD_ABSTRACT_DIR)/inputs.sha: FORCE
 	$(call refresh_hash,flow/abstract.tcl $(FLOW_COMMON) flow/settings/$(QUAD).tcl sdc/$(QUAD).sdc,$(TOOL_VERSIONS) $(QUAD_SOURCE_STAGE))
 
-$(BUILD)/$(QUAD)/abstract/$(QUAD).lef: $(BUILD)/$(QUAD)/$(QUAD_SOURCE_STAGE)/$(QUAD).odb $(BUILD)/$(QUAD)/abstract/inputs.sha | $(SLOW_LIBS)
-	@echo "flow: $(QUAD) abstract from $(QUAD_SOURCE_STAGE)"
-	LEVEL=$(QUAD) BUILD_DIR=$(BUILD) NUM_CORES=$(PNR_THREADS) PNR_HOOKS=$(PNR_HOOKS) ABSTRACT_SOURCE=$(QUAD_SOURCE_STAGE) \
-	  $(PNR_STAGE_RUN) flow/abstract.tcl 2>&1 | tee $(BUILD)/$(QUAD)/abstract/abstract.log
+# $(call abstract_session,corner)
+define abstract_session
+	@echo "flow: $(QUAD) $(1) view from $(QUAD_SOURCE_STAGE)"
+	LEVEL=$(QUAD) BUILD_DIR=$(BUILD) NUM_CORES=$(PNR_THREADS) PNR_HOOKS=$(PNR_HOOKS) \
+	  ABSTRACT_SOURCE=$(QUAD_SOURCE_STAGE) ABSTRACT_CORNER=$(1) \
+	  $(PNR_STAGE_RUN) flow/abstract.tcl 2>&1 | tee $(QUAD_ABSTRACT_DIR)/abstract_$(1).log
+endef
+
+$(QUAD_ABSTRACT_DIR)/$(QUAD).lef: $(BUILD)/$(QUAD)/$(QUAD_SOURCE_STAGE)/$(QUAD).odb $(QUAD_ABSTRACT_DIR)/inputs.sha | $(SLOW_LIBS)
+	$(call abstract_session,slow)
 	@test -s $@
 
-$(BUILD)/$(QUAD)/abstract/$(QUAD).lib: $(BUILD)/$(QUAD)/abstract/$(QUAD).lef
+$(QUAD_ABSTRACT_DIR)/$(QUAD).lib: $(QUAD_ABSTRACT_DIR)/$(QUAD).lef
+	@test -s $@
+
+$(QUAD_ABSTRACT_DIR)/$(QUAD)_typical.lib: $(QUAD_ABSTRACT_DIR)/$(QUAD).lef | $(TYPICAL_LIBS)
+	$(call abstract_session,typical)
+	@test -s $@
+
+$(QUAD_ABSTRACT_DIR)/$(QUAD)_fast.lib: $(QUAD_ABSTRACT_DIR)/$(QUAD).lef | $(FAST_LIBS)
+	$(call abstract_session,fast)
 	@test -s $@
 
 .PHONY: place place-quad place-top route route-quad route-top abstract-quad

@@ -31,10 +31,13 @@ proc read_libraries {} {
 }
 
 proc read_constraints {} {
+    if {![info exists ::sdc_corner]} {
+        set ::sdc_corner slow
+    }
     set ::env(SIGNOFF_MODE) $::sdc_mode
-    set ::env(SIGNOFF_CORNER) slow
+    set ::env(SIGNOFF_CORNER) $::sdc_corner
     set ::SIGNOFF_MODE $::sdc_mode
-    set ::SIGNOFF_CORNER slow
+    set ::SIGNOFF_CORNER $::sdc_corner
     if {![info exists ::clock_tree_built]} {
         set ::clock_tree_built 0
     }

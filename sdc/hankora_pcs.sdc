@@ -157,8 +157,7 @@ set reset_inputs [get_ports {rst_core_n rst_pma_n_*}]
 
 # Test interface
 # In shift every port that carries data is timed against scan_clk with a
-# fifth of its period on each side. Outside shift the scan ports take the
-# budgets of the core lane words, although nothing reads them there.
+# fifth of its period on each side.
 if {$mode eq "shift"} {
   set outside [at_mean_arrival scan_clk]
   set shift_budget [expr {0.2 * $scan_period}]
@@ -195,10 +194,20 @@ if {$mode ne "shift"} {
 # Core lane words
 if {$mode ne "shift"} {
   set outside [at_mean_arrival clk_core]
-  set_input_delay {*}$outside -max 370.0 [concat $core_inputs $scan_inputs]
-  set_input_delay {*}$outside -min 0.0 [concat $core_inputs $scan_inputs]
-  set_output_delay {*}$outside -max 370.0 [concat $core_outputs $scan_outputs]
-  set_output_delay {*}$outside -min 0.0 [concat $core_outputs $scan_outputs]
+  set_input_delay {*}$outside -max 370.0 $core_inputs
+  set_input_delay {*}$outside -min 0.0 $core_inputs
+  set_output_delay {*}$outside -max 370.0 $core_outputs
+  set_output_delay {*}$outside -min 0.0 $core_outputs
+}
+
+# Scan ports outside shift
+# With scan_en and scan_mode held low no register takes its scan input, so
+# these ports carry nothing and get no clock. A clk_core delay on them was
+# timed through the quad views against the PHY clocks of the chains that
+# they feed. Bound them to one clk_core period to keep their wires short.
+if {$mode ne "shift"} {
+  set_max_delay $core_period -from $scan_inputs
+  set_max_delay $core_period -to $scan_outputs
 }
 
 # AXI4-Lite, on clk_cfg as forwarded to the master

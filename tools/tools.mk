@@ -25,6 +25,9 @@ SYNTH_LINT = $(SYNTH) lint --rules chip --threads $(TOOL_THREADS) --ours sim/kit
 # Place and route, a Tcl script at a time
 PNR_RUN = $(PNR) -no_init -no_splash -exit -threads $(TOOL_THREADS)
 
+# Options of the place-and-route tool's own, which the flow reads last
+PNR_HOOKS := tools/pnr_hooks.tcl
+
 # Four-state simulation, compiled and run at once
 SIM_RUN = $(SIM) sim --threads $(TOOL_THREADS)
 
