@@ -18,9 +18,9 @@ if {[info exists ::env(PICTURE_LEFS)]} {
 }
 read_def $def_file
 
-# Draw the whole die at about 1,600 pixels across
+# Draw the whole die at about 1,000 pixels across, the width of a README
 set width [expr {[[[ord::get_db_block] getDieArea] dx] / double([[ord::get_db_block] getDbUnitsPerMicron])}]
-set resolution [expr {max(0.05, $width / 1600.0)}]
+set resolution [expr {max(0.05, $width / 1000.0)}]
 
 # Leave out the supply straps and fill, which hide the cells
 save_image -resolution $resolution \
