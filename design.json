@@ -140,7 +140,15 @@
     "plusargs": [
       "+test=workload",
       "+test=kr",
-      "+test=registers"
+      "+test=steering",
+      "+test=skp",
+      "+test=skew",
+      "+test=rate_switch",
+      "+test=registers",
+      "+test=reset_core",
+      "+test=reset_quad",
+      "+test=reset_sweep",
+      "+test=block_lock"
     ]
   },
   "spec": "doc/specification.rst",

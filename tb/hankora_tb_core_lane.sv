@@ -1,0 +1,400 @@
+// Controller lane model
+
+module hankora_tb_core_lane #(
+  parameter int LANE = 0
+) (
+  input  logic        clk_core,
+  input  logic [63:0] core_rx_data,
+  input  logic [1:0]  core_rx_header,
+  input  logic        core_rx_start,
+  input  logic        core_rx_valid,
+  output logic [63:0] core_tx_data,
+  output logic [1:0]  core_tx_header,
+  output logic        core_tx_start,
+  output logic        core_tx_valid,
+  input  logic        core_tx_ready
+);
+
+  import hankora_model_pkg::*;
+  import hankora_tb_pkg::*;
+
+  localparam int QUAD = LANE / LANES_PER_QUAD;
+
+  // Transmit state
+  int          tx_index = 0;
+  logic        tx_second = 1'b0;
+  tx_entry_t   tx_block;
+  logic        tx_kr = 1'b0;
+  logic        ready_before = 1'b0;
+  logic        tx_restart = 1'b0;
+
+  // Receive state
+  logic        hunting = 1'b1;
+  logic        have_block = 1'b0;
+  rx_entry_t   block;
+  logic [127:0] block_plain;
+  logic [22:0] descrambler = '0;
+  logic [57:0] kr_history = '1;
+  logic        rx_kr = 1'b0;
+  logic        silent = 1'b0;
+  logic        scrambler_unknown = 1'b0;
+
+  initial begin
+    core_tx_data = '0;
+    core_tx_header = '0;
+    core_tx_start = 1'b0;
+    core_tx_valid = 1'b0;
+  end
+
+  // Next block that the controller sends
+  function automatic tx_entry_t make_tx_block();
+    tx_entry_t entry;
+    entry.kr = rate_kr[QUAD];
+    entry.index = tx_index;
+    if (entry.kr) begin
+      entry.kind = BLOCK_DATA;
+      entry.header = (tx_index % 8 == 3) ? HEADER_ORDERED : HEADER_DATA;
+      entry.payload = {64'd0, payload_word(seed + 77, LANE, tx_index, 0)};
+      if (entry.header == HEADER_ORDERED) begin
+        entry.payload[7:0] = KR_IDLE_TYPE;
+        entry.payload[8] = 1'b1;
+      end
+    end else if (tx_restart || (tx_eieos_interval > 0 && tx_index % tx_eieos_interval == 0)) begin
+      entry.kind = BLOCK_EIEOS;
+      entry.header = HEADER_ORDERED;
+      entry.payload = eieos_payload();
+    end else if (tx_skp_interval > 0 && tx_index % tx_skp_interval == 1) begin
+      entry.kind = BLOCK_SKP;
+      entry.header = HEADER_ORDERED;
+      entry.payload = skp_payload16({8'hC5, tx_index[15:0]});
+    end else begin
+      entry.kind = BLOCK_DATA;
+      entry.header = HEADER_DATA;
+      entry.payload = {payload_word(seed + 77, LANE, tx_index, 1), payload_word(seed + 77, LANE, tx_index, 0)};
+      entry.payload[0] = 1'b1;
+    end
+    tx_restart = 1'b0;
+    tx_index++;
+    return entry;
+  endfunction
+
+  // Offer a word whenever ready is high
+  task automatic transmit_step();
+    logic [63:0] junk;
+    if (tx_kr != rate_kr[QUAD]) begin
+      tx_kr = rate_kr[QUAD];
+      tx_second = 1'b0;
+      tx_restart = 1'b1;
+    end
+    if (tx_renumber[LANE]) begin
+      tx_renumber[LANE] = 1'b0;
+      tx_index = 0;
+      tx_second = 1'b0;
+      tx_restart = 1'b1;
+    end
+    if (checks_armed) begin
+      if ($isunknown(core_tx_ready)) begin
+        report_error($sformatf("core_tx_ready_%0d is unknown", LANE), "unknown");
+      end else if (core_tx_ready && ready_before) begin
+        report_error($sformatf("core_tx_ready_%0d high in two cycles in a row", LANE), "ready");
+      end
+    end
+    ready_before = (core_tx_ready === 1'b1);
+    if (tx_enabled && checks_armed && core_tx_ready === 1'b1) begin
+      if (!tx_second) begin
+        tx_block = make_tx_block();
+      end
+      core_tx_valid = 1'b1;
+      core_tx_header = tx_block.header;
+      if (tx_block.kr) begin
+        core_tx_data = tx_block.payload[63:0];
+        core_tx_start = 1'b1;
+        tx_expect[LANE].push_back(tx_block);
+      end else if (!tx_second) begin
+        core_tx_data = tx_block.payload[63:0];
+        core_tx_start = 1'b1;
+        tx_second = 1'b1;
+      end else begin
+        core_tx_data = tx_block.payload[127:64];
+        core_tx_start = 1'b0;
+        tx_second = 1'b0;
+        tx_expect[LANE].push_back(tx_block);
+      end
+      tx_words[LANE]++;
+      if (window_open) begin
+        tx_window_words[LANE]++;
+      end
+    end else begin
+      junk = mix64($realtime * 1000.0 + LANE);
+      core_tx_valid = tx_junk ? junk[0] : 1'b0;
+      core_tx_data = junk;
+      core_tx_header = junk[9:8];
+      core_tx_start = junk[10];
+    end
+  endtask
+
+  function automatic string word_text(logic [63:0] data, logic [1:0] header, logic start);
+    return $sformatf("data 0x%h header %b start %b", data, header, start);
+  endfunction
+
+  // Expected header of a KR word, with the marks of an uncorrectable block
+  function automatic logic [1:0] kr_expected_header(rx_entry_t entry);
+    if (entry.status == FEC_UNCORRECTABLE &&
+        (entry.word == 0 || entry.word == 8 || entry.word == 16 || entry.word == 24 || entry.word == 31)) begin
+      return HEADER_MARK;
+    end
+    return entry.header;
+  endfunction
+
+  function automatic void count_fec_block(rx_entry_t entry, int physical);
+    int latency;
+    if (entry.word != 0) begin
+      return;
+    end
+    if (entry.status == FEC_CORRECTED) begin
+      fec_corrected[LANE]++;
+      if (entry.parity_only) begin
+        fec_corrected_parity[LANE]++;
+      end
+    end else if (entry.status == FEC_UNCORRECTABLE) begin
+      fec_uncorrectable[LANE]++;
+    end
+    if (fec_last_word_time[physical].exists(entry.fec_block)) begin
+      latency = int'(($realtime - fec_last_word_time[physical][entry.fec_block]) / core_period + 0.999);
+      if (latency > first_word_worst[LANE]) begin
+        first_word_worst[LANE] = latency;
+      end
+      if (latency > FIRST_WORD_BOUND + quad_rx_latency) begin
+        report_error($sformatf("lane %0d FEC block %0d: first word after %0d core cycles, bound %0d + %0d",
+                               LANE, entry.fec_block, latency, FIRST_WORD_BOUND, quad_rx_latency), "first word");
+      end
+      fec_last_word_time[physical].delete(entry.fec_block);
+    end else begin
+      report_error($sformatf("lane %0d FEC block %0d: first word before its last PHY word", LANE, entry.fec_block));
+    end
+  endfunction
+
+  // Drop queued blocks up to a found one
+  function automatic void drop_to(int physical, int found);
+    for (int j = 0; j < found; j++) begin
+      void'(rx_expect[physical].pop_front());
+    end
+  endfunction
+
+  // KR receive check. A lane that relocks without a clear keeps its
+  // descrambler history, so the search tries that history as well as the
+  // all-ones history of a cleared lane.
+  function automatic void check_kr_word(int physical, logic in_grace);
+    kr_result_t descrambled;
+    kr_result_t continued;
+    logic [63:0] predicted;
+    int found;
+    rx_entry_t entry;
+    if (hunting) begin
+      found = -1;
+      for (int j = 0; j < rx_expect[physical].size() && j < 1200; j++) begin
+        entry = rx_expect[physical][j];
+        if (!entry.kr) begin
+          continue;
+        end
+        descrambled = kr_descramble('1, entry.payload[63:0]);
+        continued = kr_descramble(kr_history, entry.payload[63:0]);
+        if (kr_expected_header(entry) == core_rx_header && core_rx_start &&
+            (descrambled.data == core_rx_data || continued.data == core_rx_data)) begin
+          found = j;
+          kr_history = (continued.data == core_rx_data) ? continued.history : descrambled.history;
+          break;
+        end
+      end
+      if (found < 0) begin
+        if (!in_grace && !silent) begin
+          for (int j = 0; j < rx_expect[physical].size() && j < 1200; j++) begin
+            if (rx_expect[physical][j].kr && rx_expect[physical][j].payload[63:0] == core_rx_data) begin
+              report_error($sformatf("lane %0d: KR word equals FEC block %0d word %0d without descrambling", LANE,
+                                     rx_expect[physical][j].fec_block, rx_expect[physical][j].word + 1), "receive data");
+              found = j;
+              break;
+            end
+          end
+          if (found < 0) begin
+            report_error($sformatf("lane %0d: KR word found in no queued block: %s", LANE,
+                                   word_text(core_rx_data, core_rx_header, core_rx_start)), "receive data");
+          end
+          silent = 1'b1;
+        end
+        return;
+      end
+      drop_to(physical, found);
+      entry = rx_expect[physical].pop_front();
+      if (LANE % LANES_PER_QUAD == 0) begin
+        $display("%0.1f ns: lane %0d aligned on FEC block %0d word %0d", $realtime, LANE, entry.fec_block, entry.word + 1);
+      end
+      hunting = 1'b0;
+      silent = 1'b0;
+      rx_delivered[LANE] = 1'b1;
+      rx_index[LANE] = entry.index;
+      count_fec_block(entry, physical);
+      return;
+    end
+    if (rx_expect[physical].size() == 0) begin
+      report_error($sformatf("lane %0d: KR word with nothing queued", LANE), "receive data");
+      return;
+    end
+    entry = rx_expect[physical].pop_front();
+    descrambled = kr_descramble(kr_history, entry.payload[63:0]);
+    predicted = descrambled.data;
+    kr_history = descrambled.history;
+    if (!entry.kr || predicted !== core_rx_data || kr_expected_header(entry) !== core_rx_header || core_rx_start !== 1'b1) begin
+      descrambled = kr_descramble('1, entry.payload[63:0]);
+      if (descrambled.data == core_rx_data) begin
+        report_error($sformatf("lane %0d FEC block %0d word %0d descrambled from an all-ones history again", LANE,
+                               entry.fec_block, entry.word + 1), "receive descrambler history");
+      end
+      report_error($sformatf("lane %0d FEC block %0d word %0d (%s): %s, expected %s, difference 0x%h", LANE,
+                             entry.fec_block, entry.word + 1, entry.status.name(),
+                             word_text(core_rx_data, core_rx_header, core_rx_start),
+                             word_text(predicted, kr_expected_header(entry), 1'b1), predicted ^ core_rx_data),
+                   "receive data");
+      hunting = 1'b1;
+      silent = 1'b1;
+      return;
+    end
+    rx_index[LANE] = entry.index;
+    count_fec_block(entry, physical);
+  endfunction
+
+  // PCIe receive check
+  function automatic void check_pcie_word(int physical, logic in_grace);
+    int found;
+    int position;
+    rx_entry_t entry;
+    logic [63:0] wanted;
+    logic [1:0] wanted_header;
+    logic wanted_start;
+    pcie_result_t scrambled;
+    position = link_position(LANE, bifurcation, rate_kr);
+    if (hunting) begin
+      if (!(core_rx_start === 1'b1 && core_rx_header === HEADER_ORDERED && core_rx_data[7:0] === SKP_SYMBOL)) begin
+        if (!in_grace && !silent) begin
+          report_error($sformatf("lane %0d: word before the first SKP: %s", LANE,
+                                 word_text(core_rx_data, core_rx_header, core_rx_start)), "receive order");
+        end
+        return;
+      end
+      found = -1;
+      for (int j = 0; j < rx_expect[physical].size(); j++) begin
+        entry = rx_expect[physical][j];
+        if (!entry.kr && entry.kind == BLOCK_SKP && core_rx_data == skp_core_data(entry.skp_length, entry.skp_tail)) begin
+          found = j;
+          break;
+        end
+      end
+      if (found < 0) begin
+        if (!in_grace) begin
+          report_error($sformatf("lane %0d: SKP word matches no queued SKP: %s", LANE,
+                                 word_text(core_rx_data, core_rx_header, core_rx_start)), "receive data");
+        end
+        return;
+      end
+      drop_to(physical, found);
+      entry = rx_expect[physical].pop_front();
+      if (LANE % LANES_PER_QUAD == 0) begin
+        $display("%0.1f ns: lane %0d aligned on the SKP of block %0d from physical lane %0d",
+                 $realtime, LANE, entry.index, physical);
+      end
+      descrambler = pcie_seed(position);
+      hunting = 1'b0;
+      silent = 1'b0;
+      have_block = 1'b0;
+      rx_delivered[LANE] = 1'b1;
+      rx_index[LANE] = entry.index;
+      return;
+    end
+
+    // Take the next block, or the second word of the current one
+    if (!have_block) begin
+      if (rx_expect[physical].size() == 0) begin
+        report_error($sformatf("lane %0d: word with nothing queued", LANE), "receive data");
+        return;
+      end
+      block = rx_expect[physical].pop_front();
+      if (block.kind == BLOCK_SKP) begin
+        wanted = skp_core_data(block.skp_length, block.skp_tail);
+        wanted_header = HEADER_ORDERED;
+        wanted_start = 1'b1;
+      end else begin
+        scrambled = pcie_scramble_block(descrambler, block.kind, block.payload, position);
+        descrambler = scrambled.state;
+        block_plain = scrambled.payload;
+        if (block.kind == BLOCK_EIEOS) begin
+          scrambler_unknown = 1'b0;
+        end
+        wanted = block_plain[63:0];
+        wanted_header = block.header;
+        wanted_start = 1'b1;
+        have_block = 1'b1;
+      end
+    end else begin
+      wanted = block_plain[127:64];
+      wanted_header = block.header;
+      wanted_start = 1'b0;
+      have_block = 1'b0;
+    end
+    rx_index[LANE] = block.index;
+    if (scrambler_unknown && block.kind == BLOCK_DATA) begin
+      wanted = core_rx_data;
+    end
+    if (block.kr || wanted !== core_rx_data || wanted_header !== core_rx_header || wanted_start !== core_rx_start) begin
+      report_error($sformatf("lane %0d block %0d (%s): %s, expected %s, difference 0x%h", LANE, block.index,
+                             block.kind.name(), word_text(core_rx_data, core_rx_header, core_rx_start),
+                             word_text(wanted, wanted_header, wanted_start), wanted ^ core_rx_data),
+                   (block.kind == BLOCK_DATA && core_rx_data == (have_block ? block.payload[63:0] : block.payload[127:64])) ?
+                   "receive not descrambled" : "receive data");
+      hunting = 1'b1;
+      silent = 1'b1;
+    end
+  endfunction
+
+  task automatic receive_step();
+    int physical;
+    logic in_grace;
+    if (rx_hunt_request[LANE] || rx_kr != rate_kr[QUAD]) begin
+      rx_hunt_request[LANE] = 1'b0;
+      scrambler_unknown = rx_scrambler_unknown[LANE];
+      rx_scrambler_unknown[LANE] = 1'b0;
+      rx_kr = rate_kr[QUAD];
+      hunting = 1'b1;
+      silent = 1'b0;
+      have_block = 1'b0;
+      rx_delivered[LANE] = 1'b0;
+    end
+    if (!checks_armed) begin
+      return;
+    end
+    if ($isunknown(core_rx_valid)) begin
+      report_error($sformatf("core_rx_valid_%0d is unknown", LANE), "unknown");
+      return;
+    end
+    if (!core_rx_valid) begin
+      return;
+    end
+    rx_words[LANE]++;
+    if (window_open) begin
+      rx_window_words[LANE]++;
+    end
+    in_grace = $realtime < rx_grace_until[LANE];
+    physical = steer_lane(LANE, bifurcation, reversal, rate_kr);
+    if (rx_kr) begin
+      check_kr_word(physical, in_grace);
+    end else begin
+      check_pcie_word(physical, in_grace);
+    end
+  endtask
+
+  // Sample and drive on the falling edge
+  always @(negedge clk_core) begin
+    receive_step();
+    transmit_step();
+  end
+
+endmodule
