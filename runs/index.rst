@@ -63,6 +63,15 @@ reports it; sign-off timing is not yet run. WNS is per clock.
      - 0
      - 0
      - 78% of the band with macros
+   * - ``top-1``
+     - top
+     - detailed routing, 20 chains (CI run)
+     - ``clk_core`` -113.1 (683 failing), ``clk_cfg`` +284.7, ``pma_pcie_<q>`` +212
+     - ``clk_core`` -18,643
+     - -235.2
+     - 0
+     - 0
+     - 80,335 um2, 79% with macros
 
 Run records
 -----------

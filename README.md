@@ -22,7 +22,7 @@ has not yet run whole at either level.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock | 740.7 ps (1.35 GHz) | quad: +23.3 ps WNS routed; top: -304 ps in synthesis | `quad-1`, `synth-1` |
+| core clock | 740.7 ps (1.35 GHz) | quad: +23.3 ps WNS routed; top: -113.1 ps WNS routed, hold -235.2 ps | `quad-1`, `top-1` |
 | PCIe rate clock | 1000 ps | quad: +33.5 ps WNS routed | `quad-1` |
 | PCIe payload | 252.1 Gb/s at line rate (limit 250.0) | 251.5 Gb/s | bench `test=workload` |
 | KR payload | 160.0 Gb/s at line rate (limit 158.0) | 159.5 Gb/s | bench `test=kr` |
@@ -36,9 +36,9 @@ has not yet run whole at either level.
 | scan chains | at most 1,500 registers | quad 12 chains of 1,298 to 1,326 | `quad-1` |
 | skew, insertion, IR drop | 60/120 ps, 380/650/450 ps, 3% | not measured yet | |
 
-Open items: two bench runs fail (`test=steering`, `test=reset_sweep`), the
-top misses its clock, the top has not been placed with its 20 scan chains in
-CI, and clock trees, sign-off timing, power and IR drop are not yet run. Each
+Open items: four bench runs fail under sign-off (`test=kr`, `test=steering`,
+`test=registers`, `test=reset_sweep`), the
+top misses its clock by 113 ps after routing, and clock trees, sign-off timing, power and IR drop are not yet run. Each
 is listed in `signoff/pending`.
 
 ## Using the repository
