@@ -38,8 +38,9 @@ has not yet run whole at either level.
 
 Open items: four bench runs fail under sign-off (`test=kr`, `test=steering`,
 `test=registers`, `test=reset_sweep`), the
-top misses its clock by 113 ps after routing, and clock trees, sign-off timing, power and IR drop are not yet run. Each
-is listed in `signoff/pending`.
+top misses its clock by 113 ps after routing, and clock trees, sign-off
+timing, power and IR drop are not yet run. The bench misses are listed in
+`signoff/pending`.
 
 ## Using the repository
 
