@@ -9,7 +9,7 @@ SRAM with their FEC decoders, link deskew and descramblers, and an AXI4-Lite
 register block. Each quad switches rate on its own through a glitch-free
 clock switch, and both rates share one layout.
 
-![Top level after placement in run top-0s](doc/images/hankora_pcs.png)
+![Top level after placement with its 20 scan chains](doc/images/hankora_pcs.png)
 
 **Status: not signed off.** The design is at its trial netlist: full-size RTL,
 both levels synthesized, placed and routed by the project's own flow, with
