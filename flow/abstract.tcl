@@ -40,7 +40,7 @@ if {$source_stage in {cts route}} {
 load_stage $source_stage
 if {$source_stage eq "route"} {
     define_process_corner -ext_model_index 0 X
-    extract_parasitics -ext_model_file $rcx_rules
+    extract_parasitics -ext_model_file $rcx_rules -for_timing
 } else {
     estimate_parasitics -placement
 }

@@ -26,7 +26,7 @@ report_clock_groups repaired
 detailed_route -output_drc $build_dir/$level/$stage/drc.rpt \
     -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer
 define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $rcx_rules
+extract_parasitics -ext_model_file $rcx_rules -for_timing
 report_clock_groups routed
 report_worst_slack -max
 report_worst_slack -min

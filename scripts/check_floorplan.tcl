@@ -38,7 +38,7 @@ if {$level eq "pcs_quad"} {
 } else {
     set channel_limit 12.0
     set target_top_layer M7
-    set target_chains 10
+    set target_chains 20
 }
 
 set passed 0

@@ -3,10 +3,14 @@ include = "signoff/hankora_pcs.limits.toml"
 design = "design.json"
 patience = 3
 
+# Build folder, which -D build=FOLDER moves
+[vars]
+build = "build"
+
 [files]
-synth = "build/hankora_pcs/synth/synth.v"
-def = "build/hankora_pcs/final/hankora_pcs.def"
-gds = "build/hankora_pcs/final/hankora_pcs.gds"
+synth = "${build}/hankora_pcs/synth/synth.v"
+def = "${build}/hankora_pcs/final/hankora_pcs.def"
+gds = "${build}/hankora_pcs/final/hankora_pcs.gds"
 
 # Modes, all from one constraints file that reads SIGNOFF_MODE
 [[mode]]
@@ -29,18 +33,13 @@ model = ["sim/fakeram7_128x64.sv"]
 # Quad partition, hardened once and placed four times
 [[macro]]
 name = "pcs_quad"
-lef = "build/pcs_quad/abstract/pcs_quad.lef"
-gds = "build/pcs_quad/final/pcs_quad.gds"
-lib = { slow = "build/pcs_quad/abstract/pcs_quad.lib", typical = "build/pcs_quad/abstract/pcs_quad_typical.lib", fast = "build/pcs_quad/abstract/pcs_quad_fast.lib" }
+lef = "${build}/pcs_quad/abstract/pcs_quad.lef"
+gds = "${build}/pcs_quad/final/pcs_quad.gds"
+lib = { slow = "${build}/pcs_quad/abstract/pcs_quad.lib", typical = "${build}/pcs_quad/abstract/pcs_quad_typical.lib", fast = "${build}/pcs_quad/abstract/pcs_quad_fast.lib" }
 
 # Port budgets beyond the specification's
-# Scan ports outside shift, with the core lane words
-[[timing.port]]
-name = "scan_*"
-modes = ["pcie", "kr"]
-input_ns = [0.0, 0.370]
-output_ns = [0.0, 0.370]
-
+# The scan ports carry nothing outside shift and are bounded there by
+# set_max_delay alone.
 # Every data port in shift, at a fifth of the scan_clk period
 [[timing.port]]
 name = "*"

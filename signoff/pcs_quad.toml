@@ -3,10 +3,14 @@ include = "signoff/pcs_quad.limits.toml"
 design = "designs/pcs_quad.json"
 patience = 3
 
+# Build folder, which -D build=FOLDER moves
+[vars]
+build = "build"
+
 [files]
-synth = "build/pcs_quad/synth/synth.v"
-def = "build/pcs_quad/final/pcs_quad.def"
-gds = "build/pcs_quad/final/pcs_quad.gds"
+synth = "${build}/pcs_quad/synth/synth.v"
+def = "${build}/pcs_quad/final/pcs_quad.def"
+gds = "${build}/pcs_quad/final/pcs_quad.gds"
 
 # Modes, all from one constraints file that reads SIGNOFF_MODE
 [[mode]]
