@@ -411,6 +411,7 @@ module hankora_pcs #(
   logic rst_n_to_cfg;
   logic rst_core;
   logic rst_cfg;
+  logic [LANE_COUNT-1:0] lane_rst;
 
   // lane ports by lane number
   logic [LANE_COUNT-1:0][15:0] phy_rx_data;
@@ -558,6 +559,15 @@ module hankora_pcs #(
 
   always_ff @(posedge clk_core_root) begin
     rst_core <= !rst_n_core || !rst_n_cfg || rst_cfg;
+  end
+
+  // Give every lane column its own copy of the core reset, so that no
+  // single register drives the whole band. Each copy takes the same value
+  // as rst_core in every cycle.
+  always_ff @(posedge clk_core_root) begin
+    for (int lane = 0; lane < LANE_COUNT; lane++) begin
+      lane_rst[lane] <= !rst_n_core || !rst_n_cfg || rst_cfg;
+    end
   end
 
   // pack the lane ports
@@ -1248,7 +1258,7 @@ module hankora_pcs #(
     .LANES (LANES)
   ) u_rx_steering (
     .clk          (clk_core_root),
-    .rst          (rst_core),
+    .rst          (lane_rst),
     .scan_en      (scan_en),
     .steer_select (steer_select),
     .lane_clear   (lane_clear),
@@ -1272,7 +1282,7 @@ module hankora_pcs #(
   for (genvar lane = 0; lane < LANE_COUNT; lane++) begin : g_lane
     hankora_rx_lane u_rx_lane (
       .clk               (clk_core_root),
-      .rst               (rst_core),
+      .rst               (lane_rst[lane]),
       .clear             (lane_clear[lane]),
       .kr_mode           (kr_mode[lane]),
       .seed_index        (rx_seed_index[lane]),
@@ -1299,7 +1309,7 @@ module hankora_pcs #(
 
     hankora_event_counter u_corrected_counter (
       .clk          (clk_core_root),
-      .rst          (rst_core),
+      .rst          (lane_rst[lane]),
       .scan_en      (scan_en),
       .clear_toggle (corrected_clear[lane]),
       .event_pulse  (fec_corrected[lane]),
@@ -1308,7 +1318,7 @@ module hankora_pcs #(
 
     hankora_event_counter u_uncorrectable_counter (
       .clk          (clk_core_root),
-      .rst          (rst_core),
+      .rst          (lane_rst[lane]),
       .scan_en      (scan_en),
       .clear_toggle (uncorrectable_clear[lane]),
       .event_pulse  (fec_uncorrectable[lane]),
@@ -1341,7 +1351,7 @@ module hankora_pcs #(
     logic        start_q;
 
     always_ff @(posedge clk_core_root) begin
-      if (rst_core || lane_clear[lane]) begin
+      if (lane_rst[lane] || lane_clear[lane]) begin
         tx_port_ready[lane] <= 1'b0;
         tx_port_valid[lane] <= 1'b0;
       end else begin
@@ -1376,7 +1386,7 @@ module hankora_pcs #(
     .LANES (LANES)
   ) u_tx_steering (
     .clk          (clk_core_root),
-    .rst          (rst_core),
+    .rst          (lane_rst),
     .scan_en      (scan_en),
     .steer_select (steer_select),
     .lane_clear   (lane_clear),

@@ -4,7 +4,7 @@ module hankora_rx_steering #(
   parameter int LANES = 4
 ) (
   input  logic                     clk,
-  input  logic                     rst,
+  input  logic [4*LANES-1:0]       rst,
   input  logic                     scan_en,
   input  logic [4*LANES-1:0][1:0]  steer_select,
   input  logic [4*LANES-1:0]       lane_clear,
@@ -86,7 +86,7 @@ module hankora_rx_steering #(
     end
 
     always_ff @(posedge clk) begin
-      if (rst || lane_clear[lane]) begin
+      if (rst[lane] || lane_clear[lane]) begin
         half_pending <= 1'b0;
         valid_q <= 1'b0;
       end else begin

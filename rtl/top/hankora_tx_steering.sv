@@ -4,7 +4,7 @@ module hankora_tx_steering #(
   parameter int LANES = 4
 ) (
   input  logic                     clk,
-  input  logic                     rst,
+  input  logic [4*LANES-1:0]       rst,
   input  logic                     scan_en,
   input  logic [4*LANES-1:0][1:0]  steer_select,
   input  logic [4*LANES-1:0]       lane_clear,
@@ -93,7 +93,7 @@ module hankora_tx_steering #(
     assign next_word = crossing ? {cross_bus[HIGH_BITS-1:0], half_word} : direct_word;
 
     always_ff @(posedge clk) begin
-      if (rst || lane_clear[lane]) begin
+      if (rst[lane] || lane_clear[lane]) begin
         half_pending <= 1'b0;
         steer_valid <= 1'b0;
         quad_valid_q <= 1'b0;
@@ -142,7 +142,7 @@ module hankora_tx_steering #(
     end
 
     always_ff @(posedge clk) begin
-      if (rst || lane_clear[lane]) begin
+      if (rst[lane] || lane_clear[lane]) begin
         ready_q <= 1'b0;
       end else begin
         ready_q <= ready_source;
