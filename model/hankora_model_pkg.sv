@@ -7,7 +7,6 @@ package hankora_model_pkg;
   localparam int QUADS = 4;
   localparam int LANE_COUNT = QUADS * LANES_PER_QUAD;
   localparam int PCIE_BLOCK_BITS = 130;
-  localparam int KR_BLOCK_BITS = 66;
   localparam int FEC_WORDS = 32;
   localparam int FEC_MESSAGE_BITS = 2080;
   localparam int FEC_BLOCK_BITS = 2112;
@@ -40,13 +39,6 @@ package hankora_model_pkg;
     FEC_CORRECTED,
     FEC_UNCORRECTABLE
   } fec_status_t;
-
-  typedef struct packed {
-    logic [63:0] data;
-    logic [1:0]  header;
-    logic        start;
-    logic        valid;
-  } core_word_t;
 
   // Scrambler state after a block, with the block's output. The model keeps
   // scrambler state out of inout arguments, which Verilator can mishandle.
@@ -340,19 +332,6 @@ package hankora_model_pkg;
     return FEC_CORRECTED;
   endfunction
 
-  // Core word that leaves for transcoded word index of a decoded block
-  function automatic core_word_t kr_core_word(logic [64:0] transcoded, int index, fec_status_t status);
-    core_word_t word;
-    word.data = transcoded[64:1];
-    word.header = kr_header(transcoded[0]);
-    if (status == FEC_UNCORRECTABLE && (index == 0 || index == 8 || index == 16 || index == 24 || index == 31)) begin
-      word.header = HEADER_MARK;
-    end
-    word.start = 1'b1;
-    word.valid = 1'b1;
-    return word;
-  endfunction
-
   // Link set of a bifurcation code, in quads
   function automatic int link_base_quad(int code, int quad);
     case (code)
@@ -414,11 +393,6 @@ package hankora_model_pkg;
       mask[q] = 1'b1;
     end
     return mask;
-  endfunction
-
-  // Link deskew, bit of the link that starts at quad
-  function automatic logic link_starts_at(int code, int quad);
-    return link_base_quad(code, quad) == quad;
   endfunction
 
 endpackage

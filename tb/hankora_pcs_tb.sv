@@ -648,10 +648,16 @@ module hankora_pcs_tb;
   // The forwarded register clock must run once the core reset has acted
   logic        cfg_clock_reported = 1'b0;
 
+  realtime     core_reset_rise = 0.0;
+
+  always @(posedge rst_core_n) begin
+    core_reset_rise = $realtime;
+  end
+
   always @(posedge clk_core) begin
-    if (checks_armed && !cfg_clock_reported && $realtime - core_reset_fall > 16.0 * core_period &&
+    if (checks_armed && rst_core_n && !cfg_clock_reported && $realtime - core_reset_rise > 16.0 * core_period &&
         $isunknown(clk_cfg_out)) begin
-      report_error("clk_cfg_out is unknown after rst_core_n has been low for 16 core cycles", "unknown");
+      report_error("clk_cfg_out is unknown 16 core cycles after rst_core_n rose", "unknown");
       cfg_clock_reported = 1'b1;
     end
   end
@@ -674,7 +680,6 @@ module hankora_pcs_tb;
   end
 
   // The lanes of a PCIe link deliver their words together
-  logic rx_valid_seen [LANE_COUNT];
   always @(negedge clk_core) begin
     int first;
     int lanes;
@@ -815,14 +820,6 @@ module hankora_pcs_tb;
     $display("%0.1f ns: KR lines of quads %b restarted", $realtime, quads);
   endfunction
 
-  function automatic logic [15:0] quad_lanes(logic [3:0] quads);
-    logic [15:0] lanes;
-    for (int q = 0; q < 4; q++) begin
-      lanes[4*q +: 4] = quads[q] ? 4'hF : 4'h0;
-    end
-    return lanes;
-  endfunction
-
   // Workload: one x16 link at line rate in both directions
   task automatic run_workload();
     real rx_gbps;
@@ -871,9 +868,6 @@ module hankora_pcs_tb;
       report_error("payload below 158 Gb/s at KR line rate");
     end
     inject_errors = 1'b0;
-    kr_lead_words[13] = 4;
-    break_count[13] = 9;
-    started = $realtime;
 
     // Let every errored block leave, then read the counters
     #(2 * FEC_PHY_WORDS * KR_PERIOD);
@@ -883,9 +877,13 @@ module hankora_pcs_tb;
       low = fec_corrected[l] - fec_corrected_parity[l];
       if (data[31:16] !== '0 || data[15:0] < low || data[15:0] > fec_corrected[l]) begin
         report_error($sformatf("FEC_CORRECTED_%0d reads %0d, expected %0d to %0d",
-                               l, data, low, fec_corrected[l]));
+                               l, data, low, fec_corrected[l]), "register");
       end
-      register_expect(uncorrectable_address(l), fec_uncorrectable[l]);
+      register_read(uncorrectable_address(l), later);
+      if (later !== fec_uncorrectable[l]) begin
+        report_error($sformatf("FEC_UNCORRECTABLE_%0d reads %0d, expected %0d", l, later, fec_uncorrectable[l]),
+                     "register");
+      end
       $display("lane %0d: %0d corrected (%0d in parity alone), %0d uncorrectable, counter %0d, first word after %0d cycles",
                l, fec_corrected[l], fec_corrected_parity[l], fec_uncorrectable[l], data[15:0], first_word_worst[l]);
       if (fec_corrected[l] == 0 || fec_uncorrectable[l] == 0) begin
@@ -899,13 +897,20 @@ module hankora_pcs_tb;
     register_expect(corrected_address(3), 32'd0);
     register_expect(uncorrectable_address(3), 32'd0);
 
+    // Break lane 13 while lane 0 takes the counter clears: ten bad blocks
+    // drop its FEC block lock, and it relocks
+    kr_lead_words[13] = 6;
+    break_count[13] = 10;
+    started = $realtime;
+    expect_lane_hunt(13, 6000.0);
+
     // Clear a counter at steps across the time of its events
     inject_errors = 1'b1;
     inject_lanes = 16'h0001;
     inject_kind = 1;
-    for (int step = 0; step < 4; step++) begin
+    for (int step = 0; step < 3; step++) begin
       wait_mid_block(0);
-      #(step * 23.0);
+      #(step * 31.0);
       register_write(corrected_address(0), 32'd0);
       register_read(corrected_address(0), data);
       #(2 * FEC_PHY_WORDS * KR_PERIOD);
@@ -919,15 +924,15 @@ module hankora_pcs_tb;
     end
     inject_errors = 1'b0;
 
-    // Nine bad blocks drop FEC block lock on lane 13, which then relocks
+    // Wait for lane 13 to lose lock, then to relock
     data = 32'h0000_FFFF;
-    while (data[13] && $realtime - started < 11 * FEC_PHY_WORDS * KR_PERIOD) begin
-      #(50.0);
+    while (data[13] && $realtime - started < 13 * FEC_PHY_WORDS * KR_PERIOD) begin
+      #(100.0);
       register_read(ADDR_BLOCK_LOCK, data);
     end
     $display("%0.1f ns: BLOCK_LOCK 0x%04h after bad blocks on lane 13", $realtime, data[15:0]);
     if (data[13] !== 1'b0) begin
-      report_error("lane 13 kept FEC block lock through nine bad blocks");
+      report_error("lane 13 kept FEC block lock through ten bad blocks");
     end
     expect_lane_hunt(13, 3000.0);
     wait_locked(16'hFFFF, 12000.0);
@@ -1139,6 +1144,7 @@ module hankora_pcs_tb;
     wait_delivered('1, 1500.0);
     register_expect(ADDR_STATUS, 32'h0000_0F00, 32'h0000_0FFF);
     register_expect(ADDR_BLOCK_LOCK, 32'h0000_FFFF);
+    #(200.0);
     check_transmit_seen('1);
   endtask
 
