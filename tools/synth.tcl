@@ -47,6 +47,11 @@ set rtl_options [list -top $top]
 foreach folder [setting SYNTH_INCLUDE] {
   lappend rtl_options -include $folder
 }
+foreach name [setting SYNTH_DEFINES none] {
+  if {$name ne "none"} {
+    lappend rtl_options -define $name
+  }
+}
 foreach module [setting SYNTH_BLACKBOX none] {
   if {$module ne "none"} {
     lappend rtl_options -blackbox $module

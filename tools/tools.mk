@@ -13,7 +13,7 @@ TOOL_THREADS ?= 4
 TOOL_VERSIONS := $(shell for tool in $(SYNTH) $(PNR) $(SIM) $(EQCHECK); do $$tool --version 2>&1 | head -1; done)
 
 # Synthesis
-# tools/synth.tcl reads SYNTH_TOP, SYNTH_FILES, SYNTH_INCLUDE, SYNTH_BLACKBOX,
+# tools/synth.tcl reads SYNTH_TOP, SYNTH_FILES, SYNTH_INCLUDE, SYNTH_DEFINES, SYNTH_BLACKBOX,
 # SYNTH_LIBS, SYNTH_MACRO_LIBS, SYNTH_LEFS, SYNTH_SDC, SYNTH_MODE and
 # SYNTH_OUT from the environment.
 SYNTH_SCRIPT := tools/synth.tcl
