@@ -147,6 +147,27 @@ endef
 $(eval $(call synth_stage,$(QUAD),$(QUAD_FILES),,))
 $(eval $(call synth_stage,$(TOP),$(TOP_FILES),$(QUAD),$(SRAM_LIB)))
 
+# Reduced build at two lanes a quad
+# Both levels are synthesized once with HANKORA_LANES_2, to show that the
+# lane numbering, the ports and the link set follow the lane count.
+LANES2_DIR := $(BUILD)/lanes2
+
+.PHONY: synth-lanes2
+synth-lanes2: | $(SLOW_LIBS)
+	@for level in $(QUAD) $(TOP); do \
+	  if [ $$level = $(TOP) ]; then files="$(TOP_FILES)"; box=$(QUAD); macros="$(SRAM_LIB)"; \
+	  else files="$(QUAD_FILES)"; box=""; macros=""; fi; \
+	  echo "synth: $$level at two lanes a quad"; \
+	  mkdir -p $(LANES2_DIR)/$$level; \
+	  SYNTH_TOP=$$level SYNTH_FILES="$$files" SYNTH_INCLUDE="$(RTL_INCLUDE)" SYNTH_DEFINES=HANKORA_LANES_2 \
+	  SYNTH_BLACKBOX="$$box" SYNTH_LIBS="$(SYNTH_LIBS)" SYNTH_MACRO_LIBS="$$macros" SYNTH_LEFS="$(SYNTH_LEFS)" \
+	  SYNTH_SDC=sdc/$$level.sdc SYNTH_MODE=pcie SYNTH_OUT=$(LANES2_DIR)/$$level \
+	  $(SYNTH_RUN) > $(LANES2_DIR)/$$level/synth.log 2>&1 || { tail -20 $(LANES2_DIR)/$$level/synth.log; exit 1; }; \
+	  cat $(LANES2_DIR)/$$level/cells.rpt; \
+	done
+	@echo "synth: lane ports of $(TOP) at two lanes a quad:"
+	@grep -oE 'phy_rx_data_[0-9]+' $(LANES2_DIR)/$(TOP)/synth.v | sort -u -t_ -k4 -n | tr '\n' ' '; echo
+
 # SLVT share of a layout's standard cells, at most 28%
 # Taps, fill and decaps carry no logic and are left out of the count.
 # $(call slvt_check,level,DEF)
