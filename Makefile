@@ -209,6 +209,9 @@ place place-quad place-top route route-quad route-top:
 	@exit 1
 endif
 
+# Equivalence of the routed netlists
+include tools/eqcheck.mk
+
 # Bench
 # The bench runs in Verilator, as sign-off runs it, and in the four-state
 # simulator. Each run must end on BENCH PASS.
@@ -303,8 +306,8 @@ CI_STEPS := lint \
   signoff-design \
   synth-quad synth-top \
   eqcheck-quad eqcheck-top \
-  place-quad route-quad \
-  place-top route-top \
+  place-quad route-quad eqcheck-route-quad \
+  place-top route-top eqcheck-route-top \
   early-quad early-top \
   check-floorplan check-slvt
 
