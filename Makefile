@@ -286,7 +286,8 @@ check-floorplan: $(BUILD)/$(QUAD)/place/$(QUAD).def $(BUILD)/$(TOP)/place/$(TOP)
 # Sign-off
 # Both levels run whole, the quad first, followed by the project's own
 # checks. Every part runs even when an earlier one fails.
-OWN_CHECKS := check-slvt check-floorplan
+include scripts/checks/checks.mk
+OWN_CHECKS := check-floorplan $(OWN_SIGNOFF_CHECKS) check-cases
 
 .PHONY: signoff
 signoff: all
