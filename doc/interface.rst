@@ -120,18 +120,30 @@ Core transmit handshake
 
 A word is taken in a cycle in which both ``core_tx_valid_<l>`` and
 ``core_tx_ready_<l>`` are high. ``core_tx_ready_<l>`` is never high in two
-cycles in a row, and is low while the lane is in reset, in a lane clear or in
-a rate switch. A word presented while ready is low is ignored. A PCIe block is
-two words, the first with ``core_tx_start_<l>`` set. The controller keeps up
-with the line when it offers a word whenever ready is high.
+cycles in a row, and is low while the lane is in reset, in a lane clear, in a
+rate switch or stopped for a restart of its link. After ``rst_pma_n_<q>``
+falls it is low on every lane of quad q within eight ``clk_core`` cycles,
+before any logic behind the port is reset. Words taken before it falls are
+dropped with the quad's FIFOs. A word presented while ready is low is ignored. A PCIe block is two
+words, the first with ``core_tx_start_<l>`` set. The controller keeps up with
+the line when it offers a word whenever ready is high.
+
+The lanes of a PCIe link leave the line within one PHY word of each other,
+apart from the phase between the PHY clocks of its quads, from the first
+block after every reset, rate change or ``CONTROL`` write that changes the
+link. They stay aligned as long as the controller keeps every lane of the link
+supplied. A lane that finds no whole block sends an idle block on its own, so
+after the lanes of a link have run dry their next blocks may leave up to one
+block apart until the link is cleared again.
 
 Core receive words
 ------------------
 
 ``core_rx_valid_<l>`` marks a word. There is no back pressure. At PCIe rate a
 block is two words in order, except SKP, which is one word; the lanes of a
-link deliver their words in the same cycle. At KR rate each word is one
-66-bit block, with header ``2'b11`` on words 1, 9, 17, 25 and 32 of an
+link deliver their words in the same cycle, starting with a SKP word. A link
+delivers nothing while any of its lanes lacks block lock. At KR rate each word
+is one 66-bit block, with header ``2'b11`` on words 1, 9, 17, 25 and 32 of an
 uncorrectable FEC block. A lane delivers at most one word in two cycles.
 
 Registers
@@ -208,10 +220,15 @@ Outcomes where requests meet
        leaves exactly five cycles after its pop
    * - ``CONTROL`` rate change while traffic runs
      - the quad's lanes are cleared; words in flight in that quad and in the
-       top's lanes of its link are dropped; the other quads carry on
+       top's lanes of its link are dropped; the transmit lanes of every quad
+       of the link restart from one start event; the other quads carry on
    * - ``CONTROL`` bifurcation or reversal change while traffic runs
      - every lane at PCIe rate is cleared, as for a rate change of every
        PCIe quad
+   * - ``rst_pma_n_<q>`` while ``core_tx_ready`` accepts words
+     - ready falls at the port first; words taken before it fell are dropped
+       with the quad's FIFOs; every transmit lane of the quad's link restarts
+       from one start event
    * - reset during a transfer between clocks
      - the word in flight is dropped; no port takes or gives a word until both
        sides of the FIFO are out of reset
@@ -233,10 +250,12 @@ Resets alone
      - 16 ``clk_core`` cycles
    * - ``rst_pma_n_<q>`` alone
      - quad q's rate logic, switch and FIFOs are reset and its lanes (or its
-       link) cleared in the top; the switch returns to the rate in
-       ``CONTROL`` with a full switch; other quads and the registers are
-       unaffected
-     - 16 ``pma_kr_<q>`` cycles, both PHY clocks running
+       link) cleared in the top; ready falls at the port before any
+       ``clk_core`` register is reset; the switch returns to the rate in
+       ``CONTROL`` with a full switch; the transmit lanes of the other quads of
+       its link restart with it; other quads and the registers are unaffected
+     - 3 ``clk_core`` cycles (2.2 ns); the PHY clocks need not run, but the
+       switch completes only once both run
 
 The first access after a reset ends may come in the first cycle after the
 reset synchronizer releases: AXI4-Lite on the fourth or fifth ``clk_cfg``

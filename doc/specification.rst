@@ -334,24 +334,69 @@ is set on every word. The receive FIFO is read at most every second core
 cycle, so a lane delivers at most one word in two cycles.
 
 Each transmit lane takes a word in a cycle in which ``core_tx_valid`` is set.
-``core_tx_ready`` from the quad is high in at most every second cycle, and
-only while the transmit FIFO has room for every word that may still be on its
-way (``ready(t+1) = room(t) & ~ready(t)``). The top passes it to the core port
-through the same steering. A word may be sent only in a cycle in which the
-port's ``core_tx_ready`` is high.
+``core_tx_ready`` from the quad is high in at most every second cycle
+(``ready(t+1) = room(t) & open(t) & ~ready(t)``). ``room`` means that the
+transmit FIFO has room for every word that may still be on its way. ``open``
+means that the lane waits to start, or is started with ``tx_enable`` high, and
+that the quad is neither draining nor in reset. The top passes ready to the
+core port through the same steering. A word may be sent only in a cycle in
+which the port's ``core_tx_ready`` is high. Both rules of one word in two
+cycles come from the FIFO control alone, so they hold at both rates.
 
 Transmit start
 ^^^^^^^^^^^^^^
 
-After reset or a lane clear a transmit lane sends zeros and holds its gearbox
-at the start of a block. It starts on the first rate clock edge after its
-synchronized ``tx_enable`` is high. At PCIe rate the top raises ``tx_enable``
-for every lane of a link in one cycle, once every lane of the link holds a
-whole block (two words). At KR rate it raises a lane's ``tx_enable`` when the
-lane leaves the clear. A started lane that finds no whole block in its FIFO
-sends an idle block: at PCIe rate a data block of zero payload (scrambled as
-usual), at KR rate the control block ``8'h1E`` with eight idle characters
-(zero payload bits 8 to 63).
+Each transmit lane of a quad either waits or is started. A waiting lane sends
+zeros. Its scrambler, block assembly and gearbox are held in reset at the
+start of a block, and its FIFO read pointer is held at zero, while the FIFO's
+write side takes words. ``tx_enable`` moves the lane between the two states.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``tx_enable`` at the quad
+     - lane
+     - outcome
+   * - high in two cycles in a row
+     - waiting
+     - the lane leaves reset one rate clock cycle after the start has passed
+       its two-stage synchronizer
+   * - falls
+     - started
+     - the lane stops
+   * - high in one cycle only
+     - waiting
+     - the lane stops
+
+A lane that stops closes ready and holds its rate side in reset. Once it has
+seen the rate side held and the read pointer at zero on ``clk_core``, it
+resets its write pointer and waits again. Every word in the FIFO is dropped.
+A lane that is told to stop before its rate side has seen the start stays
+started until it has, so a start is never left running unseen.
+
+At PCIe rate the top raises ``tx_enable`` for every lane of a link in one
+cycle, one cycle after it has seen every lane of the link take a whole block
+(two words) since the clear. The extra cycle puts the start at least four core
+cycles (2.96 ns) after the write pointer of the last of those words changes,
+more than the two PHY cycles that its synchronizer needs, so every lane finds
+its first block at its first block boundary. At KR rate the top raises a
+lane's ``tx_enable`` when the lane leaves the clear.
+
+In the first cycle of every lane clear the top drops ``tx_enable`` of a
+started lane and gives a waiting lane a single-cycle pulse. A clear therefore
+always empties the quad's transmit FIFOs, including words that wait for a
+start, and the link starts again from one start event. The lanes of one quad
+start on the same rate clock edge. The quads of a link run at one frequency,
+so their lanes leave within one PHY word of each other, apart from the phase
+between the quads' PHY clocks, which the PHY aligns.
+
+A started lane that finds no whole block in its FIFO sends an idle block: at
+PCIe rate a data block of zero payload (scrambled as usual), at KR rate the
+control block ``8'h1E`` with eight idle characters (zero payload bits 8 to
+63). Each lane of a link makes this choice on its own. A link stays aligned
+only while the controller keeps every lane of it supplied, and a link whose
+lanes ran dry may send its next blocks up to one block apart until its next
+clear.
 
 Lane steering
 ^^^^^^^^^^^^^
@@ -385,7 +430,9 @@ within x4, x8 or x16.
 
 A reversed lane that crosses a quad boundary travels on a half-width bus over
 two core cycles. The one-word-in-two-cycles rule on both sides of the quad
-interface keeps that bus free for every word.
+interface keeps that bus free for every word. The core transmit port register
+holds a word until the next ready, and the first row holds a received word
+until the next valid, so both halves of a crossing word come from one word.
 
 At KR rate, and for every quad at KR rate, the steering is the identity.
 Software must not place a quad at KR rate in a link of more than one quad;
@@ -429,9 +476,34 @@ arrive. A lane's words are read out only while every lane of its link has a
 word at the head of its ring, and then all lanes are read in the same cycle.
 When a lane's head is a SKP word, it waits until every lane of the link has a
 SKP word at its head, and all of them leave in one cycle. This realigns the
-link on every SKP, whatever the SKP lengths. Before the first SKP after a
-clear a link delivers nothing. A ring that would overflow drops the lane's
-deskew; the link then starts again at its next SKP.
+link on every SKP, whatever the SKP lengths. A ring that would overflow drops
+the lane's deskew; the link then starts again at its next SKP.
+
+The lanes of a link may take block lock on different EIEOSs, so after a clear
+or a loss of block lock on any lane the link first finds a common start. Each
+lane keeps only the newest EIEOS it has received and the words after it, and
+drops every other word, SKP words too. Once every lane of the link is locked
+and a lane holds an EIEOS, the lanes have a settle time of 40 core cycles
+(29.6 ns) in which they may still take a newer EIEOS. If every lane then holds
+one, they all hold the same EIEOS and the link is aligned. It drops the words
+before the first SKP and pairs that SKP on every lane as above. If a lane holds
+none, the lanes let go and try again. The link delivers nothing until its
+first SKP, and nothing while any of its lanes lacks block lock.
+
+The settle time must cover the skew between the lanes, and the next EIEOS
+must not arrive within it. A lane's data reaches its ring about 4 core cycles
+after its block lock reaches the deskew, so the link finds the same EIEOS on
+every lane while the skew between its lanes stays under 24 ns and EIEOSs come
+more than 27 ns plus that skew apart. A lane gives its EIEOS up when it holds
+112 words after it, short of the 128 that fill its ring.
+
+The decisions are taken once for each link, in the centre of the band, from
+registers at the lane ends, and copied into a register at each lane, so that
+every path across lane columns has a register at each end. A lane drops words
+on its own while the link looks for its start. Once aligned, a pop or drop
+reaches the lanes two cycles after the heads it was decided from, and the
+heads show it two cycles later, so a link takes a word from its rings at most
+every fourth cycle.
 
 Receive descrambler
 ^^^^^^^^^^^^^^^^^^^
@@ -494,8 +566,9 @@ the scan leg. The switch sits at the centre of the rate clock's registers just
 north of the PHY clock pins, and its cells are SLVT, because the 380 ps
 insertion leaves room for one stage before the tree.
 
-A change of ``rate_kr`` starts a switch. The quad holds its rate logic and
-both sides of its FIFOs in reset and reports ``rate_busy``. It drops the
+A change of ``rate_kr`` starts a switch. The quad drains as for a PHY reset
+(see Resets), then holds its rate logic and both sides of its FIFOs in reset,
+and reports ``rate_busy`` from the first drain cycle. It drops the
 enable of the running leg, waits until that leg's synchronized enable is seen
 low, and then raises the enable of the other leg. Each enable passes a
 two-stage synchronizer on its own raw PHY clock. The switch is complete when
@@ -537,26 +610,64 @@ Resets
      - clears
      - minimum length
    * - ``rst_core_n``
-     - ``clk_core`` and ``clk_cfg`` logic, the register block and both sides of
-       every quad FIFO
+     - ``clk_core`` and ``clk_cfg`` logic, the register block, both sides of
+       every quad FIFO and the rate logic of every quad
      - 16 ``clk_core`` cycles
    * - ``rst_pma_n_<q>``
      - quad q's rate logic, its switch and both sides of its FIFOs; a lane
        clear in the top for quad q's lanes (for a bonded link, every lane of
-       the link)
-     - 16 ``pma_kr`` cycles with both PHY clocks running
+       the link), which restarts the transmit lanes of every quad of the link
+     - 3 ``clk_core`` cycles (2.2 ns); the PHY clocks need not run
 
-Each reset is asserted asynchronously and released through a synchronizer in
-each clock domain that it clears. The logic behind the synchronizer uses the
-reset synchronously. Either reset clears both sides of every FIFO of a quad.
-Each side leaves reset through its own synchronizer only after it has seen the
-other side in reset, and ready and valid stay low until both sides are out.
-While a domain is in reset, no port behind it accepts a transfer.
+Each reset is asserted asynchronously at its port and released through a
+synchronizer in each clock domain that it clears. The logic behind the
+synchronizer uses the reset synchronously. While a domain is in reset, no port
+behind it accepts a transfer.
+
+A quad's FIFOs sit between its two domains, so a reset of either domain is
+applied to the other only through ``clk_core``, in this order:
+
+1. The quad closes ready and stops reading its receive FIFOs. The core port's
+   ``core_tx_ready`` is low three cycles later, after the first row, steering
+   and port registers.
+2. After nine drain cycles every word that an earlier ready can still bring
+   has been written. The ``clk_core`` side of the FIFOs enters reset,
+   synchronously to ``clk_core``, and after a PHY reset the rate control
+   too.
+3. The rate-side FIFO pointers are reset through their own synchronizer on
+   the rate clock. They change only now, while nothing on ``clk_core`` reads
+   them.
+4. The switch returns to the rate in ``CONTROL``, with a full switch after a
+   PHY reset. The new leg of a rate change is raised only now, although the
+   old one may already have stopped during the drain, which only freezes the
+   rate side. The rate side then leaves reset once it has been seen in reset,
+   and the ``clk_core`` side once the rate side has been seen out. Ready and
+   valid stay low until both sides are out.
+
+``rst_pma_n_<q>`` enters quad q's rate logic at once, but never a ``clk_core``
+register. It reaches ``clk_core`` through a two-stage synchronizer and starts
+step 1 in the cycle after that shows it, and it only stops the rate-side FIFO
+pointers until step 3. Its minimum length lets the synchronizer sample it low
+at one edge at least, whatever the phase. Everything after that is timed by the
+quad itself, but the switch in step 4 completes only once both PHY clocks run.
+A rate change starts at step 1 too.
+
+``rst_core_n`` reaches the quads as ``core_rst_n`` from a top register, while
+the top's own ports are already in reset, so they start at step 2 at once. It
+reaches the rate side only in step 3, after the ``clk_core`` side is in reset.
+The PHY ports have no handshake to protect. From step 3 the transmit lanes send
+zeros and received words are dropped.
 
 A rate change, and a synchronized ``rst_pma_n_<q>``, assert a lane clear on
 ``clk_core`` for quad q's logical lanes, or for every lane of the quad's link.
-The clear empties the steering registers, lane buffers, decoders, deskew and
-descramblers of those lanes and lasts while the quad reports ``rate_busy``.
+A ``CONTROL`` write that changes the bifurcation or the reversal clears every
+lane at PCIe rate. The clear empties the steering registers, lane buffers,
+decoders, deskew and descramblers of those lanes. It lasts while a quad of the
+link reports ``rate_busy``, and six cycles at least. Through ``tx_enable`` it
+also stops and empties the transmit lanes of every quad of the link (see
+Transmit start), which then start again from one start event once every lane
+holds a block. A clear does not reset the other quads of the link, so it
+raises no ``rate_busy`` of theirs and causes no further clear.
 
 Test and clock gating
 ---------------------
@@ -592,6 +703,10 @@ Inside a quad, the PHY ports and both PHY clock pins are on the south edge,
 the rate switch is at the south centre, the rate logic lies in four lane
 slices in the south half, the FIFOs lie across the middle, and the
 ``clk_core`` logic and the ports toward the top lie along the north edge.
+Each lane slice keeps its own register copy of the rate and its scrambler
+seed on the rate clock, and each lane column of the top its own copy of the
+lane settings, so that no setting reaches more than one lane column without a
+register at each end.
 
 The south edge of the die is ordered by physical lane, west to east, and
 within each lane the PHY words come before that lane's core words. Each core
@@ -623,7 +738,23 @@ Lane rate against the core clock
   (``740.7 ps * 5.49 = 4.06 ns``, half of an 8.125 ns block) and every 8.64 at
   KR rate (6.4 ns). A lane that may carry one word in two core cycles carries
   2.7 and 4.3 times its line rate, which leaves room for the half-width
-  reversal bus and for the deskew buffer to drain after a stall.
+  reversal bus. Deskew takes a word every fourth cycle at most, 1.37 times the
+  PCIe rate, which lets the rings drain after a stall.
+
+Transmit drain
+  A ready given in cycle ``s`` reaches the controller in ``s+3`` through the
+  first row, steering and port registers. The controller answers in that
+  cycle, and the word passes four data registers on a reversed lane that
+  crosses a quad boundary and the FIFO's input register, so it is written at
+  the end of ``s+8``. Ready is low from the first drain cycle, so nine drain
+  cycles cover every word still on its way.
+
+Shortest lane clear
+  A waiting lane sees the flush pulse on ``tx_enable`` after the top's output
+  register, the quad's input register and the cycle that tells a pulse from a
+  start. Its last ready is then given in the fifth cycle of the clear and
+  reaches the steering register in the sixth. A clear of six cycles therefore
+  meets every ready that the quad gave before it stopped the lane.
 
 First corrected word
   The decoder needs ``ceil(2102 / 16) = 132`` steps for the windows 0 to
@@ -634,8 +765,9 @@ First corrected word
   a lane and three slots suffice (one receiving, one scanning, one leaving).
 
 Deskew reach
-  At PCIe rate the 128-word ring holds 64 blocks, 520 ns of line time, so it
-  absorbs far more lane-to-lane skew than a link allows.
+  At PCIe rate the 128-word ring holds 64 blocks, 520 ns of line time. The
+  search for a common EIEOS limits the skew between the lanes of a link to
+  24 ns, which is still several times what a link allows.
 
 Top band
   A reversed x16 link moves eight lanes each way across the centre of the

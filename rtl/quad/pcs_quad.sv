@@ -128,8 +128,11 @@ module pcs_quad #(
 
   logic               rate_clk;
   logic               control_rst;
+  logic               core_hold;
   logic               core_rst;
   logic               rate_rst;
+  logic               fifo_rate_rst;
+  logic               raise_allow;
   logic               switch_done;
   logic               pcie_enable;
   logic               kr_enable;
@@ -138,9 +141,6 @@ module pcs_quad #(
   logic               rate_kr_in;
   logic [LANES-1:0]   tx_enable_in;
   logic [3*LANES-1:0] tx_seed_index_in;
-  logic               kr_mode;
-  logic [3*LANES-1:0] seed_index;
-  logic [LANES-1:0]   tx_start;
   logic [LANES-1:0]   lane_block_lock;
 
   // Per-lane buses
@@ -168,16 +168,19 @@ module pcs_quad #(
 
   // Resets
   pcs_quad_reset u_reset (
-    .clk_core    (clk_core),
-    .rate_clk    (rate_clk),
-    .core_rst_n  (core_rst_n),
-    .rst_pma_n   (rst_pma_n),
-    .scan_mode   (scan_mode),
-    .switch_done (switch_done),
-    .control_rst (control_rst),
-    .core_rst    (core_rst),
-    .rate_rst    (rate_rst),
-    .rate_busy   (rate_busy)
+    .clk_core      (clk_core),
+    .rate_clk      (rate_clk),
+    .core_rst_n    (core_rst_n),
+    .rst_pma_n     (rst_pma_n),
+    .scan_mode     (scan_mode),
+    .switch_done   (switch_done),
+    .raise_allow   (raise_allow),
+    .control_rst   (control_rst),
+    .core_hold     (core_hold),
+    .core_rst      (core_rst),
+    .rate_rst      (rate_rst),
+    .fifo_rate_rst (fifo_rate_rst),
+    .rate_busy     (rate_busy)
   );
 
   // Rate clock switch
@@ -185,6 +188,7 @@ module pcs_quad #(
     .clk              (clk_core),
     .rst              (control_rst),
     .rate_kr          (rate_kr_in),
+    .raise_allow      (raise_allow),
     .pcie_enable_sync (pcie_enable_sync),
     .kr_enable_sync   (kr_enable_sync),
     .pcie_enable      (pcie_enable),
@@ -205,24 +209,7 @@ module pcs_quad #(
     .rate_clk         (rate_clk)
   );
 
-  // Quasi-static settings on the rate clock. rate_is_kr changes only while
-  // both legs are off, and the seeds only while the lanes are cleared, ahead
-  // of the start bit's two-stage synchronizer. One register therefore never
-  // samples a change in a cycle that the rate logic uses.
-  always_ff @(posedge rate_clk) begin
-    kr_mode    <= rate_is_kr;
-    seed_index <= tx_seed_index_in;
-  end
-
-  // Crossings of the lane control and status bits
-  hankora_sync #(
-    .WIDTH (LANES)
-  ) u_sync_tx_enable (
-    .clk (rate_clk),
-    .d   (tx_enable_in),
-    .q   (tx_start)
-  );
-
+  // Crossing of the block lock bits
   hankora_sync #(
     .WIDTH (LANES)
   ) u_sync_block_lock (
@@ -233,6 +220,11 @@ module pcs_quad #(
 
   // Lanes
   for (genvar l = 0; l < LANES; l++) begin : g_lane
+    logic        kr_mode;
+    logic [2:0]  seed_index;
+    logic        tx_start;
+    logic        tx_held;
+    logic        tx_rst;
     logic        word_valid;
     logic [63:0] word_data;
     logic [1:0]  word_header;
@@ -246,6 +238,15 @@ module pcs_quad #(
     logic [63:0] fifo_data;
     logic [1:0]  fifo_header;
     logic        fifo_start;
+
+    // Quasi-static settings on the rate clock, one copy a lane. rate_is_kr
+    // changes only while both legs are off, and the seed only while the lane
+    // is held, ahead of the start bit's two-stage synchronizer. A register
+    // therefore never samples a change in a cycle that the rate logic uses.
+    always_ff @(posedge rate_clk) begin
+      kr_mode    <= rate_is_kr;
+      seed_index <= tx_seed_index_in[3*l +: 3];
+    end
 
     pcs_rx_lane u_rx_lane (
       .clk           (rate_clk),
@@ -266,7 +267,8 @@ module pcs_quad #(
     pcs_rx_fifo u_rx_fifo (
       .scan_en       (scan_en),
       .rate_clk      (rate_clk),
-      .rate_rst      (rate_rst),
+      .rate_rst      (fifo_rate_rst),
+      .write_stop    (rate_rst),
       .word_valid    (word_valid),
       .word_data     (word_data),
       .word_header   (word_header),
@@ -276,6 +278,7 @@ module pcs_quad #(
       .word_syndrome (word_syndrome),
       .clk_core      (clk_core),
       .core_rst      (core_rst),
+      .read_stop     (core_hold),
       .core_valid    (rx_valid[l]),
       .core_data     (rx_data[l]),
       .core_header   (rx_header[l]),
@@ -285,17 +288,31 @@ module pcs_quad #(
       .core_syndrome (rx_syndrome[l])
     );
 
+    // Hold the lane while it is not started, from registers of its own,
+    // because the reset reaches every register of the lane. rst_pma_n alone
+    // resets the lane but only stops its FIFO read pointer.
+    always_ff @(posedge rate_clk) begin
+      tx_held <= !tx_start;
+      tx_rst <= rate_rst || !tx_start;
+    end
+
     pcs_tx_fifo u_tx_fifo (
       .scan_en     (scan_en),
       .clk_core    (clk_core),
       .core_rst    (core_rst),
+      .core_hold   (core_hold),
+      .enable      (tx_enable_in[l]),
       .core_data   (tx_data[l]),
       .core_header (tx_header[l]),
       .core_start  (tx_start_bit[l]),
       .core_valid  (tx_valid[l]),
       .core_ready  (tx_ready[l]),
       .rate_clk    (rate_clk),
-      .rate_rst    (rate_rst),
+      .rate_rst    (fifo_rate_rst),
+      .rate_stop   (rate_rst),
+      .lane_held   (tx_held),
+      .lane_rst    (tx_rst),
+      .start       (tx_start),
       .fifo_read   (fifo_read),
       .fifo_valid  (fifo_valid),
       .fifo_count  (fifo_count),
@@ -306,11 +323,10 @@ module pcs_quad #(
 
     pcs_tx_lane u_tx_lane (
       .clk         (rate_clk),
-      .rst         (rate_rst),
+      .rst         (tx_rst),
       .kr_mode     (kr_mode),
       .scan_en     (scan_en),
-      .start       (tx_start[l]),
-      .seed_index  (seed_index[3*l +: 3]),
+      .seed_index  (seed_index),
       .fifo_valid  (fifo_valid),
       .fifo_count  (fifo_count),
       .fifo_data   (fifo_data),

@@ -4,6 +4,7 @@ module pcs_rate_control (
   input  logic clk,
   input  logic rst,
   input  logic rate_kr,
+  input  logic raise_allow,
   input  logic pcie_enable_sync,
   input  logic kr_enable_sync,
   output logic pcie_enable,
@@ -36,6 +37,9 @@ module pcs_rate_control (
   // before a leg is raised. A reset may drop an enable before it was seen
   // high, and that edge can still be in a PHY-side synchronizer for up to two
   // pma_kr periods (3.1 ns), so seeing it low once would not prove the leg off.
+  // The new leg also waits until the quad's clk_core side is in reset, so
+  // that the rate changes only while nothing on clk_core uses the rate side.
+  // The old leg may stop before that, which only freezes the rate side.
   always_ff @(posedge clk) begin
     if (rst) begin
       state        <= DROP;
@@ -50,7 +54,7 @@ module pcs_rate_control (
             settle_count <= '0;
           end else if (settle_count != 3'd7) begin
             settle_count <= settle_count + 3'd1;
-          end else begin
+          end else if (raise_allow) begin
             state       <= RAISE;
             rate_is_kr  <= rate_kr;
             pcie_enable <= !rate_kr;

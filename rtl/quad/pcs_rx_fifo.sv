@@ -6,6 +6,7 @@ module pcs_rx_fifo (
   // rate clock side
   input  logic        rate_clk,
   input  logic        rate_rst,
+  input  logic        write_stop,
   input  logic        word_valid,
   input  logic [63:0] word_data,
   input  logic [1:0]  word_header,
@@ -17,6 +18,7 @@ module pcs_rx_fifo (
   // clk_core side, north edge registers
   input  logic        clk_core,
   input  logic        core_rst,
+  input  logic        read_stop,
   output logic        core_valid,
   output logic [63:0] core_data,
   output logic [1:0]  core_header,
@@ -51,7 +53,7 @@ module pcs_rx_fifo (
   // Drop a word that finds the FIFO full, because the lane cannot stall
   assign full = (write_pointer[POINTER_BITS-2:0] == read_pointer_sync[POINTER_BITS-2:0])
              && (write_pointer[POINTER_BITS-1] != read_pointer_sync[POINTER_BITS-1]);
-  assign write_enable = word_valid && !full && !rate_rst;
+  assign write_enable = word_valid && !full && !write_stop && !rate_rst;
 
   pcs_gray_pointer #(
     .WIDTH (POINTER_BITS)
@@ -92,7 +94,7 @@ module pcs_rx_fifo (
 
   // Read side, at most every second cycle
   assign empty = (read_pointer == write_pointer_sync);
-  assign read_enable = !empty && !core_valid && !core_rst;
+  assign read_enable = !empty && !core_valid && !read_stop && !core_rst;
 
   pcs_gray_pointer #(
     .WIDTH (POINTER_BITS)

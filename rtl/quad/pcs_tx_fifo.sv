@@ -6,6 +6,8 @@ module pcs_tx_fifo (
   // clk_core side, north edge registers
   input  logic        clk_core,
   input  logic        core_rst,
+  input  logic        core_hold,
+  input  logic        enable,
   input  logic [63:0] core_data,
   input  logic [1:0]  core_header,
   input  logic        core_start,
@@ -15,6 +17,10 @@ module pcs_tx_fifo (
   // rate clock side, show-ahead
   input  logic        rate_clk,
   input  logic        rate_rst,
+  input  logic        rate_stop,
+  input  logic        lane_held,
+  input  logic        lane_rst,
+  output logic        start,
   input  logic        fifo_read,
   output logic        fifo_valid,
   output logic [4:0]  fifo_count,
@@ -38,6 +44,24 @@ module pcs_tx_fifo (
   // five words may still arrive. The fill may therefore be at most 16 - 5.
   localparam int READY_THRESHOLD = 11;
 
+  // A lane waits in ARMED with its FIFO open and its rate side held. Two
+  // cycles of enable start it. Enable falling, or a single-cycle pulse of
+  // enable in ARMED, stops it and empties both sides of the FIFO.
+  typedef enum logic [1:0] {
+    ARMED    = 2'd0,
+    RUNNING  = 2'd1,
+    STOPPING = 2'd2,
+    CLEARING = 2'd3
+  } state_t;
+
+  state_t                  state;
+  state_t                  state_next;
+  logic                    enable_prev;
+  logic                    request;
+  logic                    start_seen;
+  logic                    write_rst;
+  logic                    read_rst;
+  logic                    read_hold;
   logic [ENTRY_BITS-1:0]   storage [DEPTH];
   logic [ENTRY_BITS-1:0]   write_entry;
   logic [POINTER_BITS-1:0] write_pointer;
@@ -58,24 +82,86 @@ module pcs_tx_fifo (
 
   // Input registers
   always_ff @(posedge clk_core) begin
-    data_in   <= core_data;
-    header_in <= core_header;
-    start_in  <= core_start;
-    valid_in  <= core_valid;
+    data_in     <= core_data;
+    header_in   <= core_header;
+    start_in    <= core_start;
+    valid_in    <= core_valid;
+    enable_prev <= enable;
   end
+
+  // Start and restart handshake with the rate side. RUNNING is left only
+  // once the rate side has been seen started, so that a short start never
+  // leaves it running unseen, and CLEARING only once the read pointer shows
+  // its reset.
+  always_comb begin
+    state_next = state;
+    case (state)
+      ARMED: begin
+        if (enable && enable_prev) begin
+          state_next = RUNNING;
+        end else if (!enable && enable_prev) begin
+          state_next = STOPPING;
+        end
+      end
+
+      RUNNING: begin
+        if (!enable && start_seen) begin
+          state_next = STOPPING;
+        end
+      end
+
+      STOPPING: begin
+        if (!start_seen) begin
+          state_next = CLEARING;
+        end
+      end
+
+      default: begin
+        if (read_pointer_sync == '0) begin
+          state_next = ARMED;
+        end
+      end
+    endcase
+  end
+
+  // Keep the start request in a register of its own, because a decode of
+  // the state could pulse while two state bits change
+  always_ff @(posedge clk_core) begin
+    if (core_rst) begin
+      state   <= STOPPING;
+      request <= 1'b0;
+    end else begin
+      state   <= state_next;
+      request <= (state_next == RUNNING);
+    end
+  end
+
+  hankora_sync u_sync_start (
+    .clk (rate_clk),
+    .d   (request),
+    .q   (start)
+  );
+
+  hankora_sync u_sync_start_seen (
+    .clk (clk_core),
+    .d   (start),
+    .q   (start_seen)
+  );
 
   // Write side. A word never finds the FIFO full while the top keeps to
   // ready, and the guard only keeps the pointers sound if it does not.
+  // Words still on their way land until the write side is cleared.
+  assign write_rst = core_rst || (state == CLEARING);
   assign full = (write_pointer[POINTER_BITS-2:0] == read_pointer_sync[POINTER_BITS-2:0])
              && (write_pointer[POINTER_BITS-1] != read_pointer_sync[POINTER_BITS-1]);
-  assign write_enable = valid_in && !full && !core_rst;
+  assign write_enable = valid_in && !full && !write_rst;
   assign write_entry = {start_in, header_in, data_in};
 
   pcs_gray_pointer #(
     .WIDTH (POINTER_BITS)
   ) u_write_pointer (
     .clk       (clk_core),
-    .rst       (core_rst),
+    .rst       (write_rst),
     .increment (write_enable),
     .binary    (write_pointer),
     .gray      (write_gray)
@@ -108,17 +194,25 @@ module pcs_tx_fifo (
     assign storage[i] = entry;
   end
 
-  // Ready, never in two cycles in a row
+  // Ready, never in two cycles in a row, and only while the lane is open
   assign fill = write_pointer - read_pointer_sync;
   assign room = (fill <= POINTER_BITS'(READY_THRESHOLD));
 
   always_ff @(posedge clk_core) begin
-    core_ready <= room && !core_ready && !core_rst;
+    core_ready <= room
+               && ((state == ARMED) || ((state == RUNNING) && enable))
+               && !core_hold
+               && !core_ready
+               && !core_rst;
   end
 
-  // Read side
+  // Read side. The read pointer is reset while the lane is held, but
+  // rst_pma_n alone only stops it, so that it never jumps under the
+  // clk_core side before that side is in reset too.
+  assign read_rst = rate_rst || lane_held;
+  assign read_hold = rate_stop || lane_rst;
   assign fifo_count = write_pointer_sync - read_pointer;
-  assign fifo_valid = (fifo_count != '0) && !rate_rst;
+  assign fifo_valid = (fifo_count != '0) && !read_hold;
   assign read_enable = fifo_read && fifo_valid;
   assign {fifo_start, fifo_header, fifo_data} = storage[read_pointer[POINTER_BITS-2:0]];
 
@@ -126,7 +220,7 @@ module pcs_tx_fifo (
     .WIDTH (POINTER_BITS)
   ) u_read_pointer (
     .clk       (rate_clk),
-    .rst       (rate_rst),
+    .rst       (read_rst),
     .increment (read_enable),
     .binary    (read_pointer),
     .gray      (read_gray)

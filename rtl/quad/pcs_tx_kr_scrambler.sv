@@ -3,7 +3,6 @@
 module pcs_tx_kr_scrambler (
   input  logic        clk,
   input  logic        rst,
-  input  logic        run,
   input  logic        word_load,
   input  logic        fifo_valid,
   input  logic [63:0] fifo_data,
@@ -22,7 +21,7 @@ module pcs_tx_kr_scrambler (
   logic [63:0] scrambled;
   logic [57:0] history_next;
 
-  assign fill = run & (~word_ready | word_load);
+  assign fill = ~word_ready | word_load;
 
   // Send the idle control block when the FIFO is empty
   assign payload = fifo_valid ? fifo_data : IDLE_PAYLOAD;

@@ -5,7 +5,6 @@ module pcs_tx_lane (
   input  logic        rst,
   input  logic        kr_mode,
   input  logic        scan_en,
-  input  logic        start,
   input  logic [2:0]  seed_index,
   input  logic        fifo_valid,
   input  logic [4:0]  fifo_count,
@@ -18,8 +17,6 @@ module pcs_tx_lane (
 
   logic         clk_pcie;
   logic         clk_kr;
-  logic         started;
-  logic         run;
   logic         pcie_read;
   logic         pcie_ready;
   logic         pcie_load;
@@ -50,22 +47,10 @@ module pcs_tx_lane (
     .gated_clk   (clk_kr)
   );
 
-  // Hold the start until reset
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      started <= 1'b0;
-    end else if (start) begin
-      started <= 1'b1;
-    end
-  end
-
-  assign run = start | started;
-
   pcs_tx_pcie_block u_pcie_block (
     .clk         (clk_pcie),
     .rst         (rst),
     .seed_index  (seed_index),
-    .run         (run),
     .block_load  (pcie_load),
     .fifo_valid  (fifo_valid),
     .fifo_count  (fifo_count),
@@ -80,7 +65,6 @@ module pcs_tx_lane (
   pcs_tx_kr_scrambler u_kr_scrambler (
     .clk            (clk_kr),
     .rst            (rst),
-    .run            (run),
     .word_load      (kr_load),
     .fifo_valid     (fifo_valid),
     .fifo_data      (fifo_data),

@@ -4,7 +4,6 @@ module pcs_tx_pcie_block (
   input  logic         clk,
   input  logic         rst,
   input  logic [2:0]   seed_index,
-  input  logic         run,
   input  logic         block_load,
   input  logic         fifo_valid,
   input  logic [4:0]   fifo_count,
@@ -38,7 +37,7 @@ module pcs_tx_pcie_block (
 
   // Fill a block sixteen bits a cycle over eight cycles, so that the
   // scrambler never runs more than sixteen values ahead in one cycle.
-  assign fill = run & (~block_ready | block_load);
+  assign fill = ~block_ready | block_load;
   assign first_slice = (slice == 3'd0);
 
   // Choose the block at its first slice

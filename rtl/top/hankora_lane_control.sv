@@ -13,6 +13,7 @@ module hankora_lane_control #(
   // quad status, from the first row
   input  logic [3:0]                rate_is_kr,
   input  logic [3:0]                rate_busy,
+  input  logic [4*LANES-1:0]        block_lock,
 
   // words taken by the quads, by physical lane
   input  logic [4*LANES-1:0]        tx_quad_valid,
@@ -24,21 +25,32 @@ module hankora_lane_control #(
   output logic [4*LANES-1:0][2:0]   tx_seed_index,
   output logic [4*LANES-1:0][1:0]   lane_link,
   output logic [3:0]                link_active,
+  output logic [3:0]                link_locked,
   output logic [4*LANES-1:0]        tx_enable
 );
 
   localparam int LANE_COUNT = 4 * LANES;
 
+  // Shortest lane clear. A quad lane stops its ready five cycles after the
+  // first cycle of a clear (a flush pulse, the quad's input register and
+  // the two cycles that tell a pulse from a start), and that ready passes the
+  // first row before the steering register. A clear of six cycles therefore
+  // meets every ready that the quad gave before it was stopped.
+  localparam int CLEAR_CYCLES = 6;
+
   logic [2:0]      bifurcation_q;
   logic [3:0]      reverse_q;
   logic            config_change;
-  logic [1:0]      change_hold;
   logic [3:0][1:0] link_start;
   logic [3:0][1:0] link_span;
   logic [3:0]      link_busy;
   logic [3:0]      quad_clear;
+  logic [3:0][2:0] clear_count;
+  logic [3:0]      quad_locked;
+  logic [3:0]      link_lock_next;
   logic [LANE_COUNT-1:0] lane_full;
   logic [3:0]      link_written;
+  logic [3:0]      link_ready;
 
   // capture configuration on clk_core
   assign config_change = (bifurcation != bifurcation_q) || (reverse != reverse_q);
@@ -47,15 +59,9 @@ module hankora_lane_control #(
     if (rst) begin
       bifurcation_q <= 3'd0;
       reverse_q <= 4'd0;
-      change_hold <= 2'd0;
     end else begin
       bifurcation_q <= bifurcation;
       reverse_q <= reverse;
-      if (config_change) begin
-        change_hold <= 2'd3;
-      end else if (change_hold != 2'd0) begin
-        change_hold <= change_hold - 2'd1;
-      end
     end
   end
 
@@ -86,7 +92,20 @@ module hankora_lane_control #(
           link_busy[q] = link_busy[q] | rate_busy[other];
         end
       end
-      quad_clear[q] = link_busy[q] | ((config_change || change_hold != 2'd0) && !rate_is_kr[q]);
+      quad_clear[q] = link_busy[q] | (config_change && !rate_is_kr[q]) | (clear_count[q] != 3'd0);
+    end
+  end
+
+  // stretch every clear to its shortest length
+  always_ff @(posedge clk) begin
+    for (int q = 0; q < 4; q++) begin
+      if (rst) begin
+        clear_count[q] <= 3'd0;
+      end else if (link_busy[q] || (config_change && !rate_is_kr[q])) begin
+        clear_count[q] <= 3'(CLEAR_CYCLES - 1);
+      end else if (clear_count[q] != 3'd0) begin
+        clear_count[q] <= clear_count[q] - 3'd1;
+      end
     end
   end
 
@@ -103,7 +122,10 @@ module hankora_lane_control #(
     logic [2:0] mirror_position;
     logic [1:0] written;
     logic       clear_q;
+    logic       clear_last;
     logic       enable_q;
+    logic       enable_next;
+    logic       tx_enable_q;
 
     assign start = link_start[QUAD];
     assign span = link_span[QUAD];
@@ -143,20 +165,32 @@ module hankora_lane_control #(
       end
     end
 
-    // start transmit per lane at KR, per link at PCIe
+    // Start transmit per lane at KR, per link at PCIe. A clear stops a
+    // started lane by dropping tx_enable, and one that has not started by
+    // a single-cycle pulse of it, which the quad tells from a start.
+    assign enable_next = !clear_q && (enable_q || rate_is_kr[QUAD] || link_ready[lane_link[lane]]);
+
     always_ff @(posedge clk) begin
-      if (rst || clear_q) begin
+      if (rst) begin
+        clear_last <= 1'b1;
         enable_q <= 1'b0;
+        tx_enable_q <= 1'b0;
       end else begin
-        enable_q <= enable_q || rate_is_kr[QUAD] || link_written[lane_link[lane]];
+        clear_last <= clear_q;
+        enable_q <= enable_next;
+        tx_enable_q <= enable_next || (clear_q && !clear_last && !enable_q);
       end
     end
 
-    assign tx_enable[lane] = enable_q;
+    assign tx_enable[lane] = tx_enable_q;
     assign lane_full[lane] = written[1];
   end
 
-  // a link has a whole block on every lane
+  // A link has a whole block on every lane. The decision is registered once
+  // more, because the words must be seen by the quads' rate clocks before
+  // the start: the start reaches a lane's first block decision at least four
+  // core cycles after the write pointer of its second word, more than the
+  // two PHY cycles that its synchronizer needs.
   always_comb begin
     for (int link = 0; link < 4; link++) begin
       link_written[link] = 1'b1;
@@ -165,6 +199,37 @@ module hankora_lane_control #(
           link_written[link] = 1'b0;
         end
       end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      link_ready <= 4'd0;
+    end else begin
+      link_ready <= link_written;
+    end
+  end
+
+  // a link has block lock on every lane
+  always_comb begin
+    for (int q = 0; q < 4; q++) begin
+      quad_locked[q] = &block_lock[LANES*q +: LANES];
+    end
+    for (int link = 0; link < 4; link++) begin
+      link_lock_next[link] = 1'b1;
+      for (int q = 0; q < 4; q++) begin
+        if (link_start[q] == 2'(link) && !quad_locked[q]) begin
+          link_lock_next[link] = 1'b0;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      link_locked <= 4'd0;
+    end else begin
+      link_locked <= link_lock_next;
     end
   end
 

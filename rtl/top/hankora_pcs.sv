@@ -483,10 +483,12 @@ module hankora_pcs #(
   logic [LANE_COUNT-1:0][2:0]  tx_seed_index;
   logic [LANE_COUNT-1:0][1:0]  lane_link;
   logic [3:0]                  link_active;
+  logic [3:0]                  link_locked;
   logic [3:0]                  link_deskewed;
   logic [LANE_COUNT-1:0]       tx_enable;
 
   // receive lanes
+  logic [LANE_COUNT-1:0]       ring_eieos;
   logic [LANE_COUNT-1:0]       head_valid;
   logic [LANE_COUNT-1:0]       head_skp;
   logic [LANE_COUNT-1:0]       pop;
@@ -1242,6 +1244,7 @@ module hankora_pcs #(
     .reverse       (control_reverse),
     .rate_is_kr    (first_rate_is_kr),
     .rate_busy     (first_rate_busy),
+    .block_lock    (first_block_lock),
     .tx_quad_valid (quad_tx_valid),
     .lane_clear    (lane_clear),
     .steer_select  (steer_select),
@@ -1250,6 +1253,7 @@ module hankora_pcs #(
     .tx_seed_index (tx_seed_index),
     .lane_link     (lane_link),
     .link_active   (link_active),
+    .link_locked   (link_locked),
     .tx_enable     (tx_enable)
   );
 
@@ -1280,6 +1284,13 @@ module hankora_pcs #(
 
   // receive lanes and their FEC counters
   for (genvar lane = 0; lane < LANE_COUNT; lane++) begin : g_lane
+    // Mark the first word of an EIEOS as it enters the ring, for deskew
+    assign ring_eieos[lane] = steer_rx_valid[lane]
+                           && steer_rx_header[lane] == 2'b01
+                           && steer_rx_start[lane]
+                           && !steer_rx_skp[lane]
+                           && steer_rx_data[lane] == 64'hFFFF_0000_FFFF_0000;
+
     hankora_rx_lane u_rx_lane (
       .clk               (clk_core_root),
       .rst               (lane_rst[lane]),
@@ -1335,6 +1346,9 @@ module hankora_pcs #(
     .lane_clear    (lane_clear),
     .lane_link     (lane_link),
     .link_active   (link_active),
+    .link_locked   (link_locked),
+    .write_valid   (steer_rx_valid),
+    .write_eieos   (ring_eieos),
     .head_valid    (head_valid),
     .head_skp      (head_skp),
     .overflow      (overflow),

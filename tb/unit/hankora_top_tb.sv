@@ -33,6 +33,7 @@ module hankora_top_tb;
   logic [3:0]                  reverse = 4'd0;
   logic [3:0]                  rate_is_kr = 4'd0;
   logic [3:0]                  rate_busy = 4'd0;
+  logic [LANE_COUNT-1:0]       block_lock = '1;
 
   logic [LANE_COUNT-1:0]       lane_clear;
   logic [LANE_COUNT-1:0][1:0]  steer_select;
@@ -41,6 +42,7 @@ module hankora_top_tb;
   logic [LANE_COUNT-1:0][2:0]  tx_seed_index;
   logic [LANE_COUNT-1:0][1:0]  lane_link;
   logic [3:0]                  link_active;
+  logic [3:0]                  link_locked;
   logic [3:0]                  link_deskewed;
   logic [LANE_COUNT-1:0]       tx_enable;
 
@@ -71,6 +73,7 @@ module hankora_top_tb;
   logic [LANE_COUNT-1:0][1:0]  quad_header;
   logic [LANE_COUNT-1:0]       quad_start;
 
+  logic [LANE_COUNT-1:0]       ring_eieos;
   logic [LANE_COUNT-1:0]       head_valid;
   logic [LANE_COUNT-1:0]       head_skp;
   logic [LANE_COUNT-1:0]       pop;
@@ -88,6 +91,7 @@ module hankora_top_tb;
     .reverse       (reverse),
     .rate_is_kr    (rate_is_kr),
     .rate_busy     (rate_busy),
+    .block_lock    (block_lock),
     .tx_quad_valid (quad_valid),
     .lane_clear    (lane_clear),
     .steer_select  (steer_select),
@@ -96,6 +100,7 @@ module hankora_top_tb;
     .tx_seed_index (tx_seed_index),
     .lane_link     (lane_link),
     .link_active   (link_active),
+    .link_locked   (link_locked),
     .tx_enable     (tx_enable)
   );
 
@@ -143,6 +148,9 @@ module hankora_top_tb;
     logic corrected;
     logic uncorrectable;
 
+    assign ring_eieos[lane] = steer_valid[lane] && steer_header[lane] == 2'b01 && steer_start[lane]
+                           && !steer_skp[lane] && steer_data[lane] == 64'hFFFF_0000_FFFF_0000;
+
     hankora_rx_lane u_rx_lane (
       .clk               (clk),
       .rst               (rst),
@@ -177,6 +185,9 @@ module hankora_top_tb;
     .lane_clear    (lane_clear),
     .lane_link     (lane_link),
     .link_active   (link_active),
+    .link_locked   (link_locked),
+    .write_valid   (steer_valid),
+    .write_eieos   (ring_eieos),
     .head_valid    (head_valid),
     .head_skp      (head_skp),
     .overflow      (overflow),
@@ -439,6 +450,43 @@ module hankora_top_tb;
     clear_last = lane_clear;
   end
 
+  // A clear lasts six cycles at least. In its second cycle tx_enable shows
+  // a single-cycle pulse on a lane that had not started, and has dropped on
+  // one that had, and it stays low to the end of the clear.
+  int   clear_age [LANE_COUNT];
+  logic [LANE_COUNT-1:0] enable_at_clear;
+  bit   clear_watch = 0;
+  int   flush_pulses = 0;
+  int   enable_drops = 0;
+
+  always @(negedge clk) begin
+    for (int lane = 0; lane < LANE_COUNT; lane++) begin
+      if (!clear_watch || rst) begin
+        clear_age[lane] = -1;
+      end else if (lane_clear[lane]) begin
+        clear_age[lane]++;
+        if (clear_age[lane] == 0) begin
+          enable_at_clear[lane] = tx_enable[lane];
+        end else if (clear_age[lane] == 1) begin
+          if (tx_enable[lane] == enable_at_clear[lane]) begin
+            fail($sformatf("lane %0d: tx_enable %b in the second cycle of a clear", lane, tx_enable[lane]));
+          end else if (tx_enable[lane]) begin
+            flush_pulses++;
+          end else begin
+            enable_drops++;
+          end
+        end else if (tx_enable[lane]) begin
+          fail($sformatf("lane %0d: tx_enable high in cycle %0d of a clear", lane, clear_age[lane]));
+        end
+      end else begin
+        if (clear_age[lane] >= 0 && clear_age[lane] < 5) begin
+          fail($sformatf("lane %0d: clear of %0d cycles", lane, clear_age[lane] + 1));
+        end
+        clear_age[lane] = -1;
+      end
+    end
+  end
+
   // deskew traffic
 
   logic [67:0] stream [LANE_COUNT][$];
@@ -472,6 +520,25 @@ module hankora_top_tb;
     word[39:16] = 24'h1234C0;
     return word;
   endfunction
+
+  function automatic logic [67:0] eieos_word(input bit first);
+    logic [67:0] word;
+    word = '0;
+    word[65:64] = 2'b01;
+    word[66] = first;
+    word[63:0] = 64'hFFFF_0000_FFFF_0000;
+    return word;
+  endfunction
+
+  // append an EIEOS to some lanes of a link
+  task automatic add_eieos(input int link, input int lanes, input int skip_lane);
+    for (int lane = LANES * link; lane < LANES * link + lanes; lane++) begin
+      if (lane != skip_lane) begin
+        stream[lane].push_back(eieos_word(1'b1));
+        stream[lane].push_back(eieos_word(1'b0));
+      end
+    end
+  endtask
 
   // append a segment to every lane of a link: SKP, then blocks
   task automatic add_segment(input int link, input int lanes, input int first_index,
@@ -827,6 +894,7 @@ module hankora_top_tb;
     end
 
     // every bifurcation code, with and without reversal
+    clear_watch = 1;
     $display("steering: every code, words every second cycle");
     for (int code = 0; code < 5; code++) begin
       run_steering(code, 4'b0000, 4'b0000, 100, 60);
@@ -854,6 +922,10 @@ module hankora_top_tb;
       fail($sformatf("rate_busy of quad 1 clears %h", lane_clear));
     end
     rate_busy[1] = 1'b0;
+    repeat (7) @(negedge clk);
+    if (lane_clear != '0) begin
+      fail($sformatf("clear of quad 1's link still %h six cycles after rate_busy", lane_clear));
+    end
     rate_busy[3] = 1'b1;
     repeat (3) @(negedge clk);
     if (lane_clear != LANE_COUNT'(16'hF000)) begin
@@ -881,6 +953,11 @@ module hankora_top_tb;
     if (enable_checked == 0) begin
       fail("tx_enable never raised");
     end
+    $display("transmit start: %0d flush pulses and %0d drops of tx_enable at a clear", flush_pulses,
+             enable_drops);
+    if (flush_pulses == 0 || enable_drops == 0) begin
+      fail("clears of both started and waiting lanes not seen");
+    end
 
     // deskew of two x8 links, one reversed across its quads
     $display("deskew: two x8 links, skew and SKP of 8 to 24 symbols");
@@ -888,16 +965,19 @@ module hankora_top_tb;
     reverse = 4'b0001;
     rate_is_kr = 4'b0000;
     repeat (8) @(negedge clk);
+    // The lanes of a link take their EIEOS within the settle time of each
+    // other, as skew between the lanes allows.
     for (int lane = 0; lane < LANE_COUNT; lane++) begin
       int junk;
-      junk = $urandom_range(0, 5);
+      junk = $urandom_range(0, 3);
       for (int index = 0; index < junk; index++) begin
         stream[lane].push_back(block_word(lane, 16'hF000 + index));
       end
-      deskew_hold[lane] = cycle + $urandom_range(0, 40);
+      deskew_hold[lane] = cycle + $urandom_range(0, 12);
       deskew_last_sent[lane] = cycle;
     end
     for (int link = 0; link < 4; link += 2) begin
+      add_eieos(link, 2 * LANES, -1);
       add_segment(link, 2 * LANES, 0, 30, 1);
       add_segment(link, 2 * LANES, 60, 30, 1);
       add_segment(link, 2 * LANES, 120, 10, 1);
@@ -942,6 +1022,34 @@ module hankora_top_tb;
       fail($sformatf("link 0 not realigned after the overflow, %0d words left",
                      link_expected[0].size()));
     end
+
+    // A lane that takes block lock after the others joins the link at the
+    // first SKP delivered after it locked. The words the others delivered
+    // before are dropped, SKP included, rather than paired with later ones.
+    $display("deskew: lane 5 of link 0 locks after the other lanes");
+    block_lock[source_lane(5)] = 1'b0;
+    repeat (8) @(negedge clk);
+    if (link_deskewed[0]) begin
+      fail("link 0 still deskewed without block lock on lane 5");
+    end
+    add_eieos(0, 2 * LANES, 5);
+    for (int lane = 0; lane < 2 * LANES; lane++) begin
+      if (lane != 5) begin
+        stream[lane].push_back(skp_word(12));
+        for (int index = 500; index < 540; index++) begin
+          stream[lane].push_back(block_word(lane, index));
+        end
+      end
+    end
+    repeat (600) @(negedge clk);
+    block_lock[source_lane(5)] = 1'b1;
+    add_eieos(0, 2 * LANES, -1);
+    add_segment(0, 2 * LANES, 600, 20, 1);
+    repeat (1600) @(negedge clk);
+    if (!link_deskewed[0] || link_expected[0].size() != 0) begin
+      fail($sformatf("link 0 not aligned after lane 5 locked, %0d words left", link_expected[0].size()));
+    end
+    $display("deskew: %0d aligned words on link 0 in all", deskew_delivered[0]);
     drive_deskew = 0;
     deskew_check = 0;
 

@@ -166,14 +166,59 @@ module pcs_quad_tb;
 
   int errors = 0;
 
-  // Lane clear as the top applies it, also held through scan mode
-  logic clear;
-  assign clear = rate_busy || !core_rst_n || scan_mode;
+  // Lane clear as the top applies it, two cycles after rate_busy (the first
+  // row and the clear register), also held through scan mode. A top clear
+  // alone stands for a clear of this quad's link caused elsewhere.
+  logic       clear;
+  logic       top_clear = 1'b0;
+  logic [1:0] clear_delay = 2'b11;
+
+  always @(posedge clk_core) begin
+    clear_delay <= {clear_delay[0], rate_busy || top_clear};
+  end
+
+  assign clear = clear_delay[1] || !core_rst_n || scan_mode;
+
+  // Cycles since rst_core_n was last low
+  int core_reset_age = 0;
+
+  always @(posedge clk_core) begin
+    core_reset_age <= core_rst_n ? core_reset_age + 1 : 0;
+  end
+
+  // The core side enters and leaves reset only at clk_core edges
+  realtime core_edge = 0.0;
+
+  always @(posedge clk_core) begin
+    core_edge = $realtime;
+  end
+
+  always @(u_quad.core_rst or u_quad.core_hold) begin
+    if (checking && !scan_mode && $realtime != core_edge) begin
+      $display("ERROR %0t: core side reset changed between clk_core edges", $time);
+      errors++;
+    end
+  end
+
+  // Each clear starts a new generation of transmit words
+  logic [7:0] generation = 8'd0;
+  logic       clear_before = 1'b0;
+
+  always @(posedge clk_core) begin
+    clear_before <= clear;
+    if (clear && !clear_before) begin
+      generation <= generation + 8'd1;
+    end
+  end
 
   // Check the port rules on every core cycle, once the power-up reset has
   // reached every register
   logic [LANES-1:0] ready_before;
   logic             checking = 1'b0;
+
+  logic [LANES-1:0] valid_before;
+  int               ready_samples = 0;
+  int               valid_samples = 0;
 
   always @(posedge clk_core) begin
     for (int l = 0; l < LANES; l++) begin
@@ -183,11 +228,37 @@ module pcs_quad_tb;
         $display("ERROR %0t: lane %0d ready high in two cycles in a row", $time, l);
         errors++;
       end
+      if (!scan_mode && checking && core_rx_valid[l] && valid_before[l]) begin
+        $display("ERROR %0t: lane %0d receive valid high in two cycles in a row", $time, l);
+        errors++;
+      end
+      if (!scan_mode && checking) begin
+        ready_samples += int'(core_tx_ready[l]);
+        valid_samples += int'(core_rx_valid[l]);
+      end
+      valid_before[l] <= core_rx_valid[l];
       if (checking && !scan_mode && rate_busy && (core_tx_ready[l] || core_rx_valid[l])) begin
         $display("ERROR %0t: lane %0d ready or valid while rate_busy", $time, l);
         errors++;
       end
       ready_before[l] <= core_tx_ready[l];
+    end
+  end
+
+  // Restart state of each lane's receiver, set by the restart scenarios
+  int relock_state [LANES];
+
+  // Rate clock edge of each lane's first line word after a restart
+  int      rate_edge_count = 0;
+  logic    watch_start = 1'b0;
+  int      first_word_edge [LANES];
+
+  always @(posedge u_quad.rate_clk) begin
+    rate_edge_count++;
+    for (int l = 0; l < LANES; l++) begin
+      if (watch_start && first_word_edge[l] < 0 && phy_tx_data[l] != 16'd0) begin
+        first_word_edge[l] = rate_edge_count;
+      end
     end
   end
 
@@ -231,7 +302,7 @@ module pcs_quad_tb;
       end else begin
         word_header = 2'b01;
         word_start = !word_index;
-        word_data = {16'h5A5A, sequence_number, 7'd0, word_index, TAG};
+        word_data = {8'h5A, generation, sequence_number, 7'd0, word_index, TAG};
       end
     end
 
@@ -277,12 +348,23 @@ module pcs_quad_tb;
     assign core_tx_header[l] = pipe_header[DATA_STAGES-1];
     assign core_tx_start[l] = pipe_start[DATA_STAGES-1];
 
-    // Words must never be lost for want of room
+    // Words must never be lost for want of room, and a word that the port
+    // took must never meet the core side in reset unless rst_core_n, which
+    // resets the top's ports too, took it there
     always @(posedge clk_core) begin
       if (checking && u_quad.g_lane[l].u_tx_fifo.valid_in
           && !u_quad.g_lane[l].u_tx_fifo.write_enable
-          && !u_quad.g_lane[l].u_tx_fifo.core_rst) begin
+          && !u_quad.g_lane[l].u_tx_fifo.write_rst) begin
         $display("ERROR %0t: lane %0d transmit FIFO overflow", $time, l);
+        errors++;
+      end
+      if (checking && !scan_mode && u_quad.g_lane[l].u_tx_fifo.valid_in
+          && u_quad.core_rst && core_reset_age > 3) begin
+        $display("ERROR %0t: lane %0d word reached the transmit FIFO in reset", $time, l);
+        errors++;
+      end
+      if (checking && !scan_mode && port_ready && u_quad.core_rst && core_reset_age > 3) begin
+        $display("ERROR %0t: lane %0d port ready while the core side is in reset", $time, l);
         errors++;
       end
     end
@@ -305,6 +387,18 @@ module pcs_quad_tb;
     logic        steady = 1'b0;
     logic        traffic_seen = 1'b0;
     int          words_since_clear = 0;
+
+    // After a restart the line carries zeros, so the receiver loses block
+    // lock. Once it has locked again, every word must be of the new
+    // generation, or the transmit FIFO kept a word across the restart.
+    always @(posedge clk_core) begin
+      if (relock_state[l] == 1 && !block_lock[l]) begin
+        relock_state[l] <= 2;
+      end else if (relock_state[l] == 2 && block_lock[l]) begin
+        relock_state[l] <= 3;
+        steady <= 1'b0;
+      end
+    end
 
     always @(posedge clk_core) begin
       if (clear) begin
@@ -346,8 +440,13 @@ module pcs_quad_tb;
           if (core_rx_header[l] == 2'b01 && received == EIEOS_WORD) begin
             // Ordered set used for block lock
           end else if (core_rx_header[l] == 2'b01 && received[7:0] == TAG
-                       && received[63:48] == 16'h5A5A) begin
+                       && received[63:56] == 8'h5A) begin
             key = {received[47:16], received[8], 1'b0};
+            if (relock_state[l] == 3 && received[55:48] != generation) begin
+              $display("ERROR %0t: lane %0d stale word of generation %0d after a restart to %0d", $time, l,
+                       received[55:48], generation);
+              errors++;
+            end
             if (core_rx_start[l] != !received[8]) begin
               $display("ERROR %0t: lane %0d start bit %b on word %0d", $time, l,
                        core_rx_start[l], received[8]);
@@ -359,6 +458,8 @@ module pcs_quad_tb;
               $display("ERROR %0t: lane %0d transmit FIFO ran dry (PCIe idle)", $time, l);
               errors++;
             end
+          end else if (relock_state[l] == 1) begin
+            // The block that the restart cut short
           end else begin
             $display("ERROR %0t: lane %0d unexpected word %b %h", $time, l,
                      core_rx_header[l], received);
@@ -396,18 +497,24 @@ module pcs_quad_tb;
 
   // Transmit start as the top raises it: at PCIe rate once every lane holds
   // its first block, at KR rate when the clear ends
-  int start_delay = 0;
+  // A clear drops tx_enable of started lanes and gives the others a
+  // single-cycle pulse, as the top does.
+  int   start_delay = 0;
+  logic enable_level = 1'b0;
 
   always @(posedge clk_core) begin
     if (clear) begin
-      tx_enable <= '0;
+      enable_level <= 1'b0;
+      tx_enable <= (!clear_before && !enable_level) ? '1 : '0;
       start_delay <= 0;
     end else if (rate_is_kr) begin
+      enable_level <= 1'b1;
       tx_enable <= '1;
     end else if (&eieos_sent) begin
       if (start_delay < 8) begin
         start_delay <= start_delay + 1;
       end else begin
+        enable_level <= 1'b1;
         tx_enable <= '1;
       end
     end
@@ -502,12 +609,61 @@ module pcs_quad_tb;
     rst_pma_n = 1'b1;
   endtask
 
+  // The shortest rst_pma_n, three clk_core cycles from any phase
+  task automatic pulse_pma_reset_short();
+    rst_pma_n = 1'b0;
+    #(3.0 * CORE_PERIOD);
+    rst_pma_n = 1'b1;
+  endtask
+
   task automatic pulse_core_reset();
     @(posedge clk_core);
     core_rst_n <= 1'b0;
     rate_kr <= 1'b0;
     wait_core(16);
     core_rst_n <= 1'b1;
+  endtask
+
+  // Clear the lanes from the top alone, as when another quad of the link
+  // resets. With armed set, clear them again once they hold their first
+  // block but have not started, which the top does with a single-cycle
+  // pulse of tx_enable.
+  task automatic top_restart(input string name, input bit armed);
+    for (int l = 0; l < LANES; l++) begin
+      relock_state[l] = 1;
+      first_word_edge[l] = -1;
+    end
+    @(posedge clk_core);
+    top_clear <= 1'b1;
+    wait_core(6);
+    top_clear <= 1'b0;
+    if (armed) begin
+      while (!(&eieos_sent && start_delay == 3)) begin
+        @(posedge clk_core);
+      end
+      if (tx_enable != '0 || u_quad.g_lane[0].u_tx_fifo.state != 2'd0) begin
+        $display("ERROR %0t: %s: lanes not waiting with their first block", $time, name);
+        errors++;
+      end
+      top_clear <= 1'b1;
+      wait_core(6);
+      top_clear <= 1'b0;
+    end
+    watch_start = 1'b1;
+    run_traffic(name, 800000.0, 20);
+    watch_start = 1'b0;
+    for (int l = 0; l < LANES; l++) begin
+      if (relock_state[l] != 3) begin
+        $display("ERROR %0t: %s: lane %0d receiver did not relock after the restart", $time, name, l);
+        errors++;
+      end
+      if (first_word_edge[l] != first_word_edge[0] || first_word_edge[l] < 0) begin
+        $display("ERROR %0t: %s: lane %0d started at rate edge %0d, lane 0 at %0d", $time, name, l,
+                 first_word_edge[l], first_word_edge[0]);
+        errors++;
+      end
+      relock_state[l] = 0;
+    end
   endtask
 
   // Scenarios
@@ -522,7 +678,10 @@ module pcs_quad_tb;
     for (int l = 0; l < LANES; l++) begin
       checked_words[l] = 0;
       sent_words[l] = 0;
+      relock_state[l] = 0;
+      first_word_edge[l] = -1;
     end
+    valid_before = '0;
 
     $display("pcs_quad_tb: both resets from power-up");
     repeat (16) @(posedge pma_kr);
@@ -534,12 +693,24 @@ module pcs_quad_tb;
     wait_recovery("power-up");
     run_traffic("power-up", 1500000.0, 40);
 
+    $display("pcs_quad_tb: lanes restarted by the top alone");
+    top_restart("restart while running", 1'b0);
+    top_restart("restart while waiting to start", 1'b1);
+
     $display("pcs_quad_tb: rst_pma_n alone, 16 pma_kr cycles, in mid-traffic");
     for (int offset = 0; offset < 8; offset++) begin
       align_to_write(offset);
       pulse_pma_reset();
       wait_recovery($sformatf("rst_pma_n at +%0d", offset));
       run_traffic($sformatf("rst_pma_n at +%0d", offset), 800000.0, 20);
+    end
+
+    $display("pcs_quad_tb: rst_pma_n alone, 3 clk_core cycles, in mid-traffic");
+    for (int offset = 0; offset < 4; offset++) begin
+      align_to_write(offset);
+      pulse_pma_reset_short();
+      wait_recovery($sformatf("short rst_pma_n at +%0d", offset));
+      run_traffic($sformatf("short rst_pma_n at +%0d", offset), 800000.0, 20);
     end
 
     $display("pcs_quad_tb: rst_core_n alone, 16 clk_core cycles, in mid-traffic");
@@ -593,6 +764,8 @@ module pcs_quad_tb;
     wait_recovery("rst_pma_n at KR rate");
     run_traffic("KR after rst_pma_n", 40000000.0, 10);
 
+    $display("  %0d ready and %0d receive valid samples, none in two cycles in a row", ready_samples,
+             valid_samples);
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin
