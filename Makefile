@@ -214,7 +214,8 @@ include tools/eqcheck.mk
 
 # Bench
 # The bench runs in Verilator, as sign-off runs it, and in the four-state
-# simulator. Each run must end on BENCH PASS.
+# simulator. Each run must end on BENCH PASS, ahead of the simulator's own
+# closing statistics, which start with a dash.
 BENCH_PLUSARGS := $(shell python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))' | tr ' ' '~')
 BENCH_DIR := $(BUILD)/bench/make
 
@@ -230,7 +231,7 @@ $(BENCH_DIR)/verilator/$(BENCH_TOP): $(SIM_MODELS) $(TOP_FILES) $(BENCH_FILES) $
 
 # $(call bench_verdict,log)
 define bench_verdict
-	if tail -1 $(1) | grep -q '^BENCH PASS' && ! grep -q 'BENCH FAIL' $(1); then \
+	if grep -v '^- ' $(1) | tail -1 | grep -q '^BENCH PASS' && ! grep -q 'BENCH FAIL' $(1); then \
 	  echo "bench: pass ($(1))"; \
 	else \
 	  echo "bench: FAIL ($(1))"; tail -20 $(1); failed=1; \

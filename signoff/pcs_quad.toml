@@ -26,6 +26,8 @@ name = "shift"
 sdc = ["sdc/pcs_quad.sdc"]
 
 # Port budgets of the quad, which the top level does not lock
+# The scan ports carry nothing outside shift and are bounded there by
+# set_max_delay alone.
 # PHY words, by rate
 [[timing.port]]
 name = "phy_*"
@@ -63,12 +65,6 @@ name = "block_lock*"
 modes = ["pcie", "kr"]
 output_ns = [0.0, 0.4684]
 
-[[timing.port]]
-name = "scan_*"
-modes = ["pcie", "kr"]
-input_ns = [0.0, 0.370]
-output_ns = [0.0, 0.4684]
-
 # Every data port in shift, at a fifth of the scan_clk period
 [[timing.port]]
 name = "*"
@@ -102,8 +98,13 @@ reason = "rate switch enables into the leg synchronizers on the raw PHY clocks, 
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["tx_enable_in", "g_lane[*].u_rx_lane.block_lock"]
-reason = "lane start enables into the rate clock and block lock into clk_core, each a level that holds for many cycles"
+from = ["g_lane[*].u_tx_fifo.request", "g_lane[*].u_tx_fifo.u_sync_start.stage2", "g_lane[*].u_rx_lane.block_lock"]
+reason = "the transmit start request into the rate clock and its echo back into clk_core, and block lock into clk_core, each a level that holds for many cycles"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["rst_pma_n", "u_reset.u_rst_rate_fifo.stage2"]
+reason = "the PHY reset request and the rate side's FIFO reset, each sampled on clk_core by a two-stage synchronizer before it acts there"
 
 [[crossing]]
 scheme = "qualified"
@@ -112,10 +113,10 @@ reason = "FIFO words, read only once the synchronized write pointer shows them w
 
 [[crossing]]
 scheme = "static"
-from = ["u_rate_control.rate_is_kr", "tx_seed_index_in"]
-reason = "rate and seed settings, which change only while both legs are off or the lanes are cleared, ahead of the start bit's synchronizer"
+from = ["u_rate_control.rate_is_kr", "tx_seed_index_in", "g_lane[*].kr_mode", "g_lane[*].seed_index"]
+reason = "rate and seed settings, which change only while both legs are off or the lanes are stopped, ahead of the start request's synchronizer"
 
 [[crossing]]
 scheme = "reset"
-from = ["rst_pma_n", "u_reset.rate_release", "u_reset.u_rst_rate.stage2"]
-reason = "asynchronous reset assertion, released through the reset synchronizers of each clock"
+from = ["rst_pma_n", "u_reset.rate_release", "u_reset.u_rst_rate.stage2", "u_reset.u_rst_rate_fifo.stage2"]
+reason = "asynchronous reset assertion on the rate side, released through the reset synchronizers of the rate clock"
