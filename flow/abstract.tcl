@@ -1,13 +1,12 @@
-# Partition abstract and timing views
+# Abstract and timing views
 
 source [file join [file dirname [info script]] setup.tcl]
 set stage abstract
 set source_stage $::env(ABSTRACT_SOURCE)
 set corner $::env(ABSTRACT_CORNER)
 file mkdir $build_dir/$level/$stage
-
-# Time both PHY legs, with the scan leg off
-set sdc_mode abstract
+set sdc_mode $view_mode
+set sdc_extra_modes {}
 set sdc_corner $corner
 
 # Drop set_driving_cell, which the timing view would count into every arc
@@ -32,16 +31,20 @@ set sdc_file $model_sdc
 
 # Load the layout with this corner's libraries alone, since a view written
 # with several corners loaded takes the slow clock-to-output
-set library_folders {slow LIB_DIR typical TYPICAL_LIB_DIR fast FAST_LIB_DIR}
-set ::env(LIB_DIR) $::env([dict get $library_folders $corner])
-if {$source_stage in {cts route}} {
+if {$source_stage in {cts route eco final}} {
     set ::clock_tree_built 1
 }
-load_stage $source_stage
-if {$source_stage eq "route"} {
-    define_process_corner -ext_model_index 0 X
-    extract_parasitics -ext_model_file $rcx_rules -for_timing
+puts "flow: loading the $source_stage checkpoint of $level at the $corner corner"
+read_libraries $corner
+read_db [stage_file $source_stage odb]
+if {$source_stage eq "final"} {
+    read_spef $build_dir/$level/final/${level}_[expr {$corner eq "fast" ? "fast" : "slow"}].spef
+    read_constraints
+} elseif {$source_stage in {route eco}} {
+    extract_routed
+    read_constraints
 } else {
+    read_constraints
     estimate_parasitics -placement
 }
 

@@ -5,25 +5,263 @@ set stage cts
 file mkdir $build_dir/$level/$stage
 
 load_stage place
+set block [ord::get_db_block]
+
+proc plain_name {inst} {
+    return [string map {\\ {}} [$inst getName]]
+}
+
+proc clock_pin {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] in {CLK clk}} {
+            return $iterm
+        }
+    }
+    return ""
+}
+
+# Take the trunk taps and the SRAM clock pins off the tree. The tree
+# builder would balance the clk_cfg divider with the registers, which puts
+# clk_cfg a whole tree late, and it gives the SRAMs a tree of their own
+# that clocks them well before the registers.
+set trunk_taps {}
+set hung_pins {}
+foreach inst [$block getInsts] {
+    set name [plain_name $inst]
+    set kind ""
+    foreach pattern $cts_trunk_taps {
+        if {[string match $pattern $name]} {
+            set kind trunk
+        }
+    }
+    if {[[$inst getMaster] getName] in $cts_register_tree_macros} {
+        set kind macro
+    }
+    if {$kind eq ""} {
+        continue
+    }
+    set pin [clock_pin $inst]
+    if {$pin eq "" || [$pin getNet] eq "NULL"} {
+        continue
+    }
+    set entry [list $inst [[$pin getMTerm] getName] [[$pin getNet] getName] [$inst isDoNotTouch]]
+    $inst setDoNotTouch 0
+    $pin disconnect
+    if {$kind eq "trunk"} {
+        lappend trunk_taps $entry
+    } else {
+        lappend hung_pins $entry
+    }
+}
+
+# Take the buffers of forwarded clock ports off the tree too, so that they
+# hang on a leaf of it
+foreach port $cts_forwarded_ports {
+    set net [[$block findBTerm $port] getNet]
+    set buffer ""
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal] && [regexp {^(BUF|HB)} [[[$iterm getInst] getMaster] getName]]} {
+            set buffer [$iterm getInst]
+        }
+    }
+    if {$buffer eq "" || [llength [$net getITerms]] != 1} {
+        puts "cts: $port has no buffer of its own"
+        exit 1
+    }
+    set input [[$buffer findITerm A] getNet]
+    lappend hung_pins [list $buffer A [$input getName]]
+    [$buffer findITerm A] disconnect
+}
+puts "cts: [llength $trunk_taps] trunk taps and [llength $hung_pins] SRAM clock pins and port buffers taken off the tree"
 
 # Build the trees, with any options that the tool needs to keep the skew budget
 clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers {*}$cts_tool_options
+
+# Time the trees as built, so that the helper measures their arrivals
+set ::clock_tree_built 1
+estimate_parasitics -placement
+
+# Delay a short tree at its port until its registers meet those of a
+# longer tree on average. In shift both trees carry scan_clk, so every
+# path between their domains would otherwise miss hold by the difference.
+if {[llength $cts_balance]} {
+    lassign $cts_balance early late
+    set port [$block findBTerm $early]
+    set box [$port getBBox]
+    set location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / [$block getDbUnitsPerMicron]}] \
+        [expr {([$box yMin] + [$box yMax]) / 2.0 / [$block getDbUnitsPerMicron]}]]
+    set gap [expr {[mean_clock_arrival $late slow] - [mean_clock_arrival $early slow]}]
+    set step $gap
+    set count 0
+    while {$gap > $step / 2.0 && $count < 16} {
+        insert_buffer -net [[$port getNet] getName] -buffer_cell $cts_delay_buffer -location $location \
+            -buffer_name ${early}_delay_$count -net_name ${early}_delay_$count
+        estimate_parasitics -placement
+        set left [expr {[mean_clock_arrival $late slow] - [mean_clock_arrival $early slow]}]
+        set step [expr {$gap - $left}]
+        set gap $left
+        incr count
+    }
+    puts [format "cts: %d buffers at the %s port; its registers now lie %.1f ps ahead of those of %s" \
+        $count $early $gap $late]
+}
+
+# Walk a tree from its root net through its buffers, and give each net
+# with whether it drives registers
+proc tree_nets {root} {
+    set found {}
+    set queue [list $root]
+    set seen [dict create $root 1]
+    while {[llength $queue]} {
+        set net [lindex $queue 0]
+        set queue [lrange $queue 1 end]
+        set registers 0
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            if {[regexp {^(BUF|CKINV|INV)} $master]} {
+                foreach other [$inst getITerms] {
+                    set next [$other getNet]
+                    if {[$other isOutputSignal] && $next ne "NULL" && ![dict exists $seen $next]} {
+                        dict set seen $next 1
+                        lappend queue $next
+                    }
+                }
+            } elseif {[regexp {^(SDF|DFF|ASYNC)} $master]} {
+                incr registers
+            }
+        }
+        lappend found [list $net [expr {$registers > 0}]]
+    }
+    return $found
+}
+
+proc net_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    return ""
+}
+
+# Late arrival at a pin in the slow corner, in ps
+proc pin_arrival {iterm} {
+    set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    return [get_property $pin arrival_max_rise]
+}
+
+proc distance_um {iterm other} {
+    lassign [$iterm getAvgXY] found x y
+    lassign [$other getAvgXY] found other_x other_y
+    return [expr {(abs($x - $other_x) + abs($y - $other_y)) / double([$::block getDbUnitsPerMicron])}]
+}
+
+# Pick the net of a tree, near a pin, whose driver's arrival lies nearest
+# a target, counting each micron of the way as half a picosecond
+proc pick_net {nets iterm target} {
+    set best ""
+    set best_score 0
+    foreach net $nets {
+        set driver [net_driver $net]
+        set distance [distance_um $driver $iterm]
+        if {$distance > $::cts_hang_reach} {
+            continue
+        }
+        set score [expr {abs([pin_arrival $driver] - $target) + 0.5 * $distance}]
+        if {$best eq "" || $score < $best_score} {
+            set best $net
+            set best_score $score
+        }
+    }
+    return $best
+}
+
+# Tap the trunk where it enters the band, first at its root
+foreach entry $trunk_taps {
+    lassign $entry inst pin net
+    [$inst findITerm $pin] connect [$block findNet $net]
+}
+if {[llength $trunk_taps]} {
+    estimate_parasitics -placement
+}
+
+# Then move the taps down the trunk until the divided clock's registers
+# meet those of its master clock on average
+if {[llength $trunk_taps]} {
+    lassign [lindex $trunk_taps 0] inst pin net
+    set tap_arrival [pin_arrival [$inst findITerm $pin]]
+    set master_mean [mean_clock_arrival $cts_trunk_master slow]
+    set divided_mean [mean_clock_arrival $cts_trunk_divided slow]
+    set target [expr {$tap_arrival + $master_mean - $divided_mean}]
+    set nets {}
+    foreach entry [tree_nets [$block findNet $net]] {
+        lappend nets [lindex $entry 0]
+    }
+    set tap [pick_net $nets [$inst findITerm $pin] $target]
+    if {$tap eq ""} {
+        puts "cts: no net of the trunk within $cts_hang_reach um of [plain_name $inst]"
+        exit 1
+    }
+    foreach entry $trunk_taps {
+        lassign $entry inst pin net held
+        [$inst findITerm $pin] disconnect
+        [$inst findITerm $pin] connect $tap
+        $inst setDoNotTouch $held
+        puts "cts: [plain_name $inst] taps the trunk at [$tap getName]"
+    }
+    puts [format "cts: %s registers at %.1f ps, %s at %.1f ps with the tap at the root; tap aimed at %.1f ps" \
+        $cts_trunk_master $master_mean $cts_trunk_divided $divided_mean $target]
+    estimate_parasitics -placement
+}
+
+# Hang each SRAM clock pin and port buffer on a leaf of its register tree
+# near it, whose arrival is nearest the tree's mean
+set leaves_of {}
+foreach entry $hung_pins {
+    lassign $entry inst pin net
+    if {![dict exists $leaves_of $net]} {
+        set leaves {}
+        set sum 0.0
+        foreach tree_entry [tree_nets [$block findNet $net]] {
+            lassign $tree_entry leaf drives
+            if {$drives} {
+                lappend leaves $leaf
+                set sum [expr {$sum + [pin_arrival [net_driver $leaf]]}]
+            }
+        }
+        dict set leaves_of $net [list $leaves [expr {$sum / max(1, [llength $leaves])}]]
+    }
+    lassign [dict get $leaves_of $net] leaves mean
+    set iterm [$inst findITerm $pin]
+    set best [pick_net $leaves $iterm $mean]
+    if {$best eq ""} {
+        puts "cts: no register leaf under $net within $cts_hang_reach um of [plain_name $inst]"
+        exit 1
+    }
+    $iterm connect $best
+    puts [format "cts: %s on leaf %s, %.1f um from its driver, %.1f ps against a mean of %.1f ps" \
+        [plain_name $inst] [$best getName] [distance_um [net_driver $best] $iterm] \
+        [pin_arrival [net_driver $best]] $mean]
+}
 
 # Read the constraints again, so that port budgets count from the tree
 set ::clock_tree_built 1
 read_constraints
 estimate_parasitics -placement
 report_clock_groups tree
+report_clock_trees tree
 
-# Repair setup, then hold at the same corner
-repair_timing -setup
-repair_timing -hold -hold_margin $hold_margin
+# Repair setup, then hold at both corners
+repair_timing -setup {*}$repair_tool_options
+repair_hold
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
 report_clock_groups repaired
-report_worst_slack -max
-report_worst_slack -min
-report_clock_skew
+report_clock_trees repaired
 
 save_stage $stage

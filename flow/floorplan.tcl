@@ -402,13 +402,29 @@ if {$level eq "pcs_quad"} {
 
 } else {
 
-    # Keep the register block and the clk_cfg divider in the gap between the SRAMs
-    set gap_cells [find_insts $gap_logic]
-    if {[llength $gap_cells] == 0} {
-        puts "floorplan: no cell matches $gap_logic"
-        exit 1
+    # Find the register block, and the clock roots with the clk_cfg divider
+    set seeds {}
+    dict set seeds guide_gap [find_insts $gap_logic]
+    dict set seeds fence_trunk [find_insts $trunk_logic]
+    dict for {group insts} $seeds {
+        if {[llength $insts] == 0} {
+            puts "floorplan: no cell matches the names of $group"
+            exit 1
+        }
     }
-    set gap_cells [dict get [grow_groups [dict create guide_gap $gap_cells]] guide_gap]
+    set groups [grow_groups $seeds]
+
+    # Fence the clock roots and the divider where the clk_core trunk enters
+    # the band from its port, so that clk_cfg can tap the trunk there
+    set middle [expr {$die_width / 2.0}]
+    set trunk_cells [dict get $groups fence_trunk]
+    set trunk_y0 [expr {$core_y0 + $quad_height + $macro_row_halo}]
+    set trunk_height [snap_up [expr {max(4 * $row_height, [cell_area $trunk_cells] / $guide_fill / $trunk_width)}] $row_height]
+    fence fence_trunk $trunk_cells [list [expr {$middle - $trunk_width / 2.0}] $trunk_y0 \
+        [expr {$middle + $trunk_width / 2.0}] [expr {$trunk_y0 + $trunk_height}]]
+
+    # Keep the register block in the gap between the SRAMs
+    set gap_cells [dict get $groups guide_gap]
     set lanes [expr {4 * [llength $partition_instances]}]
     set west [dict get $sram_box [expr {$lanes / 2 - 1}]]
     set east [dict get $sram_box [expr {$lanes / 2}]]

@@ -18,17 +18,110 @@ foreach region [$block getRegions] {
     }
 }
 
+# Hold the clock cells at their sizes, since the switch's cells must stay
+# SLVT and repair would swap them for other threshold voltages
+set db [ord::get_db]
+dict for {name master} $clock_cells {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+        puts "place: no clock cell $name"
+        exit 1
+    }
+    if {[[$inst getMaster] getName] ne $master} {
+        $inst swapMaster [$db findMaster $master]
+    }
+    $inst setDoNotTouch 1
+    puts "place: clock cell $name held as $master"
+}
+
+# Split the data loads off the clock path of a generated clock's source,
+# size its cells for a clock, and hold them. A divider's output also feeds
+# logic, and repair would otherwise buffer the clock path for those loads,
+# while the tree builder never sizes a path ahead of a generated clock.
+proc split_side_loads {net keep name} {
+    set moved {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && $iterm ne $keep} {
+            lappend moved $iterm
+        }
+    }
+    if {![llength $moved]} {
+        return
+    }
+    set buffer [odb::dbInst_create $::block [[ord::get_db] findMaster $::clock_side_buffer] $name]
+    set side [odb::dbNet_create $::block ${name}_net]
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $side
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver [$iterm getInst]
+            lassign [$driver getLocation] x y
+            $buffer setLocation $x $y
+            $buffer setPlacementStatus PLACED
+            if {[$driver getGroup] ne "NULL"} {
+                [$driver getGroup] addInst $buffer
+            }
+        }
+    }
+    foreach iterm $moved {
+        $iterm disconnect
+        $iterm connect $side
+    }
+    puts "place: [llength $moved] data loads of [$net getName] moved behind $name"
+}
+
+foreach name $clock_source_cells {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+        puts "place: no clock source cell $name"
+        exit 1
+    }
+    set index 0
+    while {1} {
+        dict for {pattern master} $clock_source_sizes {
+            if {[regexp $pattern [[$inst getMaster] getName]]} {
+                $inst swapMaster [$db findMaster $master]
+            }
+        }
+        $inst setDoNotTouch 1
+        set input [$inst findITerm A]
+        set net [$input getNet]
+        split_side_loads $net $input clock_side_[incr index]
+        $net setDoNotTouch 1
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq ""} {
+            break
+        }
+        if {[regexp {^(DFF|SDF|DLL|DHL|ICG|ASYNC)} [[$driver getMaster] getName]]} {
+            dict for {pattern master} $clock_source_sizes {
+                if {[regexp $pattern [[$driver getMaster] getName]]} {
+                    $driver swapMaster [$db findMaster $master]
+                }
+            }
+            $driver setDoNotTouch 1
+            break
+        }
+        set inst $driver
+    }
+    puts "place: clock path into $name held"
+}
+
 # Refine the placement with the chains in, weighting the critical nets
 global_placement -timing_driven -incremental -density $place_density
 estimate_parasitics -placement
 report_clock_groups global
 
-# Leave ports that meet a quad pin unbuffered, since no row lies between them
+# Leave south ports that meet a quad pin unbuffered, since no row lies between them
 set partition_nets 0
 if {$level eq "hankora_pcs"} {
     foreach bterm [$block getBTerms] {
         set net [$bterm getNet]
-        if {$net eq "NULL"} {
+        if {$net eq "NULL" || [[$bterm getBBox] yMin] > [[$block getDieArea] yMin]} {
             continue
         }
         foreach iterm [$net getITerms] {

@@ -16,7 +16,7 @@ report_clock_groups global
 # Repair what the routes cost, and route the changes again
 global_route -start_incremental
 repair_timing -setup
-repair_timing -hold -hold_margin $hold_margin
+repair_hold
 detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing
@@ -25,8 +25,7 @@ report_clock_groups repaired
 # Route in detail
 detailed_route -output_drc $build_dir/$level/$stage/drc.rpt \
     -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $rcx_rules -for_timing
+extract_routed
 report_clock_groups routed
 report_worst_slack -max
 report_worst_slack -min

@@ -248,16 +248,25 @@ while {1} {
             lappend loads $iterm
         }
     }
-    if {[llength $loads] <= 16} {
+    if {[llength $loads] <= $scan_enable_fanout} {
         break
     }
-    set groups {}
+    set tiles {}
     foreach iterm $loads {
         lassign [centre [$iterm getInst]] x y
-        dict lappend groups [list [expr {int($x / $tile)}] [expr {int($y / $tile)}]] [list $iterm $x $y]
+        dict lappend tiles [list [expr {int($x / $tile)}] [expr {int($y / $tile)}]] [list $iterm $x $y]
+    }
+
+    # Cut each tile's loads into runs along x, none longer than the fanout limit
+    set groups {}
+    dict for {key members} $tiles {
+        set members [lsort -integer -index 1 $members]
+        for {set first 0} {$first < [llength $members]} {incr first $scan_enable_fanout} {
+            lappend groups [lrange $members $first [expr {$first + $scan_enable_fanout - 1}]]
+        }
     }
     set index 0
-    dict for {key members} $groups {
+    foreach members $groups {
         set name scan_en_${level_count}_$index
         set buffer [odb::dbInst_create $block $buffer_master $name]
         set net [new_net $name]

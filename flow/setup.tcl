@@ -8,6 +8,8 @@ source $flow_dir/settings/$level.tcl
 
 # Take options that only one tool knows from its hook file
 set cts_tool_options {}
+set repair_tool_options {}
+set eco_tool_options {}
 if {[info exists ::env(PNR_HOOKS)] && $::env(PNR_HOOKS) ne ""} {
     source $::env(PNR_HOOKS)
 }
@@ -20,19 +22,93 @@ proc stage_file {stage extension {design ""}} {
     return $::build_dir/$design/$stage/$design.$extension
 }
 
-proc read_libraries {} {
-    foreach lib [lsort [glob $::env(LIB_DIR)/*.lib]] {
-        read_liberty $lib
-    }
+# Liberty files of one corner: the kit's, the SRAM's and the quad's view
+proc corner_libraries {corner} {
+    set folder $::env([dict get $::corner_folders $corner])
+    set libs [lsort [glob $folder/*.lib]]
     if {$::level eq "hankora_pcs"} {
-        read_liberty $::sram_lib
-        read_liberty [stage_file abstract lib $::partition]
+        lappend libs $::sram_lib
+        lappend libs $::build_dir/$::partition/abstract/$::partition[dict get $::partition_views $corner]
     }
+    return $libs
+}
+
+# Read the corners of the flow, or one corner alone
+proc read_libraries {{corners ""}} {
+    if {$corners eq ""} {
+        set corners $::flow_corners
+    }
+    set ::loaded_corners $corners
+    if {[llength $corners] == 1} {
+        foreach lib [corner_libraries $corners] {
+            read_liberty $lib
+        }
+        return
+    }
+    define_corners {*}$corners
+    foreach corner $corners {
+        foreach lib [corner_libraries $corner] {
+            read_liberty -corner $corner $lib
+        }
+    }
+}
+
+# Bar the cells that repair may not add
+proc bar_cells {} {
+    set barred {}
+    foreach pattern $::dont_use_cells {
+        lappend barred {*}[get_lib_cells -quiet */$pattern]
+    }
+    set_dont_use $barred
+}
+
+# Repair hold with the HB delay cells, which the weak-cell bar holds back
+# from every other repair
+proc repair_hold {args} {
+    set delay_cells {}
+    foreach cell [get_lib_cells -quiet */HB*] {
+        if {[regexp $::hold_cell_pattern [get_name $cell]]} {
+            lappend delay_cells $cell
+        }
+    }
+    unset_dont_use $delay_cells
+    repair_timing -hold -hold_margin $::hold_margin {*}$::repair_tool_options {*}$args
+    set_dont_use $delay_cells
+}
+
+# Put delay buffers ahead of the endpoints that hold repair left, about
+# one a step of the slack, which mends the few ends that it gives up on
+proc mend_hold {} {
+    set mended {}
+    set count 0
+    foreach path [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 \
+            -slack_max 0.0 -sort_by_slack] {
+        set pin [get_property $path endpoint]
+        set name [get_full_name $pin]
+        if {[dict exists $mended $name]} {
+            continue
+        }
+        dict set mended $name 1
+        set buffers [expr {int(ceil(-[get_property $path slack] / $::hold_mend_step)) + 1}]
+
+        # Keep the setup slack that the slow corner leaves
+        set late [lindex [find_timing_paths -path_delay max -to $pin -group_path_count 1] 0]
+        if {$late ne ""} {
+            set room [expr {int(floor(([get_property $late slack] - $::hold_mend_setup_margin) / $::hold_mend_slow_step))}]
+            set buffers [expr {max(0, min($buffers, $room))}]
+        }
+        for {set index 0} {$index < $buffers} {incr index} {
+            insert_buffer -load_pins [list $pin] -buffer_cell $::hold_mend_cell \
+                -buffer_name hold_mend_$count -net_name hold_mend_$count
+            incr count
+        }
+    }
+    puts "flow: $count delay buffers ahead of [dict size $mended] endpoints that hold repair left"
 }
 
 proc read_constraints {} {
     if {![info exists ::sdc_corner]} {
-        set ::sdc_corner slow
+        set ::sdc_corner [lindex $::loaded_corners 0]
     }
     set ::env(SIGNOFF_MODE) $::sdc_mode
     set ::env(SIGNOFF_CORNER) $::sdc_corner
@@ -41,11 +117,40 @@ proc read_constraints {} {
     if {![info exists ::clock_tree_built]} {
         set ::clock_tree_built 0
     }
-    read_sdc $::sdc_file
+    if {!$::clock_tree_built || ![llength $::sdc_extra_modes]} {
+        read_sdc $::sdc_file
+    } else {
+        read_sdc -mode $::sdc_mode $::sdc_file
+        read_extra_modes
+    }
     source $::rc_script
-    set_dont_use $::dont_use_cells
+    bar_cells
     set_routing_layers -signal $::min_routing_layer-$::max_routing_layer \
-        -clock M4-$::max_routing_layer
+        -clock $::min_clock_layer-$::max_routing_layer
+}
+
+# Time the other modes beside the flow's once the trees stand, each with a
+# scene a corner, so that repair sees their hold checks too. The early
+# inputs of these modes are taken earlier still, since the flow and
+# sign-off may pick another register for a port budget's mean arrival.
+proc read_extra_modes {} {
+    foreach mode $::sdc_extra_modes {
+        set_mode $mode
+        foreach corner $::loaded_corners {
+            if {[llength $::loaded_corners] > 1} {
+                define_scene ${mode}_$corner -mode $mode -liberty [corner_libraries $corner]
+            }
+        }
+        set ::env(SIGNOFF_MODE) $mode
+        set ::SIGNOFF_MODE $mode
+        read_sdc -mode $mode $::sdc_file
+        set outside [at_mean_arrival [dict get $::extra_mode_clocks $mode]]
+        set_input_delay {*}$outside -min [expr {-$::extra_mode_hold_margin}] -add_delay \
+            [get_ports $::extra_mode_early_inputs]
+    }
+    set_mode $::sdc_mode
+    set ::env(SIGNOFF_MODE) $::sdc_mode
+    set ::SIGNOFF_MODE $::sdc_mode
 }
 
 proc load_stage {stage} {
@@ -62,34 +167,70 @@ proc save_stage {stage} {
     puts "flow: wrote [stage_file $stage odb] and its DEF"
 }
 
-# Worst and total negative setup slack of each clock group
+# Extract the routed wires and time them through SPEF, as sign-off does,
+# since the extractor's own hand-over to the timer read hold up to 30 ps
+# better. The kit has one set of rules, so every corner gets the same file.
+proc extract_routed {{spef ""}} {
+    if {$spef eq ""} {
+        set spef $::build_dir/$::level/$::stage/$::level.spef
+    }
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $::rcx_rules
+    write_spef $spef
+    foreach corner $::loaded_corners {
+        if {[llength $::loaded_corners] > 1} {
+            read_spef -corner $corner $spef
+        } else {
+            read_spef $spef
+        }
+    }
+}
+
+# Worst and total negative slack of each clock group, setup and hold
 proc report_clock_groups {label} {
     set report [open [file dirname [stage_file $::stage odb]]/timing_$label.rpt w]
     set clocks {}
     foreach clock [all_clocks] {
         lappend clocks [get_name $clock]
     }
-    foreach clock [lsort $clocks] {
-        set ends [find_timing_paths -path_group $clock -path_delay max \
-            -group_path_count 100000 -endpoint_path_count 1 -sort_by_slack]
-        set worst ""
-        set total 0.0
-        set failing 0
-        foreach end $ends {
-            set slack [get_property $end slack]
-            if {$worst eq ""} {
-                set worst $slack
+    foreach clock [concat [lsort $clocks] {{path delay} asynchronous}] {
+        set line [format "%-10s %-12s" $label $clock]
+        foreach {check delay} {setup max hold min} {
+            if {[catch {find_timing_paths -path_group $clock -path_delay $delay \
+                    -group_path_count 100000 -endpoint_path_count 1 -sort_by_slack} ends]} {
+                set ends {}
             }
-            if {$slack < 0} {
-                set total [expr {$total + $slack}]
-                incr failing
+            set worst ""
+            set total 0.0
+            set failing 0
+            foreach end $ends {
+                set slack [get_property $end slack]
+                if {$worst eq ""} {
+                    set worst $slack
+                }
+                if {$slack < 0} {
+                    set total [expr {$total + $slack}]
+                    incr failing
+                }
+            }
+            if {$worst eq ""} {
+                append line [format "  %s no paths%26s" $check ""]
+            } else {
+                append line [format "  %s WNS %7.1f TNS %9.1f (%d)" $check $worst $total $failing]
             }
         }
-        if {$worst eq ""} {
-            set line [format "%-10s %-10s no paths" $label $clock]
-        } else {
-            set line [format "%-10s %-10s WNS %8.1f ps  TNS %10.1f ps  failing %d" \
-                $label $clock $worst $total $failing]
+        puts "timing: $line"
+        puts $report $line
+    }
+    foreach mode $::sdc_extra_modes {
+        set scenes [lsearch -all -inline [lmap scene [sta::scenes] {$scene name}] ${mode}_*]
+        if {!$::clock_tree_built || ![llength $scenes]} {
+            continue
+        }
+        set line [format "%-10s %-12s" $label $mode]
+        foreach {check delay} {setup max hold min} {
+            set paths [find_timing_paths -path_delay $delay -scenes $scenes -group_path_count 1 -sort_by_slack]
+            append line [format "  %s WNS %7.1f" $check [get_property [lindex $paths 0] slack]]
         }
         puts "timing: $line"
         puts $report $line
@@ -98,3 +239,18 @@ proc report_clock_groups {label} {
     report_design_area
 }
 
+# Insertion and skew of each clock at each corner
+proc report_clock_trees {label} {
+    set file [file dirname [stage_file $::stage odb]]/clocks_$label.rpt
+    foreach corner $::loaded_corners {
+        if {[llength $::loaded_corners] > 1} {
+            report_clock_latency -scenes $corner > $file.$corner
+            report_clock_skew -scenes $corner >> $file.$corner
+        } else {
+            report_clock_latency > $file.$corner
+            report_clock_skew >> $file.$corner
+        }
+        puts "clocks: $label at the $corner corner"
+        puts [exec cat $file.$corner]
+    }
+}

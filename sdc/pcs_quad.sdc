@@ -1,9 +1,10 @@
 # Quad partition constraints
 
 # Mode
-# The flow runs pcie, whose periods and port budgets are the tighter ones.
-# The timing views that the top reads come from abstract, in which both PHY
-# legs are live.
+# Sign-off runs pcie, kr and shift. The flow runs flow, which is pcie and kr
+# at once with the PHY ports also timed against the clock at the quad pin.
+# The timing views that the top reads come from abstract, in which all three
+# legs of the rate switch are live.
 if {[info exists ::SIGNOFF_MODE]} {
   set mode $::SIGNOFF_MODE
 } elseif {[info exists ::env(SIGNOFF_MODE)]} {
@@ -11,8 +12,8 @@ if {[info exists ::SIGNOFF_MODE]} {
 } else {
   set mode pcie
 }
-if {$mode ni {pcie kr shift abstract}} {
-  error "SIGNOFF_MODE must be pcie, kr, shift or abstract, not $mode"
+if {$mode ni {pcie kr shift abstract flow}} {
+  error "SIGNOFF_MODE must be pcie, kr, shift, abstract or flow, not $mode"
 }
 set tree_built [expr {[info exists ::clock_tree_built] && $::clock_tree_built}]
 
@@ -50,6 +51,13 @@ if {$mode eq "shift"} {
   set_clock_uncertainty -setup [setup_uncertainty $kr_period] [get_clocks pma_kr]
   set_clock_uncertainty -hold $hold_uncertainty [get_clocks pma_kr]
 }
+if {$mode eq "abstract"} {
+  # The view gives the scan leg's arcs too, which the top times in shift
+  # through the quad's scan_clk pin.
+  create_clock -name scan_clk -period $scan_period [get_ports scan_clk]
+  set_clock_uncertainty -setup [setup_uncertainty $scan_period] [get_clocks scan_clk]
+  set_clock_uncertainty -hold $hold_uncertainty [get_clocks scan_clk]
+}
 if {$tree_built} {
   set_propagated_clock [all_clocks]
 }
@@ -61,7 +69,7 @@ if {$mode eq "shift"} {
   set_case_analysis 1 [get_ports scan_en]
   # the tester stops both PHY clocks while it shifts
   set_case_analysis 0 [get_ports {pma_pcie pma_kr}]
-} else {
+} elseif {$mode ne "abstract"} {
   # functional modes: the test logic is idle
   set_case_analysis 0 [get_ports scan_mode]
   set_case_analysis 0 [get_ports scan_en]
@@ -74,7 +82,16 @@ if {$mode eq "shift"} {
 # mode holds the outputs of the legs that it does not use.
 switch $mode {
   abstract {
-    # abstract: only the scan leg is off
+    # the switch passes one of its three clocks at a time
+    set_clock_groups -physically_exclusive -group [get_clocks pma_pcie] -group [get_clocks pma_kr] \
+      -group [get_clocks scan_clk]
+    # the clk_core pin carries scan_clk itself in shift, so no path joins the two here
+    set_false_path -from [get_clocks scan_clk] -to [get_clocks clk_core]
+    # the clk_core pin carries scan_clk itself in shift, so no path joins the two here
+    set_false_path -from [get_clocks clk_core] -to [get_clocks scan_clk]
+  }
+  flow {
+    # flow: only the scan leg is off
     set_case_analysis 0 [get_pins u_rate_switch.u_gate_scan/GCLK]
     # the switch passes one PHY clock at a time, never both
     set_clock_groups -physically_exclusive -group [get_clocks pma_pcie] -group [get_clocks pma_kr]
@@ -128,19 +145,34 @@ if {$mode eq "shift"} {
 }
 
 # PHY interface
-if {$mode in {pcie abstract}} {
+if {$mode in {pcie abstract flow}} {
   set outside [at_mean_arrival pma_pcie]
   set_input_delay {*}$outside -max 350.0 $phy_inputs
   set_input_delay {*}$outside -min 0.0 $phy_inputs
   set_output_delay {*}$outside -max 350.0 $phy_outputs
   set_output_delay {*}$outside -min 0.0 $phy_outputs
 }
-if {$mode in {kr abstract}} {
+if {$mode in {kr abstract flow}} {
   set outside [at_mean_arrival pma_kr]
   set_input_delay {*}$outside -max 543.0 -add_delay $phy_inputs
   set_input_delay {*}$outside -min 0.0 -add_delay $phy_inputs
   set_output_delay {*}$outside -max 543.0 -add_delay $phy_outputs
   set_output_delay {*}$outside -min 0.0 -add_delay $phy_outputs
+}
+
+# PHY interface against the clock at the quad pin
+# The PHY launches its receive words from its clock at the quad pin, while
+# the port registers take them up to 380 ps later through the switch and
+# the tree, and it takes the transmit words on that same pin clock. The port
+# budgets above count from the mean arrival at the port registers, which
+# hides both. The flow therefore also times the early receive words and the
+# late transmit words from the pin clock, so that hold repair adds the
+# tree's delay to the receive paths.
+if {$mode eq "flow"} {
+  set_input_delay -clock pma_pcie -min 0.0 -add_delay $phy_inputs
+  set_input_delay -clock pma_kr -min 0.0 -add_delay $phy_inputs
+  set_output_delay -clock pma_pcie -max 350.0 -add_delay $phy_outputs
+  set_output_delay -clock pma_kr -max 543.0 -add_delay $phy_outputs
 }
 
 # Core interface toward the top
@@ -152,19 +184,28 @@ if {$mode in {kr abstract}} {
 # capturing side the other 348.4 ps. An input therefore arrives L + S =
 # 370 ps after the mean clock, and an output must leave room for
 # S + 348.4 = 468.4 ps. Hold at the boundary is closed at the top, which
-# owns the wires on both sides of the pins and sees the real skew. The scan
-# ports take the same budgets outside shift, where nothing reads them.
+# owns the wires on both sides of the pins and sees the real skew.
 if {$mode ne "shift"} {
   set launch_share 250.0
   set level_skew 120.0
   set capture_share [expr {$core_period - [setup_uncertainty $core_period] - $level_skew - $launch_share}]
   set outside [at_mean_arrival clk_core]
-  set boundary_inputs [concat $core_inputs $scan_inputs]
-  set boundary_outputs [concat $core_outputs $scan_outputs]
-  set_input_delay {*}$outside -max [expr {$launch_share + $level_skew}] $boundary_inputs
-  set_input_delay {*}$outside -min 0.0 $boundary_inputs
-  set_output_delay {*}$outside -max [expr {$level_skew + $capture_share}] $boundary_outputs
-  set_output_delay {*}$outside -min 0.0 $boundary_outputs
+  set_input_delay {*}$outside -max [expr {$launch_share + $level_skew}] $core_inputs
+  set_input_delay {*}$outside -min 0.0 $core_inputs
+  set_output_delay {*}$outside -max [expr {$level_skew + $capture_share}] $core_outputs
+  set_output_delay {*}$outside -min 0.0 $core_outputs
+}
+
+# Scan ports outside shift
+# With scan_en and scan_mode held low no register takes its scan input, so
+# these ports carry nothing and get no clock, as at the top. A clk_core
+# budget on them left the first register of a rate chain, which sits late
+# behind a clock gate, too little setup time for the delay that it needs
+# for hold in shift. Bound them to one clk_core period to keep their wires
+# short.
+if {$mode ne "shift"} {
+  set_max_delay $core_period -from $scan_inputs
+  set_max_delay $core_period -to $scan_outputs
 }
 
 # Asynchronous reset

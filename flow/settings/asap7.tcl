@@ -24,12 +24,43 @@ set macro_row_halo 2.16
 set macro_step_x 0.432
 set macro_step_y 2.16
 
+# Corners of the flow, and the folders that make unpacks them to
+set flow_corners {slow fast}
+set corner_folders {slow LIB_DIR typical TYPICAL_LIB_DIR fast FAST_LIB_DIR}
+set partition_views {slow .lib typical _typical.lib fast _fast.lib}
+
 # Cells that repair may not add
+# The weakest cells are barred, but hold repair needs the HB delay cells,
+# which the same pattern would bar.
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFF* *_SL}
+set hold_cell_pattern {^HB[1-4]xp67_ASAP7_75t_[RL]$}
+set hold_mend_cell BUFx2_ASAP7_75t_R
+set hold_mend_step 10.0
+set hold_mend_slow_step 25.0
+set hold_mend_setup_margin 10.0
+
+# Modes timed beside the flow's own once the trees stand
+set sdc_extra_modes {shift}
+set extra_mode_clocks {shift scan_clk}
+set extra_mode_early_inputs {scan_in_*}
+set extra_mode_hold_margin 30.0
+
+# Clock layers from M4 up
+set min_clock_layer M4
+
+# Fill and antennas
+# Each threshold voltage has its own fill, since the rows carry its implant.
+set filler_cells {FILLER*_ASAP7_75t_* DECAP*_ASAP7_75t_*}
+set physical_cell_pattern {^(TAPCELL|FILLER|DECAP)}
+set antenna_diode ""
 
 # Scan cells
 set scan_twin_pattern {^DFFHQNx([1-3])_ASAP7_75t_(R|L|SL)$}
 set scan_twin_format {SDFHx%s_ASAP7_75t_%s}
 set lockup_latch DLLx1_ASAP7_75t_R
 set scan_buffer BUFx4_ASAP7_75t_R
+set scan_enable_fanout 20
 set scan_out_buffer BUFx2_ASAP7_75t_R
+
+# Buffer that takes the data loads off a clock source
+set clock_side_buffer BUFx4_ASAP7_75t_R

@@ -25,7 +25,16 @@ set sram_cells {fakeram7_128x64}
 set sram_halo 2.16
 set sram_lane_pattern {g_lane\[(\d+)\]}
 set guide_fill 0.60
-set gap_logic [list {u_regs.*} {u_clk_div*} {u_clk_cfg_mux*} {u_rst_cfg_sync*}]
+set gap_logic [list {u_regs.*} {u_rst_cfg_sync*}]
+set trunk_logic [list {u_clk_core_mux.*} {u_clk_div.*} {u_clk_cfg_mux.*}]
+set trunk_width 8.0
+set clock_cells {}
+set clock_source_cells {u_clk_div.u_buffer}
+set clock_source_sizes {
+    {^SDFHx} SDFHx4_ASAP7_75t_R
+    {^INVx} INVx4_ASAP7_75t_L
+    {^BUFx} BUFx8_ASAP7_75t_L
+}
 set min_routing_layer M2
 set max_routing_layer M7
 
@@ -38,10 +47,27 @@ set pdn_mesh_pitch 21.6
 set place_density 0.60
 
 # Clock tree
-set cts_root_buffer BUFx12f_ASAP7_75t_R
-set cts_buffers {BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
+set cts_root_buffer BUFx16f_ASAP7_75t_L
+set cts_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 set cts_max_skew 60
+set cts_trunk_taps {u_clk_div.*}
+set cts_register_tree_macros {fakeram7_128x64}
+set cts_forwarded_ports {clk_cfg_out}
+set cts_trunk_master {clk_core}
+set cts_trunk_divided {clk_cfg}
+set cts_hang_reach 40.0
+set cts_balance {}
+set cts_delay_buffer BUFx4_ASAP7_75t_L
 set hold_margin 5
+# The top times shift only at sign-off. In shift clk_cfg comes straight from
+# scan_clk through its root mux, a tree earlier than in function, and hold
+# repair for that took the setup slack of the synchronous clk_core and
+# clk_cfg paths.
+set sdc_extra_modes {}
 
 # Routing
 set route_adjustment 0.25
+set eco_setup_margin 0
+
+# Views
+set view_mode pcie

@@ -2,7 +2,7 @@
 
 # Netlist
 set sdc_file sdc/pcs_quad.sdc
-set sdc_mode pcie
+set sdc_mode flow
 
 # Scan
 set scan_chain_count 12
@@ -24,6 +24,14 @@ set lane_bands [list \
     rate [list {g_lane\[%d\].u_rx_lane.*} {g_lane\[%d\].u_tx_lane.*}] \
     fifo [list {g_lane\[%d\].u_rx_fifo.*} {g_lane\[%d\].u_tx_fifo.*}]]
 set guide_fill 0.50
+set clock_cells {
+    u_rate_switch.u_gate_pcie ICGx2_ASAP7_75t_SL
+    u_rate_switch.u_gate_kr ICGx2_ASAP7_75t_SL
+    u_rate_switch.u_gate_scan ICGx2_ASAP7_75t_SL
+    u_rate_switch.u_or OR3x4_ASAP7_75t_SL
+}
+set clock_source_cells {}
+set clock_source_sizes {}
 set min_routing_layer M2
 set max_routing_layer M6
 
@@ -35,10 +43,27 @@ set pdn_strap_pitch 5.4
 set place_density 0.74
 
 # Clock tree
-set cts_root_buffer BUFx12f_ASAP7_75t_R
-set cts_buffers {BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
+set cts_root_buffer BUFx16f_ASAP7_75t_L
+set cts_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 set cts_max_skew 40
-set hold_margin 5
+set cts_trunk_taps {}
+set cts_register_tree_macros {}
+set cts_forwarded_ports {}
+set cts_trunk_master {}
+set cts_trunk_divided {}
+set cts_hang_reach 40.0
+set cts_balance {clk_core pma_pcie}
+set cts_delay_buffer BUFx4_ASAP7_75t_L
+set hold_margin 6
+# Hold repair keeps to buffers here. The PHY receive paths need about the
+# tree's insertion of delay at both corners, and buffer chains track the
+# tree across corners far better than HB cells, whose slow-corner delay left
+# no setup slack once fast-corner hold was met.
+set hold_cell_pattern {^$}
 
 # Routing
 set route_adjustment 0.25
+set eco_setup_margin 5
+
+# Views
+set view_mode abstract
