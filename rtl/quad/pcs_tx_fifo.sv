@@ -34,15 +34,17 @@ module pcs_tx_fifo (
   localparam int ENTRY_BITS = 67;
 
   // Ready threshold. A ready given in cycle s reaches the controller in s+3
-  // through the top's three ready registers, and the controller answers in
-  // that cycle. The word passes three data registers in the top (four on a
-  // reversed lane that crosses a quad boundary) and the input register here,
-  // so it is written at the end of s+7 (s+8) and counted in the fill from s+8
-  // (s+9). Ready for t+1 is decided in t only while ready is low in t, so the
-  // readies not yet counted lie in t-8 to t-1. There are at most four of them
-  // because ready is never high in two cycles in a row, and with the new one
-  // five words may still arrive. The fill may therefore be at most 16 - 5.
-  localparam int READY_THRESHOLD = 11;
+  // through the top's three ready registers (s+4 through four on a reversed
+  // x16 lane), and the controller answers in that cycle. The word then passes
+  // the top's port register, the relays and half word of a lane reversed
+  // across quads, the quad boundary register and the input register here.
+  // It is counted in the fill from s+7 on a lane of the own quad, from s+9 on
+  // a reversed x8 lane and from s+11 on a reversed x16 lane. Ready for t+1 is
+  // decided in t only while ready is low in t, so the readies not yet counted
+  // lie in t-10 to t-1. There are at most five of them because ready is never
+  // high in two cycles in a row, and with the new one six words may still
+  // arrive. The fill may therefore be at most 16 - 6.
+  localparam int READY_THRESHOLD = 10;
 
   // A lane waits in ARMED with its FIFO open and its rate side held. Two
   // cycles of enable start it. Enable falling, or a single-cycle pulse of

@@ -9,12 +9,27 @@ module hankora_event_counter (
   output logic [15:0] count
 );
 
+  logic        rst_q;
+  logic        event_q;
   logic        toggle_seen;
   logic        clear;
   logic        counter_clk;
   logic [3:0]  nibble_full;
   logic [3:0]  carry_in;
   logic [15:0] count_next;
+
+  // Register the reset and the event beside the counter
+  // The counter sits by the register block, far from its lane, so both get
+  // a register at this end. The counter enters and leaves reset one cycle
+  // after its lane, and an event counts one cycle later.
+  always_ff @(posedge clk) begin
+    rst_q <= rst;
+    if (rst_q) begin
+      event_q <= 1'b0;
+    end else begin
+      event_q <= event_pulse;
+    end
+  end
 
   // Turn each toggle from the register block into a one-cycle clear.
   assign clear = clear_toggle ^ toggle_seen;
@@ -32,20 +47,20 @@ module hankora_event_counter (
 
   hankora_clock_gate u_clock_gate (
     .clk         (clk),
-    .enable      (rst | clear | event_pulse),
+    .enable      (rst_q | clear | event_q),
     .test_enable (scan_en),
     .gated_clk   (counter_clk)
   );
 
   always_ff @(posedge counter_clk) begin
-    if (rst) begin
+    if (rst_q) begin
       toggle_seen <= 1'b0;
       count <= 16'd0;
     end else begin
       toggle_seen <= clear_toggle;
       if (clear) begin
-        count <= {15'd0, event_pulse};
-      end else if (event_pulse && !(&nibble_full)) begin
+        count <= {15'd0, event_q};
+      end else if (event_q && !(&nibble_full)) begin
         count <= count_next;
       end
     end

@@ -1,8 +1,8 @@
 // FEC burst correction
 
 module hankora_fec_correct (
-  input  logic [4:0]  word_index,
-  input  logic [5:0]  burst_word,
+  input  logic        first_word,
+  input  logic        second_word,
   input  logic [3:0]  burst_byte,
   input  logic [17:0] burst_bits,
   input  logic [64:0] word_in,
@@ -10,16 +10,12 @@ module hankora_fec_correct (
 );
 
   logic [75:0] burst_mask;
-  logic        first_word;
-  logic        second_word;
   logic [64:0] word_mask;
 
   // Place the burst on the two words that it can touch
   // The burst comes shifted by its offset within a byte, so only whole
   // bytes are left to shift here.
   assign burst_mask = 76'({58'h0, burst_bits} << {burst_byte, 3'b000});
-  assign first_word = {1'b0, word_index} == burst_word;
-  assign second_word = {1'b0, word_index} == burst_word + 6'd1;
 
   always_comb begin
     word_mask = 65'h0;

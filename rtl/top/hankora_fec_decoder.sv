@@ -163,6 +163,19 @@ module hankora_fec_decoder (
   assign burst_word = found_word + {5'd0, offset_wrap};
   assign burst_pattern = found_pattern;
 
-  assign ready = held & (~scanning | step >= LAST_STEP - 8'd1);
+  // Register the ready flag from the next state, because it starts the
+  // block's delivery and the reads that follow in the same cycle. A start
+  // needs no term of its own, since it only comes while nothing is held.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      ready <= 1'b0;
+    end else if (release_result) begin
+      ready <= 1'b0;
+    end else if (scanning) begin
+      ready <= held && step >= LAST_STEP - 8'd2;
+    end else begin
+      ready <= held;
+    end
+  end
 
 endmodule

@@ -78,9 +78,8 @@ module hankora_lane_buffer (
     end else begin
       ram_address <= read_address;
     end
-    if (read_valid) begin
-      pending_address <= read_address;
-    end
+    // sample the address in every cycle, for the read that waits
+    pending_address <= read_address;
   end
 
   hankora_clock_gate u_write_data_gate (
@@ -117,11 +116,12 @@ module hankora_lane_buffer (
     end
   end
 
+  // Sample the side bits in every cycle, so that the read request only
+  // picks them up a cycle later. Reads come at most every second cycle, so
+  // each sample holds long enough.
   always_ff @(posedge clk) begin
-    if (read_valid) begin
-      side_stage1 <= address_side;
-    end
-    if (read_stage[1]) begin
+    side_stage1 <= address_side;
+    if (read_stage[0]) begin
       side_stage2 <= side_stage1;
     end
     if (read_stage[2]) begin

@@ -22,10 +22,12 @@ module hankora_pcie_descrambler (
   logic        data_block;
   logic        eieos_word;
   logic        eieos_first;
+  logic        reload;
 
+  // Clock the state on a reset and on every word but SKP
   hankora_clock_gate u_lfsr_gate (
     .clk         (clk),
-    .enable      (advance | rst),
+    .enable      (rst | (advance & ~skp)),
     .test_enable (scan_en),
     .gated_clk   (gated_clk)
   );
@@ -73,18 +75,12 @@ module hankora_pcie_descrambler (
   assign data_out = (data_block && !skp) ? data_in ^ keystream : data_in;
 
   // Advance, or reload after an EIEOS; SKP leaves the state alone
+  // The reset only picks the seed at the end, because it comes from far away.
+  assign reload = rst | (!start & eieos_first & eieos_word);
+
   always_ff @(posedge gated_clk) begin
-    if (rst) begin
-      lfsr <= seed;
-      eieos_first <= 1'b0;
-    end else if (!skp) begin
-      eieos_first <= start & eieos_word;
-      if (!start && eieos_first && eieos_word) begin
-        lfsr <= seed;
-      end else begin
-        lfsr <= keystream[63:41];
-      end
-    end
+    eieos_first <= !rst & start & eieos_word;
+    lfsr <= reload ? seed : keystream[63:41];
   end
 
 endmodule

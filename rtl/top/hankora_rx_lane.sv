@@ -45,43 +45,45 @@ module hankora_rx_lane (
   // PCIe deskew ring
   logic [7:0]  write_pointer;
   logic [7:0]  read_pointer;
-  logic [7:0]  next_write_pointer;
-  logic [7:0]  next_read_pointer;
+  logic [7:0]  step_write_pointer;
+  logic [7:0]  step_read_pointer;
   logic [6:0]  peek_pointer;
   logic        ring_empty;
   logic        ring_full;
   logic        ring_write;
+  logic        ring_ready;
   logic        ring_take;
   logic        ring_pop;
-  logic        next_head_skp;
+  logic        written_filled;
+  logic        taken_filled;
+  logic        held_valid;
+  logic        held_skp;
+  logic        taken_valid;
+  logic        taken_skp;
   logic        address_skp;
   logic        peek_skp;
 
   assign ring_empty = write_pointer == read_pointer;
   assign ring_full = write_pointer == {~read_pointer[7], read_pointer[6:0]};
   assign ring_write = pcie_mode & in_valid & ~ring_full;
-  assign ring_take = pcie_mode & (pop | drop) & ~ring_empty;
-  assign ring_pop = pcie_mode & pop & ~ring_empty;
-  assign next_write_pointer = write_pointer + {7'd0, ring_write};
-  assign next_read_pointer = read_pointer + {7'd0, ring_take};
-  assign peek_pointer = read_pointer[6:0] + 7'd1;
+  assign ring_ready = pcie_mode & ~ring_empty;
+  assign ring_take = ring_ready & (pop | drop);
+  assign ring_pop = ring_ready & pop;
+  assign step_write_pointer = write_pointer + 8'd1;
+  assign step_read_pointer = read_pointer + 8'd1;
+  assign peek_pointer = step_read_pointer[6:0];
 
-  // Follow the SKP bit of the next head, bypassing a write to it
-  always_comb begin
-    if (ring_take) begin
-      if (ring_write && write_pointer[6:0] == peek_pointer) begin
-        next_head_skp = in_skp;
-      end else begin
-        next_head_skp = peek_skp;
-      end
-    end else begin
-      if (ring_write && write_pointer[6:0] == read_pointer[6:0]) begin
-        next_head_skp = in_skp;
-      end else begin
-        next_head_skp = address_skp;
-      end
-    end
-  end
+  // Work out the next head for each case of write and take
+  // The word from the steering register and the take from the deskew both
+  // come from far away, so they only pick among the cases at the end.
+  assign written_filled = step_write_pointer != read_pointer;
+  assign taken_filled = write_pointer != step_read_pointer;
+  assign held_valid = pcie_mode & (ring_write ? written_filled : ~ring_empty);
+  assign taken_valid = pcie_mode & (ring_write ? ~ring_empty : taken_filled);
+
+  // follow the SKP bit of the next head, bypassing a write to it
+  assign held_skp = (ring_write && write_pointer[6:0] == read_pointer[6:0]) ? in_skp : address_skp;
+  assign taken_skp = (ring_write && write_pointer[6:0] == peek_pointer) ? in_skp : peek_skp;
 
   always_ff @(posedge clk) begin
     if (flush) begin
@@ -91,10 +93,17 @@ module hankora_rx_lane (
       head_skp <= 1'b0;
       overflow <= 1'b0;
     end else begin
-      write_pointer <= next_write_pointer;
-      read_pointer <= next_read_pointer;
-      head_valid <= pcie_mode & (next_write_pointer != next_read_pointer);
-      head_skp <= pcie_mode & (next_write_pointer != next_read_pointer) & next_head_skp;
+      if (ring_write) begin
+        write_pointer <= step_write_pointer;
+      end
+      if (ring_take) begin
+        read_pointer <= step_read_pointer;
+        head_valid <= taken_valid;
+        head_skp <= taken_valid & taken_skp;
+      end else begin
+        head_valid <= held_valid;
+        head_skp <= held_valid & held_skp;
+      end
       overflow <= pcie_mode & in_valid & ring_full;
     end
   end
@@ -246,22 +255,37 @@ module hankora_rx_lane (
 
   // KR correction and descrambling
   logic [4:0]  output_word;
+  logic [4:0]  next_output_word;
+  logic [5:0]  next_block_word;
+  logic        first_burst_word;
+  logic        second_burst_word;
   logic [64:0] corrected_word;
   logic [63:0] kr_data;
   logic        marked_word;
   logic [1:0]  kr_header;
 
+  assign next_output_word = (data_valid && kr_rate) ? output_word + 5'd1 : output_word;
+  assign next_block_word = deliver_release ? decoder_word : block_word;
+
   always_ff @(posedge clk) begin
     if (flush) begin
       output_word <= 5'd0;
-    end else if (data_valid && kr_rate) begin
-      output_word <= output_word + 5'd1;
+    end else begin
+      output_word <= next_output_word;
     end
   end
 
+  // Match the next word against the burst a cycle ahead, so that the
+  // correction of a word from the SRAM takes a single gate. The match skips
+  // the clear, because no word leaves the SRAM for three cycles after it.
+  always_ff @(posedge clk) begin
+    first_burst_word <= {1'b0, next_output_word} == next_block_word;
+    second_burst_word <= {1'b0, next_output_word} == next_block_word + 6'd1;
+  end
+
   hankora_fec_correct u_correct (
-    .word_index    (output_word),
-    .burst_word    (block_word),
+    .first_word    (first_burst_word),
+    .second_word   (second_burst_word),
     .burst_byte    (block_byte),
     .burst_bits    (block_bits),
     .word_in       ({read_data, read_side[3]}),
