@@ -147,7 +147,7 @@
       "+test=registers",
       "+test=reset_core",
       "+test=reset_quad",
-      "+test=reset_sweep",
+      "+test=reset_sweep +verilator+rand+reset+2",
       "+test=block_lock"
     ]
   },

@@ -5,6 +5,10 @@ module hankora_pcs_tb;
   import hankora_model_pkg::*;
   import hankora_tb_pkg::*;
 
+  localparam int SCAN_CHAINS = 68;
+  localparam real PCIE_PERIOD = 1.0;
+  localparam real KR_PERIOD = 1.5515;
+
   // Clocks and resets
   logic        clk_core = 1'b0;
   logic        rst_core_n = 1'b0;
@@ -14,8 +18,8 @@ module hankora_pcs_tb;
   logic        scan_clk = 1'b0;
   logic        scan_mode = 1'b0;
   logic        scan_en = 1'b0;
-  logic        scan_in [58];
-  logic        scan_out [58];
+  logic        scan_in [SCAN_CHAINS] = '{default: 1'b0};
+  logic        scan_out [SCAN_CHAINS];
 
   // Lane ports
   logic [15:0] phy_rx [LANE_COUNT];
@@ -50,25 +54,29 @@ module hankora_pcs_tb;
   logic        s_axi_rvalid;
   logic        s_axi_rready;
 
-  localparam real PCIE_PERIOD = 1.0;
-  localparam real KR_PERIOD = 1.5515;
-
-  initial begin
-    for (int n = 0; n < 58; n++) begin
-      scan_in[n] = 1'b0;
-    end
-  end
-
-  // Core clock at the period given on the command line
+  // Core clock at the period given on the command line. Edge times are
+  // counted from zero, so that rounding to the time precision leaves the
+  // mean period exact. The core ports are sampled just before each rising
+  // edge, where the outputs of the last cycle have settled and nothing has
+  // reacted to the edge yet, so that an asynchronous reset between two
+  // edges is judged as the design sees it.
   initial begin
     real period;
+    longint half;
     period = 0.7407;
     if ($value$plusargs("period_ns=%f", period)) begin
-      core_period = period;
+      $display("clk_core period %0.4f ns", period);
     end
     core_period = period;
+    half = 0;
     forever begin
-      #(core_period / 2.0);
+      half++;
+      #(half * core_period / 2.0 - $realtime);
+      if (!clk_core) begin
+        check_receive_alignment();
+        sample_core_ports();
+        sample_register_port();
+      end
       clk_core = ~clk_core;
     end
   end
@@ -76,19 +84,25 @@ module hankora_pcs_tb;
   // PHY word clocks, one pair a quad, at fixed phase offsets
   for (genvar q = 0; q < 4; q++) begin : g_quad_clock
     initial begin
+      longint half;
       #(0.001);
       #(pcie_phase[q]);
+      half = 0;
       forever begin
-        #(PCIE_PERIOD / 2.0);
+        half++;
+        #(0.001 + pcie_phase[q] + half * PCIE_PERIOD / 2.0 - $realtime);
         pma_pcie[q] = ~pma_pcie[q];
       end
     end
 
     initial begin
+      longint half;
       #(0.001);
       #(kr_phase[q]);
+      half = 0;
       forever begin
-        #(KR_PERIOD / 2.0);
+        half++;
+        #(0.001 + kr_phase[q] + half * KR_PERIOD / 2.0 - $realtime);
         pma_kr[q] = ~pma_kr[q];
       end
     end
@@ -96,20 +110,20 @@ module hankora_pcs_tb;
 
   // Design under test
   hankora_pcs dut (
-    .clk_core        (clk_core),
-    .rst_core_n      (rst_core_n),
-    .pma_pcie_0      (pma_pcie[0]),
-    .pma_kr_0        (pma_kr[0]),
-    .rst_pma_n_0     (rst_pma_n[0]),
-    .pma_pcie_1      (pma_pcie[1]),
-    .pma_kr_1        (pma_kr[1]),
-    .rst_pma_n_1     (rst_pma_n[1]),
-    .pma_pcie_2      (pma_pcie[2]),
-    .pma_kr_2        (pma_kr[2]),
-    .rst_pma_n_2     (rst_pma_n[2]),
-    .pma_pcie_3      (pma_pcie[3]),
-    .pma_kr_3        (pma_kr[3]),
-    .rst_pma_n_3     (rst_pma_n[3]),
+    .clk_core             (clk_core),
+    .rst_core_n           (rst_core_n),
+    .pma_pcie_0           (pma_pcie[0]),
+    .pma_kr_0             (pma_kr[0]),
+    .rst_pma_n_0          (rst_pma_n[0]),
+    .pma_pcie_1           (pma_pcie[1]),
+    .pma_kr_1             (pma_kr[1]),
+    .rst_pma_n_1          (rst_pma_n[1]),
+    .pma_pcie_2           (pma_pcie[2]),
+    .pma_kr_2             (pma_kr[2]),
+    .rst_pma_n_2          (rst_pma_n[2]),
+    .pma_pcie_3           (pma_pcie[3]),
+    .pma_kr_3             (pma_kr[3]),
+    .rst_pma_n_3          (rst_pma_n[3]),
     .phy_rx_data_0        (phy_rx[0]),
     .phy_tx_data_0        (phy_tx[0]),
     .core_rx_data_0       (rx_data[0]),
@@ -365,6 +379,16 @@ module hankora_pcs_tb;
     .scan_in_55           (scan_in[55]),
     .scan_in_56           (scan_in[56]),
     .scan_in_57           (scan_in[57]),
+    .scan_in_58           (scan_in[58]),
+    .scan_in_59           (scan_in[59]),
+    .scan_in_60           (scan_in[60]),
+    .scan_in_61           (scan_in[61]),
+    .scan_in_62           (scan_in[62]),
+    .scan_in_63           (scan_in[63]),
+    .scan_in_64           (scan_in[64]),
+    .scan_in_65           (scan_in[65]),
+    .scan_in_66           (scan_in[66]),
+    .scan_in_67           (scan_in[67]),
     .scan_out_0           (scan_out[0]),
     .scan_out_1           (scan_out[1]),
     .scan_out_2           (scan_out[2]),
@@ -422,7 +446,17 @@ module hankora_pcs_tb;
     .scan_out_54          (scan_out[54]),
     .scan_out_55          (scan_out[55]),
     .scan_out_56          (scan_out[56]),
-    .scan_out_57          (scan_out[57])
+    .scan_out_57          (scan_out[57]),
+    .scan_out_58          (scan_out[58]),
+    .scan_out_59          (scan_out[59]),
+    .scan_out_60          (scan_out[60]),
+    .scan_out_61          (scan_out[61]),
+    .scan_out_62          (scan_out[62]),
+    .scan_out_63          (scan_out[63]),
+    .scan_out_64          (scan_out[64]),
+    .scan_out_65          (scan_out[65]),
+    .scan_out_66          (scan_out[66]),
+    .scan_out_67          (scan_out[67])
   );
 
   // Lane models
@@ -440,10 +474,6 @@ module hankora_pcs_tb;
       .LANE (l)
     ) u_core (
       .clk_core       (clk_core),
-      .core_rx_data   (rx_data[l]),
-      .core_rx_header (rx_header[l]),
-      .core_rx_start  (rx_start[l]),
-      .core_rx_valid  (rx_valid[l]),
       .core_tx_data   (tx_data[l]),
       .core_tx_header (tx_header[l]),
       .core_tx_start  (tx_start[l]),
@@ -483,11 +513,21 @@ module hankora_pcs_tb;
   localparam logic [1:0]  RESP_SLVERR = 2'b10;
 
   // PHY words between a CONTROL write or the end of a quad reset and the
-  // first FEC block, set from the lock times of the RTL
-  localparam int KR_LEAD_CONTROL = 10;
-  localparam int KR_LEAD_RESET = 20;
+  // first FEC block. The lock hunt starts when the switch ends, and every
+  // word of lead beyond that costs one block time of hunting, while a block
+  // that starts before the hunt costs 131. The values follow the RTL's
+  // switch times with a few words to spare: a switch right after the
+  // resets ends about four words after the write, one under traffic, which
+  // first drains the quad, about eight, and the full switch after a quad
+  // reset about fifteen words after rst_pma_n rises. A run can move them
+  // all with +kr_lead_shift=N.
+  localparam int KR_LEAD_IDLE = 5;
+  localparam int KR_LEAD_TRAFFIC = 10;
+  localparam int KR_LEAD_RESET = 17;
+  int          kr_lead_shift = 0;
+  int          kr_reset_lead = KR_LEAD_RESET;
 
-  // Core cycles between a CONTROL write or a reset and the lane clear
+  // Core cycles between a CONTROL write and the lane clear
   localparam int CLEAR_GRACE_CYCLES = 40;
 
   function automatic logic [11:0] corrected_address(int lane);
@@ -500,6 +540,115 @@ module hankora_pcs_tb;
 
   string       test_name = "workload";
   logic [31:0] control_value = '0;
+
+  // Port samples at the rising edge of clk_core
+  // Ready of a port fed by a quad falls within eight cycles of the quad's
+  // rst_pma_n falling, and stays low through the drain that follows.
+  localparam int READY_DROP_CYCLES = 8;
+
+  // The core logic takes its reset at the first edge after rst_core_n
+  // falls, so ready must be low from the second.
+  int          core_low_edges = 0;
+
+  function automatic void sample_core_ports();
+    int physical;
+    longint since;
+    core_cycle++;
+    core_low_edges = rst_core_n ? 0 : core_low_edges + 1;
+    for (int l = 0; l < LANE_COUNT; l++) begin
+      physical = steer_lane(l, bifurcation, reversal, rate_kr);
+      edge_ready[l] = tx_ready[l];
+      edge_valid[l] = tx_valid[l];
+      since = core_cycle - quad_reset_fall[physical / LANES_PER_QUAD];
+      edge_in_reset[l] = core_low_edges > 1 || (since > READY_DROP_CYCLES &&
+                                         (since <= READY_DROP_CYCLES + 8 || !rst_pma_n[physical / LANES_PER_QUAD]));
+      edge_rx_valid[l] = rx_valid[l];
+      edge_rx_data[l] = rx_data[l];
+      edge_rx_header[l] = rx_header[l];
+      edge_rx_start[l] = rx_start[l];
+    end
+  endfunction
+
+  // The lanes of a PCIe link deliver each block in the same cycle. This
+  // runs at the next edge, after the lane models have placed the words.
+  function automatic void check_receive_alignment();
+    int first;
+    if (!checks_armed) begin
+      return;
+    end
+    for (int l = 0; l < LANE_COUNT; l++) begin
+      first = first_lane_of_link(l);
+      if (!rate_kr[l / LANES_PER_QUAD] && l != first && rx_delivered[l] && rx_delivered[first] &&
+          $realtime > rx_grace_until[l]) begin
+        if (edge_rx_valid[l] !== edge_rx_valid[first]) begin
+          report_error($sformatf("lane %0d valid %b but lane %0d of its link valid %b",
+                                 l, edge_rx_valid[l], first, edge_rx_valid[first]), "receive alignment");
+        end else if (edge_rx_valid[l] && rx_index[l] != rx_index[first]) begin
+          report_error($sformatf("lane %0d delivers block %0d with lane %0d at block %0d",
+                                 l, rx_index[l], first, rx_index[first]), "receive alignment");
+        end
+      end
+    end
+  endfunction
+
+  // Register port at each rising edge of clk_cfg, which follows a rising
+  // edge of clk_core while clk_cfg_out is low. Edges count from the release
+  // of rst_core_n.
+  int          cfg_edges = 0;
+  int          cfg_low_edges = 0;
+  logic        trace_register_port = 1'b0;
+  int          first_access_edge = 0;
+  logic        core_reset_seen = 1'b0;
+
+  // The register port is sampled before every rising edge of clk_core, and
+  // judged one edge later, once clk_cfg_out shows whether that edge raised
+  // clk_cfg. The divider may hold clk_cfg for a cycle around a reset.
+  logic        cfg_before = 1'b1;
+  logic        cfg_rst_n = 1'b0;
+  logic        cfg_any_ready = 1'b0;
+  logic        cfg_any_transfer = 1'b0;
+  logic [5:0]  cfg_handshake = '0;
+
+  function automatic void sample_register_port();
+    if (cfg_before === 1'b0 && clk_cfg_out === 1'b1) begin
+      judge_register_edge();
+    end
+    cfg_before = clk_cfg_out;
+    cfg_rst_n = rst_core_n;
+    cfg_any_ready = s_axi_awready === 1'b1 || s_axi_wready === 1'b1 || s_axi_arready === 1'b1;
+    cfg_any_transfer = (s_axi_awvalid && s_axi_awready === 1'b1) || (s_axi_wvalid && s_axi_wready === 1'b1) ||
+                       (s_axi_arvalid && s_axi_arready === 1'b1);
+    cfg_handshake = {s_axi_awready, s_axi_wready, s_axi_arready, s_axi_awvalid, s_axi_wvalid, s_axi_arvalid};
+  endfunction
+
+  function automatic void judge_register_edge();
+    cfg_edges = cfg_rst_n ? cfg_edges + 1 : 0;
+    cfg_low_edges = cfg_rst_n ? 0 : cfg_low_edges + 1;
+    if (trace_register_port && cfg_edges < 8) begin
+      $display("%0.3f ns: clk_cfg edge %0d, rst_core_n %b, ready %b, valid %b", $realtime - core_period, cfg_edges,
+               cfg_rst_n, cfg_handshake[5:3], cfg_handshake[2:0]);
+    end
+    if (!checks_armed || !core_reset_seen) begin
+      return;
+    end
+    if (cfg_low_edges > 1 && cfg_any_ready) begin
+      report_error("register port ready while rst_core_n is low", "reset");
+    end else if (cfg_rst_n && cfg_any_ready && cfg_edges < 4) begin
+      report_error($sformatf("register port ready at clk_cfg edge %0d after the reset", cfg_edges), "reset");
+    end
+    if (cfg_rst_n && cfg_any_transfer && first_access_edge == 0) begin
+      first_access_edge = cfg_edges;
+    end
+  endfunction
+
+  // The forwarded register clock must run once the core reset has acted
+  initial begin
+    wait (checks_armed);
+    repeat (16) @(posedge clk_core);
+    if ($isunknown(clk_cfg_out)) begin
+      report_error("clk_cfg_out is unknown 16 core cycles into the reset", "unknown");
+    end
+  end
 
   task automatic register_write(input logic [11:0] address, input logic [31:0] data,
                                 input logic [1:0] expected = RESP_OKAY, input logic [3:0] strobes = 4'hF);
@@ -529,36 +678,99 @@ module hankora_pcs_tb;
     end
   endtask
 
-  // Write CONTROL and follow it with the line models and checkers
-  task automatic set_control(input logic [31:0] value, input logic [3:0] strobes = 4'hF);
-    logic [31:0] merged;
+  // Quads whose lanes a CONTROL value clears
+  function automatic logic [3:0] control_clears(logic [31:0] merged);
     logic [3:0] new_rate;
-    logic [3:0] new_reversal;
     logic [3:0] cleared;
     int new_code;
-    for (int b = 0; b < 4; b++) begin
-      merged[8*b +: 8] = strobes[b] ? value[8*b +: 8] : control_value[8*b +: 8];
-    end
-    merged &= 32'h0000_0F7F;
     new_rate = merged[3:0];
     new_code = merged[6:4];
-    new_reversal = merged[11:8];
     cleared = '0;
     for (int q = 0; q < 4; q++) begin
       if (new_rate[q] != rate_kr[q]) begin
         cleared |= link_quad_mask(bifurcation, q, rate_kr) | link_quad_mask(new_code, q, new_rate);
       end
-      if ((new_code != bifurcation || new_reversal != reversal) && (!new_rate[q] || !rate_kr[q])) begin
+      if ((new_code != bifurcation || merged[11:8] != reversal) && (!new_rate[q] || !rate_kr[q])) begin
         cleared[q] = 1'b1;
       end
     end
-    register_write(ADDR_CONTROL, value, RESP_OKAY, strobes);
+    return cleared;
+  endfunction
+
+  // Let the lanes of the quads finish the block in hand and stop sending
+  task automatic hold_transmit(input logic [3:0] quads);
+    logic busy;
+    for (int l = 0; l < LANE_COUNT; l++) begin
+      tx_hold[l] = quads[l / LANES_PER_QUAD];
+    end
+    busy = 1'b1;
+    for (int wait_cycles = 0; busy && wait_cycles < 64; wait_cycles++) begin
+      @(posedge clk_core);
+      busy = 1'b0;
+      for (int l = 0; l < LANE_COUNT; l++) begin
+        busy |= tx_hold[l] && tx_busy[l];
+      end
+    end
+  endtask
+
+  function automatic void release_transmit();
+    for (int l = 0; l < LANE_COUNT; l++) begin
+      tx_hold[l] = 1'b0;
+    end
+  endfunction
+
+  // Apply the settings of a CONTROL value to the models
+  function automatic void take_control(logic [31:0] merged);
     control_value = merged;
-    rate_kr = new_rate;
-    bifurcation = new_code;
-    reversal = new_reversal;
+    rate_kr = merged[3:0];
+    bifurcation = merged[6:4];
+    reversal = merged[11:8];
+  endfunction
+
+  // Write CONTROL while traffic runs. The controller finishes its block on
+  // the lanes that the write clears and waits for the clear before it
+  // starts again from an EIEOS, as a controller does when it retrains. The
+  // KR lines of quads that change to KR restart at the write.
+  realtime     control_written = 0.0;
+
+  task automatic write_control(input logic [31:0] value, input logic [3:0] strobes = 4'hF,
+                               input int kr_lead = KR_LEAD_TRAFFIC);
+    logic [31:0] merged;
+    logic [3:0] cleared;
+    logic [3:0] to_kr;
+    for (int b = 0; b < 4; b++) begin
+      merged[8*b +: 8] = strobes[b] ? value[8*b +: 8] : control_value[8*b +: 8];
+    end
+    merged &= 32'h0000_0F7F;
+    cleared = control_clears(merged);
+    to_kr = merged[3:0] & ~rate_kr;
+    if (tx_enabled || tx_junk) begin
+      hold_transmit(cleared);
+    end
+    restart_transmit(cleared);
+    register_write(ADDR_CONTROL, value, RESP_OKAY, strobes);
+    control_written = $realtime;
+    take_control(merged);
     expect_clear(cleared, CLEAR_GRACE_CYCLES * core_period);
+    if (to_kr != '0) begin
+      kr_align(to_kr, kr_lead);
+    end
     $display("%0.1f ns: CONTROL 0x%08h, lanes of quads %b cleared", $realtime, merged, cleared);
+  endtask
+
+  task automatic finish_control();
+    if (tx_enabled || tx_junk) begin
+      while ($realtime < control_written + CLEAR_GRACE_CYCLES * core_period) begin
+        @(posedge clk_core);
+      end
+    end
+    release_transmit();
+  endtask
+
+  task automatic set_control(input logic [31:0] value, input logic [3:0] strobes = 4'hF,
+                             input int kr_lead = KR_LEAD_TRAFFIC);
+    write_control(value, strobes, kr_lead);
+    finish_control();
   endtask
 
   // Wait for every lane in the mask to deliver its first checked word
@@ -568,7 +780,7 @@ module hankora_pcs_tb;
     start = $realtime;
     done = 1'b0;
     while (!done && $realtime - start < timeout) begin
-      repeat (16) @(posedge clk_core);
+      repeat (8) @(posedge clk_core);
       done = 1'b1;
       for (int l = 0; l < LANE_COUNT; l++) begin
         if (lanes[l] && !rx_delivered[l]) begin
@@ -587,19 +799,60 @@ module hankora_pcs_tb;
     end
   endtask
 
-  // Assert both resets, let them act on every clock, then release
-  task automatic reset_all(input int core_cycles = 24);
-    core_reset_fall = $realtime;
+  // Wait until the line has carried blocks of the current stream on every
+  // transmit lane in the mask
+  task automatic wait_transmit(input logic [LANE_COUNT-1:0] lanes, input int blocks, input realtime timeout);
+    realtime start;
+    logic done;
+    start = $realtime;
+    done = 1'b0;
+    while (!done && $realtime - start < timeout) begin
+      repeat (8) @(posedge clk_core);
+      done = 1'b1;
+      for (int l = 0; l < LANE_COUNT; l++) begin
+        if (lanes[l] && tx_epoch_blocks[l] < blocks) begin
+          done = 1'b0;
+        end
+      end
+    end
+    if (!done) begin
+      for (int l = 0; l < LANE_COUNT; l++) begin
+        if (lanes[l] && tx_epoch_blocks[l] < blocks) begin
+          report_error($sformatf("transmit lane %0d: %0d blocks of stream %0d on the line within %0.0f ns",
+                                 l, tx_epoch_blocks[l], tx_epoch[l], timeout), "progress");
+        end
+      end
+    end else begin
+      $display("%0.1f ns: transmit lanes %b sending", $realtime, lanes);
+    end
+  endtask
+
+  task automatic wait_until(input realtime moment);
+    if (moment > $realtime) begin
+      #(moment - $realtime);
+    end
+  endtask
+
+  // Lanes of the quads in a mask
+  function automatic logic [LANE_COUNT-1:0] quad_lanes(logic [3:0] quads);
+    logic [LANE_COUNT-1:0] lanes;
+    for (int l = 0; l < LANE_COUNT; l++) begin
+      lanes[l] = quads[l / LANES_PER_QUAD];
+    end
+    return lanes;
+  endfunction
+
+  // Both resets from the start of the run, rst_core_n at its minimum length
+  task automatic reset_all();
     core_reset_seen = 1'b1;
     first_access_edge = 0;
     rst_core_n = 1'b0;
     rst_pma_n = '0;
-    repeat (8) @(posedge clk_core);
-    checks_armed = 1'b1;
-    repeat (core_cycles) @(posedge clk_core);
-    repeat (18) @(posedge pma_kr[0]);
-    rst_pma_n = '1;
     repeat (4) @(posedge clk_core);
+    checks_armed = 1'b1;
+    repeat (12) @(posedge clk_core);
+    #(0.1);
+    rst_pma_n = '1;
     axi_scramble = 1'b0;
     @(negedge clk_core);
     #(0.05);
@@ -607,111 +860,101 @@ module hankora_pcs_tb;
     $display("%0.1f ns: resets released", $realtime);
   endtask
 
-  // Count clk_cfg edges from the end of a core reset to the first access
-  int          cfg_edges = 0;
-  int          first_access_edge = 0;
-  logic        core_reset_seen = 1'b0;
-
-  realtime     core_reset_fall = 0.0;
-
-  always @(negedge rst_core_n) begin
-    core_reset_fall = $realtime;
-  end
-
-  always @(posedge clk_cfg_out or negedge rst_core_n) begin
-    if (!rst_core_n) begin
-      cfg_edges = 0;
-    end else begin
-      cfg_edges++;
+  // rst_core_n alone in mid-traffic. The words taken at the edge that
+  // resets the core logic are dropped, and every lane then starts a new
+  // transmit stream.
+  task automatic pulse_core_reset(input int cycles);
+    longint fall;
+    realtime fall_time;
+    $display("%0.1f ns: rst_core_n low for %0d core cycles", $realtime, cycles);
+    for (int l = 0; l < LANE_COUNT; l++) begin
+      tx_dropping[l] = 1'b1;
     end
-  end
-
-  always @(negedge clk_cfg_out) begin
-    logic any_ready;
-    logic any_transfer;
-    #(0.2);
-    any_ready = s_axi_awready === 1'b1 || s_axi_wready === 1'b1 || s_axi_arready === 1'b1;
-    any_transfer = (s_axi_awvalid && s_axi_awready === 1'b1) || (s_axi_wvalid && s_axi_wready === 1'b1) ||
-                   (s_axi_arvalid && s_axi_arready === 1'b1);
-    if (checks_armed && core_reset_seen) begin
-      if (!rst_core_n && any_ready && $realtime - core_reset_fall > 4.0 * core_period) begin
-        report_error("register port ready while rst_core_n is low");
-      end else if (rst_core_n && any_ready && cfg_edges + 1 < 4) begin
-        report_error($sformatf("register port ready for clk_cfg edge %0d after the reset", cfg_edges + 1), "reset");
-      end
-      if (rst_core_n && any_transfer && first_access_edge == 0) begin
-        first_access_edge = cfg_edges + 1;
-      end
+    @(negedge clk_core);
+    #(0.13);
+    retire_transmit('1);
+    fall = core_cycle;
+    fall_time = $realtime;
+    first_access_edge = 0;
+    rst_core_n = 1'b0;
+    expect_clear('1, 4000.0);
+    while (core_cycle < fall + 2) begin
+      @(posedge clk_core);
     end
-  end
-
-  // The forwarded register clock must run once the core reset has acted
-  logic        cfg_clock_reported = 1'b0;
-
-  realtime     core_reset_rise = 0.0;
-
-  always @(posedge rst_core_n) begin
-    core_reset_rise = $realtime;
-  end
-
-  always @(posedge clk_core) begin
-    if (checks_armed && rst_core_n && !cfg_clock_reported && $realtime - core_reset_rise > 16.0 * core_period &&
-        $isunknown(clk_cfg_out)) begin
-      report_error("clk_cfg_out is unknown 16 core cycles after rst_core_n rose", "unknown");
-      cfg_clock_reported = 1'b1;
+    restart_transmit('1);
+    take_control('0);
+    for (int l = 0; l < LANE_COUNT; l++) begin
+      tx_dropping[l] = 1'b0;
     end
-  end
+    #(fall_time + cycles * core_period + 0.01 - $realtime);
+    rst_core_n = 1'b1;
+    expect_clear('1, CLEAR_GRACE_CYCLES * core_period);
+  endtask
 
-  initial begin
-    wait (checks_armed);
-    wait (!$isunknown(clk_cfg_out));
-    $display("%0.1f ns: clk_cfg_out known", $realtime);
-  end
+  // rst_pma_n alone in mid-traffic. The controller keeps offering words,
+  // and every word taken before ready falls is dropped, on the quad's lanes
+  // and on the other lanes of its link until their clear. It then stops,
+  // waits until that clear has emptied the other quads' FIFOs, and starts a
+  // new stream.
+  localparam int DROP_WINDOW_CYCLES = 16;
+  localparam int RESTART_PAUSE_CYCLES = 32;
 
-  // No port takes a word while the logic behind it is in reset
-  always @(negedge clk_core) begin
-    if (checks_armed && !rst_core_n && $realtime - core_reset_fall > 2.0 * core_period) begin
-      for (int l = 0; l < LANE_COUNT; l++) begin
-        if (tx_ready[l] !== 1'b0) begin
-          report_error($sformatf("core_tx_ready_%0d is %b in reset", l, tx_ready[l]), "reset");
-        end
+  task automatic pulse_quad_reset(input logic [3:0] quads, input int cycles);
+    logic [3:0] cleared;
+    longint fall;
+    $display("%0.1f ns: rst_pma_n low on quads %b for %0d core cycles", $realtime, quads, cycles);
+    cleared = '0;
+    for (int q = 0; q < 4; q++) begin
+      if (quads[q]) begin
+        cleared |= link_quad_mask(bifurcation, q, rate_kr);
+        quad_reset_fall[q] = core_cycle;
       end
     end
-  end
-
-  // The lanes of a PCIe link deliver their words together
-  always @(negedge clk_core) begin
-    int first;
-    int lanes;
-    #(0.05);
-    if (checks_armed) begin
-      for (int l = 0; l < LANE_COUNT; l++) begin
-        first = first_lane_of_link(l);
-        lanes = link_lane_count(l);
-        if (!rate_kr[l / LANES_PER_QUAD] && l != first && rx_delivered[l] && rx_delivered[first] &&
-            $realtime > rx_grace_until[l]) begin
-          if (rx_valid[l] !== rx_valid[first]) begin
-            report_error($sformatf("lane %0d valid %b but lane %0d of its link valid %b",
-                                   l, rx_valid[l], first, rx_valid[first]), "receive alignment");
-          end else if (rx_valid[l] && rx_index[l] != rx_index[first]) begin
-            report_error($sformatf("lane %0d delivers block %0d with lane %0d at block %0d",
-                                   l, rx_index[l], first, rx_index[first]), "receive alignment");
-          end
-        end
+    fall = core_cycle;
+    retire_transmit(cleared);
+    for (int l = 0; l < LANE_COUNT; l++) begin
+      tx_dropping[l] |= cleared[l / LANES_PER_QUAD];
+    end
+    expect_clear(cleared, 4000.0);
+    rst_pma_n &= ~quads;
+    #(cycles * core_period + 0.01);
+    rst_pma_n |= quads;
+    if ((quads & rate_kr) != '0) begin
+      kr_align(quads & rate_kr, kr_reset_lead);
+    end
+    while (core_cycle < fall + DROP_WINDOW_CYCLES) begin
+      @(posedge clk_core);
+    end
+    for (int l = 0; l < LANE_COUNT; l++) begin
+      tx_stop[l] |= cleared[l / LANES_PER_QUAD];
+    end
+    while (core_cycle < fall + DROP_WINDOW_CYCLES + RESTART_PAUSE_CYCLES) begin
+      @(posedge clk_core);
+    end
+    restart_transmit(cleared);
+    for (int l = 0; l < LANE_COUNT; l++) begin
+      if (cleared[l / LANES_PER_QUAD]) begin
+        tx_dropping[l] = 1'b0;
+        tx_stop[l] = 1'b0;
       end
     end
-  end
+    expect_clear(cleared, CLEAR_GRACE_CYCLES * core_period);
+  endtask
 
-  // Throughput over an open window
-  task automatic measure_window(input realtime length, output real rx_gbps, output real tx_gbps);
+  // Throughput over a window: words at the receive ports, and words that
+  // start on the transmit lines, which leave at the line rate exactly
+  task automatic measure_window(input realtime length, input realtime settle, output real rx_gbps,
+                                output real tx_gbps);
     longint rx_total;
     longint tx_total;
     for (int l = 0; l < LANE_COUNT; l++) begin
       rx_window_words[l] = 0;
       tx_window_words[l] = 0;
     end
+    window_start = $realtime;
+    window_end = $realtime + length;
     window_open = 1'b1;
-    #(length);
+    #(length + settle);
     window_open = 1'b0;
     rx_total = 0;
     tx_total = 0;
@@ -725,53 +968,11 @@ module hankora_pcs_tb;
              $realtime, length, rx_total, rx_gbps, tx_total, tx_gbps);
   endtask
 
-  task automatic check_transmit_seen(input logic [LANE_COUNT-1:0] lanes);
-    for (int l = 0; l < LANE_COUNT; l++) begin
-      if (lanes[l] && tx_blocks_seen[l] == 0) begin
-        report_error($sformatf("transmit lane %0d: no block reached the line", l));
-      end
-    end
-  endtask
-
-  // Stop sending and wait until the line has carried every sent block
-  task automatic drain_transmit(input realtime timeout);
-    realtime start;
-    logic empty;
-    tx_enabled = 1'b0;
-    start = $realtime;
-    empty = 1'b0;
-    while (!empty && $realtime - start < timeout) begin
-      repeat (32) @(posedge clk_core);
-      empty = 1'b1;
-      for (int l = 0; l < LANE_COUNT; l++) begin
-        if (tx_expect[l].size() > 0) begin
-          empty = 1'b0;
-        end
-      end
-    end
-    if (!empty) begin
-      report_error("transmit lanes did not drain");
-    end
-  endtask
-
-  // Start every controller lane from block 0 together
-  task automatic restart_transmit();
-    for (int l = 0; l < LANE_COUNT; l++) begin
-      tx_expect[l].delete();
-      tx_block_time[l].delete();
-      tx_renumber[l] = 1'b1;
-    end
-    tx_enabled = 1'b1;
-  endtask
-
   // Poll BLOCK_LOCK until the lanes in the mask are locked
   task automatic wait_locked(input logic [15:0] lanes, input realtime timeout);
     logic [31:0] data;
     logic [31:0] previous;
     realtime start;
-    if ($value$plusargs("lock_timeout_ns=%f", timeout)) begin
-      $display("lock timeout %0.0f ns", timeout);
-    end
     start = $realtime;
     data = '0;
     while ((data[15:0] & lanes) != lanes && $realtime - start < timeout) begin
@@ -781,33 +982,18 @@ module hankora_pcs_tb;
         $display("%0.1f ns: BLOCK_LOCK 0x%04h", $realtime, data[15:0]);
       end
       if ((data[15:0] & lanes) != lanes) begin
-        #(200.0);
+        #(40.0);
       end
     end
-    $display("%0.1f ns: BLOCK_LOCK 0x%04h", $realtime, data[15:0]);
     if ((data[15:0] & lanes) != lanes) begin
       report_error($sformatf("lanes 0x%04h not locked after %0.0f ns", lanes & ~data[15:0], timeout), "progress");
     end
   endtask
 
   // Restart the KR lines of quads right after a rate change or reset, so
-  // that the first FEC block starts a few words after the lock hunt does.
-  // The hunt tries one word position in each block time, so a block that
-  // starts just before the hunt would take 131 attempts to find. STATUS
-  // shows the end of a switch about 15 words late, so the lines restart
-  // again only when it ends later than usual.
+  // that the first FEC block starts just after the lock hunt does
   task automatic kr_align(input logic [3:0] quads, input int lead_words);
-    logic [31:0] data;
-    realtime start;
-    restart_kr_lines(quads, lead_words);
-    start = $realtime;
-    data = 32'h0000_00F0;
-    while ((data[7:4] & quads) != 0 && $realtime - start < 2000.0) begin
-      register_read(ADDR_STATUS, data);
-    end
-    if ($realtime - start > (lead_words + 13) * KR_PERIOD) begin
-      restart_kr_lines(quads, 2);
-    end
+    restart_kr_lines(quads, lead_words + kr_lead_shift);
   endtask
 
   function automatic void restart_kr_lines(input logic [3:0] quads, input int lead_words);
@@ -820,147 +1006,209 @@ module hankora_pcs_tb;
     $display("%0.1f ns: KR lines of quads %b restarted", $realtime, quads);
   endfunction
 
+  task automatic wait_mid_block(input int lane);
+    realtime end_time;
+    end_time = fec_recent_end[lane];
+    while ($realtime < end_time + 0.5 * FEC_PHY_WORDS * KR_PERIOD) begin
+      @(posedge clk_core);
+    end
+  endtask
+
+  // Receive and transmit lanes that cross a quad boundary at these settings
+  function automatic logic [LANE_COUNT-1:0] crossing_lanes();
+    logic [LANE_COUNT-1:0] lanes;
+    for (int l = 0; l < LANE_COUNT; l++) begin
+      lanes[l] = steer_lane(l, bifurcation, reversal, rate_kr) / LANES_PER_QUAD != l / LANES_PER_QUAD;
+    end
+    return lanes;
+  endfunction
+
   // Workload: one x16 link at line rate in both directions
   task automatic run_workload();
     real rx_gbps;
     real tx_gbps;
-    lead_in_blocks = 48;
     tx_eieos_interval = 64;
     tx_skp_interval = 0;
-    tx_alignment_check = 1'b1;
     reset_all();
     tx_enabled = 1'b1;
-    wait_delivered('1, 2000.0);
-    while ($realtime < lead_in_blocks * 8.125 + 300.0) begin
+    wait_delivered('1, 1000.0);
+    wait_transmit('1, 4, 1000.0);
+    while ($realtime < lead_in_blocks * 8.125 + 100.0) begin
       @(posedge clk_core);
     end
-    measure_window(246 * 8.125, rx_gbps, tx_gbps);
+    measure_window(100 * 8.125, 20.0, rx_gbps, tx_gbps);
     $display("FIGURE payload_gbps %0.1f", rx_gbps < tx_gbps ? rx_gbps : tx_gbps);
     if (rx_gbps < 250.0 || tx_gbps < 250.0) begin
       report_error("payload below 250 Gb/s at PCIe line rate");
     end
-    check_transmit_seen('1);
   endtask
 
-  // KR with FEC errors on every lane
-  task automatic run_kr();
-    real rx_gbps;
-    real tx_gbps;
+  // Check the FEC counters of a lane against the blocks it delivered
+  task automatic check_fec_counters(input int lane);
     logic [31:0] data;
     logic [31:0] later;
     int low;
-    realtime started;
+    register_read(corrected_address(lane), data);
+    low = fec_corrected[lane] - fec_corrected_parity[lane];
+    if (data[31:16] !== '0 || data[15:0] < low || data[15:0] > fec_corrected[lane]) begin
+      report_error($sformatf("FEC_CORRECTED_%0d reads %0d, expected %0d to %0d",
+                             lane, data, low, fec_corrected[lane]), "register");
+    end
+    register_read(uncorrectable_address(lane), later);
+    if (later !== fec_uncorrectable[lane]) begin
+      report_error($sformatf("FEC_UNCORRECTABLE_%0d reads %0d, expected %0d", lane, later, fec_uncorrectable[lane]),
+                   "register");
+    end
+    $display("lane %0d: %0d corrected (%0d in parity alone), %0d uncorrectable, counter %0d, first word after %0d cycles",
+             lane, fec_corrected[lane], fec_corrected_parity[lane], fec_uncorrectable[lane], data[15:0],
+             first_word_worst[lane]);
+    if (fec_corrected[lane] == 0 || fec_uncorrectable[lane] == 0) begin
+      report_error($sformatf("lane %0d saw no corrected or no uncorrectable block", lane));
+    end
+  endtask
+
+  // KR with FEC errors on every lane, counter clears across their events,
+  // a loss of FEC block lock on lane 13 and a reset of quad 1 at KR rate
+  task automatic run_kr();
+    real rx_gbps;
+    real tx_gbps;
+    logic [31:0] data [4];
+    logic [31:0] later;
+    logic [31:0] lock;
+    realtime ended;
     for (int l = 0; l < LANE_COUNT; l++) begin
       skew_bits[l] = l;
     end
     reset_all();
-    set_control(32'h0000_004F);
-    kr_align(4'b1111, KR_LEAD_CONTROL);
+    set_control(32'h0000_004F, 4'hF, KR_LEAD_IDLE);
     tx_enabled = 1'b1;
-    wait_locked(16'hFFFF, 12000.0);
-    wait_delivered('1, 2000.0);
-    repeat (200) @(posedge clk_core);
-    $display("%0.1f ns: injecting FEC errors", $realtime);
+    wait_delivered('1, 3000.0);
+
+    // Errors on every lane but 13, which takes eight bad blocks instead
+    $display("%0.1f ns: injecting FEC errors, breaking lane 13", $realtime);
+    inject_lanes = 16'hDFFF;
     inject_errors = 1'b1;
-    measure_window(10 * FEC_PHY_WORDS * KR_PERIOD, rx_gbps, tx_gbps);
+    kr_lead_words[13] = 3;
+    break_count[13] = 8;
+    break_first_block[13] = -1;
+    measure_window(5 * FEC_PHY_WORDS * KR_PERIOD, 230.0, rx_gbps, tx_gbps);
     $display("FIGURE kr_payload_gbps %0.1f", rx_gbps < tx_gbps ? rx_gbps : tx_gbps);
     if (rx_gbps < 158.0 || tx_gbps < 158.0) begin
       report_error("payload below 158 Gb/s at KR line rate");
     end
-    inject_errors = 1'b0;
 
-    // Let every errored block leave, then read the counters
-    #(2 * FEC_PHY_WORDS * KR_PERIOD);
-    $display("%0.1f ns: checking FEC counters", $realtime);
-    for (int l = 0; l < LANE_COUNT; l++) begin
-      register_read(corrected_address(l), data);
-      low = fec_corrected[l] - fec_corrected_parity[l];
-      if (data[31:16] !== '0 || data[15:0] < low || data[15:0] > fec_corrected[l]) begin
-        report_error($sformatf("FEC_CORRECTED_%0d reads %0d, expected %0d to %0d",
-                               l, data, low, fec_corrected[l]), "register");
-      end
-      register_read(uncorrectable_address(l), later);
-      if (later !== fec_uncorrectable[l]) begin
-        report_error($sformatf("FEC_UNCORRECTABLE_%0d reads %0d, expected %0d", l, later, fec_uncorrectable[l]),
-                     "register");
-      end
-      $display("lane %0d: %0d corrected (%0d in parity alone), %0d uncorrectable, counter %0d, first word after %0d cycles",
-               l, fec_corrected[l], fec_corrected_parity[l], fec_uncorrectable[l], data[15:0], first_word_worst[l]);
-      if (fec_corrected[l] == 0 || fec_uncorrectable[l] == 0) begin
-        report_error($sformatf("lane %0d saw no corrected or no uncorrectable block", l));
-      end
-    end
-
-    // Clear a counter pair by writing, whatever the strobes
-    register_write(corrected_address(3), 32'hFFFF_FFFF, RESP_OKAY, 4'h0);
-    register_write(uncorrectable_address(3), 32'h0);
-    register_expect(corrected_address(3), 32'd0);
-    register_expect(uncorrectable_address(3), 32'd0);
-
-    // Break lane 13 while lane 0 takes the counter clears: ten bad blocks
-    // drop its FEC block lock, and it relocks
-    kr_lead_words[13] = 6;
-    break_count[13] = 10;
-    started = $realtime;
-    expect_lane_hunt(13, 6000.0);
-
-    // Clear a counter at steps across the time of its events
-    inject_errors = 1'b1;
-    inject_lanes = 16'h0001;
+    // Quad 1 resets while its lanes carry errored blocks; it comes back at
+    // KR rate with a full switch and relocks
+    inject_lanes = 16'h000F;
     inject_kind = 1;
-    for (int step = 0; step < 3; step++) begin
-      wait_mid_block(0);
-      #(step * 31.0);
-      register_write(corrected_address(0), 32'd0);
-      register_read(corrected_address(0), data);
-      #(2 * FEC_PHY_WORDS * KR_PERIOD);
-      register_read(corrected_address(0), later);
-      $display("%0.1f ns: counter cleared at step %0d reads %0d, then %0d two blocks later", $realtime, step,
-               data, later);
-      if (data > 1 || later < data + 1 || later > data + 3) begin
-        report_error($sformatf("FEC_CORRECTED_0 reads %0d after a clear and %0d two blocks later", data, later),
+    pulse_quad_reset(4'b0010, 3);
+
+    // Lane 13 keeps FEC block lock through seven bad blocks and loses it
+    // after the eighth
+    while (break_end_time[13][6] == 0.0) begin
+      @(posedge clk_core);
+    end
+    wait_until(break_end_time[13][6] + 60.0);
+    register_read(ADDR_BLOCK_LOCK, lock);
+    $display("%0.1f ns: BLOCK_LOCK 0x%04h after seven bad blocks on lane 13", $realtime, lock[15:0]);
+    if (lock[13] !== 1'b1) begin
+      report_error("lane 13 lost FEC block lock before its eighth bad block");
+    end
+    while (break_end_time[13][7] == 0.0) begin
+      @(posedge clk_core);
+    end
+    wait_until(break_end_time[13][7] + 60.0);
+    register_read(ADDR_BLOCK_LOCK, lock);
+    $display("%0.1f ns: BLOCK_LOCK 0x%04h after eight bad blocks on lane 13", $realtime, lock[15:0]);
+    if (lock[13] !== 1'b0) begin
+      report_error("lane 13 kept FEC block lock through eight bad blocks");
+    end
+
+    // Counters of the lanes that neither break, reset nor clear
+    $display("%0.1f ns: checking FEC counters", $realtime);
+    for (int l = 8; l < LANE_COUNT; l++) begin
+      if (l != 13) begin
+        check_fec_counters(l);
+      end
+    end
+    register_write(corrected_address(9), 32'hFFFF_FFFF, RESP_OKAY, 4'h0);
+    register_write(uncorrectable_address(9), 32'h0);
+    register_expect(corrected_address(9), 32'd0);
+    register_expect(uncorrectable_address(9), 32'd0);
+
+    // Lane 13 delivers its eighth bad block whole, then hunts. Its
+    // descrambler runs on across the bad blocks, which the checker follows.
+    wait_until(break_end_time[13][7] + 250.0);
+    expect_lane_hunt(13, 3000.0);
+
+    // Clear the counters of lanes 0 to 3 at steps across their events
+    ended = fec_recent_end[0];
+    while (fec_recent_end[0] == ended) begin
+      @(posedge clk_core);
+    end
+    ended = fec_recent_end[0];
+    for (int l = 0; l < 4; l++) begin
+      while ($realtime < ended + 60.0 + 20.0 * l) begin
+        @(posedge clk_core);
+      end
+      register_write(corrected_address(l), 32'd0);
+      register_read(corrected_address(l), data[l]);
+    end
+    #(2 * FEC_PHY_WORDS * KR_PERIOD);
+    for (int l = 0; l < 4; l++) begin
+      register_read(corrected_address(l), later);
+      $display("%0.1f ns: lane %0d counter cleared %0.1f ns after a block end reads %0d, then %0d two blocks later",
+               $realtime, l, 60.0 + 20.0 * l, data[l], later);
+      if (data[l] > 1 || later < data[l] + 1 || later > data[l] + 3) begin
+        report_error($sformatf("FEC_CORRECTED_%0d reads %0d after a clear and %0d two blocks later", l, data[l], later),
                      "register");
       end
     end
     inject_errors = 1'b0;
 
-    // Wait for lane 13 to lose lock, then to relock
-    data = 32'h0000_FFFF;
-    while (data[13] && $realtime - started < 13 * FEC_PHY_WORDS * KR_PERIOD) begin
-      #(100.0);
-      register_read(ADDR_BLOCK_LOCK, data);
-    end
-    $display("%0.1f ns: BLOCK_LOCK 0x%04h after bad blocks on lane 13", $realtime, data[15:0]);
-    if (data[13] !== 1'b0) begin
-      report_error("lane 13 kept FEC block lock through ten bad blocks");
-    end
-    expect_lane_hunt(13, 3000.0);
-    wait_locked(16'hFFFF, 12000.0);
-    wait_delivered(16'h2000, 1500.0);
-    check_transmit_seen('1);
+    // Lane 13 and quad 1 relock
+    wait_delivered(16'h20F0, 2000.0);
+    register_read(ADDR_STATUS, data[0]);
+    register_read(ADDR_BLOCK_LOCK, data[1]);
+    $display("%0.1f ns: STATUS 0x%08h, BLOCK_LOCK 0x%04h", $realtime, data[0], data[1][15:0]);
+    wait_transmit('1, 64, 1000.0);
   endtask
 
-  // Bifurcation codes and lane reversal in both directions
+  // Bifurcation codes and lane reversal in both directions, changed while
+  // traffic runs. Reversed x8 and x16 links carry every lane across a quad
+  // boundary on the half-width buses.
   task automatic run_steering();
     logic [31:0] settings [5];
+    logic [LANE_COUNT-1:0] crossing;
+    int bursts_before [LANE_COUNT];
     pcie_phase = '{0.0, 0.23, 0.41, 0.12};
-    kr_phase = '{0.0, 0.37, 0.81, 1.12};
     skp_interval = 8;
     eieos_interval = 32;
     tx_eieos_interval = 16;
-    tx_alignment_check = 1'b1;
-    settings = '{32'h0000_0100, 32'h0000_0410, 32'h0000_0920, 32'h0000_0330, 32'h0000_0A40};
+    for (int l = 0; l < LANE_COUNT; l++) begin
+      skew_bits[l] = (l * 37) % 130;
+    end
+    settings = '{32'h0000_0100, 32'h0000_0510, 32'h0000_0920, 32'h0000_0330, 32'h0000_0A40};
     reset_all();
+    tx_enabled = 1'b1;
+    wait_delivered('1, 1000.0);
     for (int i = 0; i < 5; i++) begin
-      drain_transmit(300.0);
       set_control(settings[i]);
-      restart_transmit();
-      wait_delivered('1, 1500.0);
-      #(300.0);
-      check_transmit_seen('1);
+      crossing = crossing_lanes();
       for (int l = 0; l < LANE_COUNT; l++) begin
-        tx_blocks_seen[l] = 0;
+        bursts_before[l] = tx_ready_bursts[l];
       end
+      wait_delivered('1, 1000.0);
+      wait_transmit('1, 8, 1000.0);
+      #(100.0);
+      for (int l = 0; l < LANE_COUNT; l++) begin
+        if (crossing[l] && tx_ready_bursts[l] == bursts_before[l]) begin
+          report_error($sformatf("transmit lane %0d crosses a quad but took no eight words at the full rate", l),
+                       "coverage");
+        end
+      end
+      $display("%0.1f ns: lanes %b cross a quad boundary", $realtime, crossing);
+
     end
     register_expect(ADDR_STATUS, 32'h0000_0F00, 32'h0000_0FFF);
   endtask
@@ -976,10 +1224,10 @@ module hankora_pcs_tb;
     reset_all();
     set_control(32'h0000_0010);
     tx_enabled = 1'b1;
-    wait_delivered('1, 1500.0);
-    #(900.0);
+    wait_delivered('1, 1000.0);
+    wait_transmit('1, 4, 1000.0);
+    #(500.0);
     register_expect(ADDR_STATUS, 32'h0000_0500, 32'h0000_0FFF);
-    check_transmit_seen('1);
   endtask
 
   // Lane-to-lane skew across two block periods on an x16 link
@@ -991,91 +1239,77 @@ module hankora_pcs_tb;
     end
     reset_all();
     tx_enabled = 1'b1;
-    wait_delivered('1, 1500.0);
-    #(1000.0);
-    check_transmit_seen('1);
+    wait_delivered('1, 1000.0);
+    wait_transmit('1, 4, 1000.0);
+    #(500.0);
   endtask
 
   // Quad 1 switches rate under traffic while the other quads carry on
   task automatic measure_switch(input logic [31:0] value, input string target);
     logic [31:0] data;
-    realtime written;
     realtime read_time;
     realtime started;
+    realtime took;
     logic seen_busy;
     started = $realtime;
     register_read(ADDR_STATUS, data);
     read_time = $realtime - started;
-    set_control(value);
-    written = $realtime;
-    restart_kr_lines(4'b0010, KR_LEAD_CONTROL);
+    write_control(value);
     seen_busy = 1'b0;
     data = 32'h0000_0020;
-    while (data[5] && $realtime - written < 2000.0) begin
+    while (data[5] && $realtime - control_written < 2000.0) begin
       register_read(ADDR_STATUS, data);
       seen_busy |= data[5];
     end
+    took = $realtime - control_written;
     $display("%0.1f ns: switch of quad 1 to %s finished %0.1f ns after the write, register read takes %0.1f ns",
-             $realtime, target, $realtime - written, read_time);
-
-    if ($realtime - written > (KR_LEAD_CONTROL + 13) * KR_PERIOD) begin
-      restart_kr_lines(4'b0010, 2);
-    end
+             $realtime, target, took, read_time);
+    finish_control();
     if (!seen_busy) begin
       report_error("STATUS never showed quad 1 busy during its switch");
     end
-    if ($realtime - written > 100.0 * KR_PERIOD + 2.0 * read_time) begin
+    if (took > 100.0 * KR_PERIOD + 2.0 * read_time) begin
       report_error($sformatf("switch of quad 1 took %0.1f ns, more than 100 pma_kr cycles and the read latency",
-                             $realtime - written));
+                             took));
     end
     if (data[1] !== value[1]) begin
       report_error($sformatf("STATUS rate of quad 1 is %b after the switch", data[1]));
     end
   endtask
 
-  task automatic wait_mid_block(input int lane);
-    realtime end_time;
-    end_time = fec_recent_end[lane];
-    while ($realtime < end_time + 0.5 * FEC_PHY_WORDS * KR_PERIOD) begin
-      @(posedge clk_core);
-    end
-  endtask
-
   task automatic run_rate_switch();
     int words_before [LANE_COUNT];
+    pcie_phase = '{0.0, 0.31, 0.57, 0.19};
+    kr_phase = '{0.0, 0.47, 0.0, 0.0};
     skp_interval = 8;
     eieos_interval = 16;
     reset_all();
-    set_control(32'h0000_0043);
-    kr_align(4'b0011, KR_LEAD_CONTROL);
+    set_control(32'h0000_0031, 4'hF, KR_LEAD_IDLE);
     tx_enabled = 1'b1;
-    wait_locked(16'h00FF, 12000.0);
-    wait_delivered('1, 1500.0);
+    wait_delivered(16'hFFF0, 1000.0);
+
+    // Quad 1 to KR while quad 0 hunts at KR and the others run PCIe
+    measure_switch(32'h0000_0033, "KR");
+    wait_delivered('1, 3000.0);
     for (int l = 0; l < LANE_COUNT; l++) begin
       words_before[l] = rx_words[l];
     end
 
-    // Switch in the middle of an FEC block, then back
+    // Back to PCIe in the middle of an FEC block
     wait_mid_block(4);
-    measure_switch(32'h0000_0041, "PCIe");
-    wait_delivered(16'h00F0, 1500.0);
-    #(200.0);
-    measure_switch(32'h0000_0043, "KR");
-    wait_locked(16'h00F0, 12000.0);
-    wait_delivered(16'h00F0, 1500.0);
-    #(300.0);
+    measure_switch(32'h0000_0031, "PCIe");
+    wait_delivered(16'h00F0, 1000.0);
+    wait_transmit('1, 8, 1000.0);
     for (int l = 0; l < LANE_COUNT; l++) begin
       if (rx_words[l] == words_before[l]) begin
         report_error($sformatf("lane %0d delivered nothing during the switches", l));
       end
     end
-    check_transmit_seen('1);
   endtask
 
   // Registers, responses and collisions on the register port
   task automatic run_registers();
     logic [31:0] data;
-    logic [31:0] later;
     logic [1:0] write_response;
     logic [1:0] read_response;
     logic same_cycle;
@@ -1113,9 +1347,9 @@ module hankora_pcs_tb;
 
     // Write and read CONTROL with both requests in one cycle
     set_control(32'h0000_0040);
+    restart_transmit(4'b1111);
     u_axi.write_and_read(ADDR_CONTROL, 32'h0000_0E40, 4'hF, write_response, data, read_response, same_cycle);
-    control_value = 32'h0000_0E40;
-    reversal = 4'hE;
+    take_control(32'h0000_0E40);
     expect_clear(4'b1111, CLEAR_GRACE_CYCLES * core_period);
     $display("%0.1f ns: write and read of CONTROL accepted in %s cycles, read 0x%08h", $realtime,
              same_cycle ? "the same" : "different", data);
@@ -1141,56 +1375,23 @@ module hankora_pcs_tb;
     tx_enabled = 1'b1;
     skp_interval = 8;
     eieos_interval = 32;
-    wait_delivered('1, 1500.0);
+    wait_delivered('1, 1000.0);
+    wait_transmit('1, 4, 1000.0);
     register_expect(ADDR_STATUS, 32'h0000_0F00, 32'h0000_0FFF);
     register_expect(ADDR_BLOCK_LOCK, 32'h0000_FFFF);
-    #(200.0);
-    check_transmit_seen('1);
   endtask
 
-  // Each reset alone in mid-traffic, with an access right after it ends
-  task automatic pulse_core_reset(input int cycles);
-    $display("%0.1f ns: rst_core_n low for %0d core cycles", $realtime, cycles);
-    core_reset_fall = $realtime;
-    first_access_edge = 0;
-    rst_core_n = 1'b0;
-    repeat (cycles) @(posedge clk_core);
-    #(0.1);
-    rst_core_n = 1'b1;
-    control_value = '0;
-    rate_kr = '0;
-    bifurcation = 0;
-    reversal = '0;
-    expect_clear('1, CLEAR_GRACE_CYCLES * core_period);
-  endtask
-
-  task automatic pulse_quad_reset(input logic [3:0] quads, input int cycles);
-    logic [3:0] cleared;
-    $display("%0.1f ns: rst_pma_n low on quads %b for %0d pma_kr cycles", $realtime, quads, cycles);
-    cleared = '0;
-    for (int q = 0; q < 4; q++) begin
-      if (quads[q]) begin
-        cleared |= link_quad_mask(bifurcation, q, rate_kr);
-      end
-    end
-    expect_clear(cleared, 4000.0);
-    rst_pma_n &= ~quads;
-    repeat (cycles) @(posedge pma_kr[0]);
-    #(0.1);
-    rst_pma_n = '1;
-    kr_align(quads, KR_LEAD_RESET);
-    expect_clear(cleared, CLEAR_GRACE_CYCLES * core_period);
-  endtask
-
+  // rst_core_n alone while two x8 links and a KR quad carry traffic, with
+  // a register access in the first cycle after it, then a link change
   task automatic run_reset_core();
     tx_junk = 1'b1;
     skp_interval = 8;
     eieos_interval = 16;
     reset_all();
-    set_control(32'h0000_0010);
+    set_control(32'h0000_0028);
     tx_enabled = 1'b1;
-    wait_delivered('1, 1500.0);
-    #(200.0);
+    wait_delivered(16'h0FFF, 1000.0);
+    wait_transmit('1, 4, 1000.0);
     pulse_core_reset(16);
     register_expect(ADDR_ID, ID_VALUE);
     $display("%0.1f ns: first read accepted at clk_cfg edge %0d after the reset", $realtime, first_access_edge);
@@ -1199,32 +1400,47 @@ module hankora_pcs_tb;
                              first_access_edge));
     end
     register_expect(ADDR_CONTROL, 32'd0);
-    wait_delivered('1, 1500.0);
-    #(300.0);
-    check_transmit_seen('1);
+    wait_delivered('1, 1000.0);
+    wait_transmit('1, 4, 1000.0);
+    set_control(32'h0000_0010);
+    wait_delivered('1, 1000.0);
+    wait_transmit('1, 4, 1000.0);
   endtask
 
+  // rst_pma_n of each quad alone in mid-traffic, quad 0 first while it
+  // carries an x8 link with quad 1, then a rate change of that link
   task automatic run_reset_quad();
     tx_junk = 1'b1;
     skp_interval = 8;
     eieos_interval = 16;
+    pcie_phase = '{0.0, 0.29, 0.61, 0.83};
     reset_all();
     set_control(32'h0000_0020);
     tx_enabled = 1'b1;
-    wait_delivered('1, 1500.0);
+    wait_delivered('1, 1000.0);
+    wait_transmit('1, 4, 1000.0);
     for (int q = 0; q < 4; q++) begin
-      #(150.0);
-      pulse_quad_reset(4'(1 << q), 16);
-      wait_delivered('1, 1500.0);
+      pulse_quad_reset(4'(1 << q), 3);
+      wait_delivered(quad_lanes(link_quad_mask(bifurcation, q, rate_kr)), 1000.0);
+      wait_transmit(quad_lanes(link_quad_mask(bifurcation, q, rate_kr)), 4, 1000.0);
     end
-    #(200.0);
-    check_transmit_seen('1);
+
+    // The x8 link to KR and back while it transmits
+    set_control(32'h0000_0023);
+    #(150.0);
+    set_control(32'h0000_0020);
+    wait_delivered(16'h00FF, 1000.0);
+    wait_transmit('1, 4, 1000.0);
   endtask
 
-  // Minimum resets from a random start, alone and together, at every
-  // phase of a PHY-to-core transfer
+  // Quad resets from a random start. Quad 0 carries a reversed x8 link with
+  // quad 1, so its lanes feed the ports of quad 1 across the half-width
+  // buses; each of its resets falls in a cycle in which one of those ports
+  // has ready high, at a step of an eighth of a cycle. Both resets then
+  // fall together at their minimum lengths.
   task automatic run_reset_sweep();
     logic [31:0] noise;
+    int port;
     tx_junk = 1'b1;
     skp_interval = 4;
     eieos_interval = 8;
@@ -1237,28 +1453,31 @@ module hankora_pcs_tb;
       kr_phase[q] = ($urandom % 1500) / 1000.0;
     end
     axi_scramble = 1'b1;
-    reset_all(16);
-    set_control(32'h0000_0040);
+    reset_all();
+    set_control(32'h0000_0110);
     tx_enabled = 1'b1;
-    wait_delivered('1, 1500.0);
+    wait_delivered('1, 1000.0);
+    wait_transmit('1, 4, 1000.0);
 
-    // Sweep a quad reset over two core cycles of a transfer
     for (int step = 0; step < 8; step++) begin
-      @(posedge pma_pcie[0]);
-      #(step * core_period / 4.0);
-      pulse_quad_reset(4'b0001, 16);
-      wait_delivered(16'h000F, 1500.0);
+      port = 4 + step % 4;
+      @(negedge clk_core);
+      while (tx_ready[port] !== 1'b1) begin
+        @(negedge clk_core);
+      end
+      #(0.02 + step * core_period / 16.0);
+      pulse_quad_reset(4'b0001, 3);
+      wait_delivered(16'h00FF, 1000.0);
+      wait_transmit(16'h00FF, 2, 1000.0);
     end
 
-    // Both resets together at their minimum lengths
     fork
       pulse_core_reset(16);
-      pulse_quad_reset(4'b1111, 16);
+      pulse_quad_reset(4'b1111, 3);
     join
     register_expect(ADDR_CONTROL, 32'd0);
-    wait_delivered('1, 1500.0);
-    #(200.0);
-    check_transmit_seen('1);
+    wait_delivered('1, 1000.0);
+    wait_transmit('1, 4, 1000.0);
   endtask
 
   // PCIe block lock from every bit offset, loss of lock and relock
@@ -1273,8 +1492,8 @@ module hankora_pcs_tb;
     reset_all();
     set_control(32'h0000_0020);
     tx_enabled = 1'b1;
-    wait_locked(16'hFFFF, 2000.0);
-    wait_delivered('1, 1500.0);
+    wait_locked(16'hFFFF, 1000.0);
+    wait_delivered('1, 1000.0);
 
     // An invalid sync header on lane 9 drops its block lock
     expect_realign(4'b0100, 1500.0);
@@ -1292,33 +1511,29 @@ module hankora_pcs_tb;
       report_error("lane 9 kept block lock after an invalid sync header");
     end
     expect_realign(4'b0100, 1500.0);
-    wait_locked(16'hFFFF, 2000.0);
-    wait_delivered('1, 1500.0);
-    #(300.0);
-    check_transmit_seen('1);
+    wait_locked(16'hFFFF, 1000.0);
+    wait_delivered('1, 1000.0);
+    wait_transmit('1, 4, 1000.0);
   endtask
 
   // Run selection, watchdog and verdict
   initial begin
-    realtime limit;
     if ($value$plusargs("seed=%d", seed)) begin
       $display("seed %0d", seed);
     end
     if ($value$plusargs("test=%s", test_name)) begin
       $display("test %s", test_name);
     end
-    for (int l = 0; l < LANE_COUNT; l++) begin
-      skp_lengths[l] = 16;
-      skew_bits[l] = 0;
-      rx_grace_until[l] = 0.0;
-      tx_resync_until[l] = 0.0;
-      rx_hunt_request[l] = 1'b0;
-      rx_delivered[l] = 1'b0;
-      tx_blocks_seen[l] = 0;
-      tx_renumber[l] = 1'b0;
-      break_count[l] = 0;
-      kr_lead_words[l] = 5;
-      line_restart[l] = 1'b0;
+    if ($value$plusargs("kr_lead_shift=%d", kr_lead_shift)) begin
+      $display("KR leads moved by %0d words", kr_lead_shift);
+    end
+    if ($value$plusargs("kr_reset_lead=%d", kr_reset_lead)) begin
+      $display("KR lead after a reset %0d words", kr_reset_lead);
+    end
+    trace_register_port = $test$plusargs("trace_register_port");
+    if ($value$plusargs("trace_lane=%d", trace_lane)) begin
+      void'($value$plusargs("trace_from_ns=%f", trace_from));
+      void'($value$plusargs("trace_to_ns=%f", trace_to));
     end
     $display("quad receive latency allowed for the first-word bound: %0d core cycles", quad_rx_latency);
     case (test_name)
@@ -1341,7 +1556,7 @@ module hankora_pcs_tb;
   // Watchdog
   initial begin
     realtime limit;
-    limit = 40000.0;
+    limit = 10000.0;
     if ($value$plusargs("watchdog_ns=%f", limit)) begin
       $display("watchdog at %0.0f ns", limit);
     end
@@ -1352,8 +1567,8 @@ module hankora_pcs_tb;
 
   task automatic finish_run();
     for (int l = 0; l < LANE_COUNT; l++) begin
-      $display("lane %0d: %0d words received, %0d words sent, %0d idle blocks on the line",
-               l, rx_words[l], tx_words[l], tx_idles[l]);
+      $display("lane %0d: %0d words received (%0d at the deskew rate), %0d words sent, %0d full-rate bursts, %0d idle blocks on the line",
+               l, rx_words[l], rx_full_rate[l], tx_words[l], tx_ready_bursts[l], tx_idles[l]);
     end
     foreach (error_kinds[kind]) begin
       $display("%0d errors of kind %s", error_kinds[kind], kind);

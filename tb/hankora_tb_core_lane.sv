@@ -4,10 +4,6 @@ module hankora_tb_core_lane #(
   parameter int LANE = 0
 ) (
   input  logic        clk_core,
-  input  logic [63:0] core_rx_data,
-  input  logic [1:0]  core_rx_header,
-  input  logic        core_rx_start,
-  input  logic        core_rx_valid,
   output logic [63:0] core_tx_data,
   output logic [1:0]  core_tx_header,
   output logic        core_tx_start,
@@ -22,11 +18,15 @@ module hankora_tb_core_lane #(
 
   // Transmit state
   int          tx_index = 0;
+  int          tx_epoch_now = 0;
+  logic        tx_pending = 1'b0;
   logic        tx_second = 1'b0;
   tx_entry_t   tx_block;
-  logic        tx_kr = 1'b0;
-  logic        ready_before = 1'b0;
   logic        tx_restart = 1'b0;
+  logic        offered = 1'b0;
+  logic        ready_before = 1'b0;
+  int          ready_streak = 0;
+  longint      last_ready_cycle = -8;
 
   // Receive state
   logic        hunting = 1'b1;
@@ -38,6 +38,13 @@ module hankora_tb_core_lane #(
   logic        rx_kr = 1'b0;
   logic        silent = 1'b0;
   logic        scrambler_unknown = 1'b0;
+  logic        seen_valid;
+  logic [63:0] seen_data;
+  logic [1:0]  seen_header;
+  logic        seen_start;
+  logic        valid_before = 1'b0;
+  logic        resumable = 1'b0;
+  longint      last_rx_cycle = -8;
 
   initial begin
     core_tx_data = '0;
@@ -49,12 +56,15 @@ module hankora_tb_core_lane #(
   // Next block that the controller sends
   function automatic tx_entry_t make_tx_block();
     tx_entry_t entry;
+    int stream;
+    stream = seed + 77 + 1000 * tx_epoch_now;
     entry.kr = rate_kr[QUAD];
     entry.index = tx_index;
+    entry.epoch = tx_epoch_now;
     if (entry.kr) begin
       entry.kind = BLOCK_DATA;
       entry.header = (tx_index % 8 == 3) ? HEADER_ORDERED : HEADER_DATA;
-      entry.payload = {64'd0, payload_word(seed + 77, LANE, tx_index, 0)};
+      entry.payload = {64'd0, payload_word(stream, LANE, tx_index, 0)};
       if (entry.header == HEADER_ORDERED) begin
         entry.payload[7:0] = KR_IDLE_TYPE;
         entry.payload[8] = 1'b1;
@@ -66,11 +76,11 @@ module hankora_tb_core_lane #(
     end else if (tx_skp_interval > 0 && tx_index % tx_skp_interval == 1) begin
       entry.kind = BLOCK_SKP;
       entry.header = HEADER_ORDERED;
-      entry.payload = skp_payload16({8'hC5, tx_index[15:0]});
+      entry.payload = skp_payload16({tx_epoch_now[7:0], tx_index[15:0]});
     end else begin
       entry.kind = BLOCK_DATA;
       entry.header = HEADER_DATA;
-      entry.payload = {payload_word(seed + 77, LANE, tx_index, 1), payload_word(seed + 77, LANE, tx_index, 0)};
+      entry.payload = {payload_word(stream, LANE, tx_index, 1), payload_word(stream, LANE, tx_index, 0)};
       entry.payload[0] = 1'b1;
     end
     tx_restart = 1'b0;
@@ -78,59 +88,103 @@ module hankora_tb_core_lane #(
     return entry;
   endfunction
 
-  // Offer a word whenever ready is high
-  task automatic transmit_step();
-    logic [63:0] junk;
-    if (tx_kr != rate_kr[QUAD]) begin
-      tx_kr = rate_kr[QUAD];
-      tx_second = 1'b0;
-      tx_restart = 1'b1;
-    end
-    if (tx_renumber[LANE]) begin
-      tx_renumber[LANE] = 1'b0;
-      tx_index = 0;
-      tx_second = 1'b0;
-      tx_restart = 1'b1;
-    end
+  // Settle the word offered in the last cycle from the samples taken at the
+  // clock edge. A word counts as taken only if valid and ready were both
+  // high at the edge.
+  function automatic void settle_offer();
+    logic ready;
+    logic taken;
+    ready = edge_ready[LANE];
+    taken = (edge_valid[LANE] === 1'b1) && (ready === 1'b1);
     if (checks_armed) begin
-      if ($isunknown(core_tx_ready)) begin
-        report_error($sformatf("core_tx_ready_%0d is unknown", LANE), "unknown");
-      end else if (core_tx_ready && ready_before) begin
+      if ($isunknown(ready)) begin
+        report_error($sformatf("core_tx_ready_%0d is unknown at a clock edge", LANE), "unknown");
+      end else if (ready && ready_before) begin
         report_error($sformatf("core_tx_ready_%0d high in two cycles in a row", LANE), "ready");
       end
-    end
-    ready_before = (core_tx_ready === 1'b1);
-    if (tx_enabled && checks_armed && core_tx_ready === 1'b1) begin
-      if (!tx_second) begin
-        tx_block = make_tx_block();
+      if (ready === 1'b1 && edge_in_reset[LANE]) begin
+        report_error($sformatf("core_tx_ready_%0d high at a clock edge while the logic behind it is in reset%s", LANE,
+                               taken ? ", and a word was taken" : ""), "ready in reset");
       end
+      if (taken && !offered) begin
+        report_error($sformatf("core_tx_ready_%0d rose between clock edges and took a word offered while it was low",
+                               LANE), "ready");
+      end
+    end
+    ready_before = (ready === 1'b1);
+
+    // Count runs of eight words taken at the full rate
+    if (offered && taken) begin
+      ready_streak = (core_cycle - last_ready_cycle == 2) ? ready_streak + 1 : 1;
+      last_ready_cycle = core_cycle;
+      if (ready_streak == 8) begin
+        tx_ready_bursts[LANE]++;
+      end
+    end
+    if (!offered || !taken || tx_block.epoch != tx_epoch[LANE]) begin
+      return;
+    end
+    if (tracing(LANE)) begin
+      $display("%0.3f ns: trace lane %0d took %s word of block %0d of epoch %0d%s", $realtime, LANE,
+               tx_block.kr || !tx_second ? "the first" : "the second", tx_block.index, tx_block.epoch,
+               tx_dropping[LANE] ? ", dropped" : "");
+    end
+    tx_words[LANE]++;
+    if ((tx_block.kr || tx_second) && tx_dropping[LANE]) begin
+      tx_stale[steer_lane(LANE, bifurcation, reversal, rate_kr)].push_back(tx_block);
+      tx_pending = 1'b0;
+      tx_second = 1'b0;
+    end else if (tx_block.kr || tx_second) begin
+      tx_expect[LANE].push_back(tx_block);
+      tx_pending = 1'b0;
+      tx_second = 1'b0;
+    end else begin
+      tx_second = 1'b1;
+    end
+  endfunction
+
+  // Offer a word whenever ready is high. A held lane finishes its block
+  // and then stops, a stopped lane drops the block in hand at once, as a
+  // controller does when its link goes down. Noise on the port stays where
+  // ready is low.
+  task automatic transmit_step();
+    logic [63:0] junk;
+    if (tx_epoch_now != tx_epoch[LANE]) begin
+      tx_epoch_now = tx_epoch[LANE];
+      tx_index = 0;
+      tx_pending = 1'b0;
+      tx_second = 1'b0;
+      tx_restart = 1'b1;
+    end
+    offered = 1'b0;
+    if (tx_stop[LANE]) begin
+      tx_pending = 1'b0;
+      tx_second = 1'b0;
+    end
+    if (tx_enabled && checks_armed && core_tx_ready === 1'b1 && !tx_stop[LANE] && (tx_pending || !tx_hold[LANE])) begin
+      if (!tx_pending) begin
+        tx_block = make_tx_block();
+        tx_pending = 1'b1;
+        tx_second = 1'b0;
+      end
+      offered = 1'b1;
       core_tx_valid = 1'b1;
       core_tx_header = tx_block.header;
-      if (tx_block.kr) begin
+      if (tx_block.kr || !tx_second) begin
         core_tx_data = tx_block.payload[63:0];
         core_tx_start = 1'b1;
-        tx_expect[LANE].push_back(tx_block);
-      end else if (!tx_second) begin
-        core_tx_data = tx_block.payload[63:0];
-        core_tx_start = 1'b1;
-        tx_second = 1'b1;
       end else begin
         core_tx_data = tx_block.payload[127:64];
         core_tx_start = 1'b0;
-        tx_second = 1'b0;
-        tx_expect[LANE].push_back(tx_block);
-      end
-      tx_words[LANE]++;
-      if (window_open) begin
-        tx_window_words[LANE]++;
       end
     end else begin
-      junk = mix64($realtime * 1000.0 + LANE);
-      core_tx_valid = tx_junk ? junk[0] : 1'b0;
+      junk = mix64(64'(core_cycle) * 16 + LANE);
+      core_tx_valid = tx_junk && core_tx_ready !== 1'b1 ? junk[0] : 1'b0;
       core_tx_data = junk;
       core_tx_header = junk[9:8];
       core_tx_start = junk[10];
     end
+    tx_busy[LANE] = tx_pending;
   endtask
 
   function automatic string word_text(logic [63:0] data, logic [1:0] header, logic start);
@@ -199,17 +253,17 @@ module hankora_tb_core_lane #(
         end
         descrambled = kr_descramble('1, entry.payload[63:0]);
         continued = kr_descramble(kr_history, entry.payload[63:0]);
-        if (kr_expected_header(entry) == core_rx_header && core_rx_start &&
-            (descrambled.data == core_rx_data || continued.data == core_rx_data)) begin
+        if (kr_expected_header(entry) == seen_header && seen_start &&
+            (descrambled.data == seen_data || continued.data == seen_data)) begin
           found = j;
-          kr_history = (continued.data == core_rx_data) ? continued.history : descrambled.history;
+          kr_history = (continued.data == seen_data) ? continued.history : descrambled.history;
           break;
         end
       end
       if (found < 0) begin
         if (!in_grace && !silent) begin
           for (int j = 0; j < rx_expect[physical].size() && j < 1200; j++) begin
-            if (rx_expect[physical][j].kr && rx_expect[physical][j].payload[63:0] == core_rx_data) begin
+            if (rx_expect[physical][j].kr && rx_expect[physical][j].payload[63:0] == seen_data) begin
               report_error($sformatf("lane %0d: KR word equals FEC block %0d word %0d without descrambling", LANE,
                                      rx_expect[physical][j].fec_block, rx_expect[physical][j].word + 1), "receive data");
               found = j;
@@ -218,7 +272,7 @@ module hankora_tb_core_lane #(
           end
           if (found < 0) begin
             report_error($sformatf("lane %0d: KR word found in no queued block: %s", LANE,
-                                   word_text(core_rx_data, core_rx_header, core_rx_start)), "receive data");
+                                   word_text(seen_data, seen_header, seen_start)), "receive data");
           end
           silent = 1'b1;
         end
@@ -244,16 +298,16 @@ module hankora_tb_core_lane #(
     descrambled = kr_descramble(kr_history, entry.payload[63:0]);
     predicted = descrambled.data;
     kr_history = descrambled.history;
-    if (!entry.kr || predicted !== core_rx_data || kr_expected_header(entry) !== core_rx_header || core_rx_start !== 1'b1) begin
+    if (!entry.kr || predicted !== seen_data || kr_expected_header(entry) !== seen_header || seen_start !== 1'b1) begin
       descrambled = kr_descramble('1, entry.payload[63:0]);
-      if (descrambled.data == core_rx_data) begin
+      if (descrambled.data == seen_data) begin
         report_error($sformatf("lane %0d FEC block %0d word %0d descrambled from an all-ones history again", LANE,
                                entry.fec_block, entry.word + 1), "receive descrambler history");
       end
       report_error($sformatf("lane %0d FEC block %0d word %0d (%s): %s, expected %s, difference 0x%h", LANE,
                              entry.fec_block, entry.word + 1, entry.status.name(),
-                             word_text(core_rx_data, core_rx_header, core_rx_start),
-                             word_text(predicted, kr_expected_header(entry), 1'b1), predicted ^ core_rx_data),
+                             word_text(seen_data, seen_header, seen_start),
+                             word_text(predicted, kr_expected_header(entry), 1'b1), predicted ^ seen_data),
                    "receive data");
       hunting = 1'b1;
       silent = 1'b1;
@@ -274,17 +328,17 @@ module hankora_tb_core_lane #(
     pcie_result_t scrambled;
     position = link_position(LANE, bifurcation, rate_kr);
     if (hunting) begin
-      if (!(core_rx_start === 1'b1 && core_rx_header === HEADER_ORDERED && core_rx_data[7:0] === SKP_SYMBOL)) begin
+      if (!(seen_start === 1'b1 && seen_header === HEADER_ORDERED && seen_data[7:0] === SKP_SYMBOL)) begin
         if (!in_grace && !silent) begin
           report_error($sformatf("lane %0d: word before the first SKP: %s", LANE,
-                                 word_text(core_rx_data, core_rx_header, core_rx_start)), "receive order");
+                                 word_text(seen_data, seen_header, seen_start)), "receive order");
         end
         return;
       end
       found = -1;
       for (int j = 0; j < rx_expect[physical].size(); j++) begin
         entry = rx_expect[physical][j];
-        if (!entry.kr && entry.kind == BLOCK_SKP && core_rx_data == skp_core_data(entry.skp_length, entry.skp_tail)) begin
+        if (!entry.kr && entry.kind == BLOCK_SKP && seen_data == skp_core_data(entry.skp_length, entry.skp_tail)) begin
           found = j;
           break;
         end
@@ -292,7 +346,7 @@ module hankora_tb_core_lane #(
       if (found < 0) begin
         if (!in_grace) begin
           report_error($sformatf("lane %0d: SKP word matches no queued SKP: %s", LANE,
-                                 word_text(core_rx_data, core_rx_header, core_rx_start)), "receive data");
+                                 word_text(seen_data, seen_header, seen_start)), "receive data");
         end
         return;
       end
@@ -302,7 +356,13 @@ module hankora_tb_core_lane #(
         $display("%0.1f ns: lane %0d aligned on the SKP of block %0d from physical lane %0d",
                  $realtime, LANE, entry.index, physical);
       end
-      descrambler = pcie_seed(position);
+
+      // A SKP that follows the last checked block with nothing lost left
+      // before the clear reached the lane, so the descrambler runs on
+      if (!(in_grace && found == 0 && resumable)) begin
+        descrambler = pcie_seed(position);
+      end
+      resumable = 1'b0;
       hunting = 1'b0;
       silent = 1'b0;
       have_block = 1'b0;
@@ -342,13 +402,13 @@ module hankora_tb_core_lane #(
     end
     rx_index[LANE] = block.index;
     if (scrambler_unknown && block.kind == BLOCK_DATA) begin
-      wanted = core_rx_data;
+      wanted = seen_data;
     end
-    if (block.kr || wanted !== core_rx_data || wanted_header !== core_rx_header || wanted_start !== core_rx_start) begin
+    if (block.kr || wanted !== seen_data || wanted_header !== seen_header || wanted_start !== seen_start) begin
       report_error($sformatf("lane %0d block %0d (%s): %s, expected %s, difference 0x%h", LANE, block.index,
-                             block.kind.name(), word_text(core_rx_data, core_rx_header, core_rx_start),
-                             word_text(wanted, wanted_header, wanted_start), wanted ^ core_rx_data),
-                   (block.kind == BLOCK_DATA && core_rx_data == (have_block ? block.payload[63:0] : block.payload[127:64])) ?
+                             block.kind.name(), word_text(seen_data, seen_header, seen_start),
+                             word_text(wanted, wanted_header, wanted_start), wanted ^ seen_data),
+                   (block.kind == BLOCK_DATA && seen_data == (have_block ? block.payload[63:0] : block.payload[127:64])) ?
                    "receive not descrambled" : "receive data");
       hunting = 1'b1;
       silent = 1'b1;
@@ -358,7 +418,12 @@ module hankora_tb_core_lane #(
   task automatic receive_step();
     int physical;
     logic in_grace;
+    seen_valid = edge_rx_valid[LANE];
+    seen_data = edge_rx_data[LANE];
+    seen_header = edge_rx_header[LANE];
+    seen_start = edge_rx_start[LANE];
     if (rx_hunt_request[LANE] || rx_kr != rate_kr[QUAD]) begin
+      resumable = !hunting && rx_kr == rate_kr[QUAD];
       rx_hunt_request[LANE] = 1'b0;
       scrambler_unknown = rx_scrambler_unknown[LANE];
       rx_scrambler_unknown[LANE] = 1'b0;
@@ -371,15 +436,31 @@ module hankora_tb_core_lane #(
     if (!checks_armed) begin
       return;
     end
-    if ($isunknown(core_rx_valid)) begin
+    if ($isunknown(seen_valid)) begin
       report_error($sformatf("core_rx_valid_%0d is unknown", LANE), "unknown");
+      valid_before = 1'b0;
       return;
     end
-    if (!core_rx_valid) begin
+    if (seen_valid && valid_before) begin
+      report_error($sformatf("core_rx_valid_%0d high in two cycles in a row", LANE), "receive rate");
+    end
+    valid_before = seen_valid;
+    if (!seen_valid) begin
       return;
     end
+    if (tracing(LANE)) begin
+      $display("%0.3f ns: trace lane %0d receives %s%s", $realtime, LANE, word_text(seen_data, seen_header, seen_start),
+               hunting ? " while hunting" : "");
+    end
+    if (!rx_kr && !hunting && core_cycle - last_rx_cycle < 4) begin
+      report_error($sformatf("lane %0d delivers PCIe words %0d cycles apart, faster than deskew takes them", LANE,
+                             core_cycle - last_rx_cycle), "receive rate");
+    end else if (core_cycle - last_rx_cycle == 4) begin
+      rx_full_rate[LANE]++;
+    end
+    last_rx_cycle = core_cycle;
     rx_words[LANE]++;
-    if (window_open) begin
+    if (window_open && $realtime >= window_start && $realtime < window_end) begin
       rx_window_words[LANE]++;
     end
     in_grace = $realtime < rx_grace_until[LANE];
@@ -391,9 +472,17 @@ module hankora_tb_core_lane #(
     end
   endtask
 
-  // Sample and drive on the falling edge
+  // Ready must never be unknown, even between clock edges
+  always @(core_tx_ready) begin
+    if (checks_armed && $isunknown(core_tx_ready)) begin
+      report_error($sformatf("core_tx_ready_%0d is unknown", LANE), "unknown");
+    end
+  end
+
+  // Check the last edge's samples, then drive on the falling edge
   always @(negedge clk_core) begin
     receive_step();
+    settle_offer();
     transmit_step();
   end
 

@@ -91,7 +91,10 @@ module hankora_tb_phy_lane #(
     entry.skp_tail = '0;
     position = link_position(logical_of_physical(LANE), bifurcation, rate_kr);
 
-    // Choose the block from the lead-in or the steady pattern
+    // Choose the block from the lead-in or the steady pattern. Each SKP
+    // stands half its interval away from the EIEOS, so that every lane of a
+    // link pairs the same SKP after its last lane locks, as long as the
+    // skew stays below that distance.
     entry.kind = BLOCK_DATA;
     if (block_index < lead_in_quiet) begin
       entry.kind = BLOCK_DATA;
@@ -99,13 +102,13 @@ module hankora_tb_phy_lane #(
       period_index = block_index % lead_in_period;
       if (period_index == 0) begin
         entry.kind = BLOCK_EIEOS;
-      end else if (period_index == 1) begin
+      end else if (period_index == lead_in_period / 2) begin
         entry.kind = BLOCK_SKP;
       end
     end else begin
       if (eieos_interval > 0 && block_index % eieos_interval == 0) begin
         entry.kind = BLOCK_EIEOS;
-      end else if (skp_interval > 0 && block_index % skp_interval == 1) begin
+      end else if (skp_interval > 0 && block_index % skp_interval == skp_interval / 2) begin
         entry.kind = BLOCK_SKP;
       end
     end
@@ -145,27 +148,39 @@ module hankora_tb_phy_lane #(
     block_index++;
   endfunction
 
-  // Error pattern of an FEC block, chosen by block and lane. Every fourth
-  // block stays clean, because eight bad blocks in a row drop FEC block lock.
+  // Error pattern of an FEC block, chosen by block and lane. Every eighth
+  // block stays clean, so a lane sees seven bad blocks in a row at most and
+  // keeps FEC block lock. Blocks 2 and 6 of every eight are uncorrectable.
   function automatic logic [FEC_BLOCK_BITS-1:0] error_pattern(int block);
     logic [FEC_BLOCK_BITS-1:0] pattern;
     int start;
     int length;
     int kind;
+    int rotation [7];
     logic [63:0] noise;
     pattern = '0;
+    rotation = '{1, 2, 3, 4, 6, 7, 8};
     noise = mix64(block * 131 + LANE + seed * 7919);
     if (break_count[LANE] > 0) begin
       break_count[LANE]--;
+      if (break_first_block[LANE] < 0) begin
+        break_first_block[LANE] = block;
+      end
       for (int k = 0; k < 64; k++) begin
         pattern[33 * k + noise[5:0]] = 1'b1;
       end
       return pattern;
     end
-    if (!inject_errors || !inject_lanes[LANE] || block % 4 == 3) begin
+    if (!inject_errors || !inject_lanes[LANE] || block % 8 == 7) begin
       return pattern;
     end
-    kind = (inject_kind >= 0) ? inject_kind : 1 + (block - block / 4 + LANE) % 8;
+    if (inject_kind >= 0) begin
+      kind = inject_kind;
+    end else if (block % 4 == 2) begin
+      kind = 5;
+    end else begin
+      kind = rotation[(block + LANE) % 7];
+    end
     case (kind)
       1: begin start = 0; length = 1; end
       2: begin start = FEC_MESSAGE_BITS - 11; length = 11; end
@@ -250,6 +265,12 @@ module hankora_tb_phy_lane #(
     line_bits = '0;
     line_count = 0;
     line_kr = rate_kr[QUAD];
+
+    // Number PCIe blocks by time, so that the lanes of a link that restart
+    // at different moments agree on the index of concurrent blocks
+    if (!line_kr) begin
+      block_index = int'($realtime / 8.125) + 1;
+    end
     line_started = 1'b1;
     fec_end_bit.delete();
     fec_end_block.delete();
@@ -264,6 +285,7 @@ module hankora_tb_phy_lane #(
 
   // Present one PHY word
   task automatic line_step(realtime half_period);
+    int broken;
     if (!line_started || line_kr != rate_kr[QUAD] || line_restart[LANE]) begin
       line_restart[LANE] = 1'b0;
       restart_line();
@@ -282,18 +304,43 @@ module hankora_tb_phy_lane #(
     while (fec_end_bit.size() > 0 && fec_end_bit[0] <= line_sent) begin
       fec_last_word_time[LANE][fec_end_block[0]] = $realtime + half_period;
       fec_recent_end[LANE] = $realtime + half_period;
+      broken = fec_end_block[0] - break_first_block[LANE];
+      if (break_first_block[LANE] >= 0 && broken >= 0 && broken < 16) begin
+        break_end_time[LANE][broken] = $realtime + half_period;
+      end
       void'(fec_end_bit.pop_front());
       void'(fec_end_block.pop_front());
     end
   endtask
 
-  // Far end: compare a decoded block with what the controller sent
+  function automatic logic same_block(tx_entry_t entry, logic kr, logic [1:0] header, logic [127:0] payload);
+    return entry.kr == kr && entry.header == header &&
+           (kr ? entry.payload[63:0] == payload[63:0] : entry.payload == payload);
+  endfunction
+
+  // A line may break only after a clear of its lane
+  function automatic logic clear_expected();
+    return tx_stale_allowed[LANE] || tx_epoch_blocks[logical_of_physical(LANE)] == 0;
+  endfunction
+
+  // Far end: the line broke, so no stale block may follow
+  function automatic void far_break();
+    if (tracing(logical_of_physical(LANE)) && far_locked) begin
+      $display("%0.3f ns: trace physical lane %0d breaks", $realtime, LANE);
+    end
+    far_locked = 1'b0;
+    far_synced = 1'b0;
+    tx_stale_allowed[LANE] = 1'b0;
+  endfunction
+
+  // Far end: compare a decoded block with what the controller handed over
   function automatic void far_block(logic kr, pcie_kind_t kind, logic [1:0] header,
                                     logic [127:0] payload, realtime when);
     int logical;
     int found;
     int first;
     int lanes;
+    int key;
     logic idle;
     realtime limit;
     tx_entry_t head;
@@ -303,18 +350,26 @@ module hankora_tb_phy_lane #(
     end else begin
       idle = (kind == BLOCK_DATA) && (payload == '0);
     end
+    if (tracing(logical)) begin
+      $display("%0.3f ns: trace physical lane %0d sends %s %s header %b payload 0x%h from %0.3f ns", $realtime, LANE,
+               idle ? "an idle" : "a", kind.name(), header, payload, when);
+    end
     if (idle) begin
       tx_idles[logical]++;
       return;
     end
     tx_blocks_seen[logical]++;
 
-    // Find the block in the sent queue while resynchronising
+    // Blocks taken before a clear may leave until the line breaks
+    if (tx_stale_allowed[LANE] && tx_stale[LANE].size() > 0 && same_block(tx_stale[LANE][0], kr, header, payload)) begin
+      void'(tx_stale[LANE].pop_front());
+      return;
+    end
+
+    // The next block of the current epoch, or after a relock the first
     found = -1;
     for (int j = 0; j < tx_expect[logical].size() && j < 256; j++) begin
-      head = tx_expect[logical][j];
-      if (head.kr == kr && head.header == header &&
-          (kr ? head.payload[63:0] == payload[63:0] : head.payload == payload)) begin
+      if (same_block(tx_expect[logical][j], kr, header, payload)) begin
         found = j;
         break;
       end
@@ -322,43 +377,66 @@ module hankora_tb_phy_lane #(
         break;
       end
     end
+    if (found < 0 && tx_stale_allowed[LANE]) begin
+      far_break();
+      return;
+    end
     if (found < 0) begin
-      if (far_synced && $realtime >= tx_resync_until[LANE]) begin
+      if (checks_armed) begin
+        for (int j = 0; j < tx_stale[LANE].size(); j++) begin
+          if (same_block(tx_stale[LANE][j], kr, header, payload)) begin
+            found = j;
+            break;
+          end
+        end
         head = tx_expect[logical].size() > 0 ? tx_expect[logical][0] : head;
-        report_error($sformatf("transmit lane %0d (physical %0d): %s header %b payload 0x%h, expected block %0d header %b payload 0x%h",
-                               logical, LANE, kind.name(), header, payload, head.index, head.header, head.payload),
-                     "transmit data");
-      end else if (!far_synced && $realtime >= tx_resync_until[LANE] && checks_armed) begin
-        report_error($sformatf("transmit lane %0d (physical %0d): block 0x%h matches nothing sent",
-                               logical, LANE, payload), "transmit data");
+        if (found >= 0) begin
+          report_error($sformatf("transmit lane %0d (physical %0d): block %0d taken before the clear leaves after the line broke",
+                                 logical, LANE, tx_stale[LANE][found].index), "transmit old block");
+        end else if (far_synced) begin
+          report_error($sformatf("transmit lane %0d (physical %0d): %s header %b payload 0x%h, expected block %0d header %b payload 0x%h",
+                                 logical, LANE, kind.name(), header, payload, head.index, head.header, head.payload),
+                       "transmit data");
+        end else begin
+          report_error($sformatf("transmit lane %0d (physical %0d): %s header %b payload 0x%h matches nothing handed over",
+                                 logical, LANE, kind.name(), header, payload), "transmit data");
+        end
       end
       far_synced = 1'b0;
       return;
     end
-    if (found > 0 && $realtime >= tx_resync_until[LANE]) begin
-      report_error($sformatf("transmit lane %0d: %0d blocks lost before block %0d",
-                             logical, found, tx_expect[logical][found].index), "transmit loss");
+    if (found > 0) begin
+      report_error($sformatf("transmit lane %0d: %0d blocks lost before block %0d of epoch %0d",
+                             logical, found, tx_expect[logical][found].index, tx_expect[logical][found].epoch),
+                   "transmit loss");
     end
     head = tx_expect[logical][found];
     for (int j = 0; j <= found; j++) begin
       void'(tx_expect[logical].pop_front());
     end
     far_synced = 1'b1;
+    tx_stale_allowed[LANE] = 1'b0;
+    tx_stale[LANE].delete();
+    tx_epoch_blocks[logical]++;
+    if (window_open && when >= window_start && when < window_end) begin
+      tx_window_words[logical] += kr ? 1 : 2;
+    end
 
-    // Check that the lanes of a link send each block together
-    tx_block_time[logical][head.index] = when;
-    if (tx_block_time[logical].exists(head.index - 64)) begin
-      tx_block_time[logical].delete(head.index - 64);
+    // The lanes of a link send each block within one PHY word
+    key = tx_key(head.epoch, head.index);
+    tx_block_time[logical][key] = when;
+    if (tx_block_time[logical].exists(key - 64)) begin
+      tx_block_time[logical].delete(key - 64);
     end
     if (tx_alignment_check && !kr) begin
       first = first_lane_of_link(logical);
       lanes = link_lane_count(logical);
       limit = 1.0 + phase_spread(first, lanes) + 0.01;
       for (int other = first; other < first + lanes; other++) begin
-        if (other != logical && tx_block_time[other].exists(head.index)) begin
-          if (tx_block_time[other][head.index] - when > limit || when - tx_block_time[other][head.index] > limit) begin
-            report_error($sformatf("transmit block %0d leaves lane %0d at %0.3f ns and lane %0d at %0.3f ns",
-                                   head.index, logical, when, other, tx_block_time[other][head.index]),
+        if (other != logical && tx_block_time[other].exists(key)) begin
+          if (tx_block_time[other][key] - when > limit || when - tx_block_time[other][key] > limit) begin
+            report_error($sformatf("transmit block %0d of epoch %0d leaves lane %0d at %0.3f ns and lane %0d at %0.3f ns",
+                                   head.index, head.epoch, logical, when, other, tx_block_time[other][key]),
                          "transmit alignment");
           end
         end
@@ -402,11 +480,10 @@ module hankora_tb_phy_lane #(
     block_bits[block_fill] = bit_value;
     block_fill++;
     if (block_fill == 2 && (block_bits[1:0] == 2'b00 || block_bits[1:0] == 2'b11)) begin
-      if (far_synced && $realtime >= tx_resync_until[LANE]) begin
+      if (far_synced && !clear_expected()) begin
         report_error($sformatf("transmit lane %0d: invalid sync header on the line", LANE), "transmit framing");
       end
-      far_locked = 1'b0;
-      far_synced = 1'b0;
+      far_break();
       hunt_window = '0;
       return;
     end
@@ -449,20 +526,23 @@ module hankora_tb_phy_lane #(
         block_fill = 0;
         status = fec_decode(fec_bits, decoded);
         if (status != FEC_CLEAN) begin
-          if (far_synced && $realtime >= tx_resync_until[LANE]) begin
+          if (far_synced && !clear_expected()) begin
             report_error($sformatf("transmit lane %0d: FEC block with a nonzero syndrome", LANE), "transmit framing");
           end
-          far_locked = 1'b0;
-          far_synced = 1'b0;
-          window_fill = 0;
-          window_syndrome = '0;
-          fec_window = '0;
+          far_break();
+
+          // Hunt on from the bits of the failed block, since a block that
+          // the lane sent after a clear may have started inside it
+          fec_window = fec_bits;
+          window_syndrome = fec_syndrome(fec_bits);
+          window_fill = FEC_BLOCK_BITS;
         end else begin
           for (int w = 0; w < FEC_WORDS; w++) begin
             descrambled = kr_descramble(far_history, decoded[65*w+1 +: 64]);
             far_history = descrambled.history;
             plain = descrambled.data;
-            far_block(1'b1, BLOCK_DATA, kr_header(decoded[65*w]), {64'd0, plain}, $realtime);
+            far_block(1'b1, BLOCK_DATA, kr_header(decoded[65*w]), {64'd0, plain},
+                      $realtime - (FEC_BLOCK_BITS - 65 * w) / 16.0 * 1.5515);
           end
         end
       end
@@ -474,8 +554,7 @@ module hankora_tb_phy_lane #(
     word = phy_tx_data;
     if (far_kr != rate_kr[QUAD]) begin
       far_kr = rate_kr[QUAD];
-      far_locked = 1'b0;
-      far_synced = 1'b0;
+      far_break();
       window_fill = 0;
       window_syndrome = '0;
       fec_window = '0;

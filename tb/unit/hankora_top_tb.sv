@@ -67,6 +67,8 @@ module hankora_top_tb;
   logic [LANE_COUNT-1:0][1:0]  port_header;
   logic [LANE_COUNT-1:0]       port_start;
   logic [LANE_COUNT-1:0]       quad_ready = '0;
+  logic [LANE_COUNT-1:0]       quad_ready_before = '0;
+  logic [1:0][LANE_COUNT-1:0]  clear_history = '1;
   logic [LANE_COUNT-1:0]       steer_ready;
   logic [LANE_COUNT-1:0]       quad_valid;
   logic [LANE_COUNT-1:0][63:0] quad_data;
@@ -235,6 +237,29 @@ module hankora_top_tb;
     return (source_lane(lane) / LANES) != (lane / LANES);
   endfunction
 
+  // a reversed x16 lane crosses the middle of the band
+  function automatic bit crosses_middle(input int lane);
+    return (source_lane(lane) / (2 * LANES)) != (lane / (2 * LANES));
+  endfunction
+
+  // receive steering latency: one relay on an x8 leg and two on an x16 leg,
+  // then the half word and the steering register
+  function automatic int rx_latency(input int lane);
+    if (crosses_middle(lane)) begin
+      return 4;
+    end
+    return crosses_quad(lane) ? 3 : 1;
+  endfunction
+
+  // transmit steering latency: the quad boundary register, and before it the
+  // relays and the half word of a crossing word
+  function automatic int tx_latency(input int lane);
+    if (crosses_middle(lane)) begin
+      return 4;
+    end
+    return crosses_quad(lane) ? 3 : 1;
+  endfunction
+
   function automatic int link_position(input int lane);
     return lane - LANES * first_quad(bifurcation, lane / LANES);
   endfunction
@@ -304,9 +329,14 @@ module hankora_top_tb;
         end
       end
 
-      // steered ready, one register after the first row
+      // Steered ready, one register after the first row, two on an x16 leg.
+      // The x16 leg also sees the end of a clear one cycle later.
       for (int lane = 0; lane < LANE_COUNT; lane++) begin
-        if (steer_ready[lane] != quad_ready[source_lane(lane)]) begin
+        if (crosses_middle(lane) && clear_history[1][lane]) begin
+          continue;
+        end
+        if (steer_ready[lane] != (crosses_middle(lane) ? quad_ready_before[source_lane(lane)]
+                                                        : quad_ready[source_lane(lane)])) begin
           fail($sformatf("ready of logical lane %0d does not follow physical lane %0d",
                          lane, source_lane(lane)));
         end else begin
@@ -330,7 +360,7 @@ module hankora_top_tb;
           first_valid[lane] = 1'b1;
           {first_skp[lane], first_start[lane], first_header[lane], first_data[lane]} = word;
           rx_last_sent[lane] = cycle;
-          rx_expected[target].push_back('{word, cycle + (crosses_quad(target) ? 2 : 1)});
+          rx_expected[target].push_back('{word, cycle + rx_latency(target)});
         end
         if (cycle - tx_last_sent[lane] >= 2 && $urandom_range(99) < send_percent) begin
           int target;
@@ -343,11 +373,13 @@ module hankora_top_tb;
           port_valid[lane] = 1'b1;
           {port_start[lane], port_header[lane], port_data[lane]} = word[66:0];
           tx_last_sent[lane] = cycle;
-          tx_expected[target].push_back('{word, cycle + (crosses_quad(target) ? 3 : 2)});
+          tx_expected[target].push_back('{word, cycle + tx_latency(target)});
         end
       end
     end
+    quad_ready_before = quad_ready;
     quad_ready = LANE_COUNT'({$urandom, $urandom});
+    clear_history = {clear_history[0], lane_clear};
   end
 
   // check the per-lane settings
