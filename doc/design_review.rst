@@ -26,7 +26,7 @@ A run named ``test=NAME`` is a run of the top-level testbench.
      - Either reset clears both sides of every quad FIFO. Each side leaves
        reset through its own synchronizer only after it has seen the other
        side in reset, and ready and valid stay low until both are out.
-     - ``test=reset_core``, ``test=reset_pma``, ``test=reset_random``
+     - ``test=reset_core``, ``test=reset_quad``, ``test=reset_sweep``
    * - DR-2
      - Quad 1 at KR rate is scanning block N with block N+1 at word 12 when
        software selects PCIe. Twenty PCIe words complete block N+1 with no
@@ -60,7 +60,7 @@ A run named ``test=NAME`` is a run of the top-level testbench.
      - minor
      - Lane ``LANES*q+l``, with link widths and reversal choices derived from
        ``4*LANES``.
-     - synthesis and bench build at ``LANES = 2``
+     - ``make synth-lanes2``, both levels synthesized at ``LANES = 2`` (lane ports 0 to 7)
    * - DR-6
      - An x4 link whose lane 1 leads by 8 core cycles. A block's two words
        are read in consecutive cycles while two new words arrive, and the
@@ -77,7 +77,7 @@ A run named ``test=NAME`` is a run of the top-level testbench.
      - The transmit lanes of a link start from one link-wide start event.
        The quads of a link run at one frequency from the PHY, which aligns
        lanes more finely than a word.
-     - ``test=bifurcation``, one block on every lane of an x8 and an x16
+     - ``test=steering``, one block on every lane of an x8 and an x16
        link within one PHY word
    * - DR-8
      - Three registers on the ready path and three on the data path land
@@ -101,7 +101,7 @@ A run named ``test=NAME`` is a run of the top-level testbench.
      - serious
      - ``clk_cfg`` is forwarded on ``clk_cfg_out``, and the AXI delays count
        from ``clk_cfg``.
-     - ``test=axi`` clocked from ``clk_cfg_out``; sign-off timing of
+     - ``test=registers`` clocked from ``clk_cfg_out``; sign-off timing of
        ``s_axi_*`` in ``pcie`` and ``kr``
    * - DR-11
      - Leg gate 32 ps, OR 47 ps, scan mux 53 ps and a leaf gate 32 ps at the
@@ -124,3 +124,75 @@ A run named ``test=NAME`` is a run of the top-level testbench.
      - A 32-bit field beside the block's last word on the quad to top
        interface.
      - ``test=kr``, correctable and uncorrectable bursts
+
+Second review
+-------------
+
+A second reading of the plan against the requirements, again without running
+anything, gave five more cases. Each was then shown or ruled out on the
+design with the test named.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R2-1
+     - A reversed x16 link with nearly empty transmit FIFOs. The controller
+       sends words in two consecutive cycles, but a word that crosses a quad
+       boundary needs the half-width bus for two cycles, so half of one word
+       is overwritten. Receive has the same fault, since a PCIe block's two
+       words can arrive back to back.
+     - serious
+     - At PCIe rate ``core_tx_ready`` rises at most every second core cycle
+       and each receive FIFO is read at most every second cycle, on both
+       sides of the quad interface.
+     - ``test=steering``, reversed x8 and x16 links with words at the
+       highest rate that ready allows
+   * - R2-2
+     - The test enable of the rate switch's clock gates sits on ``scan_en``,
+       so in shift the PHY legs open and the PHY clocks are ORed with
+       ``scan_clk`` when they run.
+     - serious
+     - The switch's gates have their test enable tied low, and
+       ``scan_mode`` alone selects the scan leg.
+     - the rate switch simulation with both PHY clocks running in shift;
+       the scan shift simulation through every chain
+   * - R2-3
+     - Resetting one quad of a bonded link clears its transmit FIFOs and
+       gearboxes, while the other quads of the link keep old words and
+       running gearboxes, so the link leaves out of step.
+     - serious
+     - Every reset, rate change or link change clears the transmit lanes of
+       every quad of the link through ``tx_enable``, and the link starts
+       again from one start event once every lane holds a block. The clear
+       resets no other quad, so it causes no further clear.
+     - ``test=reset_quad`` and ``test=reset_sweep``, lanes of an x8 link
+       within one PHY word after each reset
+   * - R2-4
+     - The PHY port delays count from the mean clock arrival at the port
+       registers, which lie up to 380 ps down the quad's tree, so a receive
+       word that changes 0 to 350 ps after the edge at the quad pin can be
+       sampled while it changes.
+     - serious
+     - The layout flow also times the PHY ports against the clock at the
+       quad pin at both corners, so hold repair delays the receive words.
+       The top reads the quads through their timing views, which carry the
+       tree, and times the ports the same way.
+     - the top's sign-off timing at the quad pins; the flat timing check
+   * - R2-5
+     - ``rst_pma_n`` clears both sides of the transmit FIFO at once while
+       ``core_tx_ready`` is still high at the port behind two registers, so
+       words are taken while the logic behind the port is in reset, and the
+       quad's ``clk_core`` registers change asynchronously to the top.
+     - serious
+     - ``rst_pma_n`` reaches no ``clk_core`` register directly. Its request
+       is synchronized into ``clk_core``, ready falls at the port first, and
+       only then are the ``clk_core`` side and the rate side reset, in that
+       order.
+     - ``test=reset_quad``, no word taken at the port while its quad is in
+       reset

@@ -73,6 +73,61 @@ reports it; sign-off timing is not yet run. WNS is per clock.
      - 0
      - 80,335 um2, 79% with macros
 
+   * - ``lanes2``
+     - both
+     - synthesis at ``LANES = 2``
+     -
+     -
+     -
+     -
+     -
+     - quad 22,328 cells, top 44,473; lane ports 0 to 7
+   * - ``quad-2``
+     - quad
+     - detailed routing
+     - ``clk_core`` +44.3, ``pma_pcie`` +50.9
+     - 0
+     - +19.9
+     - 0
+     - 0
+     - 9,591 um2, 73%
+   * - ``top-2``
+     - top
+     - detailed routing
+     - ``clk_core`` -76.3 (125 failing), ``pma_pcie_<q>`` +45.5
+     - ``clk_core`` -1,833
+     - -264.8
+     - 0
+     - 0
+     - 80,395 um2, 79% with macros
+   * - ``checks-1``
+     - both
+     - own sign-off checks on ``quad-2`` and ``top-2``
+     - flat ``clk_core`` -76.3
+     -
+     - -511.1 (shift), -142.7 (``pcie``)
+     -
+     -
+     - 326,776 instances
+   * - ``ci-3``
+     - quad
+     - final (GDS)
+     - ``clk_core`` +8.3, ``pma_pcie`` +5.6
+     - 0
+     - +4.9
+     - 0
+     - 0
+     - 44,771 cells after synthesis
+   * - ``ci-3``
+     - top
+     - detailed placement
+     - ``clk_core`` -133.6 (106 failing)
+     - ``clk_core`` -4,674
+     - -10.1
+     -
+     -
+     - 95,821 cells after synthesis
+
 Run records
 -----------
 
@@ -80,3 +135,6 @@ Run records
 
    synth-1
    top-0
+   top-2
+   checks-1
+   ci-3

@@ -11,36 +11,54 @@ clock switch, and both rates share one layout.
 
 ![Top level after placement with its 20 scan chains](doc/images/hankora_pcs.png)
 
-**Status: not signed off.** The design is at its trial netlist: full-size RTL,
-both levels synthesized, placed and routed by the project's own flow, with
-the misses listed below and in `signoff/pending`.
+**Status: not signed off.** Both levels are synthesized, placed, routed and
+written to GDS by the project's own flow. The sign-off command has not yet run
+whole at either level, and the misses known so far are listed below and in
+`signoff/pending`.
 
 ## Targets and measured results
 
-Figures are from the runs named (records in `runs/`); the sign-off command
-has not yet run whole at either level.
+Figures are from the runs named (records in `runs/`). `ci-3` is the CI run of
+commit `7382e56` on a clean clone; `checks-1` is the first run of the
+project's own checks (`make signoff` part), on the layouts of `quad-2` and
+`top-2`.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock | 740.7 ps (1.35 GHz) | quad: +23.3 ps WNS routed; top: -113.1 ps WNS routed, hold -235.2 ps | `quad-1`, `top-1` |
-| PCIe rate clock | 1000 ps | quad: +33.5 ps WNS routed | `quad-1` |
-| PCIe payload | 252.1 Gb/s at line rate (limit 250.0) | 251.5 Gb/s | bench `test=workload` |
-| KR payload | 160.0 Gb/s at line rate (limit 158.0) | 159.5 Gb/s | bench `test=kr` |
+| core clock, quad | 740.7 ps (1.35 GHz) | +9.7 ps WNS routed, +8.3 ps final, hold +4.9 ps | `ci-3` |
+| PCIe rate clock, quad | 1000 ps | +5.3 ps WNS routed, +5.6 ps final | `ci-3` |
+| core clock, top | 740.7 ps | -76.3 ps WNS routed (125 endpoints), hold -264.8 ps at the quads' PHY pins | `top-2` |
+| PCIe payload | 252.1 Gb/s at line rate (limit 250.0) | 252.1 Gb/s | `ci-3`, bench `test=workload` |
+| KR payload | 160.0 Gb/s at line rate (limit 158.0) | 160.0 Gb/s | `ci-3`, bench `test=kr` |
 | first corrected word | 140 core cycles | 137 (136 in the lane, 1 steering stage) | lane unit bench |
-| rate switch | 100 `pma_kr` cycles, no pulse under 500 ps | 12.9 to 14.3 cycles, 500.0 ps | `tb/rate_switch_tb.sv` |
-| cells, quad | about 61,000 | 44,499 | `synth-1` |
-| cells, top's own | about 36,000 | 87,438 | `synth-1` |
-| quad utilization | 68% | 68.0% at floorplan, 72% routed | `quad-1` |
-| channels | at most 12 um | 10.15 and 9.72 um | `top-0s` |
-| SLVT share | at most 28% | quad 3.0%, top 4.0% after synthesis | `synth-1` |
-| scan chains | at most 1,500 registers | quad 12 chains of 1,298 to 1,326 | `quad-1` |
-| skew, insertion, IR drop | 60/120 ps, 380/650/450 ps, 3% | not measured yet | |
+| rate switch | 100 `pma_kr` cycles, no pulse under 500 ps | 11.5 to 12.9 cycles, 500.0 ps | `tb/rate_switch_tb.sv` |
+| rate clock tree, pcie mode | 380 ps insertion, 60 ps skew | 339.7 to 366.7 ps, 26.9 ps | `checks-1` |
+| rate clock tree, kr mode | 380 ps insertion, 60 ps skew | 340.7 to 367.6 ps, 26.9 ps | `checks-1` |
+| `clk_core` tree | 650 ps insertion, 120 ps skew | 284.0 to 545.9 ps, 261.9 ps (fails) | `checks-1` |
+| `clk_cfg` tree | 450 ps from the `clk_core` port, 60 ps skew | 531.2 to 539.8 ps (fails), 8.6 ps | `checks-1` |
+| cells, quad | about 61,000 | 44,771 | `ci-3` |
+| cells, top's own | about 36,000 | 95,821 | `ci-3` |
+| instances, whole design | about 280,000 | 326,776 after layout | `checks-1` |
+| quad utilization | 68% | 68.0% at floorplan, 73.1% routed | `checks-1` |
+| channels | at most 12 um | 9.94 um | `checks-1` |
+| SLVT share | at most 28% | 0.2% of all cells | `checks-1` |
+| scan chains | at most 1,500 registers | 68 chains, every one shifted in simulation | `checks-1` |
+| IR drop | 3% over both levels | not measured (no whole sign-off run yet) | |
 
-Open items: four bench runs fail under sign-off (`test=kr`, `test=steering`,
-`test=registers`, `test=reset_sweep`), the
-top misses its clock by 113 ps after routing, and clock trees, sign-off
-timing, power and IR drop are not yet run. The bench misses are listed in
-`signoff/pending`.
+Open items:
+
+- Two bench runs fail (`test=reset_core`, `test=reset_sweep`): a lane's
+  `core_tx_ready` is high while the logic behind it is in reset.
+- The top's `clk_core` tree misses its skew target and `clk_cfg` its
+  insertion target, and the top missed its clock by 76.3 ps in `top-2`. The
+  top's figures from `ci-3`, with the relay registers on the reversal buses,
+  are in `runs/`.
+- Flat timing across the hierarchy (`checks-1`) shows hold misses at the fast
+  corner and in shift, and the shift constraints leave the rate switch's
+  enable synchronizers unclocked. The four-state check finds every
+  `core_rx_start_<l>` unknown while valid is low.
+- The sign-off command has not run whole at either level, so IR drop, DRC,
+  LVS and the sign-off timing are not yet measured.
 
 ## Using the repository
 
@@ -61,6 +79,10 @@ builds every result from the committed files into `build/`. Other targets:
 | `make synth-quad`, `make synth-top` | synthesis of one level |
 | `make place-quad`, `make route-quad`, `make place-top`, `make route-top` | layout of one level |
 | `make check-floorplan` | floorplan, pin and scan targets on the placed layouts |
+| `make final-quad`, `make final-top` | antennas, fill, GDS, netlist, parasitics and timing views of one level |
+| `make eqcheck-route-quad`, `make eqcheck-route-top` | the routed netlist of one level proved equal to the RTL |
+| `make synth-lanes2` | both levels synthesized at two lanes a quad |
+| `make own-checks` | the project's own sign-off checks (`scripts/checks/`): flat timing, clock trees, scan shift, four-state reset, targets |
 | `make signoff` | the whole sign-off of both levels, quad first, and the project's own checks |
 
 The project needs the sign-off command `signoff` (its checks are the
@@ -79,7 +101,7 @@ describes.
 | `tb/` | the top-level testbench and unit testbenches |
 | `sdc/` | constraints of both levels for the modes `pcie`, `kr` and `shift` |
 | `flow/` | the place-and-route stages, their settings and the pin order |
-| `scripts/` | the floorplan check and the layout picture |
+| `scripts/` | the floorplan check, the layout picture, the netlist writer and the own sign-off checks (`scripts/checks/`) |
 | `signoff/` | the sign-off configuration, the specification's limits and the open items |
 | `tools/` | how the team tools run each step |
 | `doc/` | specification, interface, integration notes, design review |
