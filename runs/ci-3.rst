@@ -58,7 +58,18 @@ Layout
      - -133.6 (106 endpoints)
      -
      - -10.1
+   * - top
+     - routed
+     - -65.5 (28 endpoints, TNS -520.9)
+     - +126.9 (``pma_pcie_<q>``)
+     - +1.8
 
 At the top, detailed placement loses about 90 ps against global placement,
 as in ``top-2``. The relay registers took the reversal buses off the worst
 paths, and the placed figure misses the trial netlist's target of -37 ps.
+Routing ends with no router violation. The hold misses of ``top-2`` at the
+quads' PHY pins are gone, because the quad's flow now also times its PHY
+inputs against the clock at its pin and delays them, and its timing views
+carry that delay. The ``set_max_delay`` bounds miss by 249.6 ps on 93
+endpoints, which are not yet read. Both routed netlists were proved equal to
+the RTL with the scan inputs held at 0.

@@ -120,12 +120,12 @@ reports it; sign-off timing is not yet run. WNS is per clock.
      - 44,771 cells after synthesis
    * - ``ci-3``
      - top
-     - detailed placement
-     - ``clk_core`` -133.6 (106 failing)
-     - ``clk_core`` -4,674
-     - -10.1
-     -
-     -
+     - detailed routing
+     - ``clk_core`` -65.5 (28 failing; -133.6 placed)
+     - ``clk_core`` -521
+     - +1.8
+     - 0
+     - 0
      - 95,821 cells after synthesis
 
 Run records

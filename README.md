@@ -9,7 +9,7 @@ SRAM with their FEC decoders, link deskew and descramblers, and an AXI4-Lite
 register block. Each quad switches rate on its own through a glitch-free
 clock switch, and both rates share one layout.
 
-![Top level after placement with its 20 scan chains](doc/images/hankora_pcs.png)
+![Top level after routing (run ci-3), with the core buses running back south over each quad on M7](doc/images/hankora_pcs.png)
 
 **Status: not signed off.** Both levels are synthesized, placed, routed and
 written to GDS by the project's own flow. The sign-off command has not yet run
@@ -27,7 +27,7 @@ project's own checks (`make signoff` part), on the layouts of `quad-2` and
 |---|---|---|---|
 | core clock, quad | 740.7 ps (1.35 GHz) | +9.7 ps WNS routed, +8.3 ps final, hold +4.9 ps | `ci-3` |
 | PCIe rate clock, quad | 1000 ps | +5.3 ps WNS routed, +5.6 ps final | `ci-3` |
-| core clock, top | 740.7 ps | -76.3 ps WNS routed (125 endpoints), hold -264.8 ps at the quads' PHY pins | `top-2` |
+| core clock, top | 740.7 ps | -65.5 ps WNS routed (28 endpoints), hold +1.8 ps | `ci-3` |
 | PCIe payload | 252.1 Gb/s at line rate (limit 250.0) | 252.1 Gb/s | `ci-3`, bench `test=workload` |
 | KR payload | 160.0 Gb/s at line rate (limit 158.0) | 160.0 Gb/s | `ci-3`, bench `test=kr` |
 | first corrected word | 140 core cycles | 137 (136 in the lane, 1 steering stage) | lane unit bench |
@@ -49,10 +49,10 @@ Open items:
 
 - Two bench runs fail (`test=reset_core`, `test=reset_sweep`): a lane's
   `core_tx_ready` is high while the logic behind it is in reset.
-- The top's `clk_core` tree misses its skew target and `clk_cfg` its
-  insertion target, and the top missed its clock by 76.3 ps in `top-2`. The
-  top's figures from `ci-3`, with the relay registers on the reversal buses,
-  are in `runs/`.
+- The top misses `clk_core` by 65.5 ps after routing and its `set_max_delay`
+  bounds by 249.6 ps (`ci-3`). In `checks-1` its `clk_core` tree missed the
+  skew target and `clk_cfg` the insertion target.
+- The top's own logic is 95,821 cells against an estimate of 36,000.
 - Flat timing across the hierarchy (`checks-1`) shows hold misses at the fast
   corner and in shift, and the shift constraints leave the rate switch's
   enable synchronizers unclocked. The four-state check finds every
