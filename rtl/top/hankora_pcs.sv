@@ -1393,7 +1393,9 @@ module hankora_pcs #(
     assign tx_port_start[lane] = start_q;
   end
 
-  assign port_tx_ready = tx_port_ready;
+  // Hold ready low in the first reset cycle too, because the port register
+  // is cleared one edge after the lane's reset copy rises
+  assign port_tx_ready = tx_port_ready & ~lane_rst;
 
   // transmit steering
   hankora_tx_steering #(
