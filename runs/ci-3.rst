@@ -23,9 +23,12 @@ commit:
         and a word was taken
    figures: bench_payload_gbps=252.1 bench_kr_payload_gbps=160
 
-The quad's own rework passed these checks in its unit bench, so the fault
-most likely lies in the ready registers of the top that the relay change
-added. It is not yet traced, and both runs are listed in ``signoff/pending``.
+The top's port ready register is cleared through the lane's reset copy, one
+edge after that copy rises, and the new ready timing made the runs meet that
+cycle. The port's ready is now also gated by the lane reset copy (commit
+``36f9a11``). With that change every run passed under the sign-off command
+(run ``bench-4``, ``--only lock,design,bench``, 23 bench items passed in
+821 s with the Verilator build, on a loaded machine).
 
 Layout
 ------

@@ -28,7 +28,7 @@ project's own checks (`make signoff` part), on the layouts of `quad-2` and
 | core clock, quad | 740.7 ps (1.35 GHz) | +9.7 ps WNS routed, +8.3 ps final, hold +4.9 ps | `ci-3` |
 | PCIe rate clock, quad | 1000 ps | +5.3 ps WNS routed, +5.6 ps final | `ci-3` |
 | core clock, top | 740.7 ps | -65.5 ps WNS routed (28 endpoints), hold +1.8 ps | `ci-3` |
-| PCIe payload | 252.1 Gb/s at line rate (limit 250.0) | 252.1 Gb/s | `ci-3`, bench `test=workload` |
+| PCIe payload | 252.1 Gb/s at line rate (limit 250.0) | 252.1 Gb/s | `ci-3`, `bench-4`, bench `test=workload` |
 | KR payload | 160.0 Gb/s at line rate (limit 158.0) | 160.0 Gb/s | `ci-3`, bench `test=kr` |
 | first corrected word | 140 core cycles | 137 (136 in the lane, 1 steering stage) | lane unit bench |
 | rate switch | 100 `pma_kr` cycles, no pulse under 500 ps | 11.5 to 12.9 cycles, 500.0 ps | `tb/rate_switch_tb.sv` |
@@ -47,8 +47,9 @@ project's own checks (`make signoff` part), on the layouts of `quad-2` and
 
 Open items:
 
-- Two bench runs fail (`test=reset_core`, `test=reset_sweep`): a lane's
-  `core_tx_ready` is high while the logic behind it is in reset.
+- Every bench run passes under the sign-off command (run `bench-4`, the
+  content of commit `36f9a11`), but mutants and coverage are not yet run in
+  CI.
 - The top misses `clk_core` by 65.5 ps after routing and its `set_max_delay`
   bounds by 249.6 ps (`ci-3`). In `checks-1` its `clk_core` tree missed the
   skew target and `clk_cfg` the insertion target.
