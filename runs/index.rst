@@ -128,6 +128,16 @@ reports it; sign-off timing is not yet run. WNS is per clock.
      - 0
      - 95,821 cells after synthesis
 
+   * - ``bench-4``
+     - top
+     - bench under the sign-off command, content of ``36f9a11``
+     - all eleven runs pass
+     -
+     -
+     -
+     -
+     - 252.1 and 160.0 Gb/s
+
 Run records
 -----------
 
