@@ -138,6 +138,16 @@ reports it; sign-off timing is not yet run. WNS is per clock.
      -
      - 252.1 and 160.0 Gb/s
 
+   * - ``cov-1``
+     - top
+     - coverage under the sign-off command, bench of ``7382e56``
+     - 98.95% of lines, 98.50% of branches
+     -
+     -
+     -
+     -
+     - 904 s
+
 Run records
 -----------
 

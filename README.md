@@ -43,6 +43,7 @@ project's own checks (`make signoff` part), on the layouts of `quad-2` and
 | channels | at most 12 um | 9.94 um | `checks-1` |
 | SLVT share | at most 28% | 0.2% of all cells | `checks-1` |
 | scan chains | at most 1,500 registers | 68 chains, every one shifted in simulation | `checks-1` |
+| RTL coverage | 90% of lines and branches | 98.95% of lines, 98.50% of branches | `cov-1` |
 | IR drop | 3% over both levels | not measured (no whole sign-off run yet) | |
 
 Open items:
