@@ -291,7 +291,7 @@ include scripts/checks/checks.mk
 OWN_CHECKS := check-floorplan $(OWN_SIGNOFF_CHECKS) check-cases
 
 .PHONY: signoff
-signoff: all
+signoff: all final views
 	@failed=""; \
 	$(SIGNOFF) run signoff/$(QUAD).toml || failed="$$failed $(QUAD)"; \
 	$(SIGNOFF) run signoff/$(TOP).toml || failed="$$failed $(TOP)"; \
