@@ -144,7 +144,7 @@
       "+test=skp",
       "+test=skew",
       "+test=rate_switch",
-      "+test=registers",
+      "+test=registers +verilator+rand+reset+2",
       "+test=reset_core",
       "+test=reset_quad",
       "+test=reset_sweep +verilator+rand+reset+2",

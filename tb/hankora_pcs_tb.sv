@@ -541,13 +541,12 @@ module hankora_pcs_tb;
   string       test_name = "workload";
   logic [31:0] control_value = '0;
 
-  // Port samples at the rising edge of clk_core
-  // Ready of a port fed by a quad falls within eight cycles of the quad's
-  // rst_pma_n falling, and stays low through the drain that follows.
+  // Port samples at the rising edge of clk_core. Ready of a port fed by a
+  // quad falls within eight cycles of the quad's rst_pma_n falling and stays
+  // low through the drain and reset that follow. The core logic takes its
+  // reset at the first edge after rst_core_n falls, so ready must be low
+  // from the second.
   localparam int READY_DROP_CYCLES = 8;
-
-  // The core logic takes its reset at the first edge after rst_core_n
-  // falls, so ready must be low from the second.
   int          core_low_edges = 0;
 
   function automatic void sample_core_ports();
@@ -591,9 +590,8 @@ module hankora_pcs_tb;
     end
   endfunction
 
-  // Register port at each rising edge of clk_cfg, which follows a rising
-  // edge of clk_core while clk_cfg_out is low. Edges count from the release
-  // of rst_core_n.
+  // Register port at each rising edge of clk_cfg, counted from the release
+  // of rst_core_n
   int          cfg_edges = 0;
   int          cfg_low_edges = 0;
   logic        trace_register_port = 1'b0;
@@ -612,6 +610,12 @@ module hankora_pcs_tb;
   function automatic void sample_register_port();
     if (cfg_before === 1'b0 && clk_cfg_out === 1'b1) begin
       judge_register_edge();
+    end
+
+    // clk_cfg keeps running through a reset
+    if (checks_armed && !rst_core_n && !cfg_rst_n && !$isunknown({cfg_before, clk_cfg_out}) &&
+        clk_cfg_out === cfg_before) begin
+      report_error("clk_cfg_out stopped while rst_core_n is low", "reset");
     end
     cfg_before = clk_cfg_out;
     cfg_rst_n = rst_core_n;
@@ -1131,10 +1135,20 @@ module hankora_pcs_tb;
         check_fec_counters(l);
       end
     end
-    register_write(corrected_address(9), 32'hFFFF_FFFF, RESP_OKAY, 4'h0);
-    register_write(uncorrectable_address(9), 32'h0);
-    register_expect(corrected_address(9), 32'd0);
-    register_expect(uncorrectable_address(9), 32'd0);
+
+    // Clear them by writing, whatever the strobes
+    for (int l = 8; l < LANE_COUNT; l++) begin
+      if (l != 13) begin
+        register_write(corrected_address(l), 32'hFFFF_FFFF, RESP_OKAY, 4'(l));
+        register_write(uncorrectable_address(l), 32'h0, RESP_OKAY, 4'(~l));
+      end
+    end
+    for (int l = 8; l < LANE_COUNT; l++) begin
+      if (l != 13) begin
+        register_expect(corrected_address(l), 32'd0);
+        register_expect(uncorrectable_address(l), 32'd0);
+      end
+    end
 
     // Lane 13 delivers its eighth bad block whole, then hunts. Its
     // descrambler runs on across the bad blocks, which the checker follows.
@@ -1324,7 +1338,7 @@ module hankora_pcs_tb;
 
     // Reset values and read-only registers
     register_expect(ADDR_CONTROL, 32'd0);
-    for (int l = 0; l < LANE_COUNT; l += 5) begin
+    for (int l = 0; l < LANE_COUNT; l++) begin
       register_expect(corrected_address(l), 32'd0);
       register_expect(uncorrectable_address(l), 32'd0);
     end
