@@ -218,6 +218,22 @@ if {[llength $trunk_taps]} {
     estimate_parasitics -placement
 }
 
+# Delay the scan leg of the divided clock's root mux. In shift both roots
+# take scan_clk at the same place, while in function the divided clock
+# reaches its mux a divider later, so its registers would come a divider
+# early in shift and every path between the two domains would miss hold.
+if {[llength $cts_scan_leg]} {
+    lassign $cts_scan_leg pin divided divided_root master master_root
+    set needed [expr {([mean_clock_arrival $master slow] - [get_property [get_pins $master_root] arrival_max_rise]) \
+        - ([mean_clock_arrival $divided slow] - [get_property [get_pins $divided_root] arrival_max_rise])}]
+    set count [expr {max(0, int(round($needed / $cts_scan_leg_step)))}]
+    for {set index 0} {$index < $count} {incr index} {
+        insert_buffer -load_pins [get_pins $pin] -buffer_cell $cts_delay_buffer \
+            -buffer_name scan_leg_delay_$index -net_name scan_leg_delay_$index
+    }
+    puts [format "cts: %d buffers ahead of %s for %.1f ps" $count $pin $needed]
+}
+
 # Hang each SRAM clock pin and port buffer on a leaf of its register tree
 # near it, whose arrival is nearest the tree's mean
 set leaves_of {}

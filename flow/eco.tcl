@@ -12,8 +12,29 @@ set block [ord::get_db_block]
 extract_routed
 report_clock_groups routed
 
+# Sum the setup and hold misses over every group
+proc timing_misses {} {
+    set result {}
+    foreach delay {max min} {
+        set total 0.0
+        set count 0
+        set worst 0.0
+        foreach path [find_timing_paths -path_delay $delay -slack_max 0.0 -group_path_count 100000 \
+                -endpoint_path_count 1] {
+            set slack [get_property $path slack]
+            set total [expr {$total + $slack}]
+            set worst [expr {min($worst, $slack)}]
+            incr count
+        }
+        lappend result $worst $total $count
+    }
+    return $result
+}
+set misses_before [timing_misses]
+lassign $misses_before setup_worst setup_total setup_count
+
 # Note each cell's place, size and nets, to find what the repairs touch
-set before {}
+set cells_before {}
 foreach inst [$block getInsts] {
     set nets {}
     foreach iterm [$inst getITerms] {
@@ -21,7 +42,7 @@ foreach inst [$block getInsts] {
             lappend nets [[$iterm getNet] getName]
         }
     }
-    dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName] $nets]
+    dict set cells_before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName] $nets]
 }
 
 # Repair slew and load only where a limit is broken, since repair on a
@@ -30,11 +51,19 @@ foreach inst [$block getInsts] {
 global_route -start_incremental
 set limits [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] \
     + [sta::max_fanout_violation_count]}]
-puts "eco: $limits slew, load and fanout violations"
-if {$limits > 0} {
-    repair_design
+puts "eco: $limits slew, load and fanout violations, $setup_count setup ends miss"
+
+# Leave setup to the RTL or the placement where many ends miss, since
+# rerouting the many nets that repair then touches costs more than it wins
+set eco_setup_ends 50
+if {$setup_count <= $eco_setup_ends} {
+    if {$limits > 0} {
+        repair_design
+    }
+    repair_timing -setup -setup_margin $eco_setup_margin {*}$eco_tool_options
+} else {
+    puts "eco: more than $eco_setup_ends setup ends miss, so the ECO mends hold alone"
 }
-repair_timing -setup -setup_margin $eco_setup_margin {*}$eco_tool_options
 repair_hold
 mend_hold
 detailed_placement
@@ -50,20 +79,20 @@ foreach inst [$block getInsts] {
             lappend nets [[$iterm getNet] getName]
         }
     }
-    if {[dict exists $before $name]} {
-        lassign [dict get $before $name] location master old_nets
+    if {[dict exists $cells_before $name]} {
+        lassign [dict get $cells_before $name] location master old_nets
         if {$location eq [$inst getLocation] && $master eq [[$inst getMaster] getName] && $old_nets eq $nets} {
-            dict unset before $name
+            dict unset cells_before $name
             continue
         }
-        dict unset before $name
+        dict unset cells_before $name
         set nets [concat $nets $old_nets]
     }
     foreach net $nets {
         dict set touched $net 1
     }
 }
-dict for {name entry} $before {
+dict for {name entry} $cells_before {
     foreach net [lindex $entry 2] {
         dict set touched $net 1
     }
@@ -93,4 +122,16 @@ report_clock_groups repaired
 report_worst_slack -max
 report_worst_slack -min
 
-save_stage $stage
+# Keep the routed layout where the ECO left timing worse
+set misses_after [timing_misses]
+puts [format "eco: setup %.1f ps worst, %.1f ps in all; hold %.1f ps worst, before" {*}[lrange $misses_before 0 1] [lindex $misses_before 3]]
+puts [format "eco: setup %.1f ps worst, %.1f ps in all; hold %.1f ps worst, after" {*}[lrange $misses_after 0 1] [lindex $misses_after 3]]
+if {[lindex $misses_after 1] < 1.01 * [lindex $misses_before 1] - 1.0
+        || [lindex $misses_after 3] < min(0.0, [lindex $misses_before 3])} {
+    puts "eco: the ECO left timing worse, so the routed layout stands"
+    file mkdir $build_dir/$level/$stage
+    file copy -force [stage_file route odb] [stage_file $stage odb]
+    file copy -force [stage_file route def] [stage_file $stage def]
+} else {
+    save_stage $stage
+}

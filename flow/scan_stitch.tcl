@@ -236,9 +236,11 @@ foreach entry $chains {
 }
 close $report
 
-# Buffer scan_en as a tree over tiles of growing size
+# Buffer scan_en as a tree over tiles of growing size, with strong buffers
+# above the leaves, until its port drives a few loads close together
 set enable_net [[$block findBTerm scan_en] getNet]
 set buffer_master [$db findMaster $scan_buffer]
+set upper_master [$db findMaster $scan_upper_buffer]
 set tile [expr {10.0 * [$block getDbUnitsPerMicron]}]
 set level_count 0
 while {1} {
@@ -248,7 +250,16 @@ while {1} {
             lappend loads $iterm
         }
     }
-    if {[llength $loads] <= $scan_enable_fanout} {
+    set xs {}
+    set ys {}
+    foreach iterm $loads {
+        lassign [centre [$iterm getInst]] x y
+        lappend xs $x
+        lappend ys $y
+    }
+    set span [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
+        + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double([$block getDbUnitsPerMicron])}]
+    if {[llength $loads] <= $scan_enable_fanout && $span <= $scan_enable_span} {
         break
     }
     set tiles {}
@@ -268,7 +279,8 @@ while {1} {
     set index 0
     foreach members $groups {
         set name scan_en_${level_count}_$index
-        set buffer [odb::dbInst_create $block $buffer_master $name]
+        set master [expr {$level_count == 0 ? $buffer_master : $upper_master}]
+        set buffer [odb::dbInst_create $block $master $name]
         set net [new_net $name]
         [$buffer findITerm A] connect $enable_net
         [$buffer findITerm Y] connect $net

@@ -204,10 +204,12 @@ if {$mode ne "shift"} {
 # With scan_en and scan_mode held low no register takes its scan input, so
 # these ports carry nothing and get no clock. A clk_core delay on them was
 # timed through the quad views against the PHY clocks of the chains that
-# they feed. Bound them to one clk_core period to keep their wires short.
+# they feed. Bound them by the time that shift leaves them, four fifths of
+# the scan_clk period. One clk_core period was too short for a quad's
+# chain, whose view counts the quad's own tree into the arc.
 if {$mode ne "shift"} {
-  set_max_delay $core_period -from $scan_inputs
-  set_max_delay $core_period -to $scan_outputs
+  set_max_delay [expr {0.8 * $scan_period}] -from $scan_inputs
+  set_max_delay [expr {0.8 * $scan_period}] -to $scan_outputs
 }
 
 # AXI4-Lite, on clk_cfg as forwarded to the master
@@ -229,17 +231,19 @@ set_false_path -hold -from $reset_inputs
 # PHY clocks of one quad
 # The quad's timing view carries both PHY clocks at its PHY pins, while its
 # rate switch passes only one of them, so no word ever goes from one to the
-# other. Such paths of the view are bounded like any crossing.
+# other. Such paths of the view are bounded by the longer of the two
+# periods, since the shorter one, less the KR port delay, is shorter than
+# the view's own clock-to-output.
 if {$mode ne "shift"} {
   foreach quad $quads {
     set pcie [get_clocks pma_pcie_$quad]
     set kr [get_clocks pma_kr_$quad]
     # PCIe words into the view's KR checks, never used together
-    set_max_delay -ignore_clock_latency -from $pcie -to $kr $pcie_period
+    set_max_delay -ignore_clock_latency -from $pcie -to $kr $kr_period
     # unrelated clocks, no hold check
     set_false_path -hold -from $pcie -to $kr
     # KR words into the view's PCIe checks, never used together
-    set_max_delay -ignore_clock_latency -from $kr -to $pcie $pcie_period
+    set_max_delay -ignore_clock_latency -from $kr -to $pcie $kr_period
     # unrelated clocks, no hold check
     set_false_path -hold -from $kr -to $pcie
   }

@@ -60,6 +60,8 @@ set scan_twin_format {SDFHx%s_ASAP7_75t_%s}
 set lockup_latch DLLx1_ASAP7_75t_R
 set scan_buffer BUFx4_ASAP7_75t_R
 set scan_enable_fanout 20
+set scan_enable_span 120.0
+set scan_upper_buffer BUFx12f_ASAP7_75t_R
 set scan_out_buffer BUFx2_ASAP7_75t_R
 
 # Buffer that takes the data loads off a clock source

@@ -58,6 +58,8 @@ set cts_trunk_divided {clk_cfg}
 set cts_hang_reach 40.0
 set cts_balance {}
 set cts_delay_buffer BUFx4_ASAP7_75t_L
+set cts_scan_leg {*u_clk_cfg_mux*u_mux/B1 clk_cfg u_clk_cfg_mux.u_mux/Y clk_core u_clk_core_mux.u_mux/Y}
+set cts_scan_leg_step 23.0
 set hold_margin 5
 # The top times shift only at sign-off. In shift clk_cfg comes straight from
 # scan_clk through its root mux, a tree earlier than in function, and hold

@@ -54,6 +54,8 @@ set cts_trunk_divided {}
 set cts_hang_reach 40.0
 set cts_balance {clk_core pma_pcie}
 set cts_delay_buffer BUFx4_ASAP7_75t_L
+set cts_scan_leg {}
+set cts_scan_leg_step 23.0
 set hold_margin 6
 # Hold repair keeps to buffers here. The PHY receive paths need about the
 # tree's insertion of delay at both corners, and buffer chains track the
