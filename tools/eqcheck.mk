@@ -1,4 +1,16 @@
-# Routed netlist equivalence
+# Equivalence of the netlists with the RTL
+
+# Synthesized netlists
+.PHONY: equiv equiv-quad equiv-top
+equiv: equiv-quad equiv-top
+
+equiv-quad: $(BUILD)/$(QUAD)/synth/synth.v
+	$(call eqcheck_netlist,$(QUAD),$<,$(BUILD)/$(QUAD)/synth,$(QUAD_CLOCKS),$(SLOW_LIBS))
+
+equiv-top: $(BUILD)/$(TOP)/synth/synth.v
+	$(call eqcheck_netlist,$(TOP),$<,$(BUILD)/$(TOP)/synth,$(TOP_CLOCKS),$(SLOW_LIBS) $(SRAM_LIB))
+
+# Routed netlists
 
 # Scan chains
 # The RTL ties the scan outputs of its own chains low, and the routed netlist
@@ -92,19 +104,19 @@ define eqcheck_scan_netlist
 	test $$status -eq $(8)
 endef
 
-.PHONY: eqcheck-route eqcheck-route-quad eqcheck-route-top
-eqcheck-route: eqcheck-route-quad eqcheck-route-top
+.PHONY: equiv-route equiv-route-quad equiv-route-top
+equiv-route: equiv-route-quad equiv-route-top
 
-eqcheck-route-quad: $(BUILD)/$(QUAD)/route/$(QUAD).v
+equiv-route-quad: $(BUILD)/$(QUAD)/route/$(QUAD).v
 	$(call eqcheck_scan_netlist,$(QUAD),$<,$(BUILD)/$(QUAD)/eqcheck_route,$(QUAD_FILES),,$(QUAD_CLOCKS),$(SLOW_LIBS),0)
 
-eqcheck-route-top: $(BUILD)/$(TOP)/route/$(TOP).v
+equiv-route-top: $(BUILD)/$(TOP)/route/$(TOP).v
 	$(call eqcheck_scan_netlist,$(TOP),$<,$(BUILD)/$(TOP)/eqcheck_route,$(TOP_FILES),$(QUAD),$(TOP_CLOCKS),$(SLOW_LIBS) $(SRAM_LIB),0)
 
 # The check must find one gate changed in the routed quad
-.PHONY: eqcheck-route-bad
-eqcheck-route-bad: $(BUILD)/$(QUAD)/route/$(QUAD).v tests/cases/eqcheck_bad/change_gate.py
+.PHONY: equiv-route-bad
+equiv-route-bad: $(BUILD)/$(QUAD)/route/$(QUAD).v tests/cases/equiv_bad/change_gate.py
 	@mkdir -p $(BUILD)/$(QUAD)/eqcheck_bad
-	@python3 tests/cases/eqcheck_bad/change_gate.py $< $(BUILD)/$(QUAD)/eqcheck_bad/$(QUAD).v
+	@python3 tests/cases/equiv_bad/change_gate.py $< $(BUILD)/$(QUAD)/eqcheck_bad/$(QUAD).v
 	$(call eqcheck_scan_netlist,$(QUAD),$(BUILD)/$(QUAD)/eqcheck_bad/$(QUAD).v,$(BUILD)/$(QUAD)/eqcheck_bad/work,$(QUAD_FILES),,$(QUAD_CLOCKS),$(SLOW_LIBS),1)
-	@echo "eqcheck-route-bad: the changed gate was found, as it must be"
+	@echo "equiv-route-bad: the changed gate was found, as it must be"

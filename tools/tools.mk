@@ -20,7 +20,9 @@ SYNTH_SCRIPT := tools/synth.tcl
 SYNTH_RUN = SYNTH_THREADS=$(TOOL_THREADS) $(SYNTH) $(SYNTH_SCRIPT)
 
 # Lint on the synthesis reader, with the kit cells declared as trusted
+# $(call synth_lint,top,files)
 SYNTH_LINT = $(SYNTH) lint --rules chip --threads $(TOOL_THREADS) --ours sim/kit_cells.sv --ours sim/fakeram7_128x64.sv
+synth_lint = $(SYNTH_LINT) $(addprefix -I,$(RTL_INCLUDE)) --top $(1) $(2)
 
 # Place and route, a Tcl script at a time
 PNR_RUN = $(PNR) -no_init -no_splash -exit -threads $(TOOL_THREADS)
@@ -28,8 +30,10 @@ PNR_RUN = $(PNR) -no_init -no_splash -exit -threads $(TOOL_THREADS)
 # Options of the place-and-route tool's own, which the flow reads last
 PNR_HOOKS := tools/pnr_hooks.tcl
 
-# Four-state simulation, compiled and run at once
+# Four-state simulation, compiled and run at once, with a fixed seed
+# $(call sim_run,top,timescale,include folders,files and plusargs)
 SIM_RUN = $(SIM) sim --threads $(TOOL_THREADS)
+sim_run = $(SIM_RUN) $(addprefix -I,$(3)) --timescale $(2) --top $(1) --seed 1 $(4)
 
 # Verilator through the simulator's front end
 SIM_VERILATE = $(SIM) verilate
