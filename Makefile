@@ -52,7 +52,7 @@ FORCE:
 
 # Everything
 .PHONY: all
-all: lint synth eqcheck place route
+all: lint synth equiv place route
 
 # Kit libraries
 # The Liberty files are unpacked at run time, one folder a corner, with the
@@ -107,9 +107,9 @@ lint-verilator:
 
 lint-synth:
 	@echo "lint: $(QUAD) in the synthesis reader"
-	@$(SYNTH_LINT) $(addprefix -I,$(RTL_INCLUDE)) --top $(QUAD) $(QUAD_FILES)
+	@$(call synth_lint,$(QUAD),$(QUAD_FILES))
 	@echo "lint: $(TOP) in the synthesis reader"
-	@$(SYNTH_LINT) $(addprefix -I,$(RTL_INCLUDE)) --top $(TOP) $(TOP_FILES)
+	@$(call synth_lint,$(TOP),$(TOP_FILES))
 
 # Synthesis
 # The quad is synthesized alone. The top takes it as a black box, since it
@@ -190,14 +190,6 @@ check-slvt: $(BUILD)/$(QUAD)/route/$(QUAD).def $(BUILD)/$(TOP)/route/$(TOP).def
 QUAD_CLOCKS := $(shell python3 -c 'import json; print(" ".join(c["port"] for c in json.load(open("designs/$(QUAD).json"))["clocks"]))')
 TOP_CLOCKS := $(shell python3 -c 'import json; print(" ".join(c["port"] for c in json.load(open("design.json"))["clocks"]))')
 
-.PHONY: eqcheck eqcheck-quad eqcheck-top
-eqcheck: eqcheck-quad eqcheck-top
-
-eqcheck-quad: $(BUILD)/$(QUAD)/synth/synth.v
-	$(call eqcheck_netlist,$(QUAD),$<,$(BUILD)/$(QUAD)/synth,$(QUAD_CLOCKS),$(SLOW_LIBS))
-
-eqcheck-top: $(BUILD)/$(TOP)/synth/synth.v
-	$(call eqcheck_netlist,$(TOP),$<,$(BUILD)/$(TOP)/synth,$(TOP_CLOCKS),$(SLOW_LIBS) $(SRAM_LIB))
 
 # Place and route
 ifneq ($(wildcard flow/flow.mk),)
@@ -209,7 +201,7 @@ place place-quad place-top route route-quad route-top:
 	@exit 1
 endif
 
-# Equivalence of the routed netlists
+# Equivalence of the synthesized and routed netlists with the RTL
 include tools/eqcheck.mk
 
 # Bench
@@ -256,8 +248,7 @@ bench-sim: $(SIM_MODELS) $(TOP_FILES) $(BENCH_FILES)
 	  run=$$(echo "$$words" | tr '~' ' '); \
 	  name=$$(echo "$$words" | tr -d '+' | tr '~' ','); \
 	  echo "bench: simulator $$run"; \
-	  $(SIM_RUN) $(addprefix -I,$(RTL_INCLUDE)) --timescale $(BENCH_TIMESCALE) --top $(BENCH_TOP) --seed 1 \
-	    $(SIM_MODELS) $(TOP_FILES) $(BENCH_FILES) $$run +period_ns=$(CORE_PERIOD_NS) \
+	  $(call sim_run,$(BENCH_TOP),$(BENCH_TIMESCALE),$(RTL_INCLUDE),$(SIM_MODELS) $(TOP_FILES) $(BENCH_FILES) $$run +period_ns=$(CORE_PERIOD_NS)) \
 	    > $(BENCH_DIR)/sim-$$name.log 2>&1 || true; \
 	  $(call bench_verdict,$(BENCH_DIR)/sim-$$name.log); \
 	done; \
@@ -307,9 +298,9 @@ signoff: all final views
 CI_STEPS := lint \
   signoff-design \
   synth-quad synth-top \
-  eqcheck-quad eqcheck-top \
-  place-quad route-quad eqcheck-route-quad \
-  place-top route-top eqcheck-route-top \
+  equiv-quad equiv-top \
+  place-quad route-quad equiv-route-quad \
+  place-top route-top equiv-route-top \
   early-quad early-top \
   check-floorplan check-slvt
 

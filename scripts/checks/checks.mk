@@ -96,8 +96,7 @@ RESET_SIM_S ?= 1800
 check-reset-x:
 	@mkdir -p $(dir $(RESET_LOG))
 	@echo "reset: four-state simulation of the RTL from an unknown state"
-	@timeout $(RESET_SIM_S) $(SIM_RUN) $(addprefix -I$(RESET_ROOT)/,$(RTL_INCLUDE)) --timescale 1ns/1ps --top reset_bench --seed 1 \
-	  $(SIM_MODELS) $(addprefix $(RESET_ROOT)/,$(TOP_FILES)) scripts/checks/reset_bench.sv > $(RESET_LOG) 2>&1 \
+	@timeout $(RESET_SIM_S) $(call sim_run,reset_bench,1ns/1ps,$(addprefix $(RESET_ROOT)/,$(RTL_INCLUDE)),$(SIM_MODELS) $(addprefix $(RESET_ROOT)/,$(TOP_FILES)) scripts/checks/reset_bench.sv) > $(RESET_LOG) 2>&1 \
 	  && status=0 || status=$$?; \
 	grep '^reset_check\|^RESET' $(RESET_LOG) || tail -20 $(RESET_LOG); \
 	if [ $$status -eq 0 ] && tail -5 $(RESET_LOG) | grep -q '^RESET PASS'; then \

@@ -82,7 +82,7 @@ builds every result from the committed files into `build/`. Other targets:
 | `make place-quad`, `make route-quad`, `make place-top`, `make route-top` | layout of one level |
 | `make check-floorplan` | floorplan, pin and scan targets on the placed layouts |
 | `make final-quad`, `make final-top` | antennas, fill, GDS, netlist, parasitics and timing views of one level |
-| `make eqcheck-route-quad`, `make eqcheck-route-top` | the routed netlist of one level proved equal to the RTL |
+| `make equiv-route-quad`, `make equiv-route-top` | the routed netlist of one level proved equal to the RTL |
 | `make synth-lanes2` | both levels synthesized at two lanes a quad |
 | `make own-checks` | the project's own sign-off checks (`scripts/checks/`): flat timing, clock trees, scan shift, four-state reset, targets |
 | `make signoff` | the whole sign-off of both levels, quad first, and the project's own checks |
