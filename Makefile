@@ -202,7 +202,7 @@ place place-quad place-top route route-quad route-top:
 endif
 
 # Equivalence of the synthesized and routed netlists with the RTL
-include tools/eqcheck.mk
+include tools/equiv.mk
 
 # Bench
 # The bench runs in Verilator, as sign-off runs it, and in the four-state
