@@ -125,11 +125,24 @@ module pcs_rx_fifo (
   );
 
   always_ff @(posedge output_clk) begin
-    {core_syndrome, core_last, core_skp, core_start, core_header, core_data} <= read_entry;
+    core_syndrome <= read_entry[100:69];
+    core_header <= read_entry[65:64];
+    core_data <= read_entry[63:0];
   end
 
+  // Clear the word marks in reset, so that they are known before the first
+  // word although the top reads them only beside valid.
   always_ff @(posedge clk_core) begin
     core_valid <= read_enable;
+    if (core_rst) begin
+      core_last <= 1'b0;
+      core_skp <= 1'b0;
+      core_start <= 1'b0;
+    end else if (read_enable) begin
+      core_last <= read_entry[68];
+      core_skp <= read_entry[67];
+      core_start <= read_entry[66];
+    end
   end
 
 endmodule

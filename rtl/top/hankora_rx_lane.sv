@@ -331,18 +331,23 @@ module hankora_rx_lane (
     .gated_clk   (output_clk)
   );
 
+  // Clear the block start with valid, so that it is known after a reset
+  // although it is only read beside valid.
   always_ff @(posedge clk) begin
     if (flush) begin
       out_valid <= 1'b0;
+      out_start <= 1'b0;
     end else begin
       out_valid <= data_valid;
+      if (data_valid) begin
+        out_start <= read_side[1];
+      end
     end
   end
 
   always_ff @(posedge output_clk) begin
     out_data <= kr_rate ? kr_data : pcie_data;
     out_header <= kr_rate ? kr_header : read_side[3:2];
-    out_start <= read_side[1];
   end
 
 endmodule
