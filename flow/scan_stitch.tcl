@@ -173,7 +173,7 @@ foreach entry $chains {
     foreach member $ordered {
         lassign $member inst edge
         if {$previous_edge ne "" && $edge ne $previous_edge} {
-            set latch [odb::dbInst_create $block $latch_master scan_lockup_${chain}_$lockups]
+            set latch [odb::dbInst_create $block $latch_master scan_lockup_${chain}_${lockups}_latch]
             [$latch findITerm D] connect $previous
             [$latch findITerm CLK] connect [[$previous_inst findITerm CLK] getNet]
             set previous [new_net scan_lockup_${chain}_$lockups]
@@ -280,7 +280,7 @@ while {1} {
     foreach members $groups {
         set name scan_en_${level_count}_$index
         set master [expr {$level_count == 0 ? $buffer_master : $upper_master}]
-        set buffer [odb::dbInst_create $block $master $name]
+        set buffer [odb::dbInst_create $block $master ${name}_buffer]
         set net [new_net $name]
         [$buffer findITerm A] connect $enable_net
         [$buffer findITerm Y] connect $net
