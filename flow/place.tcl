@@ -138,6 +138,17 @@ if {$level eq "hankora_pcs"} {
 # Buffer the ports
 buffer_ports
 
+# Keep the port buffers through the later repairs, which otherwise take a
+# buffer off a short port net (rst_pma_n lost its buffer in the tree stage)
+set port_buffers 0
+foreach inst [$block getInsts] {
+    if {[regexp {^(input|output)[0-9]+$} [$inst getName]]} {
+        $inst setDoNotTouch 1
+        incr port_buffers
+    }
+}
+puts "place: $port_buffers port buffers kept from repair"
+
 # Move the buffers of the south ports over the quads to the foot of the
 # band above their pins, where the nearest rows are
 if {$level eq "hankora_pcs"} {
