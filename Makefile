@@ -307,7 +307,7 @@ CI_STEPS := lint \
 .PHONY: signoff-design
 signoff-design:
 	$(SIGNOFF) run signoff/$(QUAD).toml --only lock,design
-	$(SIGNOFF) run signoff/$(TOP).toml -j 4 --only lock,design,bench,mutants
+	$(SIGNOFF) run signoff/$(TOP).toml -j 4 --only lock,design,bench,mutants,coverage
 
 .PHONY: ci
 ci:

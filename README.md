@@ -68,8 +68,8 @@ The test command, which CI runs, is:
 
     make ci
 
-It lints the RTL, runs the sign-off command's lock, design and bench checks,
-synthesizes both levels, proves each netlist equal to the RTL, places and
+It lints the RTL, runs the sign-off command's lock, design, bench, mutant
+and coverage checks, synthesizes both levels, proves each netlist equal to the RTL, places and
 routes both levels, runs the sign-off command's early checks on the placed
 layouts, and holds the layouts to the floorplan and scan targets. `make`
 builds every result from the committed files into `build/`. Other targets:
@@ -92,6 +92,12 @@ project's sign-off; only SIGNOFF PASS counts), the ASAP7 kit and the flow
 scripts' platform files under `$FLOW_HOME`, Verilator, OpenROAD, and the team
 tools for synthesis, layout, simulation and equivalence that `tools/`
 describes.
+
+## RTL freeze
+
+The RTL is frozen at commit `c671b25`. A later change under `rtl/` needs a
+reason from a report, a review finding or a failing test, and its commit
+message names it.
 
 ## Layout of the repository
 
