@@ -903,6 +903,8 @@ module hankora_pcs_tb;
   localparam int DROP_WINDOW_CYCLES = 16;
   localparam int RESTART_PAUSE_CYCLES = 32;
 
+  localparam int QUAD_HOLD_CYCLES = 160;
+
   task automatic pulse_quad_reset(input logic [3:0] quads, input int cycles);
     logic [3:0] cleared;
     longint fall;
@@ -1291,8 +1293,38 @@ module hankora_pcs_tb;
     end
   endtask
 
+  // Poll STATUS until the quads in the mask are neither switching nor in
+  // reset, and check the rate that each one ends at
+  task automatic wait_switch_end(input logic [3:0] quads, input realtime since, input string what,
+                                 output realtime took);
+    logic [31:0] data;
+    realtime started;
+    realtime read_time;
+    started = $realtime;
+    register_read(ADDR_STATUS, data);
+    read_time = $realtime - started;
+    while ((data[7:4] & quads) != '0 && $realtime - since < 2000.0) begin
+      register_read(ADDR_STATUS, data);
+    end
+    took = $realtime - since;
+    $display("%0.1f ns: %s: quads %b idle %0.1f ns later, STATUS 0x%03h", $realtime, what, quads, took,
+             data[11:0]);
+    if ((data[7:4] & quads) != '0) begin
+      report_error($sformatf("%s: STATUS still shows quads %b busy", what, data[7:4] & quads));
+    end
+    if (took > 100.0 * KR_PERIOD + 2.0 * read_time) begin
+      report_error($sformatf("%s: switch ended %0.1f ns later, more than 100 pma_kr cycles and the read latency",
+                             what, took));
+    end
+    if ((data[3:0] & quads) !== (rate_kr & quads)) begin
+      report_error($sformatf("%s: STATUS rate %b on quads %b, CONTROL holds %b", what, data[3:0] & quads, quads,
+                             rate_kr & quads));
+    end
+  endtask
+
   task automatic run_rate_switch();
     int words_before [LANE_COUNT];
+    realtime took;
     pcie_phase = '{0.0, 0.31, 0.57, 0.19};
     kr_phase = '{0.0, 0.47, 0.0, 0.0};
     skp_interval = 8;
@@ -1319,6 +1351,43 @@ module hankora_pcs_tb;
         report_error($sformatf("lane %0d delivered nothing during the switches", l));
       end
     end
+
+    // Quad 1 to KR and straight back while the first switch runs
+    write_control(32'h0000_0033);
+    write_control(32'h0000_0031);
+    $display("%0.1f ns: second rate change of quad 1 written", $realtime);
+    wait_switch_end(4'b0010, control_written, "second rate change during a switch", took);
+    finish_control();
+    wait_delivered(16'h00F0, 1000.0);
+
+    // Quad 1 to KR, then back to PCIe by a write while rst_pma_n holds
+    // it. The switch to the new rate starts when the reset ends.
+    set_control(32'h0000_0033);
+    wait_switch_end(4'b0010, control_written, "rate change before rst_pma_n", took);
+    fork
+      pulse_quad_reset(4'b0010, QUAD_HOLD_CYCLES);
+      begin
+        repeat (8) @(posedge clk_core);
+        write_control(32'h0000_0031);
+        $display("%0.1f ns: rate change of quad 1 written during its rst_pma_n", $realtime);
+        if (rst_pma_n[1] !== 1'b0) begin
+          report_error("the CONTROL write of quad 1 ended after its rst_pma_n");
+        end
+        finish_control();
+      end
+    join
+    wait_switch_end(4'b0010, $realtime, "rate change during rst_pma_n", took);
+    wait_delivered(16'h00F0, 1000.0);
+
+    // rst_core_n while quad 1 switches to KR
+    write_control(32'h0000_0033);
+    repeat (12) @(posedge clk_core);
+    pulse_core_reset(16);
+    release_transmit();
+    register_expect(ADDR_CONTROL, 32'd0);
+    wait_switch_end(4'b1111, $realtime, "rst_core_n during a switch", took);
+    wait_delivered('1, 1000.0);
+    wait_transmit('1, 4, 1000.0);
   endtask
 
   // Registers, responses and collisions on the register port
