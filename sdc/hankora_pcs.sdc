@@ -51,8 +51,22 @@ if {$mode ne "shift"} {
   create_generated_clock -name clk_cfg_out -source [get_pins u_clk_div.u_buffer/Y] -master_clock clk_cfg -divide_by 1 [get_ports clk_cfg_out]
 }
 
+# Quads linked flat
+# The quads are hard macros here, so their inner pins exist only where the
+# quad netlists are linked in for flat timing.
+set flat_quads {}
+foreach quad $quads {
+  if {[llength [get_pins -quiet u_quad_$quad/u_rate_switch.u_gate_pcie/GCLK]]} {
+    lappend flat_quads $quad
+  }
+}
+
 # PHY clocks, one pair for each quad
-if {$mode ne "shift"} {
+# In shift they clock only the switch's enable synchronizers inside the
+# quads, which stay off the chains and whose outputs scan_mode overrides.
+# Only flat timing sees those registers, so only there are the clocks
+# declared in shift.
+if {$mode ne "shift" || [llength $flat_quads]} {
   foreach quad $quads {
     create_clock -name pma_pcie_$quad -period $pcie_period [get_ports pma_pcie_$quad]
     set_clock_uncertainty -setup [setup_uncertainty $pcie_period] [get_clocks pma_pcie_$quad]
@@ -83,8 +97,10 @@ if {$mode eq "shift"} {
   # shift: the root muxes take scan_clk and the scan inputs are selected
   set_case_analysis 1 [get_ports scan_mode]
   set_case_analysis 1 [get_ports scan_en]
-  # the tester stops the PHY clocks while it shifts
-  set_case_analysis 0 [get_ports {pma_pcie_* pma_kr_*}]
+  if {![llength $flat_quads]} {
+    # the PHY clocks reach only the quad views, which time nothing on them in shift
+    set_case_analysis 0 [get_ports {pma_pcie_* pma_kr_*}]
+  }
 } else {
   # functional modes: the test logic is idle
   set_case_analysis 0 [get_ports scan_mode]
@@ -94,15 +110,7 @@ if {$mode eq "shift"} {
 }
 
 # Quad internals for flat timing
-# The quads are hard macros here, so these pins exist only where the quad
-# netlists are linked in for flat timing. The legs and crossings are then
-# held as in the quad's own constraints.
-set flat_quads {}
-foreach quad $quads {
-  if {[llength [get_pins -quiet u_quad_$quad/u_rate_switch.u_gate_pcie/GCLK]]} {
-    lappend flat_quads $quad
-  }
-}
+# The legs and crossings are held as in the quad's own constraints.
 foreach quad $flat_quads {
   set gate_pcie [get_pins u_quad_$quad/u_rate_switch.u_gate_pcie/GCLK]
   set gate_kr [get_pins u_quad_$quad/u_rate_switch.u_gate_kr/GCLK]
@@ -121,9 +129,20 @@ foreach quad $flat_quads {
       set_case_analysis 0 [concat $gate_pcie $gate_kr]
     }
   }
-  if {$mode eq "shift"} continue
   set pcie [get_clocks pma_pcie_$quad]
   set kr [get_clocks pma_kr_$quad]
+  if {$mode eq "shift"} {
+    set scan [get_clocks scan_clk]
+    # switch enables into the PHY clock synchronizers, as in the quad
+    set_max_delay -ignore_clock_latency -from $scan -to [concat $pcie $kr] $core_period
+    # unrelated clocks, no hold check
+    set_false_path -hold -from $scan -to [concat $pcie $kr]
+    # synchronized switch enables back into scan_clk, as in the quad
+    set_max_delay -ignore_clock_latency -from [concat $pcie $kr] -to $scan $core_period
+    # unrelated clocks, no hold check
+    set_false_path -hold -from [concat $pcie $kr] -to $scan
+    continue
+  }
   set core [get_clocks clk_core]
   # FIFO pointers into and out of the quad's rate clock, as in the quad
   set_max_delay -ignore_clock_latency -from [concat $pcie $kr] -to $core $core_period

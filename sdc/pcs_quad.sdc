@@ -42,15 +42,18 @@ if {$mode eq "shift"} {
   create_clock -name clk_core -period $core_period [get_ports clk_core]
   set_clock_uncertainty -setup [setup_uncertainty $core_period] [get_clocks clk_core]
   set_clock_uncertainty -hold $hold_uncertainty [get_clocks clk_core]
-
-  create_clock -name pma_pcie -period $pcie_period [get_ports pma_pcie]
-  set_clock_uncertainty -setup [setup_uncertainty $pcie_period] [get_clocks pma_pcie]
-  set_clock_uncertainty -hold $hold_uncertainty [get_clocks pma_pcie]
-
-  create_clock -name pma_kr -period $kr_period [get_ports pma_kr]
-  set_clock_uncertainty -setup [setup_uncertainty $kr_period] [get_clocks pma_kr]
-  set_clock_uncertainty -hold $hold_uncertainty [get_clocks pma_kr]
 }
+
+# The PHY clocks are declared in shift too. They may run while the tester
+# shifts, and there they clock only the switch's enable synchronizers, which
+# stay off the chains and whose outputs scan_mode overrides.
+create_clock -name pma_pcie -period $pcie_period [get_ports pma_pcie]
+set_clock_uncertainty -setup [setup_uncertainty $pcie_period] [get_clocks pma_pcie]
+set_clock_uncertainty -hold $hold_uncertainty [get_clocks pma_pcie]
+
+create_clock -name pma_kr -period $kr_period [get_ports pma_kr]
+set_clock_uncertainty -setup [setup_uncertainty $kr_period] [get_clocks pma_kr]
+set_clock_uncertainty -hold $hold_uncertainty [get_clocks pma_kr]
 if {$mode eq "abstract"} {
   # The view gives the scan leg's arcs too, which the top times in shift
   # through the quad's scan_clk pin.
@@ -67,8 +70,6 @@ if {$mode eq "shift"} {
   # shift: the scan leg and scan inputs are selected
   set_case_analysis 1 [get_ports scan_mode]
   set_case_analysis 1 [get_ports scan_en]
-  # the tester stops both PHY clocks while it shifts
-  set_case_analysis 0 [get_ports {pma_pcie pma_kr}]
 } elseif {$mode ne "abstract"} {
   # functional modes: the test logic is idle
   set_case_analysis 0 [get_ports scan_mode]
@@ -223,6 +224,16 @@ set_false_path -hold -from $reset_input
 # each path is bounded by the shorter of the two periods, which keeps the
 # bits of a pointer within one cycle of the capturing clock. Hold between
 # unrelated clocks has no meaning.
+if {$mode eq "shift"} {
+  # switch enables, scan_clk to the PHY clock synchronizers
+  set_max_delay -ignore_clock_latency -from [get_clocks scan_clk] -to [get_clocks {pma_pcie pma_kr}] $core_period
+  # unrelated clocks, no hold check
+  set_false_path -hold -from [get_clocks scan_clk] -to [get_clocks {pma_pcie pma_kr}]
+  # synchronized switch enables back into the scan_clk synchronizers
+  set_max_delay -ignore_clock_latency -from [get_clocks {pma_pcie pma_kr}] -to [get_clocks scan_clk] $core_period
+  # unrelated clocks, no hold check
+  set_false_path -hold -from [get_clocks {pma_pcie pma_kr}] -to [get_clocks scan_clk]
+}
 if {$mode ne "shift"} {
   # FIFO pointers and switch enables, clk_core to pma_pcie
   set_max_delay -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks pma_pcie] $core_period
