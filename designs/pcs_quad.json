@@ -64,6 +64,7 @@
     "top": "hankora_pcs_tb",
     "files": [
       "rtl/common/hankora_clock_mux.sv",
+      "sim/fakeram7_128x64.sv",
       "rtl/common/hankora_sram.sv",
       "rtl/top/hankora_clock_div.sv",
       "rtl/top/hankora_deskew.sv",

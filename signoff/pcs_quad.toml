@@ -113,10 +113,10 @@ reason = "FIFO words, read only once the synchronized write pointer shows them w
 
 [[crossing]]
 scheme = "static"
-from = ["u_rate_control.rate_is_kr", "tx_seed_index_in", "g_lane[*].kr_mode", "g_lane[*].seed_index"]
+from = ["u_rate_control.rate_is_kr", "tx_seed_index_in"]
 reason = "rate and seed settings, which change only while both legs are off or the lanes are stopped, ahead of the start request's synchronizer"
 
 [[crossing]]
 scheme = "reset"
-from = ["rst_pma_n", "u_reset.rate_release", "u_reset.u_rst_rate.stage2", "u_reset.u_rst_rate_fifo.stage2"]
+from = ["rst_pma_n", "u_reset.rate_release"]
 reason = "asynchronous reset assertion on the rate side, released through the reset synchronizers of the rate clock"
