@@ -11,6 +11,7 @@ module hankora_event_counter (
 
   logic        rst_q;
   logic        event_q;
+  logic        toggle_q;
   logic        toggle_seen;
   logic        clear;
   logic        counter_clk;
@@ -18,12 +19,15 @@ module hankora_event_counter (
   logic [3:0]  carry_in;
   logic [15:0] count_next;
 
-  // Register the reset and the event beside the counter
-  // The counter sits by the register block, far from its lane, so both get
-  // a register at this end. The counter enters and leaves reset one cycle
-  // after its lane, and an event counts one cycle later.
+  // Register the reset, the event and the clear toggle beside the counter
+  // The counter sits by the register block, far from its lane, so the lane's
+  // signals get a register at this end. The counter enters and leaves reset
+  // one cycle after its lane, and an event counts one cycle later. The clear
+  // toggle comes from clk_cfg, and its register keeps the clock gate's
+  // enable off that crossing.
   always_ff @(posedge clk) begin
     rst_q <= rst;
+    toggle_q <= clear_toggle;
     if (rst_q) begin
       event_q <= 1'b0;
     end else begin
@@ -32,7 +36,7 @@ module hankora_event_counter (
   end
 
   // Turn each toggle from the register block into a one-cycle clear.
-  assign clear = clear_toggle ^ toggle_seen;
+  assign clear = toggle_q ^ toggle_seen;
 
   // Look ahead over nibbles, so that the increment fits the clk_core period.
   for (genvar nibble = 0; nibble < 4; nibble++) begin : g_nibble
@@ -57,7 +61,7 @@ module hankora_event_counter (
       toggle_seen <= 1'b0;
       count <= 16'd0;
     end else begin
-      toggle_seen <= clear_toggle;
+      toggle_seen <= toggle_q;
       if (clear) begin
         count <= {15'd0, event_q};
       end else if (event_q && !(&nibble_full)) begin
