@@ -69,7 +69,8 @@ foreach port $cts_forwarded_ports {
         exit 1
     }
     set input [[$buffer findITerm A] getNet]
-    lappend hung_pins [list $buffer A [$input getName]]
+    lappend hung_pins [list $buffer A [$input getName] [$buffer isDoNotTouch]]
+    $buffer setDoNotTouch 0
     [$buffer findITerm A] disconnect
 }
 puts "cts: [llength $trunk_taps] trunk taps and [llength $hung_pins] SRAM clock pins and port buffers taken off the tree"
@@ -189,14 +190,22 @@ if {[llength $trunk_taps]} {
     estimate_parasitics -placement
 }
 
-# Then move the taps down the trunk until the divided clock's registers
-# meet those of its master clock on average
+# Then move the taps down the trunk toward where the divided clock's
+# registers meet those of its master clock on average, but only as far as
+# keeps its latest register 50 ps inside the specification's 450 ps from
+# the clk_core port, since an unbounded move put clk_cfg at 494 ps.
+set divided_insertion 400.0
 if {[llength $trunk_taps]} {
     lassign [lindex $trunk_taps 0] inst pin net
     set tap_arrival [pin_arrival [$inst findITerm $pin]]
     set master_mean [mean_clock_arrival $cts_trunk_master slow]
     set divided_mean [mean_clock_arrival $cts_trunk_divided slow]
-    set target [expr {$tap_arrival + $master_mean - $divided_mean}]
+    set divided_latest 0.0
+    foreach sink [all_registers -clock_pins -rise_clock $cts_trunk_divided] {
+        set divided_latest [expr {max($divided_latest, [get_property $sink arrival_max_rise])}]
+    }
+    set target [expr {min($tap_arrival + $master_mean - $divided_mean, \
+        $tap_arrival + $divided_insertion - $divided_latest)}]
     set nets {}
     foreach entry [tree_nets [$block findNet $net]] {
         lappend nets [lindex $entry 0]
@@ -213,8 +222,8 @@ if {[llength $trunk_taps]} {
         $inst setDoNotTouch $held
         puts "cts: [plain_name $inst] taps the trunk at [$tap getName]"
     }
-    puts [format "cts: %s registers at %.1f ps, %s at %.1f ps with the tap at the root; tap aimed at %.1f ps" \
-        $cts_trunk_master $master_mean $cts_trunk_divided $divided_mean $target]
+    puts [format "cts: %s registers at %.1f ps, %s at %.1f ps (latest %.1f ps) with the tap at the root; tap aimed at %.1f ps" \
+        $cts_trunk_master $master_mean $cts_trunk_divided $divided_mean $divided_latest $target]
     estimate_parasitics -placement
 }
 
@@ -238,7 +247,7 @@ if {[llength $cts_scan_leg]} {
 # near it, whose arrival is nearest the tree's mean
 set leaves_of {}
 foreach entry $hung_pins {
-    lassign $entry inst pin net
+    lassign $entry inst pin net held
     if {![dict exists $leaves_of $net]} {
         set leaves {}
         set sum 0.0
@@ -259,6 +268,7 @@ foreach entry $hung_pins {
         exit 1
     }
     $iterm connect $best
+    $inst setDoNotTouch $held
     puts [format "cts: %s on leaf %s, %.1f um from its driver, %.1f ps against a mean of %.1f ps" \
         [plain_name $inst] [$best getName] [distance_um [net_driver $best] $iterm] \
         [pin_arrival [net_driver $best]] $mean]

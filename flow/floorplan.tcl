@@ -32,10 +32,20 @@ proc cell_area {insts} {
     return $area
 }
 
-proc find_insts {patterns} {
+proc find_insts {patterns {excluded {}}} {
     set found {}
     foreach inst [$::block getInsts] {
         set name [string map {\\ {}} [$inst getName]]
+        set skip 0
+        foreach pattern $excluded {
+            if {[string match $pattern $name]} {
+                set skip 1
+                break
+            }
+        }
+        if {$skip} {
+            continue
+        }
         foreach pattern $patterns {
             if {[string match $pattern $name]} {
                 lappend found $inst
@@ -46,18 +56,55 @@ proc find_insts {patterns} {
     return $found
 }
 
-# Hold cells inside a region
-proc fence {name insts box} {
-    lassign $box x0 y0 x1 y1
+# Hold cells inside a region of one or more boxes
+proc fence {name insts boxes {type EXCLUSIVE}} {
+    if {[llength [lindex $boxes 0]] == 1} {
+        set boxes [list $boxes]
+    }
     set region [odb::dbRegion_create $::block $name]
-    odb::dbBox_create $region [um $x0] [um $y0] [um $x1] [um $y1]
-    $region setRegionType EXCLUSIVE
+    set room 0.0
+    foreach box $boxes {
+        lassign $box x0 y0 x1 y1
+        odb::dbBox_create $region [um $x0] [um $y0] [um $x1] [um $y1]
+        set room [expr {$room + ($x1 - $x0) * ($y1 - $y0)}]
+    }
+    $region setRegionType $type
     set group [odb::dbGroup_create $region $name]
     foreach inst $insts {
         $group addInst $inst
     }
-    puts [format "floorplan: region %-14s %6d cells, %7.1f um2 in %.2f %.2f %.2f %.2f" \
-        $name [llength $insts] [cell_area $insts] $x0 $y0 $x1 $y1]
+    set area [cell_area $insts]
+    puts [format "floorplan: region %-14s %6d cells, %7.1f um2 in %7.1f um2 (%2.0f%%), %d boxes from %.2f %.2f" \
+        $name [llength $insts] $area $room [expr {100.0 * $area / max($room, 1e-6)}] [llength $boxes] \
+        {*}[lrange [lindex $boxes 0] 0 1]]
+}
+
+# Cut a hole out of each box of a list
+proc cut_boxes {boxes hole} {
+    lassign $hole hx0 hy0 hx1 hy1
+    set result {}
+    foreach box $boxes {
+        lassign $box x0 y0 x1 y1
+        if {$hx0 >= $x1 || $hx1 <= $x0 || $hy0 >= $y1 || $hy1 <= $y0} {
+            lappend result $box
+            continue
+        }
+        if {$hy0 > $y0} {
+            lappend result [list $x0 $y0 $x1 $hy0]
+        }
+        if {$hy1 < $y1} {
+            lappend result [list $x0 $hy1 $x1 $y1]
+        }
+        set y_lo [expr {max($y0, $hy0)}]
+        set y_hi [expr {min($y1, $hy1)}]
+        if {$hx0 > $x0} {
+            lappend result [list $x0 $y_lo $hx0 $y_hi]
+        }
+        if {$hx1 < $x1} {
+            lappend result [list $hx1 $y_lo $x1 $y_hi]
+        }
+    }
+    return $result
 }
 
 proc is_sequential {inst} {
@@ -402,10 +449,37 @@ if {$level eq "pcs_quad"} {
 
 } else {
 
-    # Find the register block, and the clock roots with the clk_cfg divider
+    # Find the register block with the lane counters that it reads, and the
+    # clock roots with the clk_cfg divider
     set seeds {}
-    dict set seeds guide_gap [find_insts $gap_logic]
+    dict set seeds guide_gap [find_insts [concat $gap_logic $counter_logic]]
     dict set seeds fence_trunk [find_insts $trunk_logic]
+
+    # Find each lane's logic by name, less the relays of the reversed legs
+    set lanes [expr {4 * [llength $partition_instances]}]
+    for {set lane 0} {$lane < $lanes} {incr lane} {
+        set patterns {}
+        foreach pattern $lane_logic {
+            lappend patterns [string map [list %d $lane] $pattern]
+        }
+        dict set seeds guide_lane_$lane [find_insts $patterns [concat $relay_logic $counter_logic]]
+    }
+    dict set seeds guide_relay [find_insts $relay_logic]
+
+    # Find the link logic of deskew and lane control, which serves every lane
+    set taken {}
+    dict for {group insts} $seeds {
+        foreach inst $insts {
+            dict set taken $inst 1
+        }
+    }
+    set link_cells {}
+    foreach inst [find_insts $link_logic] {
+        if {![dict exists $taken $inst]} {
+            lappend link_cells $inst
+        }
+    }
+    dict set seeds guide_link $link_cells
     dict for {group insts} $seeds {
         if {[llength $insts] == 0} {
             puts "floorplan: no cell matches the names of $group"
@@ -420,19 +494,56 @@ if {$level eq "pcs_quad"} {
     set trunk_cells [dict get $groups fence_trunk]
     set trunk_y0 [expr {$core_y0 + $quad_height + $macro_row_halo}]
     set trunk_height [snap_up [expr {max(4 * $row_height, [cell_area $trunk_cells] / $guide_fill / $trunk_width)}] $row_height]
-    fence fence_trunk $trunk_cells [list [expr {$middle - $trunk_width / 2.0}] $trunk_y0 \
+    set trunk_box [list [expr {$middle - $trunk_width / 2.0}] $trunk_y0 \
         [expr {$middle + $trunk_width / 2.0}] [expr {$trunk_y0 + $trunk_height}]]
+    fence fence_trunk $trunk_cells $trunk_box
 
-    # Keep the register block in the gap between the SRAMs
+    # Keep the register block and the counters in the gap between the SRAMs
     set gap_cells [dict get $groups guide_gap]
-    set lanes [expr {4 * [llength $partition_instances]}]
     set west [dict get $sram_box [expr {$lanes / 2 - 1}]]
     set east [dict get $sram_box [expr {$lanes / 2}]]
     set x0 [expr {[lindex $west 2] + $sram_halo}]
     set x1 [expr {[lindex $east 0] - $sram_halo}]
     set height [snap_up [expr {[cell_area $gap_cells] / $guide_fill / ($x1 - $x0)}] $row_height]
     set height [expr {max($height, $core_y1 - [lindex $west 1] + $sram_halo)}]
-    fence guide_gap $gap_cells [list $x0 [expr {$core_y1 - $height}] $x1 $core_y1]
+    set gap_box [list $x0 [expr {$core_y1 - $height}] $x1 $core_y1]
+    fence guide_gap $gap_cells $gap_box
+
+    # Put the link logic in the channel between the middle quads, under the
+    # gap, where it is equally far from both ends of the band
+    set link_cells [dict get $groups guide_link]
+    set link_height [snap_up [expr {[cell_area $link_cells] / $guide_fill / $quad_channel}] $row_height]
+    set link_box [list [expr {$middle - $quad_channel / 2.0}] [expr {[lindex $gap_box 1] - $link_height}] \
+        [expr {$middle + $quad_channel / 2.0}] [lindex $gap_box 1]]
+    fence guide_link $link_cells $link_box
+
+    # Keep a street along the foot of the band for the relays, where they
+    # settle along their wires between the lane columns that they join
+    set relay_cells [dict get $groups guide_relay]
+    set street_height [snap_up [expr {[cell_area $relay_cells] / $guide_fill / ($core_x1 - $core_x0)}] $row_height]
+    set street_box [list $core_x0 $trunk_y0 $core_x1 [expr {$trunk_y0 + $street_height}]]
+    fence guide_relay $relay_cells [cut_boxes [list $street_box] $trunk_box]
+
+    # Give each lane the band above its quad's lane slice, around its SRAM
+    set column_width [expr {$quad_width / 4.0}]
+    for {set lane 0} {$lane < $lanes} {incr lane} {
+        set column_x [expr {[lindex $quad_x [expr {$lane / 4}]] + ($lane % 4) * $column_width}]
+        set boxes [list [list $column_x $trunk_y0 [expr {$column_x + $column_width}] $core_y1]]
+        lassign [dict get $sram_box $lane] sx0 sy0 sx1 sy1
+        set holes [list $gap_box $link_box $trunk_box $street_box \
+            [list [expr {$sx0 - $sram_halo}] [expr {$sy0 - $sram_halo}] [expr {$sx1 + $sram_halo}] $core_y1]]
+        foreach hole $holes {
+            set boxes [cut_boxes $boxes $hole]
+        }
+        fence guide_lane_$lane [dict get $groups guide_lane_$lane] $boxes $lane_guide_type
+    }
+    set free 0
+    foreach inst [$block getInsts] {
+        if {[$inst getGroup] eq "NULL" && ![[$inst getMaster] isBlock]} {
+            incr free
+        }
+    }
+    puts "floorplan: $free cells in no region"
 }
 
 # Cut rows around the macros and place the taps

@@ -138,13 +138,53 @@ if {$level eq "hankora_pcs"} {
 # Buffer the ports
 buffer_ports
 
+# Buffer the inputs that buffer_ports passes over, such as an asynchronous
+# reset, except the clocks and the nets that run straight to a quad pin
+set clock_ports {}
+foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+        lappend clock_ports [get_full_name $source]
+    }
+}
+set extra_inputs 0
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net isDoNotTouch]
+            || [$net getSigType] in {POWER GROUND} || [$bterm getName] in $clock_ports} {
+        continue
+    }
+    set loads [$net getITerms]
+    set clocked 0
+    foreach iterm $loads {
+        if {[[$iterm getMTerm] getSigType] eq "CLOCK"} {
+            set clocked 1
+        }
+    }
+    if {$clocked} {
+        continue
+    }
+
+    # Keep a buffer that synthesis put there, which repair would take away
+    if {[llength $loads] == 1 && [regexp {^BUF} [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+        [[lindex $loads 0] getInst] setDoNotTouch 1
+        continue
+    }
+    set name input_[regsub -all {[^A-Za-z0-9_]} [$bterm getName] _]
+    insert_buffer -net [$net getName] -buffer_cell $port_input_buffer -buffer_name $name
+    incr extra_inputs
+}
+puts "place: $extra_inputs more input ports buffered"
+
 # Keep the port buffers through the later repairs, which otherwise take a
 # buffer off a short port net (rst_pma_n lost its buffer in the tree stage)
 set port_buffers 0
 foreach inst [$block getInsts] {
-    if {[regexp {^(input|output)[0-9]+$} [$inst getName]]} {
+    if {[regexp {^(input|output)([0-9]+|_\w+)$} [$inst getName]]} {
         $inst setDoNotTouch 1
         incr port_buffers
+    }
+    if {[regexp {^input([0-9]+|_\w+)$} [$inst getName]]} {
+        [[$inst findITerm A] getNet] setDoNotTouch 1
     }
 }
 puts "place: $port_buffers port buffers kept from repair"
@@ -174,12 +214,36 @@ if {$level eq "hankora_pcs"} {
     puts "place: $moved port buffers moved to the foot of the band"
 }
 
-# Repair slew, load and fanout
+# Repair slew, load and fanout, also on the nets of ports that case
+# analysis holds where the level names them. The scan_en tree is built by
+# location before the timing-driven placement moves its loads, and a held
+# net gets no wire in the estimate, so its slew stays hidden until the
+# routed wires are extracted.
+if {[info exists place_repair_held_ports]} {
+    dict for {port value} $place_repair_held_ports {
+        unset_case_analysis [get_ports $port]
+    }
+    estimate_parasitics -placement
+}
 repair_design
+if {[info exists place_repair_held_ports]} {
+    dict for {port value} $place_repair_held_ports {
+        set_case_analysis $value [get_ports $port]
+    }
+}
 
 # Legalize and tidy the placement
 detailed_placement
 improve_placement
+
+# Repair setup before the tree where the level asks for it. At the top,
+# repair_design buffers the long wires between lane columns with chains of
+# small buffers, blind to timing, which cost up to 250 ps on the steering
+# relays and the reset fan-out.
+if {[info exists place_setup_repair] && $place_setup_repair} {
+    repair_timing -setup {*}$repair_tool_options
+    detailed_placement
+}
 check_placement -verbose
 estimate_parasitics -placement
 report_clock_groups detailed

@@ -35,6 +35,9 @@ set partition_views {slow .lib typical _typical.lib fast _fast.lib}
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFF* *_SL}
 set hold_cell_pattern {^HB[1-4]xp67_ASAP7_75t_[RL]$}
 set hold_mend_cell BUFx2_ASAP7_75t_R
+
+# Buffer of an input port that buffer_ports leaves out
+set port_input_buffer BUFx3_ASAP7_75t_L
 set hold_mend_step 10.0
 set hold_mend_slow_step 25.0
 set hold_mend_setup_margin 10.0

@@ -26,6 +26,23 @@ set sram_halo 2.16
 set sram_lane_pattern {g_lane\[(\d+)\]}
 set guide_fill 0.60
 set gap_logic [list {u_regs.*} {u_rst_cfg_sync*}]
+set counter_logic [list {g_lane\[*\].u_corrected_counter.*} {g_lane\[*\].u_uncorrectable_counter.*}]
+set lane_logic [list \
+    {g_first_row\[%d\].*} {first_rx_valid\[%d\]*} {first_tx_ready\[%d\]*} {first_block_lock\[%d\]*} \
+    {u_rx_steering.g_source\[%d\].*} {u_rx_steering.g_lane\[%d\].*} \
+    {g_lane\[%d\].u_rx_lane.*} {lane_rst\[%d\]*} \
+    {u_deskew.g_lane\[%d\].*} {u_deskew.head_valid_q\[%d\]*} {u_deskew.head_skp_q\[%d\]*} \
+    {u_deskew.overflow_q\[%d\]*} {u_deskew.head_valid_held\[%d\]*} {u_deskew.head_skp_held\[%d\]*} \
+    {u_deskew.parked\[%d\]*} {u_deskew.pop\[%d\]*} {u_lane_control.g_lane\[%d\].*} \
+    {g_tx_port\[%d\].*} {tx_port_ready\[%d\]*} {tx_port_valid\[%d\]*} \
+    {u_tx_steering.g_source\[%d\].*} {u_tx_steering.g_lane\[%d\].*}]
+set relay_logic [list \
+    {u_?x_steering.g_lane\[*\].pair_bus\[*} {u_?x_steering.g_lane\[*\].pair_valid*} \
+    {u_?x_steering.g_lane\[*\].all_bus\[*} {u_?x_steering.g_lane\[*\].all_valid\[*} \
+    {u_?x_steering.g_lane\[*\].u_pair_gate*} {u_?x_steering.g_lane\[*\].u_all_gate_*} \
+    {u_tx_steering.g_lane\[*\].far_ready_q\[0\]*}]
+set link_logic [list {u_deskew.*} {u_lane_control.*}]
+set lane_guide_type INCLUSIVE
 set trunk_logic [list {u_clk_core_mux.*} {u_clk_div.*} {u_clk_cfg_mux.*}]
 set trunk_width 8.0
 set clock_cells {}
@@ -45,6 +62,8 @@ set pdn_mesh_pitch 21.6
 
 # Placement
 set place_density 0.60
+set place_setup_repair 1
+set place_repair_held_ports {scan_en 0}
 
 # Clock tree
 set cts_root_buffer BUFx16f_ASAP7_75t_L
