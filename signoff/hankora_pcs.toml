@@ -25,6 +25,16 @@ sdc = ["sdc/hankora_pcs.sdc"]
 name = "shift"
 sdc = ["sdc/hankora_pcs.sdc"]
 
+# AXI4-Lite write data bits that no register holds
+[[allow]]
+what = "unread_input"
+names = ["s_axi_wdata[7]", "s_axi_wdata[12]", "s_axi_wdata[13]", "s_axi_wdata[14]", "s_axi_wdata[15]",
+  "s_axi_wdata[16]", "s_axi_wdata[17]", "s_axi_wdata[18]", "s_axi_wdata[19]", "s_axi_wdata[20]",
+  "s_axi_wdata[21]", "s_axi_wdata[22]", "s_axi_wdata[23]", "s_axi_wdata[24]", "s_axi_wdata[25]",
+  "s_axi_wdata[26]", "s_axi_wdata[27]", "s_axi_wdata[28]", "s_axi_wdata[29]", "s_axi_wdata[30]",
+  "s_axi_wdata[31]", "s_axi_wstrb[2]", "s_axi_wstrb[3]"]
+reason = "CONTROL holds write data bits 0 to 6 and 8 to 11 under strobes 0 and 1, the counters clear on any write, and the other registers are read-only, so the AXI4-Lite bus's other write bits are reserved"
+
 # Lane SRAM, with the project's own model
 [[macro]]
 name = "fakeram7_128x64"
@@ -75,5 +85,5 @@ reason = "asynchronous reset of a quad, which passes straight to the quad's pin 
 [[crossing]]
 scheme = "other"
 modes = ["pcie", "kr"]
-from = ["scan_in_*", "u_quad_*.scan_out_*"]
+from = ["scan_in_*"]
 reason = "scan chain data, which only moves in shift, where scan_clk clocks every chain of both levels"
