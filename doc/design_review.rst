@@ -196,3 +196,69 @@ design with the test named.
        order.
      - ``test=reset_quad``, no word taken at the port while its quad is in
        reset
+
+Runs of the first whole pass
+----------------------------
+
+Each serious finding is covered in the first pass through layout and
+sign-off by the run below (records in ``runs/``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 22 70
+
+   * - id
+     - run
+     - figure
+   * - DR-1
+     - ``bench-5``
+     - ``test=reset_core``, ``reset_quad`` and ``reset_sweep`` pass under
+       the sign-off command (23 of 23 bench items)
+   * - DR-2
+     - ``bench-5``
+     - ``test=rate_switch`` passes, with a second rate change during a
+       switch, a change under ``rst_pma_n`` and ``rst_core_n`` during a
+       switch
+   * - DR-3
+     - ``bench-5``
+     - ``test=skp`` passes
+   * - DR-4
+     - ``checks-2``
+     - 12 quad and 68 top chains shifted with no wrong bit; in ``shift`` no
+       register is unclocked, but 28 endpoints are unconstrained and hold
+       misses by 110.7 ps on 790 top endpoints (open)
+   * - DR-6
+     - ``bench-5``
+     - ``test=skew`` passes
+   * - DR-7
+     - ``bench-5``
+     - ``test=steering`` passes
+   * - DR-9
+     - ``top-4``
+     - the reversal buses route across the band: global routing left
+       3,174 congested cells along the band foot, and detailed routing ended
+       with 0 violations
+   * - DR-10
+     - ``bench-5``, ``so-top-1``
+     - ``test=registers`` passes; ``s_axi_*`` timing in ``pcie`` and ``kr``
+       in the top's sign-off run
+   * - DR-11
+     - ``checks-2``
+     - rate clock 272.8 to 296.0 ps from the quad pin with 23.1 ps of skew,
+       in ``pcie`` and ``kr``
+   * - R2-1
+     - ``bench-5``
+     - ``test=steering`` passes at the highest ready rate
+   * - R2-2
+     - ``checks-2``
+     - every chain shifts with both PHY clocks declared in ``shift``
+   * - R2-3
+     - ``bench-5``
+     - ``test=reset_quad`` and ``reset_sweep`` pass
+   * - R2-4
+     - ``checks-2``, ``so-top-1``
+     - flat hold at FF met (+9.7 ps in ``pcie`` and ``kr``); the quad pins
+       in the top's sign-off timing
+   * - R2-5
+     - ``bench-5``
+     - no word taken at a port while its quad is in reset

@@ -4,7 +4,7 @@ Runs
 Every run that decided something is listed here with its figures, failed
 runs too. Timing is at the slow corner (SS, 0.63 V, 100 C) in mode ``pcie``
 with 5% OCV and the specification's uncertainty, as the place-and-route tool
-reports it; sign-off timing is not yet run. WNS is per clock.
+reports it, except in the sign-off runs (``so-*``), which give the sign-off command's worst slack over every clock. WNS is per clock.
 
 .. list-table::
    :header-rows: 1
@@ -148,6 +148,56 @@ reports it; sign-off timing is not yet run. WNS is per clock.
      -
      - 904 s
 
+   * - ``so-quad-2``
+     - quad
+     - whole sign-off, commit ``b129959``
+     - setup +3.1, hold +7.5 (FF); FAIL in crossings, electrical, record
+     - 0
+     - +7.5
+     -
+     - 0 (DRC clean)
+     - 44,911 cells, 75.6% of the core, IR 0.31%
+
+   * - ``checks-2``
+     - both
+     - own checks, layouts of ``so-quad-2`` and a top without guides
+     - flat ``clk_core`` -18.3 (5); shift hold -110.7 (790)
+     -
+     - +9.7 (FF)
+     -
+     -
+     - rate trees met, ``clk_core`` skew 341.8, ``clk_cfg`` 481.0
+
+   * - ``top-3``
+     - top
+     - seven layout runs with lane column guides
+     - placed +18.3; routed -37.0 (84)
+     - -1,064
+     - +8.0
+     -
+     - 0
+     - ``clk_cfg`` 378.8 to 380.6 ps
+
+   * - ``bench-5``
+     - top
+     - bench under the sign-off command, commit ``76ca515``
+     - 23 of 23 bench items
+     -
+     -
+     -
+     -
+     - runs 24.7 s together
+
+   * - ``top-4``
+     - both
+     - final and views, commit ``97df6b7``
+     - quad +5.0; top placed +12.3, routed -50.1 (16), final -0.9 (1)
+     - -0.9
+     - +5.6
+     - 3,174 cells at global route
+     - 0
+     - ``clk_core`` skew 481.8, ``clk_cfg`` 382.3 to 383.9 ps
+
 Run records
 -----------
 
@@ -158,3 +208,8 @@ Run records
    top-2
    checks-1
    ci-3
+   so-quad-2
+   checks-2
+   top-3
+   bench-5
+   top-4
