@@ -299,8 +299,8 @@ CI_STEPS := lint \
   signoff-design \
   synth-quad synth-top \
   equiv-quad equiv-top \
-  place-quad route-quad equiv-route-quad \
-  place-top route-top equiv-route-top \
+  place-quad route-quad check-route-quad equiv-route-quad \
+  place-top route-top check-route-top equiv-route-top \
   early-quad early-top \
   check-floorplan check-slvt
 

@@ -88,7 +88,8 @@ The test command, which CI runs, is:
 
 It lints the RTL, runs the sign-off command's lock, design, bench, mutant
 and coverage checks, synthesizes both levels, proves each netlist equal to the RTL, places and
-routes both levels, runs the sign-off command's early checks on the placed
+routes both levels, fails on negative routed slack that `signoff/pending`
+does not list, runs the sign-off command's early checks on the placed
 layouts, and holds the layouts to the floorplan and scan targets. `make`
 builds every result from the committed files into `build/`. Other targets:
 
