@@ -12,6 +12,21 @@ synth = "${build}/pcs_quad/synth/synth.v"
 def = "${build}/pcs_quad/final/pcs_quad.def"
 gds = "${build}/pcs_quad/final/pcs_quad.gds"
 
+# PHY clocks in shift, where they clock only the rate switch's enable
+# synchronizers, with the specification's uncertainty of their functional
+# modes
+[[timing.clock]]
+name = "pma_pcie*"
+modes = ["shift"]
+period_ns = 1.0
+uncertainty_ns = [0.008, 0.030]
+
+[[timing.clock]]
+name = "pma_kr*"
+modes = ["shift"]
+period_ns = 1.5515
+uncertainty_ns = [0.008, 0.0466]
+
 # Modes, all from one constraints file that reads SIGNOFF_MODE
 [[mode]]
 name = "pcie"
