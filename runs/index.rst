@@ -198,6 +198,36 @@ reports it, except in the sign-off runs (``so-*``), which give the sign-off comm
      - 0
      - ``clk_core`` skew 481.8, ``clk_cfg`` 382.3 to 383.9 ps
 
+   * - ``so-top-1``
+     - top
+     - whole sign-off, commit ``b129959``, layout of ``checks-2``
+     - setup -18.7 (3); shift hold -129.3 (10)
+     -
+     - -129.3 (``shift``)
+     -
+     -
+     - 516 ports without a buffer
+
+   * - ``so-quad-3``
+     - quad
+     - sign-off ``--only crossings,electrical`` on the ``top-4`` quad
+     - crossings and electrical pass
+     -
+     -
+     -
+     -
+     - ``rst_pma_n`` keeps its buffer
+
+   * - ``ci-4``
+     - both
+     - CI dry run of ``fc16943``
+     - ``early-quad`` fails (``sdc``), mended in ``ac66d72``
+     -
+     -
+     -
+     -
+     - coverage 98.96% and 98.52%, mutants 28 of 30 and 20 of 20
+
 Run records
 -----------
 
@@ -213,3 +243,5 @@ Run records
    top-3
    bench-5
    top-4
+   so-top-1
+   ci-4
