@@ -39,6 +39,8 @@ of commit `97df6b7`, built in a clean checkout with eight threads.
 | `clk_core` tree | 650 ps insertion, 120 ps skew | 99.9 to 581.7 ps, 481.8 ps (fails; the two divider registers sit at 99.9 ps, the quads' registers at 519.6 to 549.2 ps) | `top-4` |
 | `clk_cfg` tree | 450 ps from the `clk_core` port, 60 ps skew | 382.3 to 383.9 ps, 1.6 ps | `top-4` |
 | static IR drop, quad | 1.5% of the 3% | 0.31% (1.96 mV) | `so-quad-2` |
+| static IR drop, top | 1.5% of the 3% | not yet measured | |
+| core clock, top, sign-off | 740.7 ps | setup -18.7 ps on 3 endpoints; `shift` hold -129.3 ps on 10 | `so-top-1` |
 | DRC, LVS, quad | clean | 0 violations; metal and vias traced to the cell pins | `so-quad-2` |
 | cells, quad | about 61,000 | 44,911 | `so-quad-2` |
 | cells, top's own | about 36,000 | 95,821 | `ci-3` |
@@ -72,8 +74,15 @@ Open items:
 - The quad's whole sign-off failed on two crossing entries and on
   `rst_pma_n` without a port buffer. Both were mended in the flow and the
   configuration afterwards, but the quad has not run whole again.
-- The top's whole sign-off (`so-top-1`, on the layout of `checks-2`) is
-  recorded in `runs/so-top-1.rst` as far as it ran in this pass.
+- The top's whole sign-off (`so-top-1`, on the layout of `checks-2`, which
+  has no lane guides) misses setup by 18.7 ps on 3 core transmit inputs and
+  hold in `shift` by 129.3 ps on 10 scan inputs, and finds 516 PHY and clock
+  ports that run straight to a quad pin with no buffer of the top's own.
+  Its drop, DRC, power and gate-level results had not come in when this
+  pass ended (`runs/so-top-1.rst`). The top's IR drop, and so the sum over
+  both levels, is not yet measured.
+- The top's flow does not time `shift`, so its hold repair never sees the
+  scan paths.
 - Eight quad mutants and two top mutants survive within the bars. The two
   top survivors are shown unreachable from the ports in `runs/bench-5.rst`;
   the eight quad survivors have no better test yet.
