@@ -125,7 +125,11 @@ describes.
 
 The RTL is frozen at commit `c671b25`. A later change under `rtl/` needs a
 reason from a report, a review finding or a failing test, and its commit
-message names it.
+message names it. Changes since the freeze:
+
+| commit | change | reason |
+|---|---|---|
+| `f8fc18e` | the FEC counter's clear toggle is registered beside the counter | `top-3`: 50 of 84 routed `clk_core` misses ran from the register block's toggle into the counters' clock gate enables |
 
 ## Layout of the repository
 
