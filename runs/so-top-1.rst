@@ -39,6 +39,15 @@ Results as far as the run had come when this record was written:
    * - coverage
      - 3 of 3
      -
+   * - power, gatesim, routing
+     - pass
+     - 22 of 22 gate-level items; each quad counts with the 12.16 mW of
+       its own run
+   * - ir
+     - 0 of 2
+     - static drop 2.46% on VDD (15.5 mV) and 2.41% on VSS against 1.5%,
+       worst at the SRAM of lane 15 at the east end of the band, with the
+       supply over 26 pin shapes on M9 (listed)
    * - bench
      - 23 of 23
      -

@@ -39,7 +39,7 @@ of commit `97df6b7`, built in a clean checkout with eight threads.
 | `clk_core` tree | 650 ps insertion, 120 ps skew | 99.9 to 581.7 ps, 481.8 ps (fails; the two divider registers sit at 99.9 ps, the quads' registers at 519.6 to 549.2 ps) | `top-4` |
 | `clk_cfg` tree | 450 ps from the `clk_core` port, 60 ps skew | 382.3 to 383.9 ps, 1.6 ps | `top-4` |
 | static IR drop, quad | 1.5% of the 3% | 0.31% (1.96 mV) | `so-quad-2` |
-| static IR drop, top | 1.5% of the 3% | not yet measured | |
+| static IR drop, top | 1.5% of the 3% | 2.46% on VDD, 2.41% on VSS (fails), worst at the SRAM of lane 15; 2.77% summed with the quad | `so-top-1` |
 | core clock, top, sign-off | 740.7 ps | setup -18.7 ps on 3 endpoints; `shift` hold -129.3 ps on 10 | `so-top-1` |
 | DRC, LVS, quad | clean | 0 violations; metal and vias traced to the cell pins | `so-quad-2` |
 | cells, quad | about 61,000 | 44,911 | `so-quad-2` |
@@ -78,9 +78,11 @@ Open items:
   has no lane guides) misses setup by 18.7 ps on 3 core transmit inputs and
   hold in `shift` by 129.3 ps on 10 scan inputs, and finds 516 PHY and clock
   ports that run straight to a quad pin with no buffer of the top's own.
-  Its drop, DRC, power and gate-level results had not come in when this
-  pass ended (`runs/so-top-1.rst`). The top's IR drop, and so the sum over
-  both levels, is not yet measured.
+  Its static IR drop is 2.46% against the top's share of 1.5%, worst at the
+  SRAM of lane 15 at the east end of the band, so the grid needs more
+  supply points or straps there. Power, gate-level simulation and routing
+  pass; its DRC, mutant and clock checks had not come in when this pass
+  ended (`runs/so-top-1.rst`).
 - The top's flow does not time `shift`, so its hold repair never sees the
   scan paths.
 - Eight quad mutants and two top mutants survive within the bars. The two
