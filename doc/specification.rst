@@ -680,7 +680,10 @@ about 25,000 registers; the top's scan ports ``scan_in_<n>`` and
 for ``n = 20 + 12q + c``. In ``scan_mode`` the top's
 ``clk_core`` and ``clk_cfg`` roots select ``scan_clk`` through the clock mux
 wrapper, the quads' ``clk_core`` pins receive it from the top, and each rate
-switch selects its scan leg. ``scan_mode`` also holds the outputs of the reset
+switch selects its scan leg. A quad is timed in ``shift`` with ``scan_clk``
+at its ``clk_core`` and ``scan_clk`` pins at one time, so the top feeds each
+quad's ``scan_clk`` pin through a buffer chain of its own that is padded to
+the arrival at that quad's ``clk_core`` pin. ``scan_mode`` also holds the outputs of the reset
 synchronizers and of the switch's enable synchronizers. Clock gates are ICG
 cells behind the wrapper ``hankora_clock_gate``, with the test enable on
 ``scan_en``.
@@ -712,6 +715,13 @@ The south edge of the die is ordered by physical lane, west to east, and
 within each lane the PHY words come before that lane's core words. Each core
 bus leaves the top band and returns south over its quad on M7.
 
+The quads stand 4.32 um above the core's south edge, on a strip of eight
+rows and the macro row halo. The strip holds nothing but a buffer for each
+top port that meets a quad pin (the PHY words, ``rst_pma_n_<q>`` and the PHY
+clocks), right under that pin, so that every port of the top has a buffer of
+the top's own. A PHY clock's buffer drives its quad pin alone, and the
+quad's tree and its 380 ps insertion start at that pin.
+
 .. list-table::
    :header-rows: 1
 
@@ -723,7 +733,8 @@ bus leaves the top band and returns south over its quad on M7.
      - M1 to M7, M7 over the quads
    * - supply
      - rails, M5 and M6 straps, pins on M6
-     - M7 straps onto the quads' M6, M8 and M9 mesh
+     - M7 straps onto the quads' M6, M8 and M9 mesh, and over each SRAM
+       denser M5 and M7 straps joined to the M6 and M8 above it
    * - static IR drop
      - 1.5% of the supply
      - 1.5% of the supply, with 3 mW for each SRAM
@@ -784,4 +795,9 @@ Core buses over a quad
 
 IR drop
   The quad and the top each get 1.5% of the supply, because their drops add
-  at every quad cell.
+  at every quad cell. An SRAM draws about 25 times the current per area of
+  the band's logic, so its grid carries M5 straps at a 1.44 um pitch and M7
+  straps at 4.32 um, and M8 runs at 10.8 um, half the M9 pitch, which puts
+  two M8 straps of each net across every SRAM. The sign-off adds the
+  specification's 3 mW to each SRAM's own Liberty power (3.78 mW in the
+  workload), and the grid is sized for that sum.

@@ -227,14 +227,17 @@ if {[llength $trunk_taps]} {
     estimate_parasitics -placement
 }
 
-# Delay the scan leg of the divided clock's root mux. In shift both roots
-# take scan_clk at the same place, while in function the divided clock
-# reaches its mux a divider later, so its registers would come a divider
-# early in shift and every path between the two domains would miss hold.
+# Delay the scan leg of the divided clock's root mux by what the trunk tap
+# and the divider add in function between the two roots. In shift both
+# roots take scan_clk at the same place, so the two domains then keep the
+# offset that they have in function, and one hold repair serves both modes.
+# Matching the registers' mean arrivals instead left clk_cfg 110 ps later
+# than in function, and the clk_core to clk_cfg paths missed hold in shift
+# by up to 41.5 ps (top-5).
 if {[llength $cts_scan_leg]} {
     lassign $cts_scan_leg pin divided divided_root master master_root
-    set needed [expr {([mean_clock_arrival $master slow] - [get_property [get_pins $master_root] arrival_max_rise]) \
-        - ([mean_clock_arrival $divided slow] - [get_property [get_pins $divided_root] arrival_max_rise])}]
+    set needed [expr {[get_property [get_pins $divided_root] arrival_max_rise] \
+        - [get_property [get_pins $master_root] arrival_max_rise]}]
     set count [expr {max(0, int(round($needed / $cts_scan_leg_step)))}]
     for {set index 0} {$index < $count} {incr index} {
         insert_buffer -load_pins [get_pins $pin] -buffer_cell $cts_delay_buffer \
@@ -278,6 +281,166 @@ foreach entry $hung_pins {
 set ::clock_tree_built 1
 read_constraints
 estimate_parasitics -placement
+
+proc iterm_name {iterm} {
+    return "[plain_name [$iterm getInst]]/[[$iterm getMTerm] getName]"
+}
+
+# Late arrival at a pin in one scene, read from the expanded clock path of
+# a path that starts there
+proc scene_pin_arrival {pin scene} {
+    with_output_to_variable text {
+        report_checks -from [get_pins $pin] -path_delay max -scenes $scene -format full_clock_expanded -digits 2
+    }
+    set pattern [string map {\[ \\\[ \] \\\] . \\.} $pin]
+    foreach line [split $text \n] {
+        if {[regexp "^\\s*\\S+\\s+(\\S+)\\s+\\S\\s+$pattern " $line -> time]} {
+            return $time
+        }
+    }
+    puts "cts: no arrival at $pin in scene $scene"
+    exit 1
+}
+
+# Feed the quads' scan clock pins. In shift a quad takes scan_clk at two
+# pins, through the top's clk_core root mux and tree at its clk_core pin,
+# and straight at its scan_clk pin for the rate switch, and the quad is
+# timed with both at one time. Placement repair buffers the scan_clk net
+# as data, which left the pins 90 to 260 ps apart, so the net is rebuilt
+# as one buffer chain a quad and padded to the clk_core pin's arrival.
+if {[info exists cts_scan_feed] && [llength $cts_scan_feed]} {
+    lassign $cts_scan_feed port_name pin_name reference_name
+    set dbu [$block getDbUnitsPerMicron]
+    set port_net [[$block findBTerm $port_name] getNet]
+
+    # Take the repair buffers off the net, but keep the port buffer and the
+    # scan leg's delay
+    set old_buffers {}
+    foreach entry [tree_nets $port_net] {
+        set driver [net_driver [lindex $entry 0]]
+        if {$driver eq "" || [$driver getInst] eq "NULL"} {
+            continue
+        }
+        set inst [$driver getInst]
+        if {![$inst isDoNotTouch] && ![string match scan_leg_delay_* [plain_name $inst]]} {
+            lappend old_buffers [plain_name $inst]
+        }
+    }
+    foreach name $old_buffers {
+        set inst [$block findInst $name]
+        set input_net [[$inst findITerm A] getNet]
+        set output_net [[$inst findITerm Y] getNet]
+        foreach iterm [$output_net getITerms] {
+            if {[$iterm isInputSignal]} {
+                $iterm disconnect
+                $iterm connect $input_net
+            }
+        }
+        odb::dbInst_destroy $inst
+        if {![llength [$output_net getBTerms]]} {
+            odb::dbNet_destroy $output_net
+        }
+    }
+    puts "cts: [llength $old_buffers] repair buffers taken off $port_name"
+
+    # Root the chains at the port buffer's output, and size that buffer
+    # for the load of four chains and the root muxes
+    set root_net [[[$block findInst [lindex $partition_instances 0]] findITerm $pin_name] getNet]
+    set root [net_driver $root_net]
+    set root_inst [$root getInst]
+    if {[regexp {^BUF} [[$root_inst getMaster] getName]]} {
+        set held [$root_inst isDoNotTouch]
+        $root_inst setDoNotTouch 0
+        $root_inst swapMaster [[ord::get_db] findMaster $cts_scan_feed_buffer]
+        $root_inst setDoNotTouch $held
+    }
+    lassign [$root getAvgXY] found port_x port_y
+    set port_x [expr {$port_x / double($dbu)}]
+    set port_y [expr {$port_y / double($dbu)}]
+
+    # Lay a chain from the port to each quad pin, down to the band foot and
+    # along it, a buffer every step
+    set heads {}
+    foreach name $partition_instances {
+        set iterm [[$block findInst $name] findITerm $pin_name]
+        if {[$iterm getNet] ne $root_net} {
+            puts "cts: $name/$pin_name is not on the net of the other quads' $pin_name"
+            exit 1
+        }
+        lassign [$iterm getAvgXY] found pin_x pin_y
+        set pin_x [expr {$pin_x / double($dbu)}]
+        set pin_y [expr {$pin_y / double($dbu)}]
+        set foot_y [expr {$pin_y + $cts_scan_feed_rise}]
+        set down [expr {$port_y - $foot_y}]
+        set across [expr {abs($port_x - $pin_x)}]
+        set length [expr {$down + $across + $cts_scan_feed_rise}]
+        set load $iterm
+        set index 0
+        for {set distance 0.0} {$distance < $length} {set distance [expr {$distance + $cts_scan_feed_step}]} {
+            set left [expr {$length - $distance}]
+            if {$left <= $down} {
+                set location [list $port_x [expr {$port_y - $left}]]
+            } elseif {$left <= $down + $across} {
+                set location [list [expr {$port_x + ($pin_x > $port_x ? 1 : -1) * ($left - $down)}] $foot_y]
+            } else {
+                set location [list $pin_x $foot_y]
+            }
+            set buffer scan_feed_${name}_$index
+            insert_buffer -load_pins [get_pins [iterm_name $load]] -buffer_cell $cts_scan_feed_buffer -location $location \
+                -buffer_name $buffer -net_name ${buffer}_net
+            set load [[[net_driver [$load getNet]] getInst] findITerm A]
+            incr index
+        }
+        lappend heads [iterm_name $load]
+        puts [format "cts: %d buffers on %.1f um from %s to %s/%s" $index $length $port_name $name $pin_name]
+    }
+    estimate_parasitics -placement
+
+    # Pad the chains, first together at the port, then each at its pin
+    set scene [lindex $cts_scan_feed_scenes 0]
+    set common 0
+    while {$common < 20} {
+        set short {}
+        foreach name $partition_instances {
+            lappend short [expr {[scene_pin_arrival $name/$reference_name $scene] - [scene_pin_arrival $name/$pin_name $scene]}]
+        }
+        if {[tcl::mathfunc::min {*}$short] < $cts_scan_leg_step} {
+            break
+        }
+        insert_buffer -load_pins [get_pins $heads] -buffer_cell $cts_delay_buffer -location [list $port_x [expr {$port_y - 2.0}]] \
+            -buffer_name scan_feed_delay_$common -net_name scan_feed_delay_${common}_net
+        estimate_parasitics -placement
+        incr common
+    }
+    puts "cts: $common delay buffers shared by the scan feeds"
+    foreach name $partition_instances {
+        set pads 0
+        set pin $name/$pin_name
+        lassign [[[$block findInst $name] findITerm $pin_name] getAvgXY] found pin_x pin_y
+        while {$pads < 20} {
+            set gap [expr {[scene_pin_arrival $name/$reference_name $scene] - [scene_pin_arrival $pin $scene]}]
+            if {$gap < $cts_scan_leg_step / 2.0} {
+                break
+            }
+            insert_buffer -load_pins [get_pins $pin] -buffer_cell $cts_delay_buffer \
+                -location [list [expr {$pin_x / double($dbu)}] [expr {$pin_y / double($dbu) + $cts_scan_feed_rise}]] \
+                -buffer_name scan_feed_${name}_pad_$pads -net_name scan_feed_${name}_pad_${pads}_net
+            estimate_parasitics -placement
+            incr pads
+        }
+        foreach check_scene $cts_scan_feed_scenes {
+            puts [format "cts: %s at %.1f ps, %s at %.1f ps in %s, %d pads" $pin [scene_pin_arrival $pin $check_scene] \
+                $reference_name [scene_pin_arrival $name/$reference_name $check_scene] $check_scene $pads]
+        }
+    }
+
+    # Hold the chains through repair
+    foreach inst [$block getInsts] {
+        if {[string match scan_feed_* [$inst getName]]} {
+            $inst setDoNotTouch 1
+        }
+    }
+}
 report_clock_groups tree
 report_clock_trees tree
 

@@ -55,7 +55,7 @@ puts "eco: $limits slew, load and fanout violations, $setup_count setup ends mis
 
 # Leave setup to the RTL or the placement where many ends miss, since
 # rerouting the many nets that repair then touches costs more than it wins
-set eco_setup_ends 50
+set eco_setup_ends 100
 # Repair slew and load only where setup is met, since repair_design on a
 # routed top rebuffered thousands of nets without regard to timing and
 # turned -50.1 ps into -210.0 ps

@@ -173,7 +173,8 @@ if {$level eq "pcs_quad"} {
 
 } else {
 
-    # Size the die from four quads in a row and the band above them
+    # Size the die from four quads in a row over their port buffer strip,
+    # and the band above them
     set quad_master [[ord::get_db] findMaster $partition]
     set quad_width [expr {[$quad_master getWidth] / double($dbu)}]
     set quad_height [expr {[$quad_master getHeight] / double($dbu)}]
@@ -183,7 +184,8 @@ if {$level eq "pcs_quad"} {
         lappend quad_x [expr {round($x / $macro_step_x) * $macro_step_x}]
     }
     set die_width [snap_up [expr {[lindex $quad_x end] + $quad_width + $core_margin}] $macro_step_x]
-    set die_height [snap_up [expr {2 * $core_margin + $quad_height + $band_height}] $macro_step_y]
+    set die_height [snap_up [expr {2 * $core_margin + $port_strip_height + $quad_height + $band_height}] \
+        $macro_step_y]
     puts [format "floorplan: quad %.3f x %.3f um, die %.3f x %.3f um" \
         $quad_width $quad_height $die_width $die_height]
     initialize_floorplan -site $site -die_area [list 0 0 $die_width $die_height] \
@@ -200,7 +202,8 @@ set core_y1 [expr {[$core yMax] / double($dbu)}]
 
 if {$level eq "hankora_pcs"} {
 
-    # Place the quads along the south edge, quad 0 at the west
+    # Place the quads along the south edge over the port buffer strip, quad 0 at the west
+    set quad_y [expr {$core_y0 + $port_strip_height}]
     foreach name $partition_instances x $quad_x {
         set inst [$block findInst $name]
         if {$inst eq "NULL"} {
@@ -208,23 +211,26 @@ if {$level eq "hankora_pcs"} {
             exit 1
         }
         $inst setOrient R0
-        $inst setLocation [um $x] [um $core_y0]
+        $inst setLocation [um $x] [um $quad_y]
         $inst setPlacementStatus FIRM
-        puts [format "floorplan: %s at %.3f %.3f" $name $x $core_y0]
+        puts [format "floorplan: %s at %.3f %.3f" $name $x $quad_y]
     }
 
-    # Take the rows out of the quads' row, channels included. The channels
-    # carry the wires between the band and the south edge, and cells there
-    # would crowd them.
-    set quad_top [um [expr {$core_y0 + $quad_height}]]
+    # Take the rows out of the quads' row, channels and the strip's halo
+    # included. The channels carry the wires between the band and the south
+    # edge, and cells there would crowd them.
+    set strip_top [expr {$quad_y - $macro_row_halo}]
+    set quad_top [expr {$quad_y + $quad_height}]
     set removed 0
     foreach row [$block getRows] {
-        if {[lindex [$row getOrigin] 1] < $quad_top} {
+        set y [expr {[lindex [$row getOrigin] 1] / double($dbu)}]
+        if {$y > $strip_top - 1e-6 && $y < $quad_top - 1e-6} {
             odb::dbRow_destroy $row
             incr removed
         }
     }
-    puts "floorplan: $removed rows removed beside the quads"
+    puts [format "floorplan: %d rows removed beside the quads, strip of %d rows up to %.3f um" \
+        $removed [expr {round(($strip_top - $core_y0) / $row_height)}] $strip_top]
 
     # Place each lane's SRAM at the north edge of its lane column, pins facing the column
     set srams {}
@@ -492,7 +498,7 @@ if {$level eq "pcs_quad"} {
     # the band from its port, so that clk_cfg can tap the trunk there
     set middle [expr {$die_width / 2.0}]
     set trunk_cells [dict get $groups fence_trunk]
-    set trunk_y0 [expr {$core_y0 + $quad_height + $macro_row_halo}]
+    set trunk_y0 [expr {$quad_top + $macro_row_halo}]
     set trunk_height [snap_up [expr {max(4 * $row_height, [cell_area $trunk_cells] / $guide_fill / $trunk_width)}] $row_height]
     set trunk_box [list [expr {$middle - $trunk_width / 2.0}] $trunk_y0 \
         [expr {$middle + $trunk_width / 2.0}] [expr {$trunk_y0 + $trunk_height}]]
@@ -549,5 +555,12 @@ if {$level eq "pcs_quad"} {
 # Cut rows around the macros and place the taps
 tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell \
     -halo_width_x $macro_row_halo -halo_width_y $macro_row_halo
+
+# Keep the first placement out of the strip under the quads. The placement
+# stage opens it for the port buffers alone.
+if {$level eq "hankora_pcs"} {
+    odb::dbBlockage_create $block [um $core_x0] [um $core_y0] [um $core_x1] [um $strip_top]
+    puts [format "floorplan: strip %.3f to %.3f um blocked for the port buffers" $core_y0 $strip_top]
+}
 
 save_stage $stage

@@ -31,13 +31,15 @@ if {$level eq "pcs_quad"} {
     set_layer_rc -layer M9 -resistance 0.01 -capacitance 0.1
 
     # Build rails and straps in the band, and the M7 to M9 mesh over the whole die
+    # M8 carries no signals and runs at half the M9 pitch, which puts two
+    # straps of each net across every SRAM.
     define_pdn_grid -name core -voltage_domains CORE -pins M9
     add_pdn_stripe -grid core -layer M1 -width 0.018 -offset 0 -followpins
     add_pdn_stripe -grid core -layer M2 -width 0.018 -offset 0 -followpins
     add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $pdn_strap_pitch -offset 0.300
     add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch $pdn_strap_pitch -offset 0.513
     add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch $pdn_m7_pitch -offset 1.0
-    add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch $pdn_mesh_pitch -offset 4.0
+    add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch $pdn_m8_pitch -offset 4.0
     add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch $pdn_mesh_pitch -offset 4.0
     add_pdn_connect -grid core -layers {M1 M2}
     add_pdn_connect -grid core -layers {M2 M5}
@@ -50,10 +52,20 @@ if {$level eq "pcs_quad"} {
     define_pdn_grid -name quads -macro -cells $partition -voltage_domains CORE
     add_pdn_connect -grid quads -layers {M6 M7} -cut_pitch 0.078
 
-    # Join the SRAMs' M4 pins from the M5 straps that cross them
-    define_pdn_grid -name srams -macro -cells $sram_cells -voltage_domains CORE \
-        -halo [list $sram_halo $sram_halo $sram_halo $sram_halo]
+    # Feed each SRAM from M5 and M7 straps of its own
+    # An SRAM draws far more current per area than the logic around it, so
+    # its grid replaces the core's M5 and M7 over it by denser straps, joined
+    # to every M6 and M8 strap that crosses it. M6 is left as it is, because
+    # it is the only horizontal routing layer over the SRAMs. The grid's halo
+    # is narrower than the rows' own, so that the core's M5 straps still reach
+    # the rails of the rows beside each SRAM.
+    define_pdn_grid -name srams -macro -cells $sram_cells -voltage_domains CORE -halo $sram_grid_halo
+    add_pdn_stripe -grid srams -layer M5 -width 0.12 -spacing 0.072 -pitch $sram_m5_pitch -offset 0.300
+    add_pdn_stripe -grid srams -layer M7 -width 0.544 -spacing 0.544 -pitch $sram_m7_pitch -offset 0.500
     add_pdn_connect -grid srams -layers {M4 M5}
+    add_pdn_connect -grid srams -layers {M5 M6}
+    add_pdn_connect -grid srams -layers {M6 M7} -cut_pitch 0.078
+    add_pdn_connect -grid srams -layers {M7 M8}
 }
 
 pdngen

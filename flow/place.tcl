@@ -116,36 +116,89 @@ global_placement -timing_driven -incremental -density $place_density
 estimate_parasitics -placement
 report_clock_groups global
 
-# Leave south ports that meet a quad pin unbuffered, since no row lies between them
-set partition_nets 0
-if {$level eq "hankora_pcs"} {
-    foreach bterm [$block getBTerms] {
-        set net [$bterm getNet]
-        if {$net eq "NULL" || [[$bterm getBBox] yMin] > [[$block getDieArea] yMin]} {
-            continue
-        }
-        foreach iterm [$net getITerms] {
-            if {[[[$iterm getInst] getMaster] getName] eq $partition} {
-                $net setDoNotTouch 1
-                incr partition_nets
-                break
-            }
-        }
-    }
-    puts "place: $partition_nets port nets run straight to a quad pin"
-}
-
-# Buffer the ports
-buffer_ports
-
-# Buffer the inputs that buffer_ports passes over, such as an asynchronous
-# reset, except the clocks and the nets that run straight to a quad pin
+# Find the clock ports
 set clock_ports {}
 foreach clock [all_clocks] {
     foreach source [get_property $clock sources] {
         lappend clock_ports [get_full_name $source]
     }
 }
+
+# Buffer each south port that meets a quad pin in the strip under the
+# quads, right under its pin. A clock port takes the smallest tree buffer
+# and gets no tree at the top, because it drives one quad pin, and the
+# quad's own tree still starts at that pin. Both nets of every such buffer
+# are held from buffer_ports and repair.
+if {$level eq "hankora_pcs"} {
+    set dbu [$block getDbUnitsPerMicron]
+    set core [$block getCoreArea]
+    set quad_y [$core yMax]
+    foreach name $partition_instances {
+        set quad_y [expr {min($quad_y, [[[$block findInst $name] getBBox] yMin])}]
+    }
+    set strip_top [expr {$quad_y - round($macro_row_halo * $dbu)}]
+
+    # Open the strip, which the floorplan kept from the first placement, and fence it
+    foreach blockage [$block getBlockages] {
+        if {[[$blockage getBBox] yMax] <= $strip_top} {
+            odb::dbBlockage_destroy $blockage
+        }
+    }
+    set region [odb::dbRegion_create $block fence_port_strip]
+    odb::dbBox_create $region [$core xMin] [$core yMin] [$core xMax] $strip_top
+    $region setRegionType EXCLUSIVE
+    set group [odb::dbGroup_create $region fence_port_strip]
+
+    # Put each buffer at the strip's middle row, from where the detailed
+    # placement spreads a lane's buffers over the rows
+    set strip_middle [expr {([$core yMin] + $strip_top) / 2.0 / $dbu}]
+    set strip_cells {}
+    foreach bterm [$block getBTerms] {
+        set net [$bterm getNet]
+        if {$net eq "NULL" || [[$bterm getBBox] yMin] > [[$block getDieArea] yMin]} {
+            continue
+        }
+        set quad_pin ""
+        foreach iterm [$net getITerms] {
+            if {[[[$iterm getInst] getMaster] getName] eq $partition} {
+                set quad_pin $iterm
+            }
+        }
+        if {$quad_pin eq ""} {
+            continue
+        }
+        set port [$bterm getName]
+        set cell [expr {$port in $clock_ports ? [lindex $cts_buffers 0] : $port_input_buffer}]
+        set name [expr {[$bterm getIoType] eq "OUTPUT" ? "output" : "input"}]_[string map {[ _ ] {}} $port]
+        set pin_box [$quad_pin getBBox]
+        set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $dbu}]
+        set buffer [sta::sta_to_db_inst [insert_buffer -net [$net getName] -buffer_cell $cell \
+            -buffer_name $name -net_name ${name}_net -location [list $x $strip_middle]]]
+        $buffer rename $name
+        $buffer setDoNotTouch 1
+        $group addInst $buffer
+        foreach iterm [$buffer getITerms] {
+            set buffer_net [$iterm getNet]
+            if {$buffer_net eq "NULL" || [$buffer_net getSigType] ne "SIGNAL"} {
+                continue
+            }
+            if {$buffer_net ne [$bterm getNet]} {
+                $buffer_net rename ${name}_net
+            }
+            $buffer_net setDoNotTouch 1
+        }
+        dict incr strip_cells $cell
+    }
+    dict for {cell count} $strip_cells {
+        puts "place: $count ports that meet a quad pin buffered under it with $cell"
+    }
+}
+
+# Buffer the other ports
+buffer_ports
+
+# Buffer the inputs that buffer_ports passes over, such as an asynchronous
+# reset, except the clocks and the ports already buffered
 set extra_inputs 0
 foreach bterm [$block getBTerms] {
     set net [$bterm getNet]

@@ -15,6 +15,7 @@ report_clock_groups global
 
 # Repair what the routes cost, and route the changes again
 global_route -start_incremental
+repair_held_nets
 repair_timing -setup
 repair_hold
 detailed_placement

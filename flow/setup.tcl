@@ -106,6 +106,53 @@ proc mend_hold {} {
     puts "flow: $count delay buffers ahead of [dict size $mended] endpoints that hold repair left"
 }
 
+# Repair slew and load on the nets of the held test ports alone. Case
+# analysis hides them from the other repairs, and their routed wires broke
+# the slew limit at clock gate test pins by up to 1.2 ns (so-top-2). Every
+# other net is held for this repair, so that no timing path is rebuffered.
+proc repair_held_nets {} {
+    if {![info exists ::place_repair_held_ports]} {
+        return
+    }
+    set block [ord::get_db_block]
+    set queue {}
+    dict for {port value} $::place_repair_held_ports {
+        lappend queue [[$block findBTerm $port] getNet]
+        unset_case_analysis [get_ports $port]
+    }
+    set test_nets {}
+    while {[llength $queue]} {
+        set net [lindex $queue 0]
+        set queue [lrange $queue 1 end]
+        dict set test_nets [$net getName] 1
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {![$iterm isInputSignal] || ![regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+                continue
+            }
+            set next [[$inst findITerm Y] getNet]
+            if {$next ne "NULL" && ![dict exists $test_nets [$next getName]]} {
+                lappend queue $next
+            }
+        }
+    }
+    set held {}
+    foreach net [$block getNets] {
+        if {![dict exists $test_nets [$net getName]] && ![$net isDoNotTouch]} {
+            $net setDoNotTouch 1
+            lappend held $net
+        }
+    }
+    repair_design
+    foreach net $held {
+        $net setDoNotTouch 0
+    }
+    dict for {port value} $::place_repair_held_ports {
+        set_case_analysis $value [get_ports $port]
+    }
+    puts "flow: slew and load repaired on [dict size $test_nets] nets of the held test ports"
+}
+
 proc read_constraints {} {
     if {![info exists ::sdc_corner]} {
         set ::sdc_corner [lindex $::loaded_corners 0]

@@ -273,7 +273,7 @@ if {[llength [concat $quads $srams]] > 0} {
 
 if {$level eq "hankora_pcs"} {
 
-    # Hold the quads to a row along the south edge, quad 0 at the west
+    # Hold the quads to a row along the south edge over the port buffer strip, quad 0 at the west
     set row [lsort -real -index 1 [lmap quad $quads {list $quad [[$quad getBBox] xMin]}]]
     set problems {}
     set gaps {}
@@ -288,8 +288,9 @@ if {$level eq "hankora_pcs"} {
         if {[$quad getOrient] ne "R0"} {
             lappend problems "[plain_name $quad] is [$quad getOrient]"
         }
-        if {[$box yMin] - [$core yMin] > round($row_height * $dbu)} {
-            lappend problems "[plain_name $quad] is [um [expr {[$box yMin] - [$core yMin]}]] um off the south edge"
+        set lift [um [expr {[$box yMin] - [$core yMin]}]]
+        if {abs($lift - $port_strip_height) > 0.001} {
+            lappend problems "[plain_name $quad] is $lift um off the south edge, where the strip takes $port_strip_height um"
         }
         if {$previous ne ""} {
             set gap [um [expr {[$box xMin] - [$previous xMax]}]]
@@ -303,6 +304,56 @@ if {$level eq "hankora_pcs"} {
     }
     check "quads" [expr {[llength $quads] == 4 && [llength $problems] == 0}] \
         "[llength $quads] quads, channels $gaps um[expr {[llength $problems] ? ", [join $problems {, }]" : ""}]"
+
+    # Keep the strip for the buffers of the ports that meet a quad pin
+    set strip_top [expr {[$core yMin] + round($port_strip_height * $dbu)}]
+    set strip_buffers 0
+    set strangers {}
+    set worst_offset 0.0
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock] || ![$inst isPlaced] || [[$inst getBBox] yMin] >= $strip_top
+                || [regexp $physical_cell_pattern [$master getName]]} {
+            continue
+        }
+        set quad_pin ""
+        if {[regexp {^(input|output)_} [plain_name $inst]]} {
+            foreach iterm [$inst getITerms] {
+                if {[$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] ne "SIGNAL"} {
+                    continue
+                }
+                foreach other [[$iterm getNet] getITerms] {
+                    if {[[[$other getInst] getMaster] getName] eq $partition} {
+                        set quad_pin $other
+                    }
+                }
+            }
+        }
+        if {$quad_pin eq ""} {
+            lappend strangers [plain_name $inst]
+            continue
+        }
+        incr strip_buffers
+        set offset [um [expr {abs([centre_x [$inst getBBox]] - [centre_x [$quad_pin getBBox]])}]]
+        set worst_offset [expr {max($worst_offset, $offset)}]
+    }
+    set unbuffered {}
+    foreach bterm [$block getBTerms] {
+        set net [$bterm getNet]
+        if {$net eq "NULL" || [[$bterm getBBox] yMin] > [$die yMin]} {
+            continue
+        }
+        foreach iterm [$net getITerms] {
+            if {[[[$iterm getInst] getMaster] getName] eq $partition} {
+                lappend unbuffered [$bterm getName]
+                break
+            }
+        }
+    }
+    check "port buffer strip" [expr {[llength $strangers] == 0 && [llength $unbuffered] == 0}] \
+        [format "%d port buffers under the quads, at most %.2f um beside their quad pin, %d other cells there, %d ports straight to a quad pin%s" \
+            $strip_buffers $worst_offset [llength $strangers] [llength $unbuffered] \
+            [expr {[llength $strangers] + [llength $unbuffered] ? ": [lrange [concat $strangers $unbuffered] 0 4]" : ""}]]
 
     # Keep each lane's pins over its quad
     set quad_span {}

@@ -17,6 +17,8 @@ set scan_first_stage [list {*.stage1$*} {*.stage1\[*}]
 set quad_channel 10.0
 set band_height 80.0
 set core_margin 2.16
+# Strip under the quads for their port buffers, eight rows and the row halo
+set port_strip_height 4.32
 set pin_file flow/pins/hankora_pcs.pins
 set pin_centre_width 40.0
 set pin_clock_width 6.0
@@ -58,12 +60,16 @@ set max_routing_layer M7
 # Power grid
 set pdn_strap_pitch 5.4
 set pdn_m7_pitch 10.8
+set pdn_m8_pitch 10.8
 set pdn_mesh_pitch 21.6
+set sram_m5_pitch 1.44
+set sram_m7_pitch 4.32
+set sram_grid_halo 1.08
 
 # Placement
 set place_density 0.60
 set place_setup_repair 1
-set place_repair_held_ports {scan_en 0}
+set place_repair_held_ports {scan_en 0 scan_mode 0}
 
 # Clock tree
 set cts_root_buffer BUFx16f_ASAP7_75t_L
@@ -79,12 +85,12 @@ set cts_balance {}
 set cts_delay_buffer BUFx4_ASAP7_75t_L
 set cts_scan_leg {*u_clk_cfg_mux*u_mux/B1 clk_cfg u_clk_cfg_mux.u_mux/Y clk_core u_clk_core_mux.u_mux/Y}
 set cts_scan_leg_step 23.0
+set cts_scan_feed {scan_clk scan_clk clk_core}
+set cts_scan_feed_buffer BUFx12f_ASAP7_75t_L
+set cts_scan_feed_step 60.0
+set cts_scan_feed_rise 3.0
+set cts_scan_feed_scenes {shift_slow shift_fast}
 set hold_margin 5
-# The top times shift only at sign-off. In shift clk_cfg comes straight from
-# scan_clk through its root mux, a tree earlier than in function, and hold
-# repair for that took the setup slack of the synchronous clk_core and
-# clk_cfg paths.
-set sdc_extra_modes {}
 
 # Routing
 set route_adjustment 0.25
