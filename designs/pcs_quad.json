@@ -97,7 +97,11 @@
     "plusargs": [
       "+test=workload",
       "+test=kr",
-      "+test=registers"
+      "+test=skp",
+      "+test=registers",
+      "+test=reset_quad",
+      "+test=block_lock",
+      "+test=block_hunt"
     ]
   },
   "spec": "doc/specification.rst",

@@ -78,7 +78,7 @@ puts "cts: [llength $trunk_taps] trunk taps and [llength $hung_pins] SRAM clock 
 # Build the trees, with any options that the tool needs to keep the skew budget
 clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers {*}$cts_tool_options
 
-# Time the trees as built, so that the helper measures their arrivals
+# Time the trees as built, so that their arrivals can be measured
 set ::clock_tree_built 1
 estimate_parasitics -placement
 

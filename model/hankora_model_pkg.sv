@@ -52,7 +52,7 @@ package hankora_model_pkg;
     logic [63:0] data;
   } kr_result_t;
 
-  // Small helpers
+  // Small functions
   function automatic logic [63:0] mix64(logic [63:0] value);
     logic [63:0] z;
     z = value + 64'h9E37_79B9_7F4A_7C15;

@@ -1184,6 +1184,18 @@ module hankora_pcs_tb;
 
     // Lane 13 and quad 1 relock
     wait_delivered(16'h20F0, 2000.0);
+
+    // Quad 1's lines restarted together, so after the relock every lane of
+    // the quad starts on the same FEC block, the one after the fourth good
+    // block
+    $display("%0.1f ns: quad 1 lanes relocked, first FEC blocks %0d %0d %0d %0d", $realtime,
+             rx_first_fec_block[4], rx_first_fec_block[5], rx_first_fec_block[6], rx_first_fec_block[7]);
+    for (int l = 5; l < 8; l++) begin
+      if (rx_first_fec_block[l] != rx_first_fec_block[4]) begin
+        report_error($sformatf("lane %0d starts on FEC block %0d after the quad reset, lane 4 on block %0d", l,
+                               rx_first_fec_block[l], rx_first_fec_block[4]), "receive data");
+      end
+    end
     register_read(ADDR_STATUS, data[0]);
     register_read(ADDR_BLOCK_LOCK, data[1]);
     $display("%0.1f ns: STATUS 0x%08h, BLOCK_LOCK 0x%04h", $realtime, data[0], data[1][15:0]);
@@ -1599,6 +1611,95 @@ module hankora_pcs_tb;
     wait_transmit('1, 4, 1000.0);
   endtask
 
+  // Queue one block on every lane
+  task automatic queue_raw_block(input logic [129:0] bits, input int offset);
+    for (int l = 0; l < LANE_COUNT; l++) begin
+      raw_blocks[l].push_back('{bits: bits, count: PCIE_BLOCK_BITS, offset: offset});
+    end
+  endtask
+
+  // Wait until every queued block is on the line and has passed block sync
+  task automatic wait_raw_sent();
+    int queued;
+    do begin
+      @(posedge clk_core);
+      queued = 0;
+      for (int l = 0; l < LANE_COUNT; l++) begin
+        queued += raw_blocks[l].size();
+      end
+    end while (queued != 0);
+    #(40.0);
+  endtask
+
+  // PCIe block sync on a scripted line. An EIEOS with one wrong bit must
+  // never take lock, and an exact EIEOS must take it at every bit offset.
+  task automatic run_block_hunt();
+    logic [129:0] eieos;
+    logic [129:0] flawed;
+    logic [31:0]  data;
+    realtime      start;
+    raw_line = 1'b1;
+    for (int l = 0; l < LANE_COUNT; l++) begin
+      skew_bits[l] = 3 * l;
+    end
+    reset_all();
+    start = $realtime;
+    do begin
+      register_read(ADDR_STATUS, data);
+    end while (data[7:4] != 4'h0 && $realtime - start < 1000.0);
+    $display("%0.1f ns: STATUS 0x%08h, rate sides out of reset", $realtime, data);
+    eieos = pcie_line_block(HEADER_ORDERED, eieos_payload());
+
+    // Each parity of the bit offset in turn. Blocks are 130 bits, so eight
+    // blocks in a row start at the eight offsets of one parity.
+    for (int parity = 0; parity < 2; parity++) begin
+
+      // Send flawed EIEOSs back to back, the wrong headers first. A lane that
+      // took lock on one keeps it through the rest, which all sit on its block
+      // boundaries and read as ordered sets.
+      for (int variant = 0; variant < 34; variant++) begin
+        flawed = eieos;
+        if (variant < 2) begin
+          flawed[1:0] = (variant == 0) ? 2'b00 : 2'b11;
+        end else if (variant < 18) begin
+          flawed[2 + 32 * (variant % 4) + (variant - 2)] ^= 1'b1;
+        end else begin
+          flawed[18 + 32 * (variant % 4) + (variant - 18)] ^= 1'b1;
+        end
+        for (int k = 0; k < 8; k++) begin
+          queue_raw_block(flawed, (variant == 0 && k == 0) ? parity : -1);
+        end
+      end
+      wait_raw_sent();
+      register_read(ADDR_BLOCK_LOCK, data);
+      $display("%0.1f ns: BLOCK_LOCK 0x%04h after 272 EIEOSs with one wrong bit at offsets of parity %0d",
+               $realtime, data[15:0], parity);
+      if (data[15:0] != 16'h0000) begin
+        report_error($sformatf("lanes 0x%04h took block lock on an EIEOS with one wrong bit", data[15:0]),
+                     "block sync");
+      end
+
+      // Take lock at each offset of this parity, then drop it with an
+      // invalid sync header
+      for (int offset = parity; offset < 16; offset += 2) begin
+        queue_raw_block(eieos, offset);
+        wait_raw_sent();
+        wait_locked(16'hFFFF, 400.0);
+        $display("%0.1f ns: every lane locked on an EIEOS at bit offset %0d", $realtime, offset);
+        queue_raw_block(pcie_line_block(2'b00, '0), -1);
+        wait_raw_sent();
+        start = $realtime;
+        do begin
+          register_read(ADDR_BLOCK_LOCK, data);
+        end while (data[15:0] != 16'h0000 && $realtime - start < 400.0);
+        if (data[15:0] != 16'h0000) begin
+          report_error($sformatf("lanes 0x%04h kept block lock after an invalid sync header", data[15:0]),
+                       "block sync");
+        end
+      end
+    end
+  endtask
+
   // Run selection, watchdog and verdict
   initial begin
     if ($value$plusargs("seed=%d", seed)) begin
@@ -1631,6 +1732,7 @@ module hankora_pcs_tb;
       "reset_quad": run_reset_quad();
       "reset_sweep": run_reset_sweep();
       "block_lock": run_block_lock();
+      "block_hunt": run_block_hunt();
       default: report_error($sformatf("unknown test %s", test_name));
     endcase
     finish_run();

@@ -287,6 +287,7 @@ module hankora_tb_core_lane #(
       silent = 1'b0;
       rx_delivered[LANE] = 1'b1;
       rx_index[LANE] = entry.index;
+      rx_first_fec_block[LANE] = entry.fec_block;
       count_fec_block(entry, physical);
       return;
     end
@@ -446,6 +447,9 @@ module hankora_tb_core_lane #(
     end
     valid_before = seen_valid;
     if (!seen_valid) begin
+      return;
+    end
+    if (raw_line) begin
       return;
     end
     if (tracing(LANE)) begin

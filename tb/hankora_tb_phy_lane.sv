@@ -148,6 +148,26 @@ module hankora_tb_phy_lane #(
     block_index++;
   endfunction
 
+  int raw_count = 0;
+
+  // Send the next scripted block
+  function automatic void next_raw_block();
+    raw_block_t block;
+    logic [127:0] payload;
+    if (raw_blocks[LANE].size() == 0) begin
+      payload = {mix64(64'(4 * raw_count + LANE)), mix64(64'(4 * raw_count + LANE + 2))};
+      append_bits(pcie_line_block(HEADER_DATA, payload), PCIE_BLOCK_BITS);
+      raw_count++;
+      return;
+    end
+    block = raw_blocks[LANE].pop_front();
+    while (block.offset >= 0 && (line_sent + line_count) % 16 != block.offset) begin
+      append_bits(mix64(64'(4 * raw_count + LANE + 1))[3], 1);
+      raw_count++;
+    end
+    append_bits(block.bits, block.count);
+  endfunction
+
   // Error pattern of an FEC block, chosen by block and lane. Every eighth
   // block stays clean, so a lane sees seven bad blocks in a row at most and
   // keeps FEC block lock. Blocks 2 and 6 of every eight are uncorrectable.
@@ -293,6 +313,8 @@ module hankora_tb_phy_lane #(
     while (line_count < 16) begin
       if (line_kr) begin
         next_fec_block();
+      end else if (raw_line) begin
+        next_raw_block();
       end else begin
         next_pcie_block();
       end

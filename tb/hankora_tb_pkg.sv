@@ -42,6 +42,21 @@ package hankora_tb_pkg;
   int          skp_lengths [LANE_COUNT] = '{default: 16};
   logic        skp_length_rotate = 1'b0;
   int          skew_bits [LANE_COUNT] = '{default: 0};
+
+  // Scripted receive line. While raw_line is set, every PCIe lane sends the
+  // blocks queued for it, and data blocks of random payload when the queue is
+  // empty. A block with an offset of 0 to 15 is preceded by random bits that
+  // start it at that bit of a PHY word. The receive data checks skip the
+  // lanes meanwhile.
+  typedef struct {
+    logic [129:0] bits;
+    int           count;
+    int           offset;
+  } raw_block_t;
+
+  logic        raw_line = 1'b0;
+  raw_block_t  raw_blocks [LANE_COUNT][$];
+
   logic        inject_errors = 1'b0;
   logic [LANE_COUNT-1:0] inject_lanes = '1;
   int          inject_kind = -1;
@@ -115,6 +130,7 @@ package hankora_tb_pkg;
   int          fec_uncorrectable [LANE_COUNT] = '{default: 0};
   int          first_word_worst [LANE_COUNT] = '{default: 0};
   int          rx_index [LANE_COUNT] = '{default: 0};
+  int          rx_first_fec_block [LANE_COUNT] = '{default: -1};
   logic        rx_delivered [LANE_COUNT] = '{default: 1'b0};
   int          rx_full_rate [LANE_COUNT] = '{default: 0};
   int          tx_ready_bursts [LANE_COUNT] = '{default: 0};

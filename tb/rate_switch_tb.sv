@@ -472,7 +472,7 @@ module rate_switch_tb;
     end
   end
 
-  // Scenario helpers
+  // Scenario tasks
   task automatic wait_core(input int cycles);
     repeat (cycles) @(posedge clk_core);
   endtask

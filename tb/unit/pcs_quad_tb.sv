@@ -549,7 +549,7 @@ module pcs_quad_tb;
     rate_edges++;
   end
 
-  // Scenario helpers
+  // Scenario tasks
   task automatic wait_core(input int cycles);
     repeat (cycles) @(posedge clk_core);
   endtask
