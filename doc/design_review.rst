@@ -223,10 +223,10 @@ sign-off by the run below (records in ``runs/``).
      - ``bench-5``
      - ``test=skp`` passes
    * - DR-4
-     - ``checks-2``
+     - ``checks-4``
      - 12 quad and 68 top chains shifted with no wrong bit; in ``shift`` no
-       register is unclocked, but 28 endpoints are unconstrained and hold
-       misses by 110.7 ps on 790 top endpoints (open)
+       register is unclocked and flat hold is met (+4.5 ps at FF), but 5
+       endpoints are unconstrained (open)
    * - DR-6
      - ``bench-5``
      - ``test=skew`` passes
@@ -234,17 +234,17 @@ sign-off by the run below (records in ``runs/``).
      - ``bench-5``
      - ``test=steering`` passes
    * - DR-9
-     - ``top-4``
+     - ``top-4``, ``top-6``
      - the reversal buses route across the band: global routing left
-       3,174 congested cells along the band foot, and detailed routing ended
-       with 0 violations
+       3,174 congested cells along the band foot in ``top-4``, and detailed
+       routing ended with 0 violations in both
    * - DR-10
-     - ``bench-5``, ``so-top-1``
+     - ``bench-5``, ``so-top-2``
      - ``test=registers`` passes; ``s_axi_*`` timing in ``pcie`` and ``kr``
-       in the top's sign-off run
+       in the top's whole sign-off run
    * - DR-11
-     - ``checks-2``
-     - rate clock 272.8 to 296.0 ps from the quad pin with 23.1 ps of skew,
+     - ``checks-4``
+     - rate clock 282.1 to 297.5 ps from the quad pin with 15.2 ps of skew,
        in ``pcie`` and ``kr``
    * - R2-1
      - ``bench-5``
@@ -256,8 +256,8 @@ sign-off by the run below (records in ``runs/``).
      - ``bench-5``
      - ``test=reset_quad`` and ``reset_sweep`` pass
    * - R2-4
-     - ``checks-2``, ``so-top-1``
-     - flat hold at FF met (+9.7 ps in ``pcie`` and ``kr``); the quad pins
+     - ``checks-4``, ``so-top-2``
+     - flat hold at FF met (+9.2 ps in ``pcie`` and ``kr``); the quad pins
        in the top's sign-off timing
    * - R2-5
      - ``bench-5``

@@ -228,6 +228,56 @@ reports it, except in the sign-off runs (``so-*``), which give the sign-off comm
      -
      - coverage 98.96% and 98.52%, mutants 28 of 30 and 20 of 20
 
+   * - ``checks-3``
+     - both
+     - own checks on the layouts of ``top-4``, commit ``f39034d``
+     - flat ``clk_core`` -22.9 (3); ``shift`` hold -97.3 (1,259)
+     -
+     - +6.0 (FF)
+     -
+     -
+     - 368,407 instances; ``clk_core`` skew 481.8
+
+   * - ``so-top-2``
+     - top
+     - whole sign-off, commit ``f39034d``, layout of ``top-4``
+     - setup -8.4 (3); ``shift`` hold -116.1 (49); six checks stopped by a full disk
+     -
+     - -116.1 (``shift``)
+     -
+     - 0 (DRC clean)
+     - IR 2.46%; 516 ports without a buffer; 149 pins over the slew limit
+
+   * - ``top-5``
+     - top
+     - final, strip, SRAM grid, scan clock feed, ``shift`` in the flow
+     - placed +20.8; routed -29.7 (4); ECO rejected
+     - -77.0
+     - -13.2; ``shift`` -41.5
+     -
+     - 0
+     - die 555.6 x 194.4 um
+
+   * - ``top-6``
+     - top
+     - final, commit ``852d88a``
+     - placed +20.8; routed -36.9 (33); final -5.3 (5)
+     - -10.9
+     - +11.2; ``shift`` +5.3
+     -
+     - 0
+     - 524 port buffers in the strip
+
+   * - ``checks-4``
+     - both
+     - own checks on the layouts of ``top-6``
+     - flat ``clk_core`` -20.5 (127), ``pma_pcie`` -21.0 (64); ``shift`` hold met
+     -
+     - +9.2 (FF)
+     -
+     -
+     - 374,009 instances; ``clk_core`` skew 445.8
+
 Run records
 -----------
 
@@ -245,3 +295,7 @@ Run records
    top-4
    so-top-1
    ci-4
+   checks-3
+   so-top-2
+   top-5
+   checks-4

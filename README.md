@@ -9,86 +9,86 @@ SRAM with their FEC decoders, link deskew and descramblers, and an AXI4-Lite
 register block. Each quad switches rate on its own through a glitch-free
 clock switch, and both rates share one layout.
 
-![Top level after routing (run top-4), with the lane logic in columns over the quads and the core buses running back south over each quad on M7](doc/images/hankora_pcs.png)
+![Top level after placement (run top-6): the sixteen SRAMs along the north edge of the band, the lane logic in columns over the quads, and the strip of port buffers under the quads](doc/images/hankora_pcs.png)
 
 **Status: not signed off.** Both levels are synthesized, placed, routed,
 repaired by an ECO stage and written to GDS by the project's own flow. The
 sign-off command has run whole on the quad (`so-quad-2`) and on the top
-(`so-top-1`), and every miss known is listed below and in `signoff/pending`.
-The RTL is frozen (see below).
+(`so-top-2`, on the layout of `top-4`), and every miss known is listed below
+and in `signoff/pending`. The top's flow has changed since `so-top-2`
+(`top-6`, commit `852d88a`), and the sign-off command has not yet run whole
+on that layout. The RTL is frozen (see below).
 
 ## Targets and measured results
 
 Figures are from the runs named (records in `runs/`). `top-4` is the layout
-of commit `97df6b7`, built in a clean checkout with eight threads.
-`so-quad-2` is the whole sign-off of the quad of commit `b129959`, and
-`checks-2` the project's own checks on the layouts of that checkout.
+of commit `97df6b7` and `top-6` that of commit `852d88a`, both built with
+six threads; the quad is the same in both. `so-*` runs are the sign-off
+command's, `checks-*` the project's own checks (`make own-checks`).
 
 | target | specification | measured | run |
 |---|---|---|---|
 | core clock, quad | 740.7 ps (1.35 GHz) | sign-off setup +3.1 ps (SS), hold +7.5 ps (FF) in every mode | `so-quad-2` |
 | core clock, quad layout | 740.7 ps | +5.0 ps final, hold +9.2 ps | `top-4` |
-| core clock, top, placed | 740.7 ps, within 5% (-37 ps) after placement | +12.3 ps after placement | `top-4` |
-| core clock, top, final | 740.7 ps | -50.1 ps routed (16 endpoints), -0.9 ps on one endpoint after the ECO, hold +5.6 ps | `top-4` |
-| PCIe payload | 252.1 Gb/s at line rate (limit 250.0) | 252.1 Gb/s | `so-quad-2`, `bench-5` |
-| KR payload | 160.0 Gb/s at line rate (limit 158.0) | 160.0 Gb/s | `so-quad-2`, `bench-5` |
+| core clock, top, placed | 740.7 ps, within 5% (-37 ps) after placement | +20.8 ps | `top-6` |
+| core clock, top, final | 740.7 ps | -36.9 ps routed (33 endpoints), -5.3 ps on 5 endpoints after the ECO, hold +11.2 ps, `shift` hold +5.3 ps | `top-6` |
+| core clock, top, sign-off | 740.7 ps | setup -8.4 ps on 3 endpoints; `shift` hold -116.1 ps on 49 (layout of `top-4`) | `so-top-2` |
+| flat timing, both levels | every mode at SS and FF | `clk_core` -20.5 ps on 127 endpoints, `pma_pcie` -21.0 ps on 64 at SS; hold met at FF and in `shift` | `checks-4` |
+| PCIe payload | 252.1 Gb/s at line rate (limit 250.0) | 252.1 Gb/s | `so-top-2` |
+| KR payload | 160.0 Gb/s at line rate (limit 158.0) | 160.0 Gb/s | `so-top-2` |
 | first corrected word | 140 core cycles | 137 (136 in the lane, 1 steering stage) | lane unit bench |
 | rate switch | 100 `pma_kr` cycles, no pulse under 500 ps | 11.5 to 12.9 cycles, 500.0 ps | `tb/rate_switch_tb.sv` |
-| rate clock tree, pcie mode | 380 ps insertion, 60 ps skew | 282.3 to 297.5 ps, 15.2 ps | `top-4` |
-| rate clock tree, kr mode | 380 ps insertion, 60 ps skew | 282.1 to 297.4 ps, 15.2 ps | `top-4` |
-| `clk_core` tree | 650 ps insertion, 120 ps skew | 99.9 to 581.7 ps, 481.8 ps (fails; the two divider registers sit at 99.9 ps, the quads' registers at 519.6 to 549.2 ps) | `top-4` |
-| `clk_cfg` tree | 450 ps from the `clk_core` port, 60 ps skew | 382.3 to 383.9 ps, 1.6 ps | `top-4` |
+| rate clock tree, pcie mode | 380 ps insertion, 60 ps skew | 282.3 to 297.5 ps, 15.2 ps | `checks-4` |
+| rate clock tree, kr mode | 380 ps insertion, 60 ps skew | 282.1 to 297.4 ps, 15.2 ps | `checks-4` |
+| `clk_core` tree | 650 ps insertion, 120 ps skew | 101.5 to 547.4 ps, 445.8 ps (fails; the two divider registers sit at 101.5 ps, the quads' registers at 492.3 to 523.4 ps) | `checks-4` |
+| `clk_cfg` tree | 450 ps from the `clk_core` port, 60 ps skew | 381.5 to 384.4 ps, 2.8 ps | `checks-4` |
 | static IR drop, quad | 1.5% of the 3% | 0.31% (1.96 mV) | `so-quad-2` |
-| static IR drop, top | 1.5% of the 3% | 2.46% on VDD, 2.41% on VSS (fails), worst at the SRAM of lane 15; 2.77% summed with the quad | `so-top-1` |
-| core clock, top, sign-off | 740.7 ps | setup -18.7 ps on 3 endpoints; `shift` hold -129.3 ps on 10 | `so-top-1` |
-| DRC, LVS, quad | clean | 0 violations; metal and vias traced to the cell pins | `so-quad-2` |
+| static IR drop, top | 1.5% of the 3% | 2.46% on VDD, 2.42% on VSS on the layout of `top-4` (fails); the grid of `top-6` reads 0.76% and 0.85% in an analysis of our own, not yet in the sign-off command | `so-top-2`, `top-5` |
+| DRC, LVS | clean | quad and top: 0 violations; metal and vias traced to the cell and macro pins | `so-quad-2`, `so-top-2` |
+| power | | 139.2 mW at SS over the workload, 12.16 mW for each quad | `so-top-2`, `so-quad-2` |
 | cells, quad | about 61,000 | 44,911 | `so-quad-2` |
-| cells, top's own | about 36,000 | 95,821 | `ci-3` |
-| instances, whole design | about 280,000 | 326,776 after layout | `checks-1` |
-| quad utilization | 68% | 68.0% at floorplan, 75.6% of the core after layout | `checks-1`, `so-quad-2` |
-| channels | at most 12 um | 9.94 um | `checks-1` |
-| SLVT share | at most 28% | 0.2% of all cells | `checks-1` |
-| scan chains | at most 1,500 registers | 12 quad and 68 top chains, every one shifted in simulation | `checks-2` |
-| RTL coverage | 90% of lines and branches | 98.55% of lines, 97.23% of branches (quad); 98.95% and 98.50% (top) | `so-quad-2`, `cov-1` |
-| mutants | 26 of 30, 14 of 20 control | quad 26 of 30 and 16 of 20; top 28 of 30 and 20 of 20 | `so-quad-2`, `mut-3` |
+| cells, top's own | about 36,000 | 95,908 | `so-top-2` |
+| instances, whole design | about 280,000 | 374,009 after layout | `checks-4` |
+| quad utilization | 68% | 68.1% at floorplan, 75.2% of the core after layout | `checks-4` |
+| channels | at most 12 um | 9.72 to 10.15 um | `checks-4` |
+| SLVT share | at most 28% | 0.1% of all cells | `checks-4` |
+| scan chains | at most 1,500 registers | 12 quad and 68 top chains, every one shifted in simulation | `checks-4` |
+| RTL coverage | 90% of lines and branches | 98.55% of lines, 97.23% of branches (quad); 98.96% and 98.52% (top) | `so-quad-2`, `so-top-2` |
+| mutants | 26 of 30, 14 of 20 control | quad 29 of 30 and 18 of 20; top 28 of 30 and 20 of 20 | `qmut2` (`runs/mut-4.rst`), `so-top-2` |
 
 Open items:
 
 - The `clk_core` skew counts the two `clk_cfg` divider registers, tapped
   where the trunk enters the band as the clock plan asks. The quads' own
-  `clk_core` path puts every quad register at about 520 ps, and a divider
-  within 120 ps of them would put `clk_cfg` well past its 450 ps. Among the
-  registers that exchange data the skew was 79.8 ps in `top-3`. The clock
+  `clk_core` path puts every quad register at about 500 ps, and a divider
+  within 120 ps of them would put `clk_cfg` well past its 450 ps. The clock
   structure has to change for both targets to hold as counted.
-- The top ends one endpoint short of `clk_core` after the ECO (-0.9 ps in
-  `top-4`); the remaining routed misses start at `u_regs.read_address`, at
-  the lane control's comparison of the `CONTROL` fields and at the
-  `core_tx_*` inputs of five lanes.
-- Flat timing across both levels (`checks-2`, on a top without the lane
-  guides) misses `clk_core` setup by 18.3 ps on 5 endpoints at SS, and hold
-  in `shift` by 110.7 ps on 790 endpoints, because the top's flow does not
-  time `shift`. It also finds 96 unconstrained endpoints in the functional
-  modes and 28 in `shift` (unused AXI write bits, `clk_cfg_out` and the
-  `rst_pma_n` synchronizer inputs in `shift`, and scan inputs whose only
-  path `scan_en` holds off).
-- The quad's whole sign-off failed on two crossing entries and on
-  `rst_pma_n` without a port buffer. Both were mended in the flow and the
-  configuration afterwards, but the quad has not run whole again.
-- The top's whole sign-off (`so-top-1`, on the layout of `checks-2`, which
-  has no lane guides) misses setup by 18.7 ps on 3 core transmit inputs and
-  hold in `shift` by 129.3 ps on 10 scan inputs, and finds 516 PHY and clock
-  ports that run straight to a quad pin with no buffer of the top's own.
-  Its static IR drop is 2.46% against the top's share of 1.5%, worst at the
-  SRAM of lane 15 at the east end of the band, so the grid needs more
-  supply points or straps there. Power, gate-level simulation and routing
-  pass; its DRC, mutant and clock checks had not come in when this pass
-  ended (`runs/so-top-1.rst`).
-- The top's flow does not time `shift`, so its hold repair never sees the
-  scan paths.
-- Eight quad mutants and two top mutants survive within the bars. The two
-  top survivors are shown unreachable from the ports in `runs/bench-5.rst`;
-  the eight quad survivors have no better test yet.
-- The top's own logic is 95,821 cells against an estimate of 36,000. No
+- The top ends five endpoints short of `clk_core` after the ECO (-5.3 ps in
+  `top-6`), all from `u_regs.read_address` into `read_snapshot`.
+- Flat timing across both levels (`checks-4`) misses `pma_pcie` setup by
+  21.0 ps on 64 PHY receive words. The buffer that the top now puts under
+  each quad pin (so that every port of the top has one) adds 22 ps to a
+  path that the quad hardened with 1.5 ps to spare, since the quad's own
+  budget counts from its pin. It also misses `clk_core` by 20.5 ps on 127
+  endpoints, mostly `core_tx_*` inputs, 15 ps worse than the flow reports
+  on the same wires, for a reason not yet traced. There are 73
+  unconstrained endpoints in the functional modes (the scan input of the
+  first register of each chain and `clk_cfg_out`) and 5 in `shift`.
+- The top's whole sign-off `so-top-2` (layout of `top-4`) left six checks
+  stopped by a full disk; they ran again alone as `so-top-2b`
+  (SO_TOP_2B). Its `levels` check fails until a run of the quad's own says
+  PASS on the same GDS.
+- The quad's whole sign-off with `--record` (`so-quad-4`) was stopped
+  after 19 minutes, when the machine ran out of memory, so
+  `runs/signoff.csv` still holds no row for the quad and no run of the
+  quad has judged the GDS of the current quad whole.
+- Three quad mutants and two top mutants survive within the bars. One
+  quad survivor is proved to change no port outside scan mode, and the two
+  quad clock gate enables (97, 109) rest on written arguments only
+  (`runs/mut-4.rst`); the two top survivors are shown unreachable from the
+  ports in `runs/bench-5.rst`.
+- The instance count is 34% over the specification's estimate, because
+  the top's own logic is 95,908 cells against an estimate of 36,000. No
   function was cut to reach a size.
 
 ## Using the repository
