@@ -278,6 +278,26 @@ reports it, except in the sign-off runs (``so-*``), which give the sign-off comm
      -
      - 374,009 instances; ``clk_core`` skew 445.8
 
+   * - ``ci-5``
+     - both
+     - CI dry run of ``852d88a``
+     - 17 steps pass, ``check-route-top`` listed; routed top as ``top-6``
+     -
+     -
+     -
+     - 0
+     - 128.6 min on a loaded machine
+
+   * - ``qmut2``
+     - quad
+     - bench and mutants, bench of ``aa2aaf8``
+     - 13 of 13 bench items
+     -
+     -
+     -
+     -
+     - mutants 29 of 30 and 18 of 20 (26 and 16 in ``qmut1``)
+
 Run records
 -----------
 
@@ -299,3 +319,5 @@ Run records
    so-top-2
    top-5
    checks-4
+   mut-4
+   ci-5

@@ -75,9 +75,10 @@ Open items:
   unconstrained endpoints in the functional modes (the scan input of the
   first register of each chain and `clk_cfg_out`) and 5 in `shift`.
 - The top's whole sign-off `so-top-2` (layout of `top-4`) left six checks
-  stopped by a full disk; they ran again alone as `so-top-2b`
-  (SO_TOP_2B). Its `levels` check fails until a run of the quad's own says
-  PASS on the same GDS.
+  (`sdc`, `exceptions`, `clocks`, `constrained`, `routing`, `gatesim`)
+  stopped by a full disk, and they are running again alone as `so-top-2b`,
+  which had not finished when this was written. Its `levels` check fails
+  until a run of the quad's own says PASS on the same GDS.
 - The quad's whole sign-off with `--record` (`so-quad-4`) was stopped
   after 19 minutes, when the machine ran out of memory, so
   `runs/signoff.csv` still holds no row for the quad and no run of the
