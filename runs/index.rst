@@ -298,6 +298,16 @@ reports it, except in the sign-off runs (``so-*``), which give the sign-off comm
      -
      - mutants 29 of 30 and 18 of 20 (26 and 16 in ``qmut1``)
 
+   * - ``so-top-3t``, ``so-top-3p``
+     - top
+     - sign-off electrical, slack, power and IR on ``top-6``
+     - setup -13.9 (51); hold met in every mode
+     -
+     - +10.8 (FF)
+     -
+     -
+     - IR 1.24%; electrical pass; 140.4 mW
+
 Run records
 -----------
 
@@ -321,3 +331,4 @@ Run records
    checks-4
    mut-4
    ci-5
+   so-top-3

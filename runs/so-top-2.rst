@@ -11,7 +11,10 @@ The machine's disk filled for a few minutes during the run, with layout
 snapshots of other runs, and six checks stopped with "No space left on
 device": ``sdc``, ``exceptions``, ``clocks``, ``constrained``, ``routing``
 and ``gatesim``. They are errors of the run, not findings on the design,
-and ran again alone on the same layout as ``so-top-2b``. ``levels`` fails
+and ran again alone on the same layout as ``so-top-2b``: ``routing`` (5
+of 5) and ``gatesim`` (22 of 22) pass there, while its timing audits for
+``sdc``, ``exceptions``, ``clocks`` and ``constrained`` had not finished when
+this record was written. ``levels`` fails
 because no run of the quad's own had judged this quad's GDS yet
 (``so-quad-4`` followed).
 

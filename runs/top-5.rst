@@ -99,9 +99,6 @@ The five endpoints that ``top-6`` leaves are in the register block
 shows 47 ps less ``pma_pcie`` slack, which also counts the buffers on the
 PHY clocks.
 
-Not run on this layout: the sign-off command whole. A run of its
-electrical, slack, power and IR checks on ``top-6`` (``so-top-3``) lost the
-power check, and with it IR, when the machine ran out of memory (the
-activity build was killed), and was stopped before its timing checks ended,
-so the new grid and the port buffers have no figure of the sign-off
-command yet.
+Not run on this layout: the sign-off command whole. Its electrical, slack,
+power and IR checks ran on ``top-6`` as ``so-top-3t`` and ``so-top-3p``
+(electrical pass, IR 1.24%, setup -13.9 ps on 51 ``core_tx`` inputs).

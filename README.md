@@ -16,8 +16,9 @@ repaired by an ECO stage and written to GDS by the project's own flow. The
 sign-off command has run whole on the quad (`so-quad-2`) and on the top
 (`so-top-2`, on the layout of `top-4`), and every miss known is listed below
 and in `signoff/pending`. The top's flow has changed since `so-top-2`
-(`top-6`, commit `852d88a`), and the sign-off command has not yet run whole
-on that layout. The RTL is frozen (see below).
+(`top-6`, commit `852d88a`). On that layout the sign-off command has run
+its electrical, slack, power and IR checks (`so-top-3t`, `so-top-3p`), but
+not yet whole. The RTL is frozen (see below).
 
 ## Targets and measured results
 
@@ -32,7 +33,7 @@ command's, `checks-*` the project's own checks (`make own-checks`).
 | core clock, quad layout | 740.7 ps | +5.0 ps final, hold +9.2 ps | `top-4` |
 | core clock, top, placed | 740.7 ps, within 5% (-37 ps) after placement | +20.8 ps | `top-6` |
 | core clock, top, final | 740.7 ps | -36.9 ps routed (33 endpoints), -5.3 ps on 5 endpoints after the ECO, hold +11.2 ps, `shift` hold +5.3 ps | `top-6` |
-| core clock, top, sign-off | 740.7 ps | setup -8.4 ps on 3 endpoints; `shift` hold -116.1 ps on 49 (layout of `top-4`) | `so-top-2` |
+| core clock, top, sign-off | 740.7 ps | setup -13.9 ps on 51 `core_tx` input endpoints, hold met in every mode (+10.8 ps at FF) on `top-6`; setup -8.4 ps on 3 and `shift` hold -116.1 ps on 49 on `top-4` | `so-top-3t`, `so-top-2` |
 | flat timing, both levels | every mode at SS and FF | `clk_core` -20.5 ps on 127 endpoints, `pma_pcie` -21.0 ps on 64 at SS; hold met at FF and in `shift` | `checks-4` |
 | PCIe payload | 252.1 Gb/s at line rate (limit 250.0) | 252.1 Gb/s | `so-top-2` |
 | KR payload | 160.0 Gb/s at line rate (limit 158.0) | 160.0 Gb/s | `so-top-2` |
@@ -43,9 +44,10 @@ command's, `checks-*` the project's own checks (`make own-checks`).
 | `clk_core` tree | 650 ps insertion, 120 ps skew | 101.5 to 547.4 ps, 445.8 ps (fails; the two divider registers sit at 101.5 ps, the quads' registers at 492.3 to 523.4 ps) | `checks-4` |
 | `clk_cfg` tree | 450 ps from the `clk_core` port, 60 ps skew | 381.5 to 384.4 ps, 2.8 ps | `checks-4` |
 | static IR drop, quad | 1.5% of the 3% | 0.31% (1.96 mV) | `so-quad-2` |
-| static IR drop, top | 1.5% of the 3% | 2.46% on VDD, 2.42% on VSS on the layout of `top-4` (fails); the grid of `top-6` reads 0.76% and 0.85% in an analysis of our own, not yet in the sign-off command | `so-top-2`, `top-5` |
+| static IR drop, top | 1.5% of the 3% | 1.24% on VDD, 1.14% on VSS on `top-6` (1.55% summed with the quad); 2.46% and 2.42% on `top-4` before the SRAM grid | `so-top-3p`, `so-top-2` |
 | DRC, LVS | clean | quad and top: 0 violations; metal and vias traced to the cell and macro pins | `so-quad-2`, `so-top-2` |
-| power | | 139.2 mW at SS over the workload, 12.16 mW for each quad | `so-top-2`, `so-quad-2` |
+| electrical | slew, load, fanout, a buffer at each port | pass on `top-6`; on `top-4` 516 ports without a buffer and 149 pins over the slew limit | `so-top-3t`, `so-top-2` |
+| power | | 140.4 mW at SS over the workload (`top-6`), 12.16 mW for each quad | `so-top-3p`, `so-quad-2` |
 | cells, quad | about 61,000 | 44,911 | `so-quad-2` |
 | cells, top's own | about 36,000 | 95,908 | `so-top-2` |
 | instances, whole design | about 280,000 | 374,009 after layout | `checks-4` |
@@ -74,11 +76,15 @@ Open items:
   on the same wires, for a reason not yet traced. There are 73
   unconstrained endpoints in the functional modes (the scan input of the
   first register of each chain and `clk_cfg_out`) and 5 in `shift`.
+- The top's sign-off on `top-6` misses setup by 13.9 ps on 51 `core_tx`
+  input endpoints at SS (`so-top-3t`), where the port wires grew by the
+  strip's height.
 - The top's whole sign-off `so-top-2` (layout of `top-4`) left six checks
   (`sdc`, `exceptions`, `clocks`, `constrained`, `routing`, `gatesim`)
-  stopped by a full disk, and they are running again alone as `so-top-2b`,
-  which had not finished when this was written. Its `levels` check fails
-  until a run of the quad's own says PASS on the same GDS.
+  stopped by a full disk. Run again alone as `so-top-2b`, `routing` (5 of
+  5) and `gatesim` (22 of 22) passed; its four timing audits had not
+  finished when this was written. Its `levels` check fails until a run of
+  the quad's own says PASS on the same GDS.
 - The quad's whole sign-off with `--record` (`so-quad-4`) was stopped
   after 19 minutes, when the machine ran out of memory, so
   `runs/signoff.csv` still holds no row for the quad and no run of the
