@@ -33,6 +33,96 @@ proc timing_misses {} {
 set misses_before [timing_misses]
 lassign $misses_before setup_worst setup_total setup_count
 
+# Take delay cells back off the paths that miss setup or come near it,
+# where every mode leaves hold room at that end. Hold repair at global
+# route estimates the wires and padded the top's core_tx inputs with up to
+# 176 ps of delay cells, which the extracted wires show as not needed
+# (so-top-3t: setup -13.9 ps, hold +60.8 ps at FF).
+set scene_names [lmap scene [sta::scenes] {$scene name}]
+set trimmed {}
+set late_paths {}
+if {[info exists eco_trim_setup_margin]} {
+    set late_paths [find_timing_paths -path_delay max -slack_max $eco_trim_setup_margin \
+        -group_path_count 1000 -endpoint_path_count 1]
+}
+foreach path $late_paths {
+    set pin [get_property $path endpoint]
+
+    # Find the hold room over every mode and corner
+    set room ""
+    foreach mode [concat $sdc_mode $sdc_extra_modes] {
+        set_mode $mode
+        foreach early [find_timing_paths -path_delay min -to $pin -scenes $scene_names] {
+            set slack [get_property $early slack]
+            if {$room eq "" || $slack < $room} {
+                set room $slack
+                set early_path $early
+            }
+        }
+    }
+    set_mode $sdc_mode
+    if {$room eq ""} {
+        continue
+    }
+    set room [expr {$room - $hold_margin - $eco_trim_hold_margin}]
+
+    # Note the delay of each cell on the early path
+    set early_delay {}
+    set previous ""
+    foreach point [get_property $early_path points] {
+        set name [get_full_name [get_property $point pin]]
+        set arrival [get_property $point arrival]
+        if {$previous ne ""} {
+            lassign $previous previous_name previous_arrival
+            set instance [lindex [split $name /] 0]
+            if {[lindex [split $previous_name /] 0] eq $instance} {
+                dict set early_delay $instance [expr {$arrival - $previous_arrival}]
+            }
+        }
+        set previous [list $name $arrival]
+    }
+
+    # Take the delay cells of the late path, the slowest first, while the
+    # room lasts
+    set candidates {}
+    foreach point [get_property $path points] {
+        set name [get_full_name [get_property $point pin]]
+        set instance [lindex [split $name /] 0]
+        if {![dict exists $early_delay $instance] || ![string match hold* $instance]
+                || [dict exists $trimmed $instance] || [lsearch -exact -index 0 $candidates $instance] >= 0} {
+            continue
+        }
+        set cell [$block findInst $instance]
+        set master [[$cell getMaster] getName]
+        if {![regexp $hold_cell_pattern $master] && $master ne $hold_mend_cell} {
+            continue
+        }
+
+        # Keep a cell that drives more than this end
+        set output NULL
+        foreach iterm [$cell getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set output [$iterm getNet]
+            }
+        }
+        if {$output eq "NULL" || [llength [$output getITerms]] != 2} {
+            continue
+        }
+        lappend candidates [list $instance [dict get $early_delay $instance]]
+    }
+    foreach candidate [lsort -real -decreasing -index 1 $candidates] {
+        lassign $candidate instance delay
+        if {$delay < $room} {
+            dict set trimmed $instance $delay
+            set room [expr {$room - $delay}]
+        }
+    }
+}
+if {[dict size $trimmed]} {
+    remove_buffers {*}[dict keys $trimmed]
+}
+puts "eco: [dict size $trimmed] delay cells chosen to come off paths near a setup miss"
+
 # Note each cell's place, size and nets, to find what the repairs touch
 set cells_before {}
 foreach inst [$block getInsts] {

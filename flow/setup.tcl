@@ -217,6 +217,8 @@ proc save_stage {stage} {
 # Extract the routed wires and time them through SPEF, as sign-off does,
 # since the extractor's own hand-over to the timer read hold up to 30 ps
 # better. The kit has one set of rules, so every corner gets the same file.
+# A read for the flow's corners leaves the scenes of the other modes
+# without wires, so read it into every scene where the settings ask.
 proc extract_routed {{spef ""}} {
     if {$spef eq ""} {
         set spef $::build_dir/$::level/$::stage/$::level.spef
@@ -224,12 +226,16 @@ proc extract_routed {{spef ""}} {
     define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file $::rcx_rules
     write_spef $spef
-    foreach corner $::loaded_corners {
-        if {[llength $::loaded_corners] > 1} {
-            read_spef -corner $corner $spef
-        } else {
-            read_spef $spef
+    set scenes $::loaded_corners
+    if {$::spef_every_scene} {
+        set scenes [lmap scene [sta::scenes] {$scene name}]
+    }
+    if {[llength $scenes] > 1} {
+        foreach scene $scenes {
+            read_spef -corner $scene $spef
         }
+    } else {
+        read_spef $spef
     }
 }
 

@@ -94,7 +94,18 @@ set hold_margin 5
 
 # Routing
 set route_adjustment 0.25
-set eco_setup_margin 0
+
+# Time the routed wires in the scenes of shift as well as in pcie
+set spef_every_scene 1
+
+# The ECO repairs setup to a margin, and takes delay cells off paths within
+# a wider one, because sign-off reads the core_tx inputs up to 15 ps later
+# than the flow. With both corners loaded the port budget counts from a
+# register that the slow corner reaches 10 ps earlier, and sign-off's
+# extraction gives the port wires about 5 ps more.
+set eco_setup_margin 15
+set eco_trim_setup_margin 20.0
+set eco_trim_hold_margin 5.0
 
 # Views
 set view_mode pcie

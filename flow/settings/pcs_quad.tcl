@@ -67,5 +67,10 @@ set hold_cell_pattern {^$}
 set route_adjustment 0.25
 set eco_setup_margin 5
 
+# Time the routed wires in the scenes of shift as well as in pcie. The
+# quad's current layout was built without, and reading them in changes its
+# hold repair, so the quad takes them at its next layout.
+set spef_every_scene 0
+
 # Views
 set view_mode abstract
