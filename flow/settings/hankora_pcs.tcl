@@ -99,12 +99,12 @@ set route_adjustment 0.25
 set spef_every_scene 1
 
 # The ECO repairs setup to a margin, and takes delay cells off paths within
-# a wider one, because sign-off reads the core_tx inputs up to 15 ps later
+# a wider one, because sign-off reads the core_tx inputs up to 20 ps later
 # than the flow. With both corners loaded the port budget counts from a
 # register that the slow corner reaches 10 ps earlier, and sign-off's
 # extraction gives the port wires about 5 ps more.
 set eco_setup_margin 15
-set eco_trim_setup_margin 20.0
+set eco_trim_setup_margin 35.0
 set eco_trim_hold_margin 5.0
 
 # Views
