@@ -10,3 +10,18 @@ hankora_pcs,power_mw,139.167
 hankora_pcs,setup_slack_ns,-0.008405
 hankora_pcs,synth_cells,95908
 hankora_pcs,wire_length_um,1.85286e+06
+pcs_quad,bench_kr_payload_gbps,160
+pcs_quad,bench_payload_gbps,252.1
+pcs_quad,cell_area_um2,9838.35
+pcs_quad,core_area_um2,13141.8
+pcs_quad,die_area_um2,13644.8
+pcs_quad,excepted_endpoints,4974
+pcs_quad,exceptions,27
+pcs_quad,hold_slack_ns,0.00768
+pcs_quad,max_delays_ns,0.7407
+pcs_quad,period_ns,0.7407
+pcs_quad,power_mw,12.3617
+pcs_quad,setup_slack_ns,0.001894
+pcs_quad,synth_cells,44911
+pcs_quad,timed_endpoints,97185
+pcs_quad,wire_length_um,259564
