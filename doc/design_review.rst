@@ -239,11 +239,11 @@ sign-off by the run below (records in ``runs/``).
        3,174 congested cells along the band foot in ``top-4``, and detailed
        routing ended with 0 violations in both
    * - DR-10
-     - ``bench-5``, ``so-top-2``
+     - ``bench-5``, ``so-top-4``
      - ``test=registers`` passes; ``s_axi_*`` timing in ``pcie`` and ``kr``
        in the top's whole sign-off run
    * - DR-11
-     - ``checks-4``
+     - ``checks-5``
      - rate clock 282.1 to 297.5 ps from the quad pin with 15.2 ps of skew,
        in ``pcie`` and ``kr``
    * - R2-1
@@ -256,9 +256,9 @@ sign-off by the run below (records in ``runs/``).
      - ``bench-5``
      - ``test=reset_quad`` and ``reset_sweep`` pass
    * - R2-4
-     - ``checks-4``, ``so-top-2``
+     - ``checks-5``, ``so-top-4``
      - flat hold at FF met (+9.2 ps in ``pcie`` and ``kr``); the quad pins
-       in the top's sign-off timing
+       in the top's sign-off timing, hold met in every mode
    * - R2-5
      - ``bench-5``
      - no word taken at a port while its quad is in reset

@@ -308,6 +308,76 @@ reports it, except in the sign-off runs (``so-*``), which give the sign-off comm
      -
      - IR 1.24%; electrical pass; 140.4 mW
 
+   * - ``so-quad-5``
+     - quad
+     - whole sign-off with the record, layout of ``top-4`` to ``top-8``
+     - setup +1.9, every check passes
+     -
+     - +7.7
+     -
+     - 0 (DRC clean)
+     - FAIL on the record check alone (stale pending row); IR 0.29%
+
+   * - ``top-7``
+     - top
+     - final, commit ``aa62287``
+     - routed -36.9 (33); final +8.0
+     - 0
+     - +11.4; ``shift`` +10.7
+     -
+     - 0
+     - 144 delay cells taken off; ``shift`` timed on routed wires
+
+   * - ``so-top-4t``
+     - top
+     - sign-off electrical and slack on ``top-7``
+     - setup -6.0 (3)
+     -
+     - +10.6
+     -
+     -
+     - electrical pass
+
+   * - ``top-8``
+     - top
+     - ECO and final again, commit ``d9bea53``
+     - final +10.0
+     - 0
+     - +11.4; ``shift`` +10.7
+     -
+     - 0
+     - 446 delay cells taken off
+
+   * - ``ci-6``
+     - both
+     - CI dry run of ``aa62287``
+     - 17 steps pass, ``check-route-top`` listed; routed top as ``top-7``
+     -
+     -
+     -
+     - 0
+     - 105.4 min on a loaded machine
+
+   * - ``so-top-4``
+     - top
+     - whole sign-off with the record, layout of ``top-8``
+     - setup -5.5 (2)
+     -
+     - +10.5 (FF)
+     -
+     - 0 (DRC clean)
+     - 25 checks pass; placement (range error), clocks (slew at TT), levels open; IR 1.24%; 140.3 mW
+
+   * - ``checks-5``
+     - both
+     - own checks on the layouts of ``top-8``
+     - flat ``clk_core`` -4.8 (29), ``pma_pcie`` -21.0 (64 a quad)
+     -
+     - +9.2 (FF)
+     -
+     -
+     - 371,984 instances; every chain shifts; reset pass
+
 Run records
 -----------
 
@@ -332,3 +402,7 @@ Run records
    mut-4
    ci-5
    so-top-3
+   so-quad-5
+   top-7
+   so-top-4
+   checks-5

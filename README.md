@@ -9,93 +9,103 @@ SRAM with their FEC decoders, link deskew and descramblers, and an AXI4-Lite
 register block. Each quad switches rate on its own through a glitch-free
 clock switch, and both rates share one layout.
 
-![Top level after placement (run top-6): the sixteen SRAMs along the north edge of the band, the lane logic in columns over the quads, and the strip of port buffers under the quads](doc/images/hankora_pcs.png)
+![Top level after placement (runs top-6 to top-8, which place alike): the sixteen SRAMs along the north edge of the band, the lane logic in columns over the quads, and the strip of port buffers under the quads](doc/images/hankora_pcs.png)
 
 **Status: not signed off.** Both levels are synthesized, placed, routed,
-repaired by an ECO stage and written to GDS by the project's own flow. The
-sign-off command has run whole on the quad (`so-quad-2`) and on the top
-(`so-top-2`, on the layout of `top-4`), and every miss known is listed below
-and in `signoff/pending`. The top's flow has changed since `so-top-2`
-(`top-6`, commit `852d88a`). On that layout the sign-off command has run
-its electrical, slack, power and IR checks (`so-top-3t`, `so-top-3p`), but
-not yet whole. The RTL is frozen (see below).
+repaired by an ECO stage and written to GDS by the project's own flow, and
+the sign-off command has run whole on both levels of the current layout
+(commit `d9bea53`). Every check of the quad passes (`so-quad-5`), but that
+run ends in FAIL on its record check alone, because `signoff/pending` still
+listed the quad's missing record, which the run itself wrote. The row is
+gone now, and the quad's run has to be repeated to say PASS. The top's run
+(`so-top-4`) leaves the misses listed below and in `signoff/pending`. The
+RTL is frozen (see below).
 
 ## Targets and measured results
 
-Figures are from the runs named (records in `runs/`). `top-4` is the layout
-of commit `97df6b7` and `top-6` that of commit `852d88a`, both built with
-six threads; the quad is the same in both. `so-*` runs are the sign-off
-command's, `checks-*` the project's own checks (`make own-checks`).
+Figures are from the runs named (records in `runs/`). `top-8` is the
+layout of commit `d9bea53`, built with six threads; its quad is the one of
+`top-4` to `top-7`, whose DEF the current flow reproduces exactly. `so-*`
+runs are the sign-off command's, `checks-*` the project's own checks
+(`make own-checks`).
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, quad | 740.7 ps (1.35 GHz) | sign-off setup +3.1 ps (SS), hold +7.5 ps (FF) in every mode | `so-quad-2` |
-| core clock, quad layout | 740.7 ps | +5.0 ps final, hold +9.2 ps | `top-4` |
-| core clock, top, placed | 740.7 ps, within 5% (-37 ps) after placement | +20.8 ps | `top-6` |
-| core clock, top, final | 740.7 ps | -36.9 ps routed (33 endpoints), -5.3 ps on 5 endpoints after the ECO, hold +11.2 ps, `shift` hold +5.3 ps | `top-6` |
-| core clock, top, sign-off | 740.7 ps | setup -13.9 ps on 51 `core_tx` input endpoints, hold met in every mode (+10.8 ps at FF) on `top-6`; setup -8.4 ps on 3 and `shift` hold -116.1 ps on 49 on `top-4` | `so-top-3t`, `so-top-2` |
-| flat timing, both levels | every mode at SS and FF | `clk_core` -20.5 ps on 127 endpoints, `pma_pcie` -21.0 ps on 64 at SS; hold met at FF and in `shift` | `checks-4` |
-| PCIe payload | 252.1 Gb/s at line rate (limit 250.0) | 252.1 Gb/s | `so-top-2` |
-| KR payload | 160.0 Gb/s at line rate (limit 158.0) | 160.0 Gb/s | `so-top-2` |
+| core clock, quad | 740.7 ps (1.35 GHz) | sign-off setup +1.9 ps (SS), hold +7.7 ps (FF) in every mode | `so-quad-5` |
+| core clock, top, placed | 740.7 ps, within 5% (-37 ps) after placement | +20.8 ps | `top-7` |
+| core clock, top, final | 740.7 ps | -36.9 ps routed (33 endpoints), +10.0 ps after the ECO, hold +11.4 ps, `shift` hold +10.7 ps | `top-8` |
+| core clock, top, sign-off | 740.7 ps | setup -5.5 ps on 2 `core_tx` input endpoints (SS), hold +10.5 ps (FF), met in every mode | `so-top-4` |
+| flat timing, both levels | every mode at SS and FF | `clk_core` -4.8 ps on 29 `core_tx` inputs, `pma_pcie` -21.0 ps on 64 PHY words of each quad at SS; hold +9.2 ps at FF, `shift` hold +4.5 ps | `checks-5` |
+| PCIe payload | 252.1 Gb/s at line rate (limit 250.0) | 252.1 Gb/s | `so-top-4` |
+| KR payload | 160.0 Gb/s at line rate (limit 158.0) | 160.0 Gb/s | `so-top-4` |
 | first corrected word | 140 core cycles | 137 (136 in the lane, 1 steering stage) | lane unit bench |
 | rate switch | 100 `pma_kr` cycles, no pulse under 500 ps | 11.5 to 12.9 cycles, 500.0 ps | `tb/rate_switch_tb.sv` |
-| rate clock tree, pcie mode | 380 ps insertion, 60 ps skew | 282.3 to 297.5 ps, 15.2 ps | `checks-4` |
-| rate clock tree, kr mode | 380 ps insertion, 60 ps skew | 282.1 to 297.4 ps, 15.2 ps | `checks-4` |
-| `clk_core` tree | 650 ps insertion, 120 ps skew | 101.5 to 547.4 ps, 445.8 ps (fails; the two divider registers sit at 101.5 ps, the quads' registers at 492.3 to 523.4 ps) | `checks-4` |
-| `clk_cfg` tree | 450 ps from the `clk_core` port, 60 ps skew | 381.5 to 384.4 ps, 2.8 ps | `checks-4` |
-| static IR drop, quad | 1.5% of the 3% | 0.31% (1.96 mV) | `so-quad-2` |
-| static IR drop, top | 1.5% of the 3% | 1.24% on VDD, 1.14% on VSS on `top-6` (1.55% summed with the quad); 2.46% and 2.42% on `top-4` before the SRAM grid | `so-top-3p`, `so-top-2` |
-| DRC, LVS | clean | quad and top: 0 violations; metal and vias traced to the cell and macro pins | `so-quad-2`, `so-top-2` |
-| electrical | slew, load, fanout, a buffer at each port | pass on `top-6`; on `top-4` 516 ports without a buffer and 149 pins over the slew limit | `so-top-3t`, `so-top-2` |
-| power | | 140.4 mW at SS over the workload (`top-6`), 12.16 mW for each quad | `so-top-3p`, `so-quad-2` |
-| cells, quad | about 61,000 | 44,911 | `so-quad-2` |
-| cells, top's own | about 36,000 | 95,908 | `so-top-2` |
-| instances, whole design | about 280,000 | 374,009 after layout | `checks-4` |
+| rate clock tree, pcie mode | 380 ps insertion, 60 ps skew | 282.3 to 297.5 ps, 15.2 ps | `checks-5` |
+| rate clock tree, kr mode | 380 ps insertion, 60 ps skew | 282.1 to 297.4 ps, 15.2 ps | `checks-5` |
+| `clk_core` tree | 650 ps insertion, 120 ps skew | 101.5 to 547.3 ps, 445.7 ps (fails; the two divider registers sit at 101.5 ps, the quads' registers at 492.1 to 523.3 ps) | `checks-5` |
+| `clk_cfg` tree | 450 ps from the `clk_core` port, 60 ps skew | 381.5 to 384.3 ps, 2.8 ps | `checks-5` |
+| static IR drop, quad | 1.5% of the 3% | 0.27% on VDD, 0.29% on VSS | `so-quad-5` |
+| static IR drop, top | 1.5% of the 3% | 1.24% on VDD, 1.14% on VSS (1.54% summed with the quad) | `so-top-4` |
+| DRC, LVS | clean | quad and top: 0 violations, LVS pass (metal and vias traced to the cell and macro pins) | `so-quad-5`, `so-top-4` |
+| placement legality | legal | quad: pass; top: the sign-off command's legality check stops with an internal range error, and the flow's own check passes on the same layout | `so-quad-5`, `so-top-4`, `top-8` |
+| electrical | slew, load, fanout, a buffer at each port | pass at both levels | `so-quad-5`, `so-top-4` |
+| power | | 140.3 mW at SS over the workload (top), 12.36 mW for each quad | `so-top-4`, `so-quad-5` |
+| cells, quad | about 61,000 | 44,911 | `so-quad-5` |
+| cells, top's own | about 36,000 | 95,908 | `so-top-4` |
+| instances, whole design | about 280,000 | 371,984 after layout (fails the check's 210,000 to 350,000) | `checks-5` |
 | quad utilization | 68% | 68.1% at floorplan, 75.2% of the core after layout | `checks-4` |
 | channels | at most 12 um | 9.72 to 10.15 um | `checks-4` |
-| SLVT share | at most 28% | 0.1% of all cells | `checks-4` |
-| scan chains | at most 1,500 registers | 12 quad and 68 top chains, every one shifted in simulation | `checks-4` |
-| RTL coverage | 90% of lines and branches | 98.55% of lines, 97.23% of branches (quad); 98.96% and 98.52% (top) | `so-quad-2`, `so-top-2` |
-| mutants | 26 of 30, 14 of 20 control | quad 29 of 30 and 18 of 20; top 28 of 30 and 20 of 20 | `qmut2` (`runs/mut-4.rst`), `so-top-2` |
+| SLVT share | at most 28% | 0.1% of the quad's cells, 0.2% of the top's | `ci-6` |
+| scan chains | at most 1,500 registers | 12 quad and 68 top chains, every one shifted in simulation | `checks-5` |
+| RTL coverage | 90% of lines and branches | 98.91% of lines, 98.02% of branches (quad); 98.96% and 98.52% (top) | `so-quad-5`, `so-top-4` |
+| mutants | 26 of 30, 14 of 20 control | quad 29 of 30 and 18 of 20; top 28 of 30 and 20 of 20 | `so-quad-5`, `so-top-4` |
 
 Open items:
 
+- The quad's whole run says FAIL on its record check alone (see above),
+  and the top's `levels` check finds no run of the quad that judged the
+  GDS it holds. The quad's run read the same GDS bytes from another build
+  folder. The next run of the quad, from the top's build folder, should
+  say PASS and give `levels` the run it needs.
+- The sign-off command holds register clock pins to 60 ps of slew at the
+  typical corner on ASAP7. The top's trees are not built to that limit,
+  and 122 of 28,434 pins exceed it, up to 83.6 ps (`so-top-4`).
+- The top misses setup by 5.5 ps at two `core_tx` inputs in the sign-off
+  timing. Their delay cells sit next to kept port buffers, which the
+  resizer will not touch, so the ECO could not take them off. The flow
+  reads these inputs up to 20 ps more optimistically than sign-off,
+  because with both corners loaded the port budget counts from a register
+  that the slow corner reaches 10 ps earlier.
+- The sign-off command's placement legality check stops with an internal
+  range error on the top's layout since the port buffer strip (`top-6`),
+  where it passed on `top-4`. The flow's own legality check passes on the
+  same layout and stands in; the item is listed as a fault of the command.
 - The `clk_core` skew counts the two `clk_cfg` divider registers, tapped
   where the trunk enters the band as the clock plan asks. The quads' own
   `clk_core` path puts every quad register at about 500 ps, and a divider
   within 120 ps of them would put `clk_cfg` well past its 450 ps. The clock
   structure has to change for both targets to hold as counted.
-- The top ends five endpoints short of `clk_core` after the ECO (-5.3 ps in
-  `top-6`), all from `u_regs.read_address` into `read_snapshot`.
-- Flat timing across both levels (`checks-4`) misses `pma_pcie` setup by
-  21.0 ps on 64 PHY receive words. The buffer that the top now puts under
-  each quad pin (so that every port of the top has one) adds 22 ps to a
-  path that the quad hardened with 1.5 ps to spare, since the quad's own
-  budget counts from its pin. It also misses `clk_core` by 20.5 ps on 127
-  endpoints, mostly `core_tx_*` inputs, 15 ps worse than the flow reports
-  on the same wires, for a reason not yet traced. There are 73
-  unconstrained endpoints in the functional modes (the scan input of the
-  first register of each chain and `clk_cfg_out`) and 5 in `shift`.
-- The top's sign-off on `top-6` misses setup by 13.9 ps on 51 `core_tx`
-  input endpoints at SS (`so-top-3t`), where the port wires grew by the
-  strip's height.
-- The top's whole sign-off `so-top-2` (layout of `top-4`) left six checks
-  (`sdc`, `exceptions`, `clocks`, `constrained`, `routing`, `gatesim`)
-  stopped by a full disk. Run again alone as `so-top-2b`, `routing` (5 of
-  5) and `gatesim` (22 of 22) passed; its four timing audits had not
-  finished when this was written. Its `levels` check fails until a run of
-  the quad's own says PASS on the same GDS.
-- The quad's whole sign-off with `--record` (`so-quad-4`) was stopped
-  after 19 minutes, when the machine ran out of memory, so
-  `runs/signoff.csv` still holds no row for the quad and no run of the
-  quad has judged the GDS of the current quad whole.
+- Flat timing across both levels (`checks-5`) misses `pma_pcie` setup by
+  21.0 ps on 64 PHY receive words of each quad. The buffer that the top
+  puts under each quad pin (so that every port of the top has one) adds
+  22 ps to a path that the quad hardened with 1.5 ps to spare, since the
+  quad's own budget counts from its pin. It also misses `clk_core` by
+  4.8 ps on 29 `core_tx` inputs, because with the quads' registers linked
+  in, the mean clock arrival that the port budget counts from moves 6 ps
+  later. There are 73 unconstrained endpoints in the functional modes (the
+  scan input of the first register of each chain and `clk_cfg_out`) and 5
+  in `shift`.
+- The quad's flow still times `shift` without the routed wires from
+  routing on (the top's now reads them into every mode). Its sign-off
+  timing, which reads them, meets hold in every mode; the quad takes the
+  change at its next layout.
 - Three quad mutants and two top mutants survive within the bars. One
   quad survivor is proved to change no port outside scan mode, and the two
   quad clock gate enables (97, 109) rest on written arguments only
   (`runs/mut-4.rst`); the two top survivors are shown unreachable from the
   ports in `runs/bench-5.rst`.
-- The instance count is 34% over the specification's estimate, because
-  the top's own logic is 95,908 cells against an estimate of 36,000. No
+- The instance count is over the specification's estimate, because the
+  top's own logic is 95,908 cells against an estimate of 36,000. No
   function was cut to reach a size.
 
 ## Using the repository
