@@ -223,7 +223,7 @@ sign-off by the run below (records in ``runs/``).
      - ``bench-5``
      - ``test=skp`` passes
    * - DR-4
-     - ``checks-4``
+     - ``checks-5``
      - 12 quad and 68 top chains shifted with no wrong bit; in ``shift`` no
        register is unclocked and flat hold is met (+4.5 ps at FF), but 5
        endpoints are unconstrained (open)
