@@ -7,7 +7,7 @@ PNR     ?= laypnr
 SIM     ?= poppy
 EQCHECK ?= eqcheck
 
-TOOL_THREADS ?= 4
+TOOL_THREADS ?= 8
 
 # Versions, which also enter the stage hashes
 TOOL_VERSIONS := $(shell for tool in $(SYNTH) $(PNR) $(SIM) $(EQCHECK); do $$tool --version 2>&1 | head -1; done)
