@@ -2,8 +2,10 @@
   "top": "hankora_pcs",
   "files": [
     "rtl/common/hankora_clock_gate.sv",
+    "rtl/common/hankora_clock_or.sv",
     "rtl/common/hankora_clock_mux.sv",
     "rtl/common/hankora_reset_sync.sv",
+    "rtl/common/hankora_switch_gate.sv",
     "rtl/common/hankora_sram.sv",
     "rtl/common/hankora_sync.sv",
     "rtl/quad/pcs_gray_pointer.sv",

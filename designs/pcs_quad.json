@@ -2,7 +2,9 @@
   "top": "pcs_quad",
   "files": [
     "rtl/common/hankora_clock_gate.sv",
+    "rtl/common/hankora_clock_or.sv",
     "rtl/common/hankora_reset_sync.sv",
+    "rtl/common/hankora_switch_gate.sv",
     "rtl/common/hankora_sync.sv",
     "rtl/quad/pcs_gray_pointer.sv",
     "rtl/quad/pcs_gray_sync.sv",

@@ -36,33 +36,30 @@ module pcs_rate_switch (
   assign kr_gate_enable = kr_enable_sync && !scan_mode;
 
   // Leg gates
-  ICGx2_ASAP7_75t_SL u_gate_pcie (
-    .CLK  (pma_pcie),
-    .ENA  (pcie_gate_enable),
-    .SE   (1'b0),
-    .GCLK (pcie_clk)
+  hankora_switch_gate u_gate_pcie (
+    .clk       (pma_pcie),
+    .enable    (pcie_gate_enable),
+    .gated_clk (pcie_clk)
   );
 
-  ICGx2_ASAP7_75t_SL u_gate_kr (
-    .CLK  (pma_kr),
-    .ENA  (kr_gate_enable),
-    .SE   (1'b0),
-    .GCLK (kr_clk)
+  hankora_switch_gate u_gate_kr (
+    .clk       (pma_kr),
+    .enable    (kr_gate_enable),
+    .gated_clk (kr_clk)
   );
 
-  ICGx2_ASAP7_75t_SL u_gate_scan (
-    .CLK  (scan_clk),
-    .ENA  (scan_mode),
-    .SE   (1'b0),
-    .GCLK (scan_leg_clk)
+  hankora_switch_gate u_gate_scan (
+    .clk       (scan_clk),
+    .enable    (scan_mode),
+    .gated_clk (scan_leg_clk)
   );
 
   // Combine the legs
-  OR3x1_ASAP7_75t_SL u_or (
-    .A (pcie_clk),
-    .B (kr_clk),
-    .C (scan_leg_clk),
-    .Y (rate_clk)
+  hankora_clock_or u_or (
+    .clk_a   (pcie_clk),
+    .clk_b   (kr_clk),
+    .clk_c   (scan_leg_clk),
+    .clk_out (rate_clk)
   );
 
 endmodule
