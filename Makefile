@@ -275,6 +275,39 @@ check-floorplan: $(BUILD)/$(QUAD)/place/$(QUAD).def $(BUILD)/$(TOP)/place/$(TOP)
 	  *) $$script ;; \
 	esac
 
+# PHY paths of the top between its pins and the quad's
+# The quad's PHY window is derived from them. They are measured on the top's
+# final layout, one corner a session, and written into the quad's SDC
+# between two marker lines, since the quad is built before the top that
+# they are measured on.
+PHY_PATHS_DIR := $(BUILD)/phy_paths
+PHY_PATHS_BEGIN := \# PHY paths, generated
+PHY_PATHS_END := \# End of the generated PHY paths
+
+.PHONY: phy-paths
+phy-paths: | $(SLOW_LIBS) $(FAST_LIBS) $(TYPICAL_LIBS)
+	@test -s $(BUILD)/$(TOP)/final/$(TOP).odb || { echo "phy-paths: no final layout of $(TOP)"; exit 1; }
+	@mkdir -p $(PHY_PATHS_DIR)
+	@for corner in slow typical fast; do \
+	  PHY_PATHS_BUILD=$(BUILD) PHY_PATHS_CORNER=$$corner PHY_PATHS_OUT=$(PHY_PATHS_DIR)/$$corner.txt \
+	    $(PNR_RUN) scripts/phy_paths.tcl > $(PHY_PATHS_DIR)/$$corner.log 2>&1 \
+	    || { tail -20 $(PHY_PATHS_DIR)/$$corner.log; exit 1; }; \
+	  grep '^phy_paths' $(PHY_PATHS_DIR)/$$corner.log; \
+	done
+	@{ echo "$(PHY_PATHS_BEGIN) by 'make phy-paths' (scripts/phy_paths.tcl) from the"; \
+	  echo "# top's final layout at commit $$(git rev-parse --short HEAD 2>/dev/null || echo unknown), in ps. Do not edit by hand."; \
+	  echo "set phy_top_paths {"; \
+	  cat $(PHY_PATHS_DIR)/slow.txt $(PHY_PATHS_DIR)/typical.txt $(PHY_PATHS_DIR)/fast.txt; \
+	  echo "}"; \
+	  echo "$(PHY_PATHS_END)"; } > $(PHY_PATHS_DIR)/block.tcl
+	@awk -v block=$(PHY_PATHS_DIR)/block.tcl \
+	  'index($$0, "$(PHY_PATHS_BEGIN)") == 1 { while ((getline line < block) > 0) print line; skip = 1; found++; next } \
+	   skip && index($$0, "$(PHY_PATHS_END)") == 1 { skip = 0; next } !skip { print } \
+	   END { if (found != 1 || skip) exit 1 }' sdc/$(QUAD).sdc > $(PHY_PATHS_DIR)/$(QUAD).sdc \
+	  || { echo "phy-paths: sdc/$(QUAD).sdc lacks its marker lines"; exit 1; }
+	@cp $(PHY_PATHS_DIR)/$(QUAD).sdc sdc/$(QUAD).sdc
+	@echo "phy-paths: updated the PHY paths in sdc/$(QUAD).sdc"
+
 # Sign-off
 # Both levels run whole, the quad first, followed by the project's own
 # checks. Every part runs even when an earlier one fails.

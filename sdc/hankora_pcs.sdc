@@ -56,7 +56,7 @@ if {$mode ne "shift"} {
 # quad netlists are linked in for flat timing.
 set flat_quads {}
 foreach quad $quads {
-  if {[llength [get_pins -quiet u_quad_$quad/u_rate_switch.u_gate_pcie/GCLK]]} {
+  if {[llength [get_pins -quiet u_quad_$quad/u_rate_switch.u_gate_pcie.u_icg/GCLK]]} {
     lappend flat_quads $quad
   }
 }
@@ -112,9 +112,9 @@ if {$mode eq "shift"} {
 # Quad internals for flat timing
 # The legs and crossings are held as in the quad's own constraints.
 foreach quad $flat_quads {
-  set gate_pcie [get_pins u_quad_$quad/u_rate_switch.u_gate_pcie/GCLK]
-  set gate_kr [get_pins u_quad_$quad/u_rate_switch.u_gate_kr/GCLK]
-  set gate_scan [get_pins u_quad_$quad/u_rate_switch.u_gate_scan/GCLK]
+  set gate_pcie [get_pins u_quad_$quad/u_rate_switch.u_gate_pcie.u_icg/GCLK]
+  set gate_kr [get_pins u_quad_$quad/u_rate_switch.u_gate_kr.u_icg/GCLK]
+  set gate_scan [get_pins u_quad_$quad/u_rate_switch.u_gate_scan.u_icg/GCLK]
   switch $mode {
     pcie {
       # pcie: the KR and scan legs are off
@@ -154,6 +154,15 @@ foreach quad $flat_quads {
   set_false_path -hold -from $core -to [concat $pcie $kr]
 }
 
+# Functional inputs of the scan registers in shift
+# scan_en selects every scan register's scan input in shift. The kit's scan
+# register keeps a check from CLK to D without a condition beside the two
+# that hold while SE is low, so the timer would still time D, and hold
+# repair would pad paths whose values no register takes.
+if {$mode eq "shift"} {
+  set_disable_timing -from CLK -to D [get_lib_cells */SDFH*]
+}
+
 # Drive, load (fF) and derates
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 4.0 [all_outputs]
@@ -188,7 +197,10 @@ if {$mode eq "shift"} {
   set_output_delay {*}$outside -min 0.0 $data_outputs
 }
 
-# PHY interface, on the word clock of each lane's quad
+# PHY interface
+# The PHY launches and captures its words on the word clock of the lane's
+# quad at this block's pin, so the budgets count from that pin and not
+# from the tree's arrival at the port registers.
 if {$mode ne "shift"} {
   if {$mode eq "pcie"} {
     set phy_budget 350.0
@@ -196,23 +208,60 @@ if {$mode ne "shift"} {
     set phy_budget 543.0
   }
   foreach quad $quads {
-    set outside [at_mean_arrival pma_${mode}_$quad]
     set phy_inputs {}
     set phy_outputs {}
     for {set lane [expr {$quad * $lanes_per_quad}]} {$lane < ($quad + 1) * $lanes_per_quad} {incr lane} {
       lappend phy_inputs {*}[get_ports phy_rx_data_$lane]
       lappend phy_outputs {*}[get_ports phy_tx_data_$lane]
     }
-    set_input_delay {*}$outside -max $phy_budget $phy_inputs
-    set_input_delay {*}$outside -min 0.0 $phy_inputs
-    set_output_delay {*}$outside -max $phy_budget $phy_outputs
-    set_output_delay {*}$outside -min 0.0 $phy_outputs
+    set_input_delay -clock pma_${mode}_$quad -max $phy_budget $phy_inputs
+    set_input_delay -clock pma_${mode}_$quad -min 0.0 $phy_inputs
+    set_output_delay -clock pma_${mode}_$quad -max $phy_budget $phy_outputs
+    set_output_delay -clock pma_${mode}_$quad -min 0.0 $phy_outputs
   }
 }
 
 # Core lane words
+# They count from the mean clk_core arrival at the top's own registers, to
+# which the SoC balances its tree. With the quads linked flat their
+# registers would join that mean, so flat timing takes the top's register
+# nearest the mean of the top's own registers instead.
+proc top_mean_arrival {clock} {
+  set arrivals {}
+  foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
+    set name [get_full_name $pin]
+    if {[string match u_quad_* $name]} {
+      continue
+    }
+    set cell [get_cells -of_objects $pin]
+    set divider 0
+    foreach output [get_pins -of_objects $cell -filter "direction == output"] {
+      if {[sta::is_clock $output]} {
+        set divider 1
+      }
+    }
+    if {$divider} {
+      continue
+    }
+    set early [get_property $pin arrival_min_rise]
+    set late [get_property $pin arrival_max_rise]
+    lappend arrivals [list $pin [expr {($early + $late) / 2.0}]]
+  }
+  set sum 0.0
+  foreach entry $arrivals {
+    set sum [expr {$sum + [lindex $entry 1]}]
+  }
+  set mean [expr {$sum / [llength $arrivals]}]
+  set nearest [lindex [lsort -real -index 1 [lmap entry $arrivals {list [lindex $entry 0] [expr {abs([lindex $entry 1] - $mean)}]}]] 0 0]
+  return [list -clock $clock -reference_pin $nearest]
+}
+
 if {$mode ne "shift"} {
-  set outside [at_mean_arrival clk_core]
+  if {[llength $flat_quads] && $tree_built} {
+    set outside [top_mean_arrival clk_core]
+  } else {
+    set outside [at_mean_arrival clk_core]
+  }
   set_input_delay {*}$outside -max 370.0 $core_inputs
   set_input_delay {*}$outside -min 0.0 $core_inputs
   set_output_delay {*}$outside -max 370.0 $core_outputs
@@ -220,24 +269,23 @@ if {$mode ne "shift"} {
 }
 
 # Scan ports outside shift
-# With scan_en and scan_mode held low no register takes its scan input, so
-# these ports carry nothing and get no clock. A clk_core delay on them was
-# timed through the quad views against the PHY clocks of the chains that
-# they feed. Bound them by the time that shift leaves them, four fifths of
-# the scan_clk period. One clk_core period was too short for a quad's
-# chain, whose view counts the quad's own tree into the arc.
-if {$mode ne "shift"} {
-  set_max_delay [expr {0.8 * $scan_period}] -from $scan_inputs
+# With scan_en low every scan register takes its functional input, so a
+# scan input reaches only scan inputs that are not selected. Holding the
+# ports low there leaves no endpoint on them. The scan outputs follow the
+# last register of each chain and are bounded to keep their wires short.
+if {$mode ni {shift abstract}} {
+  # functional modes: the scan inputs carry nothing
+  set_case_analysis 0 $scan_inputs
   set_max_delay [expr {0.8 * $scan_period}] -to $scan_outputs
 }
 
-# AXI4-Lite, on clk_cfg as forwarded to the master
+# AXI4-Lite
+# The master runs on clk_cfg_out, so its budgets count from that pin.
 if {$mode ne "shift"} {
-  set outside [at_mean_arrival clk_cfg]
-  set_input_delay {*}$outside -max 815.0 $axi_inputs
-  set_input_delay {*}$outside -min 0.0 $axi_inputs
-  set_output_delay {*}$outside -max 815.0 $axi_outputs
-  set_output_delay {*}$outside -min 0.0 $axi_outputs
+  set_input_delay -clock clk_cfg_out -max 815.0 $axi_inputs
+  set_input_delay -clock clk_cfg_out -min 0.0 $axi_inputs
+  set_output_delay -clock clk_cfg_out -max 815.0 $axi_outputs
+  set_output_delay -clock clk_cfg_out -min 0.0 $axi_outputs
 }
 
 # Asynchronous resets

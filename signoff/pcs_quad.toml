@@ -43,18 +43,23 @@ sdc = ["sdc/pcs_quad.sdc"]
 # Port budgets of the quad, which the top level does not lock
 # The scan ports carry nothing outside shift and are bounded there by
 # set_max_delay alone.
-# PHY words, by rate
+# PHY words, by rate, from the PHY clock at the quad pin. The window is the
+# one that the constraints derive from the top's data and clock paths
+# between its pins and the quad's, and each bound is the loosest of the
+# three corners.
 [[timing.port]]
 name = "phy_*"
 modes = ["pcie"]
-input_ns = [0.0, 0.350]
-output_ns = [0.0, 0.350]
+input_ns = [-0.0084, 0.3468]
+output_ns = [0.0528, 0.3848]
+against = "pin"
 
 [[timing.port]]
 name = "phy_*"
 modes = ["kr"]
-input_ns = [0.0, 0.543]
-output_ns = [0.0, 0.543]
+input_ns = [-0.0083, 0.5399]
+output_ns = [0.0524, 0.5777]
+against = "pin"
 
 # clk_core ports toward the top, registered at the north edge (see the
 # derivation in the constraints)

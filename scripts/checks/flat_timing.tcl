@@ -62,15 +62,50 @@ with_output_to_variable setup_text {
     check_setup -verbose -unconstrained_endpoints -no_clock -loops -generated_clocks
 }
 puts $report "check_setup in mode $mode\n$setup_text"
-set warnings [regexp -all -line {^Warning} $setup_text]
-foreach line [split $setup_text \n] {
-    if {[string match Warning* $line]} {
-        puts "$check_name: $mode $corner: $line"
+
+# Set forwarded clocks apart: an output port on which a clock is defined
+# carries that clock, not data, and the clock tree check judges it
+set forwarded {}
+foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+        if {[get_property $source object_type] eq "port" && [get_property $source direction] eq "output"} {
+            dict set forwarded [get_full_name $source] 1
+        }
     }
 }
+set warnings 0
+set listed {}
+set section ""
+set pending 0
+foreach line [concat [split $setup_text \n] [list "Warning: end"]] {
+    if {[string match Warning* $line]} {
+        # Count a section whose items were not listed as a whole
+        incr warnings [expr {max(0, $pending)}]
+        if {[regexp {^Warning: There (?:is|are) (\d+) (.*)\.$} $line -> pending section]} {
+            continue
+        }
+        set section ""
+        set pending 0
+        if {$line ne "Warning: end"} {
+            puts "$check_name: $mode $corner: $line"
+            incr warnings
+        }
+        continue
+    }
+    if {$section eq "" || [string trim $line] eq ""} {
+        continue
+    }
+    incr pending -1
+    if {[regexp {^  (\S+)$} $line -> name] && [string match "unconstrained endpoint*" $section] \
+            && [dict exists $forwarded $name]} {
+        puts "$check_name: $mode $corner: $name is a forwarded clock, no data endpoint"
+        continue
+    }
+    incr warnings
+    lappend listed "[string trim $line] ($section)"
+}
 if {$warnings > 0} {
-    set listed [lmap name [lrange [regexp -all -inline -line {^  \S+} $setup_text] 0 4] {string trim $name}]
-    puts "$check_name: $mode $corner: first of them: [join $listed {, }]"
+    puts "$check_name: $mode $corner: $warnings unclocked, unconstrained or looped items; first of them: [join [lrange $listed 0 4] {, }]"
 } else {
     puts "$check_name: $mode $corner: check_setup is clean, no unclocked or unconstrained endpoint"
 }
