@@ -556,13 +556,26 @@ Clocks
 ordinary synchronous paths. The PHY clocks are asynchronous to every other
 clock and to each other.
 
+The 120 ps of ``clk_core`` skew counts over every register and SRAM clock
+pin that ``clk_core`` reaches at both levels, and the ``clk_cfg`` registers
+count in it too. Because the two clocks cross synchronously, a ``clk_cfg``
+register far ahead of the ``clk_core`` registers would need about as much
+hold delay on every bit that it sends them as the distance between the two.
+The divider's own two registers (``u_clk_div``) are the source of
+``clk_cfg``, tapped from the trunk where it enters the band, and count in
+neither tree. ``clk_cfg`` must still end within 450 ps of the ``clk_core``
+port, so its tree is tapped late enough to bring its registers to about
+440 ps, and every ``clk_core`` register lies between that and 560 ps at the
+slow corner.
+
 Rate clock switch
 ^^^^^^^^^^^^^^^^^
 
 Each quad's rate clock comes from a glitch-free switch of three clock gates,
 one on ``pma_pcie``, one on ``pma_kr`` and one on ``scan_clk``, and one OR3
-cell. The gates' test enables are tied low, so that only ``scan_mode`` opens
-the scan leg. The switch sits at the centre of the rate clock's registers just
+cell, behind the wrappers ``hankora_switch_gate`` and ``hankora_clock_or``.
+The gates' test enables are tied low, so that only ``scan_mode`` opens the
+scan leg. The switch sits at the centre of the rate clock's registers just
 north of the PHY clock pins, and its cells are SLVT, because the 380 ps
 insertion leaves room for one stage before the tree.
 
@@ -688,6 +701,19 @@ synchronizers and of the switch's enable synchronizers. Clock gates are ICG
 cells behind the wrapper ``hankora_clock_gate``, with the test enable on
 ``scan_en``.
 
+The divider's two registers take ``scan_clk`` at the trunk's root in
+``shift``, about 400 ps ahead of every other register. They therefore stand
+at the end of their chain, where the next hop is the ``scan_out`` port. In
+the middle of a chain, a hop from them to a late neighbour would need about
+480 ps of hold delay.
+
+In ``shift`` the functional input of every scan register is left untimed,
+because ``scan_en`` selects the scan input of all of them. The kit's scan
+register has a check from the clock to D without a condition, beside the
+two that apply while SE is low, so the constraints disable it in ``shift``.
+Otherwise hold repair would pad functional paths for values that no
+register takes.
+
 Floorplan
 ---------
 
@@ -774,6 +800,49 @@ First corrected word
   after the block's last word enters the top. A block arrives every
   ``2112 / 16 * 1551.5 ps = 204.8 ns``, 276 core cycles, so one decoder serves
   a lane and three slots suffice (one receiving, one scanning, one leaving).
+
+PHY window at the quad pins
+  The PHY launches and captures its words on its clock at the top's pins, so
+  the budgets of 350 ps (PCIe) and 543 ps (KR) count from that clock at the
+  pin. Between the top's pins and the quad's, the top adds a data path d
+  (the port buffer and its wires) and a clock path c. At the quad's pins
+  the window is therefore, at each corner:
+
+  .. list-table::
+     :header-rows: 1
+
+     * - port
+       - earliest
+       - latest
+     * - ``phy_rx_data_<l>``, input delay
+       - d_min - c_max
+       - budget + d_max - c_min
+     * - ``phy_tx_data_<l>``, output delay
+       - d_min + c_min
+       - budget + d_max + c_max
+
+  ``make phy-paths`` measures d and c on the top's final layout and writes
+  them into the quad's constraints. On the layout of ``top-8`` they are
+  18.8 to 25.7 ps (receive), 24.7 to 30.0 ps (transmit) and 28.1 to
+  33.0 ps (clock) at SS, and 10.3 to 12.9, 12.6 to 16.1 and 16.1 to 18.7 ps
+  at FF. At PCIe rate the quad's inputs thus arrive from -14.2 to 347.6 ps
+  at SS, and its outputs must leave 413.0 ps before the next edge. Leaving
+  the clock path out would let a quad that closes at its own pins miss at
+  the top's by its 33 ps. Where one corner is not named (synthesis, and the
+  layout flow, which loads two), the widest window of the three is taken.
+
+Receive hold delay
+  The quad's receive registers take the rate clock about 290 ps after the
+  quad pin at SS and 170 ps at FF, through the switch and the tree, while
+  the PHY may change a word from 0 ps at the top's pin. Each receive bit
+  therefore carries hold delay, at least the tree's insertion plus the hold
+  uncertainty less the window's earliest edge, 8.4 ps ahead of the pin at
+  FF: about 185 ps at FF, which is about 330 ps at SS. Buffers rather than
+  delay cells give it, because their delay follows the tree's across
+  corners. The setup side has room for it: a word may arrive 347.6 ps after
+  the edge and is taken about 1290 ps after it at SS. Capture on the falling
+  edge would need no delay, but it puts a half-cycle path behind every
+  receive register and mixes edges on the scan chains.
 
 Deskew reach
   At PCIe rate the 128-word ring holds 64 blocks, 520 ns of line time. The

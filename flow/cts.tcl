@@ -11,6 +11,10 @@ proc plain_name {inst} {
     return [string map {\\ {}} [$inst getName]]
 }
 
+proc iterm_name {iterm} {
+    return "[plain_name [$iterm getInst]]/[[$iterm getMTerm] getName]"
+}
+
 proc clock_pin {inst} {
     foreach iterm [$inst getITerms] {
         if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] in {CLK clk}} {
@@ -192,9 +196,11 @@ if {[llength $trunk_taps]} {
 
 # Then move the taps down the trunk toward where the divided clock's
 # registers meet those of its master clock on average, but only as far as
-# keeps its latest register 50 ps inside the specification's 450 ps from
-# the clk_core port, since an unbounded move put clk_cfg at 494 ps.
-set divided_insertion 400.0
+# keeps its latest register at the settings' insertion from the master's
+# port. The two clocks cross synchronously, so the divided clock's
+# registers share the master's skew budget, while the specification
+# bounds the divided clock's insertion.
+set divided_insertion $cts_divided_insertion
 if {[llength $trunk_taps]} {
     lassign [lindex $trunk_taps 0] inst pin net
     set tap_arrival [pin_arrival [$inst findITerm $pin]]
@@ -225,6 +231,39 @@ if {[llength $trunk_taps]} {
     puts [format "cts: %s registers at %.1f ps, %s at %.1f ps (latest %.1f ps) with the tap at the root; tap aimed at %.1f ps" \
         $cts_trunk_master $master_mean $cts_trunk_divided $divided_mean $divided_latest $target]
     estimate_parasitics -placement
+
+    # Delay the taps where the trunk near them ends too early, until the
+    # divided clock's latest register is within half a step of its aim
+    set clock_pins {}
+    foreach entry $trunk_taps {
+        lassign $entry inst pin
+        lappend clock_pins [iterm_name [$inst findITerm $pin]]
+    }
+    set step 20.0
+    set count 0
+    while {$count < 16} {
+        set divided_latest 0.0
+        foreach sink [all_registers -clock_pins -rise_clock $cts_trunk_divided] {
+            set divided_latest [expr {max($divided_latest, [get_property $sink arrival_max_rise])}]
+        }
+        if {$divided_insertion - $divided_latest < $step / 2.0} {
+            break
+        }
+        lassign [[[lindex $trunk_taps 0 0] findITerm [lindex $trunk_taps 0 1]] getAvgXY] found x y
+        set dbu [$block getDbUnitsPerMicron]
+        insert_buffer -load_pins [get_pins $clock_pins] -buffer_cell $cts_delay_buffer \
+            -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+            -buffer_name ${cts_trunk_divided}_tap_delay_$count -net_name ${cts_trunk_divided}_tap_delay_$count
+        estimate_parasitics -placement
+        set later 0.0
+        foreach sink [all_registers -clock_pins -rise_clock $cts_trunk_divided] {
+            set later [expr {max($later, [get_property $sink arrival_max_rise])}]
+        }
+        set step [expr {max(1.0, $later - $divided_latest)}]
+        incr count
+    }
+    puts [format "cts: %d delay buffers at the taps, %s latest at %.1f ps against an aim of %.1f ps" \
+        $count $cts_trunk_divided $divided_latest $divided_insertion]
 }
 
 # Delay the scan leg of the divided clock's root mux by what the trunk tap
@@ -247,7 +286,8 @@ if {[llength $cts_scan_leg]} {
 }
 
 # Hang each SRAM clock pin and port buffer on a leaf of its register tree
-# near it, whose arrival is nearest the tree's mean
+# near it, whose arrival is nearest the tree's mean less a lead, since the
+# pin's own load and wire bring it later than the leaf's registers
 set leaves_of {}
 foreach entry $hung_pins {
     lassign $entry inst pin net held
@@ -265,7 +305,7 @@ foreach entry $hung_pins {
     }
     lassign [dict get $leaves_of $net] leaves mean
     set iterm [$inst findITerm $pin]
-    set best [pick_net $leaves $iterm $mean]
+    set best [pick_net $leaves $iterm [expr {$mean - $cts_hang_lead}]]
     if {$best eq ""} {
         puts "cts: no register leaf under $net within $cts_hang_reach um of [plain_name $inst]"
         exit 1
@@ -282,9 +322,6 @@ set ::clock_tree_built 1
 read_constraints
 estimate_parasitics -placement
 
-proc iterm_name {iterm} {
-    return "[plain_name [$iterm getInst]]/[[$iterm getMTerm] getName]"
-}
 
 # Late arrival at a pin in one scene, read from the expanded clock path of
 # a path that starts there

@@ -144,6 +144,29 @@ foreach domain [lsort [dict keys $domains]] {
                 }
             }
         }
+        # Move the registers that the settings name to the end of the chain.
+        # The clk_cfg divider's registers take the clock at the trunk's root,
+        # far ahead of every other register, and a hop from them to a later
+        # neighbour would need hundreds of picoseconds of hold delay in shift.
+        if {[info exists ::scan_chain_tail] && [llength $::scan_chain_tail]} {
+            set body {}
+            set tail {}
+            foreach member $ordered {
+                set name [plain_name [lindex $member 0]]
+                set last 0
+                foreach pattern $::scan_chain_tail {
+                    if {[string match $pattern $name]} {
+                        set last 1
+                    }
+                }
+                if {$last} {
+                    lappend tail $member
+                } else {
+                    lappend body $member
+                }
+            }
+            set ordered [concat $body $tail]
+        }
         lappend chains [list $domain $ordered]
     }
 }

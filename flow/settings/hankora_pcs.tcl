@@ -12,6 +12,7 @@ set scan_max_length 1500
 set scan_keep_off {u_rst_* *.u_rst_*}
 set scan_raw_clocks {}
 set scan_first_stage [list {*.stage1$*} {*.stage1\[*}]
+set scan_chain_tail {u_clk_div.*}
 
 # Floorplan
 set quad_channel 10.0
@@ -74,13 +75,25 @@ set place_repair_held_ports {scan_en 0 scan_mode 0}
 # Clock tree
 set cts_root_buffer BUFx16f_ASAP7_75t_L
 set cts_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
-set cts_max_skew 60
+set cts_max_skew 45
+# Clock pins may see at most 60 ps of slew at the typical corner, the
+# sign-off limit on ASAP7. The trees are built to it at the slow corner,
+# where edges are slower, so the typical corner keeps a margin.
+set cts_max_sink_slew 60.0
 set cts_trunk_taps {u_clk_div.*}
 set cts_register_tree_macros {fakeram7_128x64}
 set cts_forwarded_ports {clk_cfg_out}
 set cts_trunk_master {clk_core}
 set cts_trunk_divided {clk_cfg}
+# clk_cfg ends within the specification's 450 ps from the clk_core port,
+# as near it as a few picoseconds of margin allow, so that its registers
+# lie within clk_core's 120 ps of skew (about 490 to 560 ps at the slow
+# corner). Aimed at 440 ps, they ended at 432 to 435 ps (top-9).
+set cts_divided_insertion 446.0
 set cts_hang_reach 40.0
+# SRAM clock pins hang on leaves this far ahead of the tree's mean; hung
+# at the mean they ended 30 to 60 ps after it (top-9)
+set cts_hang_lead 25.0
 set cts_balance {}
 set cts_delay_buffer BUFx4_ASAP7_75t_L
 set cts_scan_leg {*u_clk_cfg_mux*u_mux/B1 clk_cfg u_clk_cfg_mux.u_mux/Y clk_core u_clk_core_mux.u_mux/Y}

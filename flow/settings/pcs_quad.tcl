@@ -25,10 +25,10 @@ set lane_bands [list \
     fifo [list {g_lane\[%d\].u_rx_fifo.*} {g_lane\[%d\].u_tx_fifo.*}]]
 set guide_fill 0.50
 set clock_cells {
-    u_rate_switch.u_gate_pcie ICGx2_ASAP7_75t_SL
-    u_rate_switch.u_gate_kr ICGx2_ASAP7_75t_SL
-    u_rate_switch.u_gate_scan ICGx2_ASAP7_75t_SL
-    u_rate_switch.u_or OR3x4_ASAP7_75t_SL
+    u_rate_switch.u_gate_pcie.u_icg ICGx2_ASAP7_75t_SL
+    u_rate_switch.u_gate_kr.u_icg ICGx2_ASAP7_75t_SL
+    u_rate_switch.u_gate_scan.u_icg ICGx2_ASAP7_75t_SL
+    u_rate_switch.u_or.u_or3 OR3x4_ASAP7_75t_SL
 }
 set clock_source_cells {}
 set clock_source_sizes {}
@@ -46,12 +46,18 @@ set place_density 0.74
 set cts_root_buffer BUFx16f_ASAP7_75t_L
 set cts_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 set cts_max_skew 40
+# Clock pins may see at most 60 ps of slew at the typical corner, the
+# sign-off limit on ASAP7. The trees are built to it at the slow corner,
+# where edges are slower, so the typical corner keeps a margin.
+set cts_max_sink_slew 60.0
 set cts_trunk_taps {}
 set cts_register_tree_macros {}
 set cts_forwarded_ports {}
 set cts_trunk_master {}
 set cts_trunk_divided {}
+set cts_divided_insertion 0.0
 set cts_hang_reach 40.0
+set cts_hang_lead 0.0
 set cts_balance {clk_core pma_pcie}
 set cts_delay_buffer BUFx4_ASAP7_75t_L
 set cts_scan_leg {}
@@ -67,10 +73,8 @@ set hold_cell_pattern {^$}
 set route_adjustment 0.25
 set eco_setup_margin 5
 
-# Time the routed wires in the scenes of shift as well as in pcie. The
-# quad's current layout was built without, and reading them in changes its
-# hold repair, so the quad takes them at its next layout.
-set spef_every_scene 0
+# Time the routed wires in the scenes of shift as well as in the flow's own
+set spef_every_scene 1
 
 # Views
 set view_mode abstract

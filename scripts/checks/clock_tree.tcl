@@ -14,7 +14,11 @@ set cfg_skew_limit 60.0
 set cfg_insertion_limit 450.0
 
 # Output of the rate switch, where the quad's rate clock tree starts
-set switch_output u_rate_switch.u_or/Y
+set switch_output u_rate_switch.u_or.u_or3/Y
+
+# The clk_cfg divider's own registers, which are the source of clk_cfg
+# and no sinks of clk_core
+set divider_registers {u_clk_div.*}
 
 # Start one session for each level and functional mode
 if {![info exists ::env(CHECK_LEVEL)]} {
@@ -136,10 +140,29 @@ if {$level eq $quad} {
 
 } else {
 
-    # clk_core over the top and every quad, and clk_cfg, both from the clk_core port
-    set core_arrivals [sink_arrivals clk_core]
-    judge clk_core clk_core "clk_core port" $core_arrivals $core_insertion_limit $core_skew_limit
-    judge clk_cfg clk_core "clk_core port" [sink_arrivals clk_cfg] $cfg_insertion_limit $cfg_skew_limit
+    # clk_core over the top and every quad, and clk_cfg, both from the
+    # clk_core port. clk_cfg crosses to clk_core synchronously, so its
+    # registers count in clk_core's skew as well, while the divider's own
+    # registers are the source of clk_cfg and count in neither.
+    set core_arrivals {}
+    set dropped {}
+    dict for {name arrival} [sink_arrivals clk_core] {
+        set divider 0
+        foreach pattern $divider_registers {
+            if {[string match $pattern $name]} {
+                set divider 1
+            }
+        }
+        if {$divider} {
+            lappend dropped $name
+        } else {
+            dict set core_arrivals $name $arrival
+        }
+    }
+    puts "$check_name: $level $mode: [llength $dropped] divider registers left out: [join $dropped {, }]"
+    set cfg_arrivals [sink_arrivals clk_cfg]
+    judge clk_core clk_core "port, clk_cfg joined" [dict merge $core_arrivals $cfg_arrivals] $core_insertion_limit $core_skew_limit
+    judge clk_cfg clk_core "clk_core port" $cfg_arrivals $cfg_insertion_limit $cfg_skew_limit
 
     # Split clk_core between the top's own registers and each quad's
     set origin [get_property [get_ports clk_core] arrival_max_rise]
