@@ -216,21 +216,24 @@ if {$level eq "hankora_pcs"} {
         puts [format "floorplan: %s at %.3f %.3f" $name $x $quad_y]
     }
 
-    # Take the rows out of the quads' row, channels and the strip's halo
-    # included. The channels carry the wires between the band and the south
-    # edge, and cells there would crowd them.
+    # Find the channels beside the quads, from the strip's halo to the
+    # quads' top edge. They carry the wires between the band and the south
+    # edge, and cells there would crowd them, so placement is blocked there
+    # once the taps stand. The rows stay whole and are cut only at the
+    # quads, since a gap in the row stack stopped the sign-off placement
+    # check with a range error.
     set strip_top [expr {$quad_y - $macro_row_halo}]
     set quad_top [expr {$quad_y + $quad_height}]
-    set removed 0
-    foreach row [$block getRows] {
-        set y [expr {[lindex [$row getOrigin] 1] / double($dbu)}]
-        if {$y > $strip_top - 1e-6 && $y < $quad_top - 1e-6} {
-            odb::dbRow_destroy $row
-            incr removed
+    set channel_boxes {}
+    set channel_x0 $core_x0
+    foreach x [concat $quad_x [list [expr {$core_x1 + $macro_row_halo}]]] {
+        set channel_x1 [expr {$x - $macro_row_halo}]
+        if {$channel_x1 > $channel_x0 + 1e-6} {
+            lappend channel_boxes [list $channel_x0 $strip_top $channel_x1 $quad_top]
         }
+        set channel_x0 [expr {$x + $quad_width + $macro_row_halo}]
     }
-    puts [format "floorplan: %d rows removed beside the quads, strip of %d rows up to %.3f um" \
-        $removed [expr {round(($strip_top - $core_y0) / $row_height)}] $strip_top]
+    puts [format "floorplan: %d channels beside the quads, strip up to %.3f um" [llength $channel_boxes] $strip_top]
 
     # Place each lane's SRAM at the north edge of its lane column, pins facing the column
     set srams {}
@@ -561,6 +564,27 @@ tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_ce
 if {$level eq "hankora_pcs"} {
     odb::dbBlockage_create $block [um $core_x0] [um $core_y0] [um $core_x1] [um $strip_top]
     puts [format "floorplan: strip %.3f to %.3f um blocked for the port buffers" $core_y0 $strip_top]
+
+    # Keep every cell out of the channels. Their rows stay empty, so their
+    # taps go, and a hard blockage keeps repair buffers out as well.
+    set removed 0
+    foreach inst [$block getInsts] {
+        set box [$inst getBBox]
+        foreach channel_box $channel_boxes {
+            lassign $channel_box x0 y0 x1 y1
+            if {[$box xMin] >= [um $x0] && [$box xMax] <= [um $x1] && [$box yMin] >= [um $y0] && [$box yMax] <= [um $y1]} {
+                odb::dbInst_destroy $inst
+                incr removed
+                break
+            }
+        }
+    }
+    foreach box $channel_boxes {
+        lassign $box x0 y0 x1 y1
+        odb::dbBlockage_create $block [um $x0] [um $y0] [um $x1] [um $y1]
+        puts [format "floorplan: channel %.3f to %.3f um blocked" $x0 $x1]
+    }
+    puts "floorplan: $removed taps taken out of the channels"
 }
 
 save_stage $stage
