@@ -61,5 +61,9 @@ if empty:
     print(f"stream: {len(empty)} cells have no layout: {' '.join(sorted(empty)[:20])}")
     sys.exit(1)
 
-layout.write(out)
+# Write no time stamps, so that one commit always gives the same bytes
+save_options = pya.SaveLayoutOptions()
+save_options.set_format_from_filename(out)
+save_options.gds2_write_timestamps = False
+layout.write(out, save_options)
 print(f"stream: wrote {out} with {layout.cells()} cells")
