@@ -327,38 +327,74 @@ signoff: all final views
 
 # Continuous integration
 # Each step is a target. A step that fails counts against the run unless
-# signoff/pending lists it under its own name.
-CI_STEPS := lint \
-  signoff-design \
-  synth-quad synth-top \
-  equiv-quad equiv-top \
-  place-quad route-quad check-route-quad equiv-route-quad \
-  place-top route-top check-route-top equiv-route-top \
-  early-quad early-top \
-  check-floorplan check-slvt
+# signoff/pending lists it under its own name. The design checks run beside
+# the rest. Both levels are synthesized first, then the layout of both
+# levels (the top needs the quad's views) runs beside the netlists' proofs.
+# The checks of both layouts come last. Every lane keeps its own thread
+# count, and layout and synthesis keep the count of every other build, so
+# that CI repeats their results.
+CI_DESIGN_STEPS := lint signoff-design
+CI_SYNTH_STEPS := synth-quad synth-top
+CI_LAYOUT_STEPS := place-quad route-quad check-route-quad equiv-route-quad early-quad \
+  place-top route-top check-route-top equiv-route-top early-top
+CI_PROOF_STEPS := equiv-quad equiv-top
+CI_LAST_STEPS := check-floorplan check-slvt
+CI_STEPS := $(CI_DESIGN_STEPS) $(CI_SYNTH_STEPS) $(CI_PROOF_STEPS) $(CI_LAYOUT_STEPS) $(CI_LAST_STEPS)
+CI_DIR := $(BUILD)/ci
+CI_DESIGN_THREADS := 4
+CI_PROOF_THREADS := 3
 
 .PHONY: signoff-design
 signoff-design:
 	$(SIGNOFF) run signoff/$(QUAD).toml --only lock,design
-	$(SIGNOFF) run signoff/$(TOP).toml -j 4 --only lock,design,bench,mutants,coverage
+	$(SIGNOFF) run signoff/$(TOP).toml -j $(CI_DESIGN_THREADS) --only lock,design,bench,mutants,coverage
+
+# Run a lane of steps in order, one log a step, and note each status
+# $(call ci_lane,name,steps,threads)
+define ci_lane
+	lane_start=$$(date +%s); \
+	for step in $(2); do \
+	  start=$$(date +%s); \
+	  echo "ci: $(1): $$step started"; \
+	  status=0; \
+	  $(MAKE) --no-print-directory $$step TOOL_THREADS=$(3) > $(CI_DIR)/$$step.log 2>&1 || status=$$?; \
+	  echo "$$step $$status $$(( $$(date +%s) - start ))" >> $(CI_DIR)/$(1).steps; \
+	  echo "ci: $(1): $$step ended with status $$status after $$(( $$(date +%s) - start )) s"; \
+	done; \
+	echo "ci: $(1): lane took $$(( $$(date +%s) - lane_start )) s"
+endef
 
 .PHONY: ci
-ci:
-	@passed=0; failed=0; pending=""; \
+ci: | $(SLOW_LIBS) $(FAST_LIBS) $(TYPICAL_LIBS)
+	@rm -rf $(CI_DIR); mkdir -p $(CI_DIR)
+	@ci_start=$$(date +%s); \
+	{ $(call ci_lane,design,$(CI_DESIGN_STEPS),$(CI_DESIGN_THREADS)); } & \
+	{ \
+	  $(call ci_lane,synth,$(CI_SYNTH_STEPS),$(TOOL_THREADS)); \
+	  { $(call ci_lane,layout,$(CI_LAYOUT_STEPS),$(TOOL_THREADS)); } & \
+	  { $(call ci_lane,proof,$(CI_PROOF_STEPS),$(CI_PROOF_THREADS)); } & \
+	  wait; \
+	} & \
+	wait; \
+	$(call ci_lane,last,$(CI_LAST_STEPS),$(TOOL_THREADS)); \
+	passed=0; failed=0; pending=""; \
 	for step in $(CI_STEPS); do \
 	  echo "ci: $$step"; \
+	  cat $(CI_DIR)/$$step.log; \
+	  status=$$(cat $(CI_DIR)/*.steps | awk -v key="$$step" '$$1 == key { print $$2 }'); \
 	  listed=$$(awk -v key="$$step" '$$1 == key' signoff/pending 2>/dev/null); \
-	  if $(MAKE) --no-print-directory $$step; then \
+	  if [ "$$status" = 0 ]; then \
 	    passed=$$((passed + 1)); \
 	    if [ -n "$$listed" ]; then echo "ci: $$step passed, so its row in signoff/pending can go"; fi; \
 	  elif [ -n "$$listed" ]; then \
 	    pending="$$pending $$step"; echo "ci: $$step failed as signoff/pending lists"; \
 	  else \
-	    failed=$$((failed + 1)); echo "ci: $$step FAILED"; \
+	    failed=$$((failed + 1)); echo "ci: $$step FAILED (status $${status:-none})"; \
 	  fi; \
 	done; \
 	if [ -n "$$pending" ]; then echo "ci: failed as listed in signoff/pending:$$pending"; fi; \
-	echo "$$passed passed, $$failed failed"; \
+	echo "ci: step times in seconds:"; cat $(CI_DIR)/*.steps; \
+	echo "ci: $$passed passed, $$failed failed in $$(( $$(date +%s) - ci_start )) s"; \
 	test $$failed -eq 0
 
 .PHONY: clean
