@@ -109,6 +109,12 @@ check-reset-x:
 check-targets: | $(SLOW_LIBS)
 	$(CHECK_RUN) scripts/checks/targets.tcl
 
+# Cells of each layout stage by class, and the synthesized cells by unit
+.PHONY: report-cells
+report-cells:
+	python3 scripts/checks/cell_classes.py $(CHECK_VIEWS) --out $(CHECK_OUT)/cells/cells.txt \
+	  --units $(CHECK_OUT)/cells/units.rst
+
 # Bad cases
 # Each check must fail on its case in tests/cases, with the line named here.
 CASES := tests/cases

@@ -12,10 +12,11 @@ set channel_limit 12.0
 set slvt_limit 28.0
 set ir_limit 3.0
 
-# The specification gives about 280,000 instances. Layout adds clock tree,
-# hold and timing repair buffers to the synthesized count (8 to 24% of area
-# on ASAP7 blocks of this kind), so a design sized right at synthesis can
-# read a quarter high at layout, and one a quarter short is missing logic.
+# The specification gives about 280,000 instances for the design as
+# synthesized: four quads, and the top's own cells with its SRAMs. Layout adds
+# taps and port, scan, clock tree, hold and repair buffers, so its count is
+# shown beside the synthesized one and not judged. A count a quarter off
+# the estimate means that the logic is not the one planned.
 set instance_estimate 280000
 set instance_tolerance 0.25
 
@@ -157,12 +158,29 @@ set share [expr {100.0 * $all_slvt / $all_cells}]
 row "SLVT share of the whole design" [format "%.1f%% of %d cells" $share $all_cells] \
     "at most $slvt_limit%" [expr {$share <= $slvt_limit}]
 
-# Judge the instance count of the whole design
-set instances [expr {$all_cells + [figure top_final srams]}]
+# Judge the synthesized instance count of the whole design
+proc synthesized_cells {level} {
+    set report $::build/$level/synth/cells.rpt
+    set channel [open [need_file $report]]
+    set text [read $channel]
+    close $channel
+    if {![regexp -line {^cells\s+(\d+)\s*$} $text -> cells]} {
+        fail "no cell count in $report"
+    }
+    return $cells
+}
+# The top's count holds its SRAMs and the four quad instances, whose cells
+# the quads' own count gives
+set synthesized [expr {$quad_count * [synthesized_cells $quad] + [synthesized_cells $top] - $quad_count}]
 set low [expr {round($instance_estimate * (1.0 - $instance_tolerance))}]
 set high [expr {round($instance_estimate * (1.0 + $instance_tolerance))}]
-row "instances of the whole design" "$instances" "$low to $high" \
-    [expr {$instances >= $low && $instances <= $high}]
+row "instances of the whole design" "$synthesized synthesized" "$low to $high" \
+    [expr {$synthesized >= $low && $synthesized <= $high}]
+
+# Show the layout's count beside it
+set instances [expr {$all_cells + [figure top_final srams]}]
+row "instances at layout" [format "%d (%+.1f%%)" $instances [expr {100.0 * ($instances - $synthesized) / $synthesized}]] \
+    "not judged" info
 
 # Sum the static IR drop of the two levels from their sign-off reports
 set drops {}
