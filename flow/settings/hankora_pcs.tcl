@@ -88,12 +88,15 @@ set cts_trunk_divided {clk_cfg}
 # clk_cfg ends within the specification's 450 ps from the clk_core port,
 # as near it as a few picoseconds of margin allow, so that its registers
 # lie within clk_core's 120 ps of skew (about 490 to 560 ps at the slow
-# corner). Aimed at 440 ps, they ended at 432 to 435 ps (top-9).
-set cts_divided_insertion 446.0
+# corner). Aimed at 440 ps, they ended at 432 to 435 ps (top-9), and the
+# step of one delay buffer, about 20 ps, would pass 450 ps.
+set cts_divided_insertion 440.0
 set cts_hang_reach 40.0
-# SRAM clock pins hang on leaves this far ahead of the tree's mean; hung
-# at the mean they ended 30 to 60 ps after it (top-9)
-set cts_hang_lead 25.0
+# SRAM clock pins hang on leaves this far ahead of the tree's mean. Hung
+# at the mean they ended up to 58 ps after the registers' mean (top-9); a
+# lead of 25 ps with clk_cfg aimed at 446 ps cut the skew from 137.5 to
+# 131.4 ps but left setup 14 ps worse (top-10), so neither is taken.
+set cts_hang_lead 0.0
 set cts_balance {}
 set cts_delay_buffer BUFx4_ASAP7_75t_L
 set cts_scan_leg {*u_clk_cfg_mux*u_mux/B1 clk_cfg u_clk_cfg_mux.u_mux/Y clk_core u_clk_core_mux.u_mux/Y}
