@@ -197,6 +197,98 @@ design with the test named.
      - ``test=reset_quad``, no word taken at the port while its quad is in
        reset
 
+Review of the port references
+-----------------------------
+
+PHY words now count from the PHY clock at the pin, AXI4-Lite from
+``clk_cfg_out`` at its pin, and the skew of ``clk_core`` is counted with the
+``clk_cfg`` registers. One reading of that change, by cases, gave four
+faults. The closure that followed changed the design and its constraints in
+the further rows below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - PR-1
+     - Transmit at PCIe rate must reach the top's pin by 620 ps. The PHY
+       clock reaches the quad's pin about 23 ps late and the word needs about
+       23 ps more to the top's pin, so a quad that meets its own pin at
+       372 ps delivers at about 644 ps.
+     - serious
+     - The quad's window is derived at each corner from the top's data path
+       d and clock path c between their pins: inputs from d_min - c_max to
+       the budget + d_max - c_min, an output delay of the budget + d_max +
+       c_max. ``make phy-paths`` measures d and c on the top's layout.
+     - the top's sign-off timing of ``phy_*``; flat timing at SS and FF
+   * - PR-2
+     - Against the pin, the receive registers take the clock 290 ps (SS)
+       and 170 ps (FF) after the edge, inside the PHY's change window of
+       0 to 350 ps.
+     - minor
+     - Each receive bit carries hold delay of buffers, about 185 ps at FF,
+       derived in the specification. The setup side keeps over 140 ps.
+     - quad sign-off hold at FF; flat hold at FF
+   * - PR-3
+     - ``clk_cfg`` registers at 383 ps and ``clk_core`` registers up to
+       547 ps need about 210 ps of hold delay on every bit from ``clk_cfg``
+       to ``clk_core``, and cost setup the other way.
+     - minor
+     - The ``clk_cfg`` registers count in ``clk_core``'s 120 ps, the
+       divider's own registers in neither. The trunk tap is placed so that
+       ``clk_cfg`` ends near 445 ps.
+     - the clock tree check; crossings in flat timing
+   * - PR-4
+     - In shift a hop from a divider register at about 100 ps to a
+       neighbour at 547 ps needs about 480 ps of hold delay.
+     - minor
+     - The divider's registers stand at the end of their chain.
+     - the chain report of scan stitching; shift hold in flat timing and
+       the scan shift simulation
+   * - CL-1
+     - Clock pins saw up to 83.6 ps of slew at the typical corner, against
+       the 60 ps that sign-off allows on ASAP7, on leaves of 13 registers
+       spread over 25 um behind a 4x buffer.
+     - serious
+     - The trees are built to a slew limit at register pins of 60 ps at the
+       slow corner.
+     - the sign-off clock check at the typical corner
+   * - CL-2
+     - In shift the timer still checked the functional input of every scan
+       register, because the kit's scan register keeps an unconditioned
+       check from the clock to D, and hold repair padded functional inputs.
+     - minor
+     - The constraints disable that check in shift, where ``scan_en``
+       selects every scan input.
+     - shift timing of the flow and of sign-off
+   * - CL-3
+     - The scan inputs outside shift were bounded by a path delay alone,
+       which left the first register of each chain and ``clk_cfg_out``
+       unconstrained in flat timing.
+     - minor
+     - The scan inputs are held low outside shift. A forwarded clock's port
+       counts as no data endpoint.
+     - the flat timing check
+   * - CL-4
+     - The top's rows were removed across the whole height of the quads,
+       and the sign-off placement check stopped on the gap in the row
+       stack.
+     - minor
+     - Rows are cut only at the quads, and hard blockages keep the
+       channels empty.
+     - the sign-off placement check
+   * - CL-5
+     - The rate switch instantiated kit cells in the quad's RTL.
+     - minor
+     - Its gates and OR3 stand behind ``hankora_switch_gate`` and
+       ``hankora_clock_or``.
+     - lint and equivalence of the quad
+
 Runs of the first whole pass
 ----------------------------
 
