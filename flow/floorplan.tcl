@@ -565,26 +565,34 @@ if {$level eq "hankora_pcs"} {
     odb::dbBlockage_create $block [um $core_x0] [um $core_y0] [um $core_x1] [um $strip_top]
     puts [format "floorplan: strip %.3f to %.3f um blocked for the port buffers" $core_y0 $strip_top]
 
-    # Keep every cell out of the channels. Their rows stay empty, so their
-    # taps go, and a hard blockage keeps repair buffers out as well.
-    set removed 0
-    foreach inst [$block getInsts] {
-        set box [$inst getBBox]
-        foreach channel_box $channel_boxes {
-            lassign $channel_box x0 y0 x1 y1
-            if {[$box xMin] >= [um $x0] && [$box xMax] <= [um $x1] && [$box yMin] >= [um $y0] && [$box yMax] <= [um $y1]} {
-                odb::dbInst_destroy $inst
-                incr removed
-                break
-            }
-        }
-    }
+    # Keep every other cell out of the channels. Their rows keep the taps
+    # at both ends, and a hard blockage between those keeps repair buffers
+    # out as well.
     foreach box $channel_boxes {
         lassign $box x0 y0 x1 y1
-        odb::dbBlockage_create $block [um $x0] [um $y0] [um $x1] [um $y1]
-        puts [format "floorplan: channel %.3f to %.3f um blocked" $x0 $x1]
+        set middle [expr {($x0 + $x1) / 2.0}]
+        set inner_x0 $x0
+        set inner_x1 $x1
+        foreach inst [$block getInsts] {
+            set cell [$inst getBBox]
+            if {[$cell xMin] < [um $x0] || [$cell xMax] > [um $x1] || [$cell yMin] < [um $y0] || [$cell yMax] > [um $y1]} {
+                continue
+            }
+            set cell_x0 [expr {[$cell xMin] / double($dbu)}]
+            set cell_x1 [expr {[$cell xMax] / double($dbu)}]
+            if {($cell_x0 + $cell_x1) / 2.0 < $middle} {
+                set inner_x0 [expr {max($inner_x0, $cell_x1)}]
+            } else {
+                set inner_x1 [expr {min($inner_x1, $cell_x0)}]
+            }
+        }
+        if {$inner_x1 <= $inner_x0} {
+            puts [format "floorplan: the taps fill the channel from %.3f to %.3f um" $x0 $x1]
+            exit 1
+        }
+        odb::dbBlockage_create $block [um $inner_x0] [um $y0] [um $inner_x1] [um $y1]
+        puts [format "floorplan: channel %.3f to %.3f um blocked between its taps" $inner_x0 $inner_x1]
     }
-    puts "floorplan: $removed taps taken out of the channels"
 }
 
 save_stage $stage

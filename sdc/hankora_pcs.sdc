@@ -47,8 +47,10 @@ if {$mode ne "shift"} {
   set_clock_uncertainty -setup [setup_uncertainty [expr {2 * $core_period}]] [get_clocks clk_cfg]
   set_clock_uncertainty -hold $hold_uncertainty [get_clocks clk_cfg]
 
-  # clk_cfg forwarded to the AXI4-Lite master
+  # clk_cfg forwarded to the AXI4-Lite master, with clk_cfg's uncertainty
   create_generated_clock -name clk_cfg_out -source [get_pins u_clk_div.u_buffer/Y] -master_clock clk_cfg -divide_by 1 [get_ports clk_cfg_out]
+  set_clock_uncertainty -setup [setup_uncertainty [expr {2 * $core_period}]] [get_clocks clk_cfg_out]
+  set_clock_uncertainty -hold $hold_uncertainty [get_clocks clk_cfg_out]
 }
 
 # Quads linked flat
@@ -137,10 +139,6 @@ foreach quad $flat_quads {
     set_max_delay -ignore_clock_latency -from $scan -to [concat $pcie $kr] $core_period
     # unrelated clocks, no hold check
     set_false_path -hold -from $scan -to [concat $pcie $kr]
-    # synchronized switch enables back into scan_clk, as in the quad
-    set_max_delay -ignore_clock_latency -from [concat $pcie $kr] -to $scan $core_period
-    # unrelated clocks, no hold check
-    set_false_path -hold -from [concat $pcie $kr] -to $scan
     continue
   }
   set core [get_clocks clk_core]

@@ -267,10 +267,8 @@ if {$mode eq "shift"} {
   set_max_delay -ignore_clock_latency -from [get_clocks scan_clk] -to [get_clocks {pma_pcie pma_kr}] $core_period
   # unrelated clocks, no hold check
   set_false_path -hold -from [get_clocks scan_clk] -to [get_clocks {pma_pcie pma_kr}]
-  # synchronized switch enables back into the scan_clk synchronizers
-  set_max_delay -ignore_clock_latency -from [get_clocks {pma_pcie pma_kr}] -to [get_clocks scan_clk] $core_period
-  # unrelated clocks, no hold check
-  set_false_path -hold -from [get_clocks {pma_pcie pma_kr}] -to [get_clocks scan_clk]
+  # The synchronized enables come back into scan registers, whose
+  # functional inputs are not timed in shift, so they need no bound here.
 }
 if {$mode ne "shift"} {
   # FIFO pointers and switch enables, clk_core to pma_pcie

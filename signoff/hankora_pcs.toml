@@ -25,6 +25,14 @@ sdc = ["sdc/hankora_pcs.sdc"]
 name = "shift"
 sdc = ["sdc/hankora_pcs.sdc"]
 
+# clk_cfg as forwarded on clk_cfg_out, which the AXI4-Lite budgets count
+# from, with clk_cfg's period and uncertainty
+[[timing.clock]]
+name = "clk_cfg_out"
+modes = ["pcie", "kr"]
+period_ns = 1.4815
+uncertainty_ns = [0.008, 0.0445]
+
 # AXI4-Lite write data bits that no register holds
 [[allow]]
 what = "unread_input"
