@@ -91,7 +91,7 @@ define eqcheck_scan_netlist
 	  echo "control_rule: off"; \
 	  echo "constants: $(EQCHECK_CONSTANTS)"; \
 	  echo "hints: ['in/stages']"; \
-	  echo "threads: $(TOOL_THREADS)"; \
+	  echo "threads: $(EQCHECK_THREADS)"; \
 	  echo "budget_wall_s: $(EQCHECK_WALL_S)"; \
 	  echo "report_json: 'report.json'"; \
 	  echo "log_file: 'eqcheck.log'"; \

@@ -9,6 +9,9 @@ EQCHECK ?= eqcheck
 
 TOOL_THREADS ?= 8
 
+# Threads of an equivalence proof, which CI runs beside the layout
+EQCHECK_THREADS ?= $(TOOL_THREADS)
+
 # Versions, which also enter the stage hashes
 TOOL_VERSIONS := $(shell for tool in $(SYNTH) $(PNR) $(SIM) $(EQCHECK); do $$tool --version 2>&1 | head -1; done)
 
@@ -68,7 +71,7 @@ define eqcheck_netlist
 	  echo "clock: [$$clocks]"; \
 	  echo "control_rule: off"; \
 	  echo "hints: ['in/stages']"; \
-	  echo "threads: $(TOOL_THREADS)"; \
+	  echo "threads: $(EQCHECK_THREADS)"; \
 	  echo "budget_wall_s: $(EQCHECK_WALL_S)"; \
 	  echo "report_json: 'report.json'"; \
 	  echo "log_file: 'eqcheck.log'"; \
