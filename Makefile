@@ -39,12 +39,14 @@ SIM_MODELS := sim/kit_cells.sv sim/fakeram7_128x64.sv
 
 # Content stamps
 # A stage depends on a stamp of its inputs' content, which is rewritten only
-# when that content changes, so dates alone never redo a stage.
+# when that content changes, so dates alone never redo a stage. Each writer
+# takes a scratch file of its own, since CI's lanes may refresh one stamp at
+# the same time.
 # $(call refresh_hash,files,settings)
 define refresh_hash
 	@mkdir -p $(@D)
-	@{ sha256sum $(1) /dev/null; printf '%s\n' $(2); } > $@.new
-	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; echo "stamp: $@ changed"; fi
+	@new=$@.new.$$$$; { sha256sum $(1) /dev/null; printf '%s\n' $(2); } > $$new; \
+	if cmp -s $$new $@; then rm -f $$new; else mv -f $$new $@; echo "stamp: $@ changed"; fi
 endef
 
 .PHONY: FORCE
@@ -350,14 +352,14 @@ signoff-design:
 	$(SIGNOFF) run signoff/$(TOP).toml -j $(CI_DESIGN_THREADS) --only lock,design,bench,mutants,coverage
 
 # Run a lane of steps in order, one log a step, and note each status
-# $(call ci_lane,name,steps,threads)
+# $(call ci_lane,name,steps,make variables)
 define ci_lane
 	lane_start=$$(date +%s); \
 	for step in $(2); do \
 	  start=$$(date +%s); \
 	  echo "ci: $(1): $$step started"; \
 	  status=0; \
-	  $(MAKE) --no-print-directory $$step TOOL_THREADS=$(3) > $(CI_DIR)/$$step.log 2>&1 || status=$$?; \
+	  $(MAKE) --no-print-directory $$step $(3) > $(CI_DIR)/$$step.log 2>&1 || status=$$?; \
 	  echo "$$step $$status $$(( $$(date +%s) - start ))" >> $(CI_DIR)/$(1).steps; \
 	  echo "ci: $(1): $$step ended with status $$status after $$(( $$(date +%s) - start )) s"; \
 	done; \
@@ -368,15 +370,15 @@ endef
 ci: | $(SLOW_LIBS) $(FAST_LIBS) $(TYPICAL_LIBS)
 	@rm -rf $(CI_DIR); mkdir -p $(CI_DIR)
 	@ci_start=$$(date +%s); \
-	{ $(call ci_lane,design,$(CI_DESIGN_STEPS),$(CI_DESIGN_THREADS)); } & \
+	{ $(call ci_lane,design,$(CI_DESIGN_STEPS),TOOL_THREADS=$(CI_DESIGN_THREADS)); } & \
 	{ \
-	  $(call ci_lane,synth,$(CI_SYNTH_STEPS),$(TOOL_THREADS)); \
-	  { $(call ci_lane,layout,$(CI_LAYOUT_STEPS),$(TOOL_THREADS)); } & \
-	  { $(call ci_lane,proof,$(CI_PROOF_STEPS),$(CI_PROOF_THREADS)); } & \
+	  $(call ci_lane,synth,$(CI_SYNTH_STEPS),); \
+	  { $(call ci_lane,layout,$(CI_LAYOUT_STEPS),); } & \
+	  { $(call ci_lane,proof,$(CI_PROOF_STEPS),EQCHECK_THREADS=$(CI_PROOF_THREADS)); } & \
 	  wait; \
 	} & \
 	wait; \
-	$(call ci_lane,last,$(CI_LAST_STEPS),$(TOOL_THREADS)); \
+	$(call ci_lane,last,$(CI_LAST_STEPS),); \
 	passed=0; failed=0; pending=""; \
 	for step in $(CI_STEPS); do \
 	  echo "ci: $$step"; \
