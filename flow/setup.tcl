@@ -204,6 +204,27 @@ proc load_stage {stage} {
     puts "flow: loading the $stage checkpoint of $::level"
     read_libraries
     read_db [stage_file $stage odb]
+
+    # Give the clocks their wires before the constraints are read, since the
+    # port budgets count from the register nearest the mean clock arrival.
+    # Chosen on a layout without wires, that register was a routed layout's
+    # worst choice, and the flow read the core_tx inputs 11 ps better than
+    # sign-off (top-9).
+    if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+        set spef [stage_file $stage spef]
+        if {[file exists $spef] && [llength $::loaded_corners] > 1} {
+            foreach corner $::loaded_corners {
+                read_spef -corner $corner $spef
+            }
+        } elseif {[file exists $spef]} {
+            read_spef $spef
+        } else {
+            source $::rc_script
+            set_routing_layers -signal $::min_routing_layer-$::max_routing_layer \
+                -clock $::min_clock_layer-$::max_routing_layer
+            estimate_parasitics -placement
+        }
+    }
     read_constraints
 }
 
