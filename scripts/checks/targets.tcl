@@ -13,7 +13,7 @@ set slvt_limit 28.0
 set ir_limit 3.0
 
 # The specification gives about 280,000 instances for the design as
-# synthesized: four quads, and the top's own cells with its SRAMs. Layout adds
+# synthesized: four quads, the top's own cells and its SRAMs. Layout adds
 # taps and port, scan, clock tree, hold and repair buffers, so its count is
 # shown beside the synthesized one and not judged. A count a quarter off
 # the estimate means that the logic is not the one planned.
@@ -169,9 +169,10 @@ proc synthesized_cells {level} {
     }
     return $cells
 }
-# The top's count holds its SRAMs and the four quad instances, whose cells
-# the quads' own count gives
-set synthesized [expr {$quad_count * [synthesized_cells $quad] + [synthesized_cells $top] - $quad_count}]
+set channel [open [need_file $build/$top/synth/synth.v]]
+set srams [llength [regexp -all -inline -line "^\\s*[file rootname [file tail $sram_lib]]\\s" [read $channel]]]
+close $channel
+set synthesized [expr {$quad_count * [synthesized_cells $quad] + [synthesized_cells $top] + $srams}]
 set low [expr {round($instance_estimate * (1.0 - $instance_tolerance))}]
 set high [expr {round($instance_estimate * (1.0 + $instance_tolerance))}]
 row "instances of the whole design" "$synthesized synthesized" "$low to $high" \
