@@ -145,6 +145,7 @@
       "+test=steering",
       "+test=skp",
       "+test=skew",
+      "+test=slow_line",
       "+test=rate_switch",
       "+test=registers +verilator+rand+reset+2",
       "+test=reset_core",

@@ -100,6 +100,7 @@
       "+test=workload",
       "+test=kr",
       "+test=skp",
+      "+test=slow_line",
       "+test=registers",
       "+test=reset_quad",
       "+test=block_lock",

@@ -378,6 +378,56 @@ reports it, except in the sign-off runs (``so-*``), which give the sign-off comm
      -
      - 371,984 instances; every chain shifts; reset pass
 
+   * - ``quad-9``
+     - quad
+     - final and views, commit ``81c046e``: PHY window from the top's paths, switch wrappers
+     - ``clk_core`` +9.2, ``pma_pcie`` +27.7
+     - 0
+     - +9.6; ``shift`` +9.6
+     -
+     - 0
+     - 54,099 cells; sign-off slack 57 of 57 (``soq-timing``)
+
+   * - ``top-9``
+     - top
+     - final, commit ``43e8afb`` with the channels' taps taken out
+     - routed -40.6 (64), final -4.6 (11)
+     - final -19.3
+     - +11.2; ``shift`` +11.2
+     -
+     - 0
+     - 152,053 cells; ``clk_cfg`` 432 to 435 ps
+
+   * - ``sot-pt``
+     - top
+     - sign-off placement and timing on ``top-9``
+     - setup -20.4 (104)
+     - -569.9
+     -
+     -
+     -
+     - placement 4 of 4 (the range error is gone)
+
+   * - ``top-10``
+     - top
+     - final, ``clk_cfg`` aimed at 446 ps, SRAM leaves 25 ps early (not kept)
+     - final -18.7 (61)
+     - -423.6
+     - +9.4
+     -
+     - 0
+     - ``clk_core`` with ``clk_cfg`` skew 131.4 ps
+
+   * - ``checks-6``
+     - both
+     - own checks on ``quad-9`` and ``top-9``
+     - flat ``clk_core`` -15.9 (74), ``pma_pcie`` +27.7
+     -
+     - +9.6 (FF), ``shift`` +9.6
+     -
+     -
+     - ``clk_core`` with ``clk_cfg`` skew 137.5 ps; 4 unconstrained in ``pcie`` and ``kr``, 0 in ``shift``
+
 Run records
 -----------
 
@@ -406,3 +456,10 @@ Run records
    top-7
    so-top-4
    checks-5
+   clocks-2
+   ports-1
+   setup-1
+   constrained-1
+   placement-1
+   cells-1
+   mut-5

@@ -6,7 +6,6 @@ module hankora_pcs_tb;
   import hankora_tb_pkg::*;
 
   localparam int SCAN_CHAINS = 68;
-  localparam real PCIE_PERIOD = 1.0;
   localparam real KR_PERIOD = 1.5515;
 
   // Clocks and resets
@@ -81,17 +80,28 @@ module hankora_pcs_tb;
     end
   end
 
-  // PHY word clocks, one pair a quad, at fixed phase offsets
+  // PHY word clocks, one pair a quad, at fixed phase offsets. Every quad
+  // takes a new PCIe period at the same rising edge of the phase grid, so
+  // the phases between the quads of a link hold.
   for (genvar q = 0; q < 4; q++) begin : g_quad_clock
     initial begin
+      real period;
+      realtime origin;
       longint half;
       #(0.001);
       #(pcie_phase[q]);
+      period = pcie_period;
+      origin = 0.001;
       half = 0;
       forever begin
         half++;
-        #(0.001 + pcie_phase[q] + half * PCIE_PERIOD / 2.0 - $realtime);
+        #(origin + pcie_phase[q] + half * period / 2.0 - $realtime);
         pma_pcie[q] = ~pma_pcie[q];
+        if (pma_pcie[q] && pcie_period != period && origin + half * period / 2.0 >= pcie_period_from) begin
+          origin = origin + half * period / 2.0;
+          half = 0;
+          period = pcie_period;
+        end
       end
     end
 
@@ -1272,6 +1282,65 @@ module hankora_pcs_tb;
     #(500.0);
   endtask
 
+  // A reversed x16 link, which has the longest ready loop, with its PHY
+  // word clocks slowed to 6 ns under traffic. Each transmit FIFO then
+  // refills to its last entry whenever the line has taken six words, six
+  // entries on each time. Halfway through, every lane passes one ready in
+  // the middle of a refill, which ends a word short and moves the full FIFO
+  // onto the entries of the other parity. A ready passed at the start of a
+  // refill would only make the refill one ready longer.
+  localparam real SLOW_PCIE_PERIOD = 6.0;
+  localparam real SLOW_STRETCH = 1500.0;
+
+  task automatic run_slow_line();
+    int sent_before [LANE_COUNT];
+    int words_before [LANE_COUNT];
+    int expected;
+    pcie_phase = '{0.0, 0.23, 0.41, 0.12};
+    skp_interval = 8;
+    eieos_interval = 32;
+    tx_eieos_interval = 16;
+    reset_all();
+    set_control(32'h0000_0100);
+    tx_enabled = 1'b1;
+    wait_delivered('1, 1000.0);
+    wait_transmit('1, 4, 1000.0);
+
+    // Slow every quad at one edge of the phase grid
+    for (int l = 0; l < LANE_COUNT; l++) begin
+      sent_before[l] = tx_epoch_blocks[l];
+      words_before[l] = rx_words[l];
+    end
+    pcie_period_from = $realtime;
+    pcie_period = SLOW_PCIE_PERIOD;
+    $display("%0.1f ns: PCIe word clocks slowed to %0.1f ns", $realtime, SLOW_PCIE_PERIOD);
+    #(SLOW_STRETCH);
+
+    // Let one ready go by on every lane
+    for (int l = 0; l < LANE_COUNT; l++) begin
+      tx_pass[l] = 1;
+    end
+    $display("%0.1f ns: every lane lets one ready pass", $realtime);
+    #(SLOW_STRETCH);
+
+    // Check both directions at the slow rate
+    expected = int'(2.0 * SLOW_STRETCH / (8.125 * SLOW_PCIE_PERIOD)) - 4;
+    for (int l = 0; l < LANE_COUNT; l++) begin
+      if (tx_pass[l] != 0) begin
+        report_error($sformatf("transmit lane %0d passed no ready in %0.0f ns", l, SLOW_STRETCH), "progress");
+      end
+      if (tx_epoch_blocks[l] - sent_before[l] < expected) begin
+        report_error($sformatf("transmit lane %0d: %0d blocks on the slow line, expected %0d at least", l,
+                               tx_epoch_blocks[l] - sent_before[l], expected), "progress");
+      end
+      if (rx_words[l] == words_before[l]) begin
+        report_error($sformatf("lane %0d delivered nothing on the slow line", l), "progress");
+      end
+    end
+    $display("%0.1f ns: lanes %b cross a quad boundary, lane 0 sent %0d blocks on the slow line", $realtime,
+             crossing_lanes(), tx_epoch_blocks[0] - sent_before[0]);
+  endtask
+
   // Quad 1 switches rate under traffic while the other quads carry on
   task automatic measure_switch(input logic [31:0] value, input string target);
     logic [31:0] data;
@@ -1726,6 +1795,7 @@ module hankora_pcs_tb;
       "steering": run_steering();
       "skp": run_skp();
       "skew": run_skew();
+      "slow_line": run_slow_line();
       "rate_switch": run_rate_switch();
       "registers": run_registers();
       "reset_core": run_reset_core();

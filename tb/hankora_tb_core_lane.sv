@@ -27,6 +27,7 @@ module hankora_tb_core_lane #(
   logic        ready_before = 1'b0;
   int          ready_streak = 0;
   longint      last_ready_cycle = -8;
+  longint      last_ready_seen = -8;
 
   // Receive state
   logic        hunting = 1'b1;
@@ -145,10 +146,12 @@ module hankora_tb_core_lane #(
 
   // Offer a word whenever ready is high. A held lane finishes its block
   // and then stops, a stopped lane drops the block in hand at once, as a
-  // controller does when its link goes down. Noise on the port stays where
-  // ready is low.
+  // controller does when its link goes down, and a lane with readies to
+  // pass lets one go by without a word in each run of readies, after its
+  // first. Noise on the port stays where ready is low.
   task automatic transmit_step();
     logic [63:0] junk;
+    logic passing;
     if (tx_epoch_now != tx_epoch[LANE]) begin
       tx_epoch_now = tx_epoch[LANE];
       tx_index = 0;
@@ -161,7 +164,16 @@ module hankora_tb_core_lane #(
       tx_pending = 1'b0;
       tx_second = 1'b0;
     end
-    if (tx_enabled && checks_armed && core_tx_ready === 1'b1 && !tx_stop[LANE] && (tx_pending || !tx_hold[LANE])) begin
+    passing = tx_enabled && checks_armed && core_tx_ready === 1'b1 && tx_pass[LANE] > 0 &&
+              core_cycle - last_ready_seen == 2;
+    if (passing) begin
+      tx_pass[LANE]--;
+    end
+    if (core_tx_ready === 1'b1) begin
+      last_ready_seen = core_cycle;
+    end
+    if (!passing && tx_enabled && checks_armed && core_tx_ready === 1'b1 && !tx_stop[LANE] &&
+        (tx_pending || !tx_hold[LANE])) begin
       if (!tx_pending) begin
         tx_block = make_tx_block();
         tx_pending = 1'b1;

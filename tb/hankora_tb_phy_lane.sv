@@ -453,7 +453,7 @@ module hankora_tb_phy_lane #(
     if (tx_alignment_check && !kr) begin
       first = first_lane_of_link(logical);
       lanes = link_lane_count(logical);
-      limit = 1.0 + phase_spread(first, lanes) + 0.01;
+      limit = pcie_period + phase_spread(first, lanes) + 0.01;
       for (int other = first; other < first + lanes; other++) begin
         if (other != logical && tx_block_time[other].exists(key)) begin
           if (tx_block_time[other][key] - when > limit || when - tx_block_time[other][key] > limit) begin
@@ -601,8 +601,8 @@ module hankora_tb_phy_lane #(
   // PHY word clocks, driven and sampled on the falling edge
   always @(negedge pma_pcie) begin
     if (!rate_kr[QUAD]) begin
-      far_step(1.0);
-      line_step(0.5);
+      far_step(pcie_period);
+      line_step(pcie_period / 2.0);
     end
   end
 

@@ -74,6 +74,11 @@ package hankora_tb_pkg;
   real         pcie_phase [4] = '{0.0, 0.0, 0.0, 0.0};
   real         kr_phase [4] = '{0.0, 0.0, 0.0, 0.0};
 
+  // PCIe word clock period of every quad. A new value takes effect at the
+  // first rising edge of the phase grid from pcie_period_from on.
+  real         pcie_period = 1.0;
+  realtime     pcie_period_from = 0.0;
+
   // Latency of the quad's receive path in core cycles, from the last PHY
   // word of an FEC block at the pins to the block's last word entering the
   // top. No limit is set for it, so the first-word check allows this much.
@@ -92,6 +97,7 @@ package hankora_tb_pkg;
   logic        tx_hold [LANE_COUNT] = '{default: 1'b0};
   logic        tx_busy [LANE_COUNT] = '{default: 1'b0};
   logic        tx_stop [LANE_COUNT] = '{default: 1'b0};
+  int          tx_pass [LANE_COUNT] = '{default: 0};
   logic        tx_dropping [LANE_COUNT] = '{default: 1'b0};
   longint      quad_reset_fall [4] = '{default: -100};
   tx_entry_t   tx_expect [LANE_COUNT][$];
