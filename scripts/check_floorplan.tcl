@@ -512,10 +512,11 @@ proc first_stage {inst} {
 }
 
 # Find what a chain net feeds next, through any buffers or inverter pairs
-# that repair added
+# that repair added. A register's scan output can share a repair tree of
+# hundreds of nets with its functional loads, so the search goes far.
 proc scan_successor {net chain} {
     set nets [list $net]
-    for {set index 0} {$index < [llength $nets] && $index < 64} {incr index} {
+    for {set index 0} {$index < [llength $nets] && $index < 4096} {incr index} {
         set net [lindex $nets $index]
         foreach bterm [$net getBTerms] {
             if {[$bterm getName] eq "scan_out_$chain"} {

@@ -68,8 +68,10 @@ puts $report "check_setup in mode $mode\n$setup_text"
 set forwarded {}
 foreach clock [all_clocks] {
     foreach source [get_property $clock sources] {
-        if {[get_property $source object_type] eq "port" && [get_property $source direction] eq "output"} {
-            dict set forwarded [get_full_name $source] 1
+        set name [get_full_name $source]
+        set port [get_ports -quiet $name]
+        if {[llength $port] && [get_property $port direction] eq "output"} {
+            dict set forwarded $name 1
         }
     }
 }
