@@ -29,16 +29,20 @@ link leave within one PHY word of each other, and the PHY must align them more
 finely than that.
 
 Drive the AXI4-Lite ports from ``clk_cfg_out``, because the port budgets of
-815 ps count from ``clk_cfg`` at the block's registers. A master on
-``clk_core`` that launches between two ``clk_cfg`` edges misses the capture.
+815 ps count from ``clk_cfg_out`` at its pin. A master on ``clk_core`` that
+launches between two ``clk_cfg`` edges misses the capture.
 
 PHY and controller interfaces
 -----------------------------
 
 Bit 0 of every PHY word is the earliest on the line. PHY words are timed
-against the rate clock of their quad with 350 ps at PCIe rate and 543 ps at
-KR rate on each side. Core words are timed against ``clk_core`` with 370 ps
-on each side.
+against the PHY clock of their quad (``pma_pcie_<q>`` or ``pma_kr_<q>``) at
+the block's pin, with 350 ps at PCIe rate and 543 ps at KR rate on each
+side: a receive word may change from 0 to 350 ps after the edge at the pin,
+and a transmit word is stable from 350 ps before the next edge. Core words
+are timed against ``clk_core`` with 370 ps on each side, counted from the
+mean ``clk_core`` arrival at the block's own registers, to which your tree
+must balance the controller's registers.
 
 The controller offers a transmit word only in a cycle in which
 ``core_tx_ready_<l>`` is high, and ready is never high in two cycles in a row.

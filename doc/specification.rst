@@ -24,6 +24,86 @@ lanes, one SRAM for each lane, and a widest link of x\ ``4*LANES``. Lane ``l``
 of quad ``q`` is physical lane ``P = LANES*q + l``. All figures below are for
 ``LANES = 4``.
 
+Cells by unit
+^^^^^^^^^^^^^
+
+The first synthesis gave about 45,000 cells a quad and 96,000 for the top's
+own logic, against estimates of 61,000 and 36,000, so the planned sizes
+follow synthesis. The split below comes from ``make report-cells`` on the
+synthesized netlists of commit ``43e8afb``. Unnamed gates count with the
+nearest named cell, so the split between neighbouring units is an estimate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - unit
+     - cells
+     - registers
+   * - quad
+     - receive lanes (block sync, FEC lock, gearbox)
+     - 19,941
+     - 4,824
+   * - quad
+     - transmit lanes (scramblers, FEC encoder, gearbox)
+     - 9,645
+     - 2,358
+   * - quad
+     - receive FIFOs
+     - 6,659
+     - 3,800
+   * - quad
+     - transmit FIFOs
+     - 8,036
+     - 4,796
+   * - quad
+     - rate switch, rate control, resets, lane settings and ports
+     - 505
+     - 83
+   * - quad
+     - total
+     - 44,786
+     - 15,861
+   * - top
+     - receive lanes: lane buffers
+     - 30,663
+     -
+   * - top
+     - receive lanes: FEC decoders
+     - 11,751
+     -
+   * - top
+     - receive lanes: descramblers and own logic
+     - 19,536
+     - 16,544 (all of the receive lanes)
+   * - top
+     - steering, receive and transmit
+     - 18,854
+     - 7,488
+   * - top
+     - port registers, both directions
+     - 5,960
+     - 2,776
+   * - top
+     - deskew and lane control
+     - 4,795
+     - 799
+   * - top
+     - error counters
+     - 3,401
+     - 640
+   * - top
+     - registers, clocks, resets and quad control
+     - 797
+     - 187
+   * - top
+     - total, without its 16 SRAMs and four quads
+     - 95,757
+     - 28,434
+
+The whole design therefore holds 274,917 synthesized instances, the 16
+SRAMs included, against the estimate of 280,000.
+
 Rates and throughput
 --------------------
 
