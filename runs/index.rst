@@ -428,6 +428,26 @@ reports it, except in the sign-off runs (``so-*``), which give the sign-off comm
      -
      - ``clk_core`` with ``clk_cfg`` skew 137.5 ps; 4 unconstrained in ``pcie`` and ``kr``, 0 in ``shift``
 
+   * - ``so-quad-6``
+     - quad
+     - whole sign-off with the record, layout of ``quad-9``
+     - setup +39.2
+     -
+     - +9.2 (FF)
+     -
+     - 0 (DRC clean)
+     - 26 checks pass; exceptions fail (constraints changed during the run); IR 0.28%; 12.22 mW
+
+   * - ``ci-7``
+     - both
+     - CI dry run of ``13fa3b9``, lanes side by side
+     - routed top -124.7 (270), listed
+     - -7,434.5
+     - +0.2
+     -
+     - 0
+     - 48.5 min; check-floorplan failed on a chain search limit, mended in ``bb5a069``
+
 Run records
 -----------
 
@@ -463,3 +483,4 @@ Run records
    placement-1
    cells-1
    mut-5
+   so-quad-6
