@@ -12,101 +12,75 @@ clock switch, and both rates share one layout.
 ![Top level after placement (runs top-6 to top-8, which place alike): the sixteen SRAMs along the north edge of the band, the lane logic in columns over the quads, and the strip of port buffers under the quads](doc/images/hankora_pcs.png)
 
 **Status: not signed off.** Both levels are synthesized, placed, routed,
-repaired by an ECO stage and written to GDS by the project's own flow, and
-the sign-off command has run whole on both levels of the current layout
-(commit `d9bea53`). Every check of the quad passes (`so-quad-5`), but that
-run ends in FAIL on its record check alone, because `signoff/pending` still
-listed the quad's missing record, which the run itself wrote. The row is
-gone now, and the quad's run has to be repeated to say PASS. The top's run
-(`so-top-4`) leaves the misses listed below and in `signoff/pending`. The
-RTL is frozen (see below).
+repaired by an ECO stage and written to GDS by the project's own flow. The
+quad's whole sign-off run on its current layout (`so-quad-6`, `quad-9`)
+passes every check of the design but one, the exception audit, which read
+constraints that changed during the run. The top has been through the
+sign-off placement and timing checks on `top-9` (`sot-pt`), not a whole
+run, and misses setup on 104 `core_tx` inputs. The layout that the
+committed flow builds now (`top-11`, CI run `ci-7`) misses setup by far
+more in the flow itself. Every miss is listed in `signoff/pending` and
+below. The RTL is frozen (see below).
 
 ## Targets and measured results
 
-Figures are from the runs named (records in `runs/`). `top-8` is the
-layout of commit `d9bea53`, built with six threads; its quad is the one of
-`top-4` to `top-7`, whose DEF the current flow reproduces exactly. `so-*`
-runs are the sign-off command's, `checks-*` the project's own checks
-(`make own-checks`).
+Figures are from the runs named (records in `runs/`). `quad-9` and `top-9`
+are the layouts of commit `43e8afb`; `top-11` is the top of commit
+`13fa3b9` as CI builds it. `so-*` and `sot-*` runs are the sign-off
+command's, `checks-*` the project's own checks (`make own-checks`).
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, quad | 740.7 ps (1.35 GHz) | sign-off setup +1.9 ps (SS), hold +7.7 ps (FF) in every mode | `so-quad-5` |
-| core clock, top, placed | 740.7 ps, within 5% (-37 ps) after placement | +20.8 ps | `top-7` |
-| core clock, top, final | 740.7 ps | -36.9 ps routed (33 endpoints), +10.0 ps after the ECO, hold +11.4 ps, `shift` hold +10.7 ps | `top-8` |
-| core clock, top, sign-off | 740.7 ps | setup -5.5 ps on 2 `core_tx` input endpoints (SS), hold +10.5 ps (FF), met in every mode | `so-top-4` |
-| flat timing, both levels | every mode at SS and FF | `clk_core` -4.8 ps on 29 `core_tx` inputs, `pma_pcie` -21.0 ps on 64 PHY words of each quad at SS; hold +9.2 ps at FF, `shift` hold +4.5 ps | `checks-5` |
-| PCIe payload | 252.1 Gb/s at line rate (limit 250.0) | 252.1 Gb/s | `so-top-4` |
-| KR payload | 160.0 Gb/s at line rate (limit 158.0) | 160.0 Gb/s | `so-top-4` |
+| core clock, quad | 740.7 ps (1.35 GHz) | sign-off setup +39.2 ps (SS), hold +9.2 ps (FF) in every mode | `so-quad-6` |
+| PHY words, quad | 350 ps (PCIe), 543 ps (KR) at the top's pins | window at the quad pins derived from the top's paths: inputs -14.2 to 347.6 ps, output delay 413.0 ps (SS, PCIe); met in sign-off | `so-quad-6` |
+| core clock, top, placed | 740.7 ps | +12.6 ps | `ci-7` |
+| core clock, top, routed | 740.7 ps | -124.7 ps on 270 endpoints (`top-11`); -40.6 ps on 64 (`top-9`) | `ci-7`, `top-9` |
+| core clock, top, sign-off | 740.7 ps | setup -20.4 ps on 104 `core_tx` inputs (SS), met elsewhere | `sot-pt` (`top-9`) |
+| flat timing, both levels | every mode at SS and FF | `clk_core` -15.9 ps on 74 `core_tx` inputs; `pma_pcie` +27.7 ps against the pin; hold +9.6 ps at FF, `shift` hold +9.6 ps | `checks-6` (`top-9`) |
+| PCIe payload | 252.1 Gb/s at line rate (limit 250.0) | 252.1 Gb/s | `so-quad-6` |
+| KR payload | 160.0 Gb/s at line rate (limit 158.0) | 160.0 Gb/s | `so-quad-6` |
 | first corrected word | 140 core cycles | 137 (136 in the lane, 1 steering stage) | lane unit bench |
 | rate switch | 100 `pma_kr` cycles, no pulse under 500 ps | 11.5 to 12.9 cycles, 500.0 ps | `tb/rate_switch_tb.sv` |
-| rate clock tree, pcie mode | 380 ps insertion, 60 ps skew | 282.3 to 297.5 ps, 15.2 ps | `checks-5` |
-| rate clock tree, kr mode | 380 ps insertion, 60 ps skew | 282.1 to 297.4 ps, 15.2 ps | `checks-5` |
-| `clk_core` tree | 650 ps insertion, 120 ps skew | 101.5 to 547.3 ps, 445.7 ps (fails; the two divider registers sit at 101.5 ps, the quads' registers at 492.1 to 523.3 ps) | `checks-5` |
-| `clk_cfg` tree | 450 ps from the `clk_core` port, 60 ps skew | 381.5 to 384.3 ps, 2.8 ps | `checks-5` |
-| static IR drop, quad | 1.5% of the 3% | 0.27% on VDD, 0.29% on VSS | `so-quad-5` |
-| static IR drop, top | 1.5% of the 3% | 1.24% on VDD, 1.14% on VSS (1.54% summed with the quad) | `so-top-4` |
-| DRC, LVS | clean | quad and top: 0 violations, LVS pass (metal and vias traced to the cell and macro pins) | `so-quad-5`, `so-top-4` |
-| placement legality | legal | quad: pass; top: the sign-off command's legality check stops with an internal range error, and the flow's own check passes on the same layout | `so-quad-5`, `so-top-4`, `top-8` |
-| electrical | slew, load, fanout, a buffer at each port | pass at both levels | `so-quad-5`, `so-top-4` |
-| power | | 140.3 mW at SS over the workload (top), 12.36 mW for each quad | `so-top-4`, `so-quad-5` |
-| cells, quad | about 61,000 | 44,911 | `so-quad-5` |
-| cells, top's own | about 36,000 | 95,908 | `so-top-4` |
-| instances, whole design | about 280,000 | 371,984 after layout (fails the check's 210,000 to 350,000) | `checks-5` |
-| quad utilization | 68% | 68.1% at floorplan, 75.2% of the core after layout | `checks-4` |
-| channels | at most 12 um | 9.72 to 10.15 um | `checks-4` |
-| SLVT share | at most 28% | 0.1% of the quad's cells, 0.2% of the top's | `ci-6` |
-| scan chains | at most 1,500 registers | 12 quad and 68 top chains, every one shifted in simulation | `checks-5` |
-| RTL coverage | 90% of lines and branches | 98.91% of lines, 98.02% of branches (quad); 98.96% and 98.52% (top) | `so-quad-5`, `so-top-4` |
-| mutants | 26 of 30, 14 of 20 control | quad 29 of 30 and 18 of 20; top 28 of 30 and 20 of 20 | `so-quad-5`, `so-top-4` |
+| rate clock tree, pcie and kr | 380 ps insertion, 60 ps skew | 284.2 to 303.6 ps, 19.2 ps | `checks-6` |
+| `clk_core` tree | 650 ps insertion, 120 ps skew over every sink of both levels with the `clk_cfg` registers | 432.2 to 569.7 ps, 137.5 ps (fails) | `checks-6` (`top-9`) |
+| `clk_cfg` tree | 450 ps from the `clk_core` port, 60 ps skew | 432.2 to 434.7 ps, 2.4 ps | `checks-6` |
+| clock-pin slew | 60 ps at TT (sign-off, ASAP7) | quad 25.5 ps; top built to 36.1 ps at SS, sign-off not yet run | `so-quad-6`, `top-9` |
+| static IR drop, quad | 1.5% of the 3% | 0.28% on VDD and VSS | `so-quad-6` |
+| static IR drop, top | 1.5% of the 3% | 1.24% on VDD, 1.14% on VSS (old layout) | `so-top-4` |
+| DRC, LVS | clean | quad: 0, LVS pass; top: 0 and LVS pass on the old layout | `so-quad-6`, `so-top-4` |
+| placement legality | legal | quad pass; top pass (the range error of the row gap is gone) | `so-quad-6`, `sot-pt` |
+| die area | quad 14,000 um2, top 112,000 um2 | quad 13,622 um2; top 107,747 um2 | `so-quad-6`, `top-9` |
+| electrical | slew, load, fanout, a buffer at each port | pass at both levels | `so-quad-6`, `sot-pt` |
+| power | | 12.22 mW for each quad at SS; 140.3 mW for the top (old layout) | `so-quad-6`, `so-top-4` |
+| cells | about 280,000 instances | 274,917 synthesized (quad 44,786, top's own 95,757, 16 SRAMs) | `make report-cells` |
+| quad utilization | 68% | 68.1% at floorplan | `checks-4` |
+| channels | at most 12 um | 9.94 um | `ci-7` |
+| SLVT share | at most 28% | 0.1% of each level's cells | `ci-7` |
+| scan chains | at most 1,500 registers | 12 quad and 20 top chains of their own; shift simulated on `top-8` | `checks-5` |
+| RTL coverage | 90% of lines and branches | 98.91% of lines, 98.02% of branches (quad) | `so-quad-6` |
+| mutants | 26 of 30, 14 of 20 control | quad 28 of 30 and 18 of 20 | `so-quad-6` |
+| CI time | 30 minutes | 48.5 minutes with the lanes side by side (105.4 before) | `ci-7` |
 
-Open items:
+Open items (each row of `signoff/pending` and its record in `runs/`):
 
-- The quad's whole run says FAIL on its record check alone (see above),
-  and the top's `levels` check finds no run of the quad that judged the
-  GDS it holds. The quad's run read the same GDS bytes from another build
-  folder. The next run of the quad, from the top's build folder, should
-  say PASS and give `levels` the run it needs.
-- The sign-off command holds register clock pins to 60 ps of slew at the
-  typical corner on ASAP7. The top's trees are not built to that limit,
-  and 122 of 28,434 pins exceed it, up to 83.6 ps (`so-top-4`).
-- The top misses setup by 5.5 ps at two `core_tx` inputs in the sign-off
-  timing. Their delay cells sit next to kept port buffers, which the
-  resizer will not touch, so the ECO could not take them off. The flow
-  reads these inputs up to 20 ps more optimistically than sign-off,
-  because with both corners loaded the port budget counts from a register
-  that the slow corner reaches 10 ps earlier.
-- The sign-off command's placement legality check stops with an internal
-  range error on the top's layout since the port buffer strip (`top-6`),
-  where it passed on `top-4`. The flow's own legality check passes on the
-  same layout and stands in; the item is listed as a fault of the command.
-- The `clk_core` skew counts the two `clk_cfg` divider registers, tapped
-  where the trunk enters the band as the clock plan asks. The quads' own
-  `clk_core` path puts every quad register at about 500 ps, and a divider
-  within 120 ps of them would put `clk_cfg` well past its 450 ps. The clock
-  structure has to change for both targets to hold as counted.
-- Flat timing across both levels (`checks-5`) misses `pma_pcie` setup by
-  21.0 ps on 64 PHY receive words of each quad. The buffer that the top
-  puts under each quad pin (so that every port of the top has one) adds
-  22 ps to a path that the quad hardened with 1.5 ps to spare, since the
-  quad's own budget counts from its pin. It also misses `clk_core` by
-  4.8 ps on 29 `core_tx` inputs, because with the quads' registers linked
-  in, the mean clock arrival that the port budget counts from moves 6 ps
-  later. There are 73 unconstrained endpoints in the functional modes (the
-  scan input of the first register of each chain and `clk_cfg_out`) and 5
-  in `shift`.
-- The quad's flow still times `shift` without the routed wires from
-  routing on (the top's now reads them into every mode). Its sign-off
-  timing, which reads them, meets hold in every mode; the quad takes the
-  change at its next layout.
-- Three quad mutants and two top mutants survive within the bars. One
-  quad survivor is proved to change no port outside scan mode, and the two
-  quad clock gate enables (97, 109) rest on written arguments only
-  (`runs/mut-4.rst`); the two top survivors are shown unreachable from the
-  ports in `runs/bench-5.rst`.
-- The instance count is over the specification's estimate, because the
-  top's own logic is 95,908 cells against an estimate of 36,000. No
-  function was cut to reach a size.
+- The top's setup. `top-11` misses by 124.7 ps after routing, mostly at
+  the clock gate enables of the steering across the band, where `top-9`
+  missed by 40.6 ps; the two differ in the taps of the channel rows and in
+  reading the wires before the constraints (`runs/setup-1.rst`,
+  `runs/placement-1.rst`). In sign-off `top-9` misses by 20.4 ps on 104
+  `core_tx` inputs whose delay cells the ECO's hold repair put back.
+- `clk_core` skew with the `clk_cfg` registers is 137.5 ps against 120 ps;
+  the latest sinks are SRAM clock pins (`runs/clocks-2.rst`).
+- The top's whole sign-off run, and with it the clock-pin slew at TT, IR,
+  DRC, LVS and `levels`, has not run on the new layouts.
+- Flat timing leaves four `rst_pma_n` synchronizer inputs unconstrained in
+  `pcie` and `kr` (`runs/constrained-1.rst`).
+- The quad's exception audit has to pass on one set of constraints
+  (`runs/so-quad-6.rst`).
+- Setup repair at placement adds 32,034 buffers to the top, the largest
+  class of added cells (`runs/cells-1.rst`).
+- Four mutant survivors are shown equivalent by proofs on copies of their
+  units, and a new run catches the fifth (`runs/mut-5.rst`).
 
 ## Using the repository
 
@@ -149,6 +123,7 @@ message names it. Changes since the freeze:
 | commit | change | reason |
 |---|---|---|
 | `f8fc18e` | the FEC counter's clear toggle is registered beside the counter | `top-3`: 50 of 84 routed `clk_core` misses ran from the register block's toggle into the counters' clock gate enables |
+| `241ce01` | the rate switch's gates and OR3 stand behind the wrappers `hankora_switch_gate` and `hankora_clock_or` | the requirements put clock gates behind wrappers; review case CL-5 |
 
 ## Layout of the repository
 
