@@ -216,24 +216,21 @@ if {$level eq "hankora_pcs"} {
         puts [format "floorplan: %s at %.3f %.3f" $name $x $quad_y]
     }
 
-    # Find the channels beside the quads, from the strip's halo to the
-    # quads' top edge. They carry the wires between the band and the south
-    # edge, and cells there would crowd them, so placement is blocked there
-    # once the taps stand. The rows stay whole and are cut only at the
-    # quads, since a gap in the row stack stopped the sign-off placement
-    # check with a range error.
+    # Take the rows out of the quads' row, channels and the strip's halo
+    # included. The channels carry the wires between the band and the south
+    # edge, and cells there would crowd them.
     set strip_top [expr {$quad_y - $macro_row_halo}]
     set quad_top [expr {$quad_y + $quad_height}]
-    set channel_boxes {}
-    set channel_x0 $core_x0
-    foreach x [concat $quad_x [list [expr {$core_x1 + $macro_row_halo}]]] {
-        set channel_x1 [expr {$x - $macro_row_halo}]
-        if {$channel_x1 > $channel_x0 + 1e-6} {
-            lappend channel_boxes [list $channel_x0 $strip_top $channel_x1 $quad_top]
+    set removed 0
+    foreach row [$block getRows] {
+        set y [expr {[lindex [$row getOrigin] 1] / double($dbu)}]
+        if {$y > $strip_top - 1e-6 && $y < $quad_top - 1e-6} {
+            odb::dbRow_destroy $row
+            incr removed
         }
-        set channel_x0 [expr {$x + $quad_width + $macro_row_halo}]
     }
-    puts [format "floorplan: %d channels beside the quads, strip up to %.3f um" [llength $channel_boxes] $strip_top]
+    puts [format "floorplan: %d rows removed beside the quads, strip of %d rows up to %.3f um" \
+        $removed [expr {round(($strip_top - $core_y0) / $row_height)}] $strip_top]
 
     # Place each lane's SRAM at the north edge of its lane column, pins facing the column
     set srams {}
@@ -564,35 +561,6 @@ tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_ce
 if {$level eq "hankora_pcs"} {
     odb::dbBlockage_create $block [um $core_x0] [um $core_y0] [um $core_x1] [um $strip_top]
     puts [format "floorplan: strip %.3f to %.3f um blocked for the port buffers" $core_y0 $strip_top]
-
-    # Keep every other cell out of the channels. Their rows keep the taps
-    # at both ends, and a hard blockage between those keeps repair buffers
-    # out as well.
-    foreach box $channel_boxes {
-        lassign $box x0 y0 x1 y1
-        set middle [expr {($x0 + $x1) / 2.0}]
-        set inner_x0 $x0
-        set inner_x1 $x1
-        foreach inst [$block getInsts] {
-            set cell [$inst getBBox]
-            if {[$cell xMin] < [um $x0] || [$cell xMax] > [um $x1] || [$cell yMin] < [um $y0] || [$cell yMax] > [um $y1]} {
-                continue
-            }
-            set cell_x0 [expr {[$cell xMin] / double($dbu)}]
-            set cell_x1 [expr {[$cell xMax] / double($dbu)}]
-            if {($cell_x0 + $cell_x1) / 2.0 < $middle} {
-                set inner_x0 [expr {max($inner_x0, $cell_x1)}]
-            } else {
-                set inner_x1 [expr {min($inner_x1, $cell_x0)}]
-            }
-        }
-        if {$inner_x1 <= $inner_x0} {
-            puts [format "floorplan: the taps fill the channel from %.3f to %.3f um" $x0 $x1]
-            exit 1
-        }
-        odb::dbBlockage_create $block [um $inner_x0] [um $y0] [um $inner_x1] [um $y1]
-        puts [format "floorplan: channel %.3f to %.3f um blocked between its taps" $inner_x0 $inner_x1]
-    }
 }
 
 save_stage $stage
