@@ -63,6 +63,13 @@ buffers when the trunk ends too early. Two faults showed on the way:
      - 533.1 to 550.9 ps
      - 137.5 ps
      - -4.6 ps (10)
+   * - ``checks-7`` (``top-12``, aim 440 ps, no lead)
+     - 423.6 to 426.2 ps
+     - 485.3 to 544.7 ps
+     -
+     - 519.0 to 542.7 ps
+     - 121.0 ps
+     - +9.5 ps
    * - ``checks-6b`` (``top-10``, aim 446 ps, SRAM leaves 25 ps early)
      - 428.1 to 430.2 ps
      - from 485.3 ps
@@ -71,7 +78,12 @@ buffers when the trunk ends too early. Two faults showed on the way:
      - 131.4 ps
      - -18.7 ps (61)
 
-``top-10`` was not kept. The latest sinks are the SRAM clock pins, hung on
+``top-12``, the layout of the committed flow, misses by 1.0 ps: its
+``clk_cfg`` registers ended 14 ps short of the aim, and the tap's padding
+rule takes a buffer only for a gap of at least half its 20 ps step. A
+smaller delay cell at the tap would close it with ``clk_cfg`` still under
+445 ps. ``top-10`` was not kept. The latest sinks there are the SRAM clock
+pins, hung on
 leaves near the tree's mean but ending up to 58 ps after the registers'
 mean, and a few registers up to 561 ps. Meeting 120 ps needs the latest
 sink at about 552 ps with ``clk_cfg`` where it is. That is open: the next

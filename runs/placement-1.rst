@@ -38,18 +38,25 @@ Three ways to keep the channels free of cells were built in turn:
      - placement repair strung buffers up the channels: ``core_tx_valid_0``
        ran from its pin at x = 32 um east to the channel at 135 um, up it
        and back, and ``clk_core`` ended the tree stage at -194.6 ps
-   * - taps taken out of the channels, hard blockages
-     - the flow passed, but the early sign-off run judged 5.0% of the rows
+   * - taps taken out of the channels, hard blockages (kept)
+     - the flow passes, but the early sign-off run judges 5.0% of the rows
        over 30 um from a tap (at most 2%)
    * - taps kept at both ends of each channel row, hard blockage between
-       them, fill taken back out of it (kept)
-     - the channel rows hold their taps only
+       them, fill taken back out of it
+     - the early check passes, but the placement that followed routed at
+       -124.7 ps on 270 endpoints (``top-11``, CI run ``ci-7``), against
+       -50.8 ps on 32 with the channel rows empty (``top-12``)
 
 Result
 ------
 
 ``top-9`` passes the sign-off placement check (run ``sot-pt``, 4 of 4
-items), and its flow reaches detailed placement at +9.7 ps, where ``top-7``
-reached +20.8 ps with the old rows. The pending row
-``hankora_pcs:placement`` is gone. The last attempt's layout was built in
-CI run ``ci-7``; its early run is the check of the tapped rows.
+items), and the pending row ``hankora_pcs:placement`` is gone. The channel
+rows stay empty, without taps, in ``top-12``. No cell lies in them, so the
+whole run's check of cells against taps passes, but the early check counts
+the rows themselves, and ``early-top`` is listed in ``signoff/pending`` with
+that reason. The difference in routed setup between the two channel
+variants looks like placement and repair taking another course after a
+small change of the floorplan rather than an effect of the channels: the
+worst paths of ``top-11`` are the clock gate enables of the steering across
+the band, which pass no channel. That was read from the paths, not tested.
