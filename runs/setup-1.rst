@@ -73,17 +73,17 @@ With the wires read before the constraints, two layouts followed:
    :header-rows: 1
 
    * - run
-     - channel rows
+     - rows beside the quads
      - after the tree
      - routed, flow
      - after the ECO, flow
    * - ``top-11`` (CI run ``ci-7``, commit ``13fa3b9``)
-     - taps kept
+     - channel rows with taps
      - -138.2 ps (320)
      - -124.7 ps (270)
      - -125.4 ps (247)
    * - ``top-12`` (commit ``b138796``)
-     - empty
+     - none: rows cut across the quads' height
      - -12.3 ps (21)
      - -50.8 ps (32)
      - +9.5 ps, hold +11.5 ps, ``shift`` hold +11.5 ps
@@ -91,9 +91,8 @@ With the wires read before the constraints, two layouts followed:
 ``top-11``'s worst paths after the tree are the clock gate enables of the
 steering across the band (``u_rx_steering.g_lane[14].u_all_gate_0``,
 -138.2 ps) and lane buffer registers, not the ``core_tx`` inputs. The same
-flow on a floorplan that differs only in the channel rows' taps gave
-``top-12``, so the tree stage's repair is sensitive to small changes of
-placement there, and those enable paths are the next thing to pipeline or
+flow on the original floorplan gave ``top-12``, so the tree stage's repair
+is sensitive to small changes of placement there, and those enable paths are the next thing to pipeline or
 to give the clock gates' early clock room. The ECO's hold repair and the
 clock gate on the port registers are open. ``top-12``'s sign-off timing is
 run ``sot-12``.
