@@ -23,24 +23,6 @@ puts "final: $antennas antenna violations"
 
 # Fill every gap in the rows and tie the fill to the supplies
 filler_placement $filler_cells
-
-# Take the fill back out of the top's channels, whose rows stay empty
-set removed 0
-foreach blockage [$block getBlockages] {
-    if {[$blockage isSoft]} {
-        continue
-    }
-    set area [$blockage getBBox]
-    foreach inst [$block getInsts] {
-        set box [$inst getBBox]
-        if {[regexp $physical_cell_pattern [[$inst getMaster] getName]] && [$box xMin] >= [$area xMin] \
-                && [$box xMax] <= [$area xMax] && [$box yMin] >= [$area yMin] && [$box yMax] <= [$area yMax]} {
-            odb::dbInst_destroy $inst
-            incr removed
-        }
-    }
-}
-puts "final: $removed fill cells taken out of placement blockages"
 global_connect
 check_placement -verbose
 
