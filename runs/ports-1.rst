@@ -68,21 +68,27 @@ slack, electrical, parasitics and corner checks when the flow was changed).
    * - check
      - ``checks-5`` (``top-8``)
      - ``checks-6`` (``top-9``)
+     - ``checks-7`` (``top-12``)
    * - flat ``pma_pcie_<q>`` setup, SS
      - -21.0 ps (64 in each quad)
      - +27.7 ps
+     - +44.0 ps
    * - flat ``pma_kr_<q>`` setup, SS (``kr``)
      -
      - +427.4 ps
+     -
    * - flat AXI4-Lite (``clk_cfg_out``), SS, setup / hold
      -
      - +122.3 ps / +210.7 ps
+     - +140.9 ps / +232.2 ps
    * - flat ``clk_core`` setup, SS
      - -4.8 ps (29)
      - -15.9 ps (74, ``core_tx`` inputs; see the record of the top's setup)
+     - +7.7 ps
    * - flat hold, FF
      - +9.2 ps
      - +9.6 ps
+     - +10.4 ps
 
 The integration notes still state the old references in places; they are
 rewritten with the hand-off.
