@@ -448,6 +448,36 @@ reports it, except in the sign-off runs (``so-*``), which give the sign-off comm
      - 0
      - 48.5 min; check-floorplan failed on a chain search limit, mended in ``bb5a069``
 
+   * - ``top-11``
+     - top
+     - final, commit ``13fa3b9`` (channel rows with taps), built by ``ci-7`` (not kept)
+     - routed -124.7 (270), final -125.4 (247)
+     - -6,601.1
+     - +10.6; ``shift`` +11.4
+     -
+     - 0
+     - worst paths at the steering's clock gate enables
+
+   * - ``top-12``
+     - top
+     - final, commit ``b138796`` (original rows), scratch build folder
+     - placed +12.7, routed -50.8 (32), final +9.5
+     - 0
+     - +11.5; ``shift`` +11.5
+     -
+     - 0
+     - placement check: range error again (``sot-12``)
+
+   * - ``checks-7``
+     - both
+     - own checks on ``quad-9`` and ``top-12``
+     - flat ``clk_core`` +7.7, ``pma_pcie`` +44.0
+     -
+     - +10.4 (FF and ``shift``)
+     -
+     -
+     - ``clk_core`` with ``clk_cfg`` skew 121.0 ps; 4 unconstrained in ``pcie`` and ``kr``
+
 Run records
 -----------
 
