@@ -461,7 +461,7 @@ reports it, except in the sign-off runs (``so-*``), which give the sign-off comm
    * - ``top-12``
      - top
      - final, commit ``b138796`` (original rows), scratch build folder
-     - placed +12.7, routed -50.8 (32), final +9.5
+     - placed +12.7, routed -50.8 (31), final +9.5
      - 0
      - +11.5; ``shift`` +11.5
      -

@@ -45,7 +45,7 @@ four ways to keep the channels free of cells:
        them, fill taken back out of it
      - the early check passes, but the placement that followed routed at
        -124.7 ps on 270 endpoints (``top-11``, CI run ``ci-7``), against
-       -50.8 ps on 32 with the original rows (``top-12``)
+       -50.8 ps on 31 with the original rows (``top-12``)
 
 Result
 ------
@@ -57,7 +57,7 @@ and would count the empty channel rows as untapped; with their taps kept
 original floorplan, and a revert to that floorplan (commit ``b138796``,
 whose message calls it a return to the empty channel rows, wrongly: it
 restored the rows cut across the whole height) gave ``top-12``, the best
-layout of the session (-50.8 ps on 32 endpoints routed, +9.5 ps after the
+layout of the session (-50.8 ps on 31 endpoints routed, +9.5 ps after the
 ECO). On ``top-12`` the whole run's legality check stops with the range
 error again (run ``sot-12``: index 416 into 310 rows).
 

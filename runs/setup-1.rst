@@ -85,7 +85,7 @@ With the wires read before the constraints, two layouts followed:
    * - ``top-12`` (commit ``b138796``)
      - none: rows cut across the quads' height
      - -12.3 ps (21)
-     - -50.8 ps (32)
+     - -50.8 ps (31)
      - +9.5 ps, hold +11.5 ps, ``shift`` hold +11.5 ps
 
 ``top-11``'s worst paths after the tree are the clock gate enables of the
@@ -94,8 +94,15 @@ steering across the band (``u_rx_steering.g_lane[14].u_all_gate_0``,
 flow on the original floorplan gave ``top-12``, so the tree stage's repair
 is sensitive to small changes of placement there, and those enable paths are the next thing to pipeline or
 to give the clock gates' early clock room. The ECO's hold repair and the
-clock gate on the port registers are open. ``top-12``'s sign-off timing is
-run ``sot-12``.
+clock gate on the port registers are open.
+
+``top-12`` meets the sign-off timing in every mode and corner (run
+``sot-12``: setup +9.1 ps at SS, hold +11.4 ps at FF, ``shift`` hold
++11.4 ps), where the flow read +9.5 ps: with the wires read first, flow and
+sign-off now agree within half a picosecond on this layout. The pending row
+``hankora_pcs:slack`` is gone. ``sot-12`` judged ``top-12`` as built in a
+scratch folder; CI's build of the same commit (``ci-9``) gave the same
+routed DEF, byte for byte.
 
 Placed to routed
 ----------------

@@ -15,42 +15,43 @@ clock switch, and both rates share one layout.
 repaired by an ECO stage and written to GDS by the project's own flow. The
 quad's whole sign-off run on its current layout (`so-quad-6`, `quad-9`)
 passes every check of the design but one, the exception audit, which read
-constraints that changed during the run. The top has been through the
-sign-off placement and timing checks on `top-9` (`sot-pt`), not a whole
-run, and misses setup on 104 `core_tx` inputs. The layout that the
-committed flow builds now (`top-11`, CI run `ci-7`) misses setup by far
-more in the flow itself. Every miss is listed in `signoff/pending` and
-below. The RTL is frozen (see below).
+constraints that changed during the run. The top's current layout
+(`top-12`) meets setup and hold in sign-off timing in every mode (+9.1 ps,
+hold +11.4 ps, `sot-12`) and in flat timing across both levels
+(`checks-7`, +7.7 ps), but has been through the sign-off placement, slack
+and clock checks only, not a whole run. Every miss is listed in `signoff/pending` and below. The RTL is frozen
+(see below).
 
 ## Targets and measured results
 
-Figures are from the runs named (records in `runs/`). `quad-9` and `top-9`
-are the layouts of commit `43e8afb`; `top-11` is the top of commit
-`13fa3b9` as CI builds it. `so-*` and `sot-*` runs are the sign-off
+Figures are from the runs named (records in `runs/`). `quad-9` is the
+quad of commit `43e8afb`; `top-12` is the top that the committed flow
+builds (commit `b138796` on), and `top-9` and `top-11` are earlier layouts
+of this closure. `so-*` and `sot-*` runs are the sign-off
 command's, `checks-*` the project's own checks (`make own-checks`).
 
 | target | specification | measured | run |
 |---|---|---|---|
 | core clock, quad | 740.7 ps (1.35 GHz) | sign-off setup +39.2 ps (SS), hold +9.2 ps (FF) in every mode | `so-quad-6` |
 | PHY words, quad | 350 ps (PCIe), 543 ps (KR) at the top's pins | window at the quad pins derived from the top's paths: inputs -14.2 to 347.6 ps, output delay 413.0 ps (SS, PCIe); met in sign-off | `so-quad-6` |
-| core clock, top, placed | 740.7 ps | +12.6 ps | `ci-7` |
-| core clock, top, routed | 740.7 ps | -124.7 ps on 270 endpoints (`top-11`); -40.6 ps on 64 (`top-9`) | `ci-7`, `top-9` |
-| core clock, top, sign-off | 740.7 ps | setup -20.4 ps on 104 `core_tx` inputs (SS), met elsewhere | `sot-pt` (`top-9`) |
-| flat timing, both levels | every mode at SS and FF | `clk_core` -15.9 ps on 74 `core_tx` inputs; `pma_pcie` +27.7 ps against the pin; hold +9.6 ps at FF, `shift` hold +9.6 ps | `checks-6` (`top-9`) |
+| core clock, top, placed | 740.7 ps | +12.7 ps | `top-12` |
+| core clock, top, routed | 740.7 ps | -50.8 ps on 31 endpoints, +9.5 ps after the ECO, hold +11.5 ps, `shift` hold +11.5 ps | `top-12` |
+| core clock, top, sign-off | 740.7 ps | setup +9.1 ps (SS), hold +11.4 ps (FF) in `pcie`, `kr` and `shift` | `sot-12` (`top-12`) |
+| flat timing, both levels | every mode at SS and FF | `clk_core` +7.7 ps, `pma_pcie` +44.0 ps against the pin, hold +10.4 ps at FF and in `shift`; 4 reset synchronizer inputs unconstrained | `checks-7` (`top-12`) |
 | PCIe payload | 252.1 Gb/s at line rate (limit 250.0) | 252.1 Gb/s | `so-quad-6` |
 | KR payload | 160.0 Gb/s at line rate (limit 158.0) | 160.0 Gb/s | `so-quad-6` |
 | first corrected word | 140 core cycles | 137 (136 in the lane, 1 steering stage) | lane unit bench |
 | rate switch | 100 `pma_kr` cycles, no pulse under 500 ps | 11.5 to 12.9 cycles, 500.0 ps | `tb/rate_switch_tb.sv` |
-| rate clock tree, pcie and kr | 380 ps insertion, 60 ps skew | 284.2 to 303.6 ps, 19.2 ps | `checks-6` |
-| `clk_core` tree | 650 ps insertion, 120 ps skew over every sink of both levels with the `clk_cfg` registers | 432.2 to 569.7 ps, 137.5 ps (fails) | `checks-6` (`top-9`) |
-| `clk_cfg` tree | 450 ps from the `clk_core` port, 60 ps skew | 432.2 to 434.7 ps, 2.4 ps | `checks-6` |
-| clock-pin slew | 60 ps at TT (sign-off, ASAP7) | quad 25.5 ps; top built to 36.1 ps at SS, sign-off not yet run | `so-quad-6`, `top-9` |
+| rate clock tree, pcie and kr | 380 ps insertion, 60 ps skew | 283.8 to 303.6 ps, 19.8 ps | `checks-7` |
+| `clk_core` tree | 650 ps insertion, 120 ps skew over every sink of both levels with the `clk_cfg` registers | 423.6 to 544.7 ps, 121.0 ps (fails by 1.0 ps) | `checks-7` (`top-12`) |
+| `clk_cfg` tree | 450 ps from the `clk_core` port, 60 ps skew | 423.6 to 426.2 ps, 2.6 ps | `checks-7` |
+| clock-pin slew | 60 ps at TT (sign-off, ASAP7) | quad 25.5 ps; top built to at most 36 ps at SS, its sign-off check not finished | `so-quad-6`, `top-12` |
 | static IR drop, quad | 1.5% of the 3% | 0.28% on VDD and VSS | `so-quad-6` |
 | static IR drop, top | 1.5% of the 3% | 1.24% on VDD, 1.14% on VSS (old layout) | `so-top-4` |
 | DRC, LVS | clean | quad: 0, LVS pass; top: 0 and LVS pass on the old layout | `so-quad-6`, `so-top-4` |
-| placement legality | legal | quad pass; top pass (the range error of the row gap is gone) | `so-quad-6`, `sot-pt` |
-| die area | quad 14,000 um2, top 112,000 um2 | quad 13,622 um2; top 107,747 um2 | `so-quad-6`, `top-9` |
-| electrical | slew, load, fanout, a buffer at each port | pass at both levels | `so-quad-6`, `sot-pt` |
+| placement legality | legal | quad pass; top: the sign-off check stops with a range error on the gap in the row stack (`top-12`), passed on `top-9` whose channels kept rows; the flow's own check passes and stands in | `so-quad-6`, `sot-12`, `sot-pt` |
+| die area | quad 14,000 um2, top 112,000 um2 | quad 13,622 um2; top 107,747 um2 | `so-quad-6`, `top-12` |
+| electrical | slew, load, fanout, a buffer at each port | pass at both levels | `so-quad-6`, `sot-pt` (`top-9`) |
 | power | | 12.22 mW for each quad at SS; 140.3 mW for the top (old layout) | `so-quad-6`, `so-top-4` |
 | cells | about 280,000 instances | 274,917 synthesized (quad 44,786, top's own 95,757, 16 SRAMs) | `make report-cells` |
 | quad utilization | 68% | 68.1% at floorplan | `checks-4` |
@@ -63,22 +64,22 @@ command's, `checks-*` the project's own checks (`make own-checks`).
 
 Open items (each row of `signoff/pending` and its record in `runs/`):
 
-- The top's setup. `top-11` misses by 124.7 ps after routing, mostly at
-  the clock gate enables of the steering across the band, where `top-9`
-  missed by 40.6 ps; the two differ in the taps of the channel rows and in
-  reading the wires before the constraints (`runs/setup-1.rst`,
-  `runs/placement-1.rst`). In sign-off `top-9` misses by 20.4 ps on 104
-  `core_tx` inputs whose delay cells the ECO's hold repair put back.
-- `clk_core` skew with the `clk_cfg` registers is 137.5 ps against 120 ps;
-  the latest sinks are SRAM clock pins (`runs/clocks-2.rst`).
-- The top's whole sign-off run, and with it the clock-pin slew at TT, IR,
-  DRC, LVS and `levels`, has not run on the new layouts.
+- The top's whole sign-off run has not run on `top-12`, so IR, DRC, LVS,
+  power and `levels` are judged on older layouts. `top-12` routes at
+  -50.8 ps before its ECO, and the tree stage's repair of the steering's
+  clock gate enables across the band swings by over 100 ps with small
+  changes of placement (`runs/setup-1.rst`).
+- `clk_core` skew with the `clk_cfg` registers is 121.0 ps against 120 ps
+  (`runs/clocks-2.rst`).
+- The sign-off legality check stops with a range error on the top's row
+  stack, which is cut across the height of the quads; keeping rows in the
+  channels avoided it but cost setup (`runs/placement-1.rst`).
 - Flat timing leaves four `rst_pma_n` synchronizer inputs unconstrained in
   `pcie` and `kr` (`runs/constrained-1.rst`).
 - The quad's exception audit has to pass on one set of constraints
   (`runs/so-quad-6.rst`).
-- Setup repair at placement adds 32,034 buffers to the top, the largest
-  class of added cells (`runs/cells-1.rst`).
+- Setup repair at placement adds about 32,000 buffers to the top, the
+  largest class of added cells (`runs/cells-1.rst`).
 - Four mutant survivors are shown equivalent by proofs on copies of their
   units, and a new run catches the fifth (`runs/mut-5.rst`).
 
