@@ -478,6 +478,26 @@ reports it, except in the sign-off runs (``so-*``), which give the sign-off comm
      -
      - ``clk_core`` with ``clk_cfg`` skew 121.0 ps; 4 unconstrained in ``pcie`` and ``kr``
 
+   * - ``ci-9``
+     - both
+     - CI dry run of ``b138796``, lanes side by side
+     - routed top -50.8 (31), listed
+     - -673.9
+     - +1.7
+     -
+     - 0
+     - 17 of 17 steps; 47.2 min
+
+   * - ``sot-12``
+     - top
+     - sign-off placement, slack and clocks on ``top-12``
+     - setup +9.1 (SS), every mode
+     -
+     - +11.4 (FF)
+     -
+     -
+     - placement: range error (row gap)
+
 Run records
 -----------
 
@@ -514,3 +534,4 @@ Run records
    cells-1
    mut-5
    so-quad-6
+   ci-9

@@ -60,7 +60,7 @@ command's, `checks-*` the project's own checks (`make own-checks`).
 | scan chains | at most 1,500 registers | 12 quad and 20 top chains of their own; shift simulated on `top-8` | `checks-5` |
 | RTL coverage | 90% of lines and branches | 98.91% of lines, 98.02% of branches (quad) | `so-quad-6` |
 | mutants | 26 of 30, 14 of 20 control | quad 28 of 30 and 18 of 20 | `so-quad-6` |
-| CI time | 30 minutes | 48.5 minutes with the lanes side by side (105.4 before) | `ci-7` |
+| CI time | 30 minutes | 47.2 minutes with the lanes side by side (105.4 before), 17 of 17 steps | `ci-9` |
 
 Open items (each row of `signoff/pending` and its record in `runs/`):
 
