@@ -241,7 +241,8 @@ the further rows below.
      - minor
      - The ``clk_cfg`` registers count in ``clk_core``'s 120 ps, the
        divider's own registers in neither. The trunk tap is placed so that
-       ``clk_cfg`` ends near 445 ps.
+       ``clk_cfg`` ends a little under 450 ps (423.6 to 426.2 ps in
+       ``top-12``, with ``clk_core`` up to 544.7 ps).
      - the clock tree check; crossings in flat timing
    * - PR-4
      - In shift a hop from a divider register at about 100 ps to a

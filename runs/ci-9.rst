@@ -57,7 +57,7 @@ that works in the clone before they start.
 
 The GDS writer stamps no time now. The quad's GDS written in the scratch
 build folder of ``top-12`` and the one written from ``ci-9``'s clone
-(``make gds-quad``), a day apart in separate builds of the same flow, have
+(``make gds-quad``), separate builds of the same flow hours apart, have
 the same checksum (``8eb2f0dfae06e360864217138953e5f3``), and the top's
 routed DEF is the same byte for byte in both. The top's GDS was not
 compared.
