@@ -16,8 +16,10 @@ enables, which match no path once the scan registers' functional inputs
 are untimed in ``shift``). The run's timing sessions read the file before
 the change and its audit after, so its line numbers point at other
 commands. The early run of CI ``ci-7``, on the constraints after the
-change, passed the same check (3 of 3 items). A run of the exceptions
-check alone on the current constraints is ``soq-exc``.
+change, passed the same check (3 of 3 items), and so did the exceptions
+check run alone on ``quad-9`` with the current constraints (run
+``soq-exc``, 3 of 3 items, 70 min). Every check of the quad's design has
+therefore passed on ``quad-9``, though not in one run.
 
 .. list-table::
    :header-rows: 1

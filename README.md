@@ -13,9 +13,11 @@ clock switch, and both rates share one layout.
 
 **Status: not signed off.** Both levels are synthesized, placed, routed,
 repaired by an ECO stage and written to GDS by the project's own flow. The
-quad's whole sign-off run on its current layout (`so-quad-6`, `quad-9`)
-passes every check of the design but one, the exception audit, which read
-constraints that changed during the run. The top's current layout
+quad's whole sign-off run on `quad-9` (`so-quad-6`) passed every check of
+the design but the exception audit, which read constraints that changed
+during the run; that check then passed alone (`soq-exc`). The quad that the
+committed flow builds now reads its wires before its constraints in the
+routed stages and has not been through sign-off. The top's current layout
 (`top-12`) meets setup and hold in sign-off timing in every mode (+9.1 ps,
 hold +11.4 ps, `sot-12`) and in flat timing across both levels
 (`checks-7`, +7.7 ps), but has been through the sign-off placement, slack
@@ -76,8 +78,8 @@ Open items (each row of `signoff/pending` and its record in `runs/`):
   channels avoided it but cost setup (`runs/placement-1.rst`).
 - Flat timing leaves four `rst_pma_n` synchronizer inputs unconstrained in
   `pcie` and `kr` (`runs/constrained-1.rst`).
-- The quad's exception audit has to pass on one set of constraints
-  (`runs/so-quad-6.rst`).
+- The quad's whole run has to pass in one run on the quad that the
+  committed flow builds (`runs/so-quad-6.rst`).
 - Setup repair at placement adds about 32,000 buffers to the top, the
   largest class of added cells (`runs/cells-1.rst`).
 - Four mutant survivors are shown equivalent by proofs on copies of their
