@@ -196,6 +196,7 @@ TOP_CLOCKS := $(shell python3 -c 'import json; print(" ".join(c["port"] for c in
 # Place and route
 ifneq ($(wildcard flow/flow.mk),)
 include flow/flow.mk
+include flow/handoff.mk
 else
 .PHONY: place place-quad place-top route route-quad route-top
 place place-quad place-top route route-quad route-top:
