@@ -33,9 +33,11 @@ own-checks:
 check-flat-timing: | $(SLOW_LIBS) $(FAST_LIBS)
 	$(CHECK_RUN) scripts/checks/flat_timing.tcl
 
-# Skew and insertion of every clock tree, at the slow corner
-check-clock-tree: | $(SLOW_LIBS)
-	$(CHECK_RUN) scripts/checks/clock_tree.tcl
+# Insertion, skew, slew and cells of every clock tree, for each level, mode
+# and corner, two sessions side by side
+CHECK_TREE_SESSIONS ?= 2
+check-clock-tree: | $(SLOW_LIBS) $(FAST_LIBS)
+	CHECK_PARALLEL=$(CHECK_TREE_SESSIONS) $(CHECK_RUN) scripts/checks/clock_tree.tcl
 
 # Shift timing with nothing unclocked (DR-4), slack left to check-flat-timing
 check-shift-clocks: | $(SLOW_LIBS)
@@ -150,6 +152,10 @@ case-flat-timing:
 case-clock-tree:
 	$(call bad_case,clock_tree_slow_switch,CHECK_SDC_DIR=$(abspath $(CASES))/clock_tree_slow_switch CHECK_LEVELS=$(QUAD) \
 	  $(CHECK_MAKE) check-clock-tree CHECK_OUT=$(CASE_OUT)/clock_tree_slow_switch,pma_pcie .* FAIL)
+	$(call bad_case,clock_tree_slow_switch_top,CHECK_SDC_DIR=$(abspath $(CASES))/clock_tree_slow_switch CHECK_LEVELS=$(TOP) \
+	  CHECK_MODES=kr CHECK_CORNERS=slow $(CHECK_MAKE) check-clock-tree CHECK_OUT=$(CASE_OUT)/clock_tree_slow_switch_top,pma_kr_2 .* FAIL)
+	$(call bad_case,clock_tree_path_slew,CHECK_SDC_DIR=$(abspath $(CASES))/clock_tree_path_slew CHECK_LEVELS=$(QUAD) \
+	  CHECK_MODES=pcie $(CHECK_MAKE) check-clock-tree CHECK_OUT=$(CASE_OUT)/clock_tree_path_slew,clock-path slew .* [1-9][0-9]* over)
 
 case-scan:
 	$(call bad_case,scan_enable_cut,$(CHECK_MAKE) check-scan-quad \
