@@ -13,12 +13,14 @@ CORNER_LIBS := $(SLOW_LIBS) $(FAST_LIBS)
 CELL_GDS := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 LAYER_TECH := $(PLATFORM_DIR)/KLayout/asap7.lyt
 
-# $(call flow_stage,level,stage,previous checkpoint)
+# $(call flow_stage,level,stage,previous checkpoint,views read by content)
+# Views that a stage reads by content are hashed into its stamp, so that a
+# view written again with the same bytes redoes nothing.
 define flow_stage
-$(BUILD)/$(1)/$(2)/inputs.sha: FORCE
-	$$(call refresh_hash,flow/$(2).tcl $(FLOW_COMMON) flow/settings/$(1).tcl flow/pins/$(1).pins sdc/$(1).sdc,$(TOOL_VERSIONS) $(PNR_THREADS))
+$(BUILD)/$(1)/$(2)/inputs.sha: FORCE | $(4)
+	$$(call refresh_hash,flow/$(2).tcl $(FLOW_COMMON) flow/settings/$(1).tcl flow/pins/$(1).pins sdc/$(1).sdc $(4),$(TOOL_VERSIONS) $(PNR_THREADS))
 
-$(BUILD)/$(1)/$(2)/$(1).odb: $(3) $(BUILD)/$(1)/$(2)/inputs.sha | $(CORNER_LIBS)
+$(BUILD)/$(1)/$(2)/$(1).odb: $(3) $(BUILD)/$(1)/$(2)/inputs.sha | $(CORNER_LIBS) $(4)
 	@echo "flow: $(1) $(2)"
 	@mkdir -p $$(@D)
 	LEVEL=$(1) BUILD_DIR=$(BUILD) NUM_CORES=$(PNR_THREADS) PNR_HOOKS=$(PNR_HOOKS) \
@@ -34,7 +36,7 @@ QUAD_ABSTRACT := $(QUAD_ABSTRACT_DIR)/$(QUAD).lef $(QUAD_ABSTRACT_DIR)/$(QUAD).l
   $(QUAD_ABSTRACT_DIR)/$(QUAD)_typical.lib $(QUAD_ABSTRACT_DIR)/$(QUAD)_fast.lib
 
 $(eval $(call flow_stage,$(QUAD),scan_swap,$(BUILD)/$(QUAD)/synth/synth.v))
-$(eval $(call flow_stage,$(TOP),scan_swap,$(BUILD)/$(TOP)/synth/synth.v $(QUAD_ABSTRACT)))
+$(eval $(call flow_stage,$(TOP),scan_swap,$(BUILD)/$(TOP)/synth/synth.v,$(QUAD_ABSTRACT)))
 $(foreach level,$(QUAD) $(TOP), \
   $(foreach index,$(wordlist 2,$(words $(STAGES)),$(shell seq $(words $(STAGES)))), \
     $(eval $(call flow_stage,$(level),$(word $(index),$(STAGES)),$(BUILD)/$(level)/$(word $(shell expr $(index) - 1),$(STAGES))/$(level).odb))))
