@@ -292,6 +292,11 @@ if {$mode ne "shift"} {
 set_max_delay -ignore_clock_latency -from $reset_inputs $core_period
 # released through synchronizers, so no hold check
 set_false_path -hold -from $reset_inputs
+# Give the ports an arrival, since a bound from a port without one leaves
+# the quads' rst_pma_n synchronizer inputs unconstrained in flat timing
+if {$mode ne "shift"} {
+  set_input_delay 0.0 -clock clk_core $reset_inputs
+}
 
 # PHY clocks of one quad
 # The quad's timing view carries both PHY clocks at its PHY pins, while its
