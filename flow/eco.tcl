@@ -30,6 +30,198 @@ proc timing_misses {} {
     }
     return $result
 }
+
+# Size up the leaf buffers that drive an SRAM clock pin where their sinks
+# see more slew than the tree is built to. The SRAM clock pins are hung on
+# register leaves once the tree stands, and their load left those leaves
+# at up to 95 ps at the slow corner on the routed wires (top-12).
+set rewired_nets {}
+set sized 0
+if {[info exists cts_max_sink_slew] && [llength $cts_register_tree_macros]} {
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] ni $cts_register_tree_macros} {
+            continue
+        }
+        set net NULL
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+                set net [$iterm getNet]
+            }
+        }
+        if {$net eq "NULL"} {
+            continue
+        }
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq "" || [[$driver getMaster] getName] ni $cts_buffers} {
+            continue
+        }
+        set sta_net [get_nets [$net getName]]
+        while {1} {
+            set worst 0.0
+            foreach pin [get_pins -of_objects $sta_net] {
+                if {[get_property $pin direction] eq "input"} {
+                    set worst [expr {max($worst, [get_property $pin slew_max])}]
+                }
+            }
+            set master [[$driver getMaster] getName]
+            set next [lindex $cts_buffers [expr {[lsearch -exact $cts_buffers $master] + 1}]]
+            if {$worst <= $cts_max_sink_slew || $next eq ""} {
+                break
+            }
+            puts [format "eco: %s drives %s at %.1f ps of slew, %s in place of %s" \
+                [$driver getName] [$net getName] $worst $next $master]
+            $driver swapMaster [[ord::get_db] findMaster $next]
+            foreach iterm [$driver getITerms] {
+                if {[$iterm getNet] ne "NULL" && [$iterm getSigType] eq "SIGNAL"} {
+                    lappend rewired_nets [[$iterm getNet] getName]
+                }
+            }
+            incr sized
+        }
+        puts [format "eco: %s at %.1f ps of slew" [$net getName] $worst]
+    }
+}
+puts "eco: $sized clock buffers sized up for slew"
+
+# Delay the divided clock's trunk taps by one small buffer where the
+# routed wires leave its registers too far ahead of the master clock's
+# latest register. The tree stage's delay step of about 20 ps is too
+# coarse for the last picoseconds.
+if {[info exists eco_divided_skew] && [llength $cts_trunk_taps]} {
+    proc is_tap {pin} {
+        set inst [regsub {/[^/]+$} [get_full_name $pin] {}]
+        foreach pattern $::cts_trunk_taps {
+            if {[string match $pattern $inst]} {
+                return 1
+            }
+        }
+        return 0
+    }
+    proc clock_arrival_range {clock} {
+        set earliest ""
+        set latest ""
+        foreach pin [all_registers -clock_pins -rise_clock $clock] {
+            if {[is_tap $pin]} {
+                continue
+            }
+            set arrival [get_property $pin arrival_max_rise]
+            if {![string is double -strict $arrival]} {
+                continue
+            }
+            if {$earliest eq "" || $arrival < $earliest} {
+                set earliest $arrival
+            }
+            if {$latest eq "" || $arrival > $latest} {
+                set latest $arrival
+            }
+        }
+        return [list $earliest $latest]
+    }
+    set tap_iterms {}
+    foreach pin [all_registers -clock_pins -rise_clock $cts_trunk_master] {
+        if {[is_tap $pin]} {
+            set inst [$block findInst [regsub {/[^/]+$} [get_full_name $pin] {}]]
+            lappend tap_iterms [$inst findITerm [regsub {^.*/} [get_full_name $pin] {}]]
+        }
+    }
+    # Read the divided clock at the slow corner alone. With both corners
+    # loaded, its arrivals come out 23 ps late (top-12: 446.5 against
+    # 423.7 ps at the same register), since its source latency mixes them.
+    proc slow_arrival {pin} {
+        with_output_to_variable text {
+            report_checks -from [get_pins $pin] -path_delay max -scenes [lindex $::loaded_corners 0] \
+                -format full_clock_expanded -digits 3
+        }
+        set pattern [string map {\[ \\\[ \] \\\] . \\. $ \\$} $pin]
+        foreach line [split $text \n] {
+            if {[regexp "^\\s*\\S+\\s+(\\S+)\\s+\\S\\s+$pattern " $line -> time]} {
+                return $time
+            }
+        }
+        puts "eco: no arrival at $pin"
+        exit 1
+    }
+    set reference ""
+    foreach pin [all_registers -clock_pins -rise_clock $cts_trunk_divided] {
+        if {![is_tap $pin]} {
+            set reference [get_full_name $pin]
+            break
+        }
+    }
+    proc divided_range {} {
+        set error [expr {[get_property [get_pins $::reference] arrival_max_rise] - [slow_arrival $::reference]}]
+        lassign [clock_arrival_range $::cts_trunk_divided] earliest latest
+        return [list [expr {$earliest - $error}] [expr {$latest - $error}] $error]
+    }
+
+    lassign [clock_arrival_range $cts_trunk_master] master_earliest master_latest
+    lassign [divided_range] divided_earliest divided_latest divided_error
+    puts [format "eco: %s read %.1f ps late with both corners loaded, at %s" $cts_trunk_divided $divided_error $reference]
+    set needed [expr {$master_latest - $eco_divided_skew - $divided_earliest}]
+    set room [expr {$eco_divided_insertion - $divided_latest}]
+    puts [format "eco: %s registers up to %.1f ps, %s at %.1f to %.1f ps, %d taps: %.1f ps of delay needed, %.1f ps of room" \
+        $cts_trunk_master $master_latest $cts_trunk_divided $divided_earliest $divided_latest \
+        [llength $tap_iterms] $needed $room]
+
+    # Try each buffer, the fastest first, and keep the first that fits
+    if {$needed > 0.0 && [llength $tap_iterms]} {
+        set tap_net [[lindex $tap_iterms 0] getNet]
+
+        # Free the taps, which the tree stage holds, while the buffer goes in
+        set held {}
+        foreach iterm $tap_iterms {
+            lappend held [[$iterm getInst] isDoNotTouch]
+            [$iterm getInst] setDoNotTouch 0
+        }
+        lassign [[lindex $tap_iterms 0] getAvgXY] found x y
+        set dbu [$block getDbUnitsPerMicron]
+        set name ${cts_trunk_divided}_tap_trim
+        set kept ""
+        foreach cell $eco_divided_buffers {
+            set tap_pins [lmap iterm $tap_iterms {
+                format "%s/%s" [[$iterm getInst] getName] [[$iterm getMTerm] getName]
+            }]
+            insert_buffer -load_pins [get_pins $tap_pins] -buffer_cell $cell \
+                -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+                -buffer_name $name -net_name ${name}_net
+            lassign [divided_range] earliest latest
+            set delay [expr {$earliest - $divided_earliest}]
+            puts [format "eco: %s at the taps adds %.1f ps" $cell $delay]
+            if {$delay >= $needed && $delay <= $room} {
+                set kept $cell
+                break
+            }
+
+            # Take the buffer out again
+            set buffer [$block findInst $name]
+            set buffer_net [$block findNet ${name}_net]
+            foreach iterm $tap_iterms {
+                $iterm disconnect
+                $iterm connect $tap_net
+            }
+            odb::dbInst_destroy $buffer
+            odb::dbNet_destroy $buffer_net
+        }
+        foreach iterm $tap_iterms flag $held {
+            [$iterm getInst] setDoNotTouch $flag
+        }
+        if {$kept eq ""} {
+            puts "eco: no buffer of $eco_divided_buffers adds between $needed and $room ps"
+        } else {
+            lappend rewired_nets [$tap_net getName] ${name}_net
+            lassign [divided_range] divided_earliest divided_latest
+            puts [format "eco: %s at the taps, %s now at %.1f to %.1f ps, %.1f ps ahead of %s's latest register" \
+                $kept $cts_trunk_divided $divided_earliest $divided_latest \
+                [expr {$master_latest - $divided_earliest}] $cts_trunk_master]
+        }
+    }
+}
+
 set misses_before [timing_misses]
 lassign $misses_before setup_worst setup_total setup_count
 
@@ -189,6 +381,9 @@ dict for {name entry} $cells_before {
     foreach net [lindex $entry 2] {
         dict set touched $net 1
     }
+}
+foreach net $rewired_nets {
+    dict set touched $net 1
 }
 
 # Take the wires off the touched nets, so that the router lays them anew

@@ -122,6 +122,13 @@ set spef_every_scene 1
 set eco_setup_margin 15
 set eco_trim_setup_margin 35.0
 set eco_trim_hold_margin 5.0
+# The ECO delays the clk_cfg taps by one buffer, the fastest that fits,
+# where the routed clk_cfg registers lie further than this from clk_core's
+# latest register of the top. The specification allows 120 ps over both
+# levels, and the quads' registers stayed 2 ps inside the top's (checks-7).
+set eco_divided_skew 114.0
+set eco_divided_insertion 446.0
+set eco_divided_buffers {BUFx2_ASAP7_75t_SL BUFx2_ASAP7_75t_R BUFx2_ASAP7_75t_L BUFx4_ASAP7_75t_L}
 
 # Views
 set view_mode pcie
