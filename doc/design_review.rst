@@ -241,8 +241,8 @@ the further rows below.
      - minor
      - The ``clk_cfg`` registers count in ``clk_core``'s 120 ps, the
        divider's own registers in neither. The trunk tap is placed so that
-       ``clk_cfg`` ends a little under 450 ps (423.6 to 426.2 ps in
-       ``top-12``, with ``clk_core`` up to 544.7 ps).
+       ``clk_cfg`` ends a little under 450 ps (437.1 to 439.6 ps in
+       ``top-13``, with ``clk_core`` up to 545.2 ps).
      - the clock tree check; crossings in flat timing
    * - PR-4
      - In shift a hop from a divider register at about 100 ps to a
@@ -280,15 +280,43 @@ the further rows below.
        and the sign-off placement check stopped on the gap in the row
        stack.
      - minor
-     - Rows are cut only at the quads, and hard blockages keep the
-       channels empty.
-     - the sign-off placement check
+     - None kept. Layouts with rows in the channels and hard blockages
+       over them passed the check but routed 10 to 74 ps worse, so the rows
+       stay cut across the quads' height and the item stands open as a
+       fault of the check (``runs/placement-1.rst``).
+     - the sign-off placement check, retried with each version
    * - CL-5
      - The rate switch instantiated kit cells in the quad's RTL.
      - minor
      - Its gates and OR3 stand behind ``hankora_switch_gate`` and
        ``hankora_clock_or``.
      - lint and equivalence of the quad
+   * - CL-6
+     - The SRAM clock pins are hung on register leaves after the tree is
+       built, and 15 such leaves reached 79 to 95 ps of clock-pin slew at
+       SS on ``top-12``.
+     - serious
+     - The ECO sizes each leaf buffer that drives an SRAM clock pin up
+       until its sinks are within 60 ps at SS (48 to 61 ps on ``top-13``).
+     - the clock tree check; the sign-off clock check at the typical
+       corner
+   * - CL-7
+     - With both corners loaded the timer reads ``clk_cfg`` 22.8 ps late,
+       so the tree stage left it at 423.6 ps and the ``clk_core`` skew
+       at 121.0 ps.
+     - minor
+     - The ECO reads ``clk_cfg`` at the slow corner alone and delays the
+       taps by the fastest buffer that fits (13.6 ps, skew 108.1 ps on
+       ``top-13``).
+     - the clock tree check
+   * - CL-8
+     - The reset ports had no arrival, so the one-period bound from them
+       left the D inputs of the quads' ``rst_pma_n`` synchronizers
+       unconstrained in flat timing.
+     - minor
+     - The reset ports get an input delay of 0 at the ``clk_core`` edge in
+       ``pcie`` and ``kr``.
+     - the flat timing check; sign-off's constraint checks of the top
 
 Runs of the first whole pass
 ----------------------------

@@ -10,11 +10,10 @@ SRAMs. The ports and
 registers are specified in *Hankora-PCS interface*, and the function in
 *Hankora-PCS specification*.
 
-Figures named ``top-12`` were measured on the top's current layout with the
+Figures named ``top-13`` were measured on the top's current layout with the
 quad of ``quad-9`` in place, using ``scripts/measure_clocks.tcl`` (``make
 measure-clocks``). Other figures name the run in ``runs/`` that gave them.
-The block is not signed off yet, and ``top-12`` has not been through a
-whole sign-off run.
+The block is not signed off yet. The README lists what is open.
 
 What the block needs and gives
 ------------------------------
@@ -66,7 +65,7 @@ other clock and to each other.
 The arrivals below are taken from the rising edge at the block's own clock
 pin (``clk_core`` for the first four rows, ``pma_pcie_<q>`` for the last
 two). Each is midway between the early and the late arrival with 5% OCV, as
-the port budgets take it. They were measured on ``top-12`` in mode ``pcie``.
+the port budgets take it. They were measured on ``top-13`` in mode ``pcie``.
 
 .. list-table::
    :header-rows: 1
@@ -75,17 +74,17 @@ the port budgets take it. They were measured on ``top-12`` in mode ``pcie``.
      - SS
      - FF
    * - ``clk_core``, mean over the top's registers and SRAMs
-     - 470.9 ps (451.6 to 506.6)
-     - 280.0 ps (265.5 to 301.3)
+     - 473.1 ps (452.0 to 509.0)
+     - 282.4 ps (266.4 to 303.2)
    * - ``clk_core``, mean over the quads' registers
-     - 492.8 ps
-     - 290.1 ps
+     - 495.5 ps
+     - 292.8 ps
    * - ``clk_cfg``, mean over its registers
-     - 395.7 ps
-     - 218.1 ps
+     - 408.1 ps
+     - 226.5 ps
    * - ``clk_cfg_out`` at its pin
-     - 425.4 ps (early 394.5, late 456.3)
-     - 234.6 ps (early 218.2, late 250.9)
+     - 437.8 ps (early 405.9, late 469.7)
+     - 242.9 ps (early 225.9, late 259.8)
    * - ``pma_pcie_<q>`` at the quad's pin
      - 30.1 to 30.4 ps
      - 16.9 to 17.1 ps
@@ -95,15 +94,16 @@ the port budgets take it. They were measured on ``top-12`` in mode ``pcie``.
 
 Core lane words count from the mean ``clk_core`` arrival at the block's own
 registers, so you must balance the controller's and the MAC's registers to
-it: 470.9 ps after the edge at the ``clk_core`` pin at SS and 280.0 ps at
+it: 473.1 ps after the edge at the ``clk_core`` pin at SS and 282.4 ps at
 FF. The constraints of the hand-off name the register that stands for the
 mean (``-reference_pin``). The quads' registers are not in this mean. Across
-both levels the ``clk_core`` sinks spread over 121.0 ps against the 120 ps of
-the specification (``checks-7``), which is still open.
+both levels the late ``clk_core`` arrivals, with the ``clk_cfg`` registers,
+span 437.1 to 545.2 ps at SS, a skew of 108.1 ps against the 120 ps of the
+specification (``checks-8``).
 
 AXI4-Lite counts from ``clk_cfg_out`` at its pin, so the master must run on
 ``clk_cfg_out`` and not on ``clk_core``. ``clk_cfg_out`` rises on every
-second ``clk_core`` edge, about 425 ps after it at SS. Which of the two
+second ``clk_core`` edge, about 438 ps after it at SS. Which of the two
 edges it takes is set when the core reset leaves its synchronizer. It may
 then stay low for one more ``clk_core`` cycle, but it never gives a pulse
 shorter than one ``clk_core`` period, and it runs through every reset. A
@@ -152,11 +152,10 @@ with a minimum of 0 ps in each direction.
      -
 
 Every input is timed as driven by a ``BUFx4_ASAP7_75t_R`` and every output
-into 4 fF. Flat timing of both levels met these budgets on ``top-12`` at SS
-and FF in every mode (``checks-7``): ``clk_core`` by 7.7 ps, ``pma_pcie``
-by 44.0 ps and AXI4-Lite by 140.9 ps in setup, and hold by 10.4 ps. The
-same run left the inputs of four ``rst_pma_n`` synchronizers unconstrained
-in ``pcie`` and ``kr``, which is still open.
+into 4 fF. Flat timing of both levels met these budgets on ``top-13`` at SS
+and FF in every mode (``checks-8``): ``clk_core`` by 11.5 ps, ``pma_pcie``
+by 44.0 ps and AXI4-Lite by 140.6 ps in setup, and hold by 10.4 ps, with no
+unconstrained endpoint.
 
 Data on the ports
 -----------------
@@ -229,7 +228,7 @@ Power
 The block has one supply pair, ``VDD`` and ``VSS``. Its pins are the M9
 straps of the top's mesh, which run over the whole height of the die, and
 you feed the block there. The top builds its grid in ``flow/pdn.tcl`` as
-follows (the M9 positions are those of ``top-12``, listed with the pins
+follows (the M9 positions are those of ``top-13``, listed with the pins
 below):
 
 .. list-table::
@@ -292,7 +291,7 @@ the centre.
    :header-rows: 1
 
    * - item
-     - ``top-12``
+     - ``top-13``
    * - die of ``hankora_pcs``
      - 554.256 by 194.4 um
    * - die of ``pcs_quad``
