@@ -498,6 +498,56 @@ reports it, except in the sign-off runs (``so-*``), which give the sign-off comm
      -
      - placement: range error (row gap)
 
+   * - ``so-quad-7``
+     - quad
+     - whole sign-off of ``quad-9`` with ``--record``, 85 min
+     - +41.0 (SS, every mode)
+     -
+     - +9.6 (FF)
+     -
+     - 0
+     - SIGNOFF PASS, 27 checks; 13,622 um2
+
+   * - ``clocks-3``
+     - both
+     - clock tree report of ``quad-9`` and ``top-12``, every mode, SS and FF
+     -
+     -
+     -
+     -
+     -
+     - ``clk_core`` skew 121.0 ps; SRAM leaves at 95.4 ps of slew (SS)
+
+   * - ``sot-pl2``
+     - top
+     - sign-off placement on ``top-12``, command version 1.6d
+     -
+     -
+     -
+     -
+     -
+     - placement: range error again
+
+   * - ``top-13``
+     - top
+     - final, commit ``8d6b002``: ``top-12`` up to routing, new ECO
+     - routed -50.8 (31), final +6.8
+     - 0
+     - +11.5; ``shift`` +11.5
+     -
+     - 0
+     - ECO: 15 SRAM leaves sized up, ``clk_cfg`` taps +13.6 ps
+
+   * - ``checks-8``
+     - own checks on ``quad-9`` and ``top-13``
+     - flat ``clk_core`` +11.5, ``pma_pcie`` +44.0; clock trees
+     -
+     -
+     - +10.4 (FF and ``shift``)
+     -
+     -
+     - ``clk_core`` with ``clk_cfg`` skew 108.1 ps; nothing unconstrained
+
 Run records
 -----------
 
@@ -535,3 +585,6 @@ Run records
    mut-5
    so-quad-6
    ci-9
+   clocks-3
+   top-13
+   so-quad-7
