@@ -101,9 +101,19 @@ Results
      - 0 in every mode and corner
      - ``checks-7``, ``checks-8``
 
-``checks-8`` ran ``make check-clock-tree`` and ``make check-flat-timing``
-on ``quad-9`` and ``top-13``. The clock tree check passes every judged
-tree, and flat timing passes all six sessions with ``check_setup`` clean.
+``checks-8`` ran ``make check-clock-tree``, ``make check-flat-timing`` and
+``make check-scan`` on ``quad-9`` and ``top-13``. The clock tree check
+passes every judged tree, and flat timing passes all six sessions with
+``check_setup`` clean. The scan check shifts every chain of the final
+netlists and finds shift clean in flat timing:
+
+.. code-block:: text
+
+   scan_shift: 12 chains, 1585 shift cycles
+   SCAN PASS: 12 chains
+   scan_shift: 68 chains, 1746 shift cycles
+   SCAN PASS: 68 chains
+   flat_timing: pass, 1 sessions with nothing unclocked or unconstrained
 
 Open
 ----
