@@ -89,9 +89,3 @@ reason = "asynchronous reset assertion, released through the reset synchronizer 
 scheme = "other"
 from = ["rst_pma_n_*"]
 reason = "asynchronous reset of a quad, which passes straight to the quad's pin and is released by the quad's own synchronizers, checked at that level"
-
-[[crossing]]
-scheme = "other"
-modes = ["pcie", "kr"]
-from = ["scan_in_*"]
-reason = "scan chain data, which only moves in shift, where scan_clk clocks every chain of both levels"
