@@ -588,3 +588,4 @@ Run records
    clocks-3
    top-13
    so-quad-7
+   clocks-4
