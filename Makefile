@@ -257,6 +257,8 @@ bench-sim: $(SIM_MODELS) $(TOP_FILES) $(BENCH_FILES)
 	done; \
 	exit $$failed
 
+include tb/rate_switch.mk
+
 # Early sign-off on the placed layouts
 .PHONY: early early-quad early-top
 early: early-quad early-top
@@ -315,7 +317,7 @@ phy-paths: | $(SLOW_LIBS) $(FAST_LIBS) $(TYPICAL_LIBS)
 # Both levels run whole, the quad first, followed by the project's own
 # checks. Every part runs even when an earlier one fails.
 include scripts/checks/checks.mk
-OWN_CHECKS := check-floorplan $(OWN_SIGNOFF_CHECKS) check-cases
+OWN_CHECKS := check-floorplan $(OWN_SIGNOFF_CHECKS) rate-switch rate-switch-netlist check-cases
 
 .PHONY: signoff
 signoff: all final views

@@ -513,6 +513,91 @@ module hankora_pcs_tb;
     .rready  (s_axi_rready)
   );
 
+`ifdef HANKORA_RATE_MONITOR
+  // Rate clock monitors at the output of each quad's rate switch. The
+  // quad's netlist is flat, so there the switch's OR cell has an escaped
+  // name.
+`ifdef HANKORA_QUAD_NETLIST
+`define HANKORA_SWITCH_PIN(quad, pin) dut.quad.\u_rate_switch.u_or.u_or3 .pin
+`else
+`define HANKORA_SWITCH_PIN(quad, pin) dut.quad.u_rate_switch.u_or.u_or3.pin
+`endif
+  logic        rate_monitor_armed = 1'b0;
+
+  hankora_tb_rate_monitor #(
+    .QUAD (0)
+  ) u_rate_monitor_0 (
+    .armed      (rate_monitor_armed),
+    .rate_clk   (`HANKORA_SWITCH_PIN(u_quad_0, Y)),
+    .pcie_leg   (`HANKORA_SWITCH_PIN(u_quad_0, A)),
+    .kr_leg     (`HANKORA_SWITCH_PIN(u_quad_0, B)),
+    .rst_core_n (rst_core_n),
+    .clk_cfg    (clk_cfg_out),
+    .awaddr     (s_axi_awaddr),
+    .awvalid    (s_axi_awvalid),
+    .awready    (s_axi_awready),
+    .wdata      (s_axi_wdata),
+    .wstrb      (s_axi_wstrb),
+    .wvalid     (s_axi_wvalid),
+    .wready     (s_axi_wready)
+  );
+
+  hankora_tb_rate_monitor #(
+    .QUAD (1)
+  ) u_rate_monitor_1 (
+    .armed      (rate_monitor_armed),
+    .rate_clk   (`HANKORA_SWITCH_PIN(u_quad_1, Y)),
+    .pcie_leg   (`HANKORA_SWITCH_PIN(u_quad_1, A)),
+    .kr_leg     (`HANKORA_SWITCH_PIN(u_quad_1, B)),
+    .rst_core_n (rst_core_n),
+    .clk_cfg    (clk_cfg_out),
+    .awaddr     (s_axi_awaddr),
+    .awvalid    (s_axi_awvalid),
+    .awready    (s_axi_awready),
+    .wdata      (s_axi_wdata),
+    .wstrb      (s_axi_wstrb),
+    .wvalid     (s_axi_wvalid),
+    .wready     (s_axi_wready)
+  );
+
+  hankora_tb_rate_monitor #(
+    .QUAD (2)
+  ) u_rate_monitor_2 (
+    .armed      (rate_monitor_armed),
+    .rate_clk   (`HANKORA_SWITCH_PIN(u_quad_2, Y)),
+    .pcie_leg   (`HANKORA_SWITCH_PIN(u_quad_2, A)),
+    .kr_leg     (`HANKORA_SWITCH_PIN(u_quad_2, B)),
+    .rst_core_n (rst_core_n),
+    .clk_cfg    (clk_cfg_out),
+    .awaddr     (s_axi_awaddr),
+    .awvalid    (s_axi_awvalid),
+    .awready    (s_axi_awready),
+    .wdata      (s_axi_wdata),
+    .wstrb      (s_axi_wstrb),
+    .wvalid     (s_axi_wvalid),
+    .wready     (s_axi_wready)
+  );
+
+  hankora_tb_rate_monitor #(
+    .QUAD (3)
+  ) u_rate_monitor_3 (
+    .armed      (rate_monitor_armed),
+    .rate_clk   (`HANKORA_SWITCH_PIN(u_quad_3, Y)),
+    .pcie_leg   (`HANKORA_SWITCH_PIN(u_quad_3, A)),
+    .kr_leg     (`HANKORA_SWITCH_PIN(u_quad_3, B)),
+    .rst_core_n (rst_core_n),
+    .clk_cfg    (clk_cfg_out),
+    .awaddr     (s_axi_awaddr),
+    .awvalid    (s_axi_awvalid),
+    .awready    (s_axi_awready),
+    .wdata      (s_axi_wdata),
+    .wstrb      (s_axi_wstrb),
+    .wvalid     (s_axi_wvalid),
+    .wready     (s_axi_wready)
+  );
+`undef HANKORA_SWITCH_PIN
+`endif
+
   // Register map
   localparam logic [11:0] ADDR_ID = 12'h000;
   localparam logic [11:0] ADDR_CONTROL = 12'h004;
@@ -1471,6 +1556,109 @@ module hankora_pcs_tb;
     wait_transmit('1, 4, 1000.0);
   endtask
 
+`ifdef HANKORA_RATE_MONITOR
+  // Quad 1 switches to KR and back while all sixteen lanes carry traffic at
+  // line rate on four x4 links, so that no other quad shares its clear. The
+  // PHY clocks start at phases drawn from the seed, and each write comes at
+  // a drawn moment, the one back to PCIe inside an FEC block.
+  localparam logic [3:0] TRAFFIC_QUADS = 4'b1101;
+
+  function automatic int monitor_errors();
+    return u_rate_monitor_0.reported + u_rate_monitor_1.reported + u_rate_monitor_2.reported +
+           u_rate_monitor_3.reported;
+  endfunction
+
+  task automatic run_rate_switch_traffic();
+    int received_before [LANE_COUNT];
+    int sent_before [LANE_COUNT];
+    int received;
+    int sent;
+    int errors_before;
+    realtime block_start;
+    realtime write_at;
+    real block_time;
+    real word_in_block;
+    void'($urandom(seed));
+    for (int q = 0; q < 4; q++) begin
+      pcie_phase[q] = ($urandom % 1000) / 1000.0;
+      kr_phase[q] = ($urandom % 1551) / 1000.0;
+    end
+    $display("PHY clock phases: pma_pcie %0.3f %0.3f %0.3f %0.3f ns, pma_kr %0.3f %0.3f %0.3f %0.3f ns",
+             pcie_phase[0], pcie_phase[1], pcie_phase[2], pcie_phase[3],
+             kr_phase[0], kr_phase[1], kr_phase[2], kr_phase[3]);
+    skp_interval = 8;
+    eieos_interval = 16;
+    tx_eieos_interval = 64;
+    tx_skp_interval = 0;
+    reset_all();
+    rate_monitor_armed = 1'b1;
+    set_control(32'h0000_0040);
+    tx_enabled = 1'b1;
+    wait_delivered('1, 1000.0);
+    wait_transmit('1, 4, 1000.0);
+
+    // Count the other quads from here
+    errors_before = errors - monitor_errors();
+    for (int l = 0; l < LANE_COUNT; l++) begin
+      received_before[l] = rx_words[l];
+      sent_before[l] = tx_blocks_seen[l];
+    end
+
+    // Quad 1 to KR at a drawn moment
+    #(($urandom % 8125) / 1000.0);
+    measure_switch(32'h0000_0042, "KR");
+    wait_delivered(16'h00F0, 3000.0);
+    wait_transmit(16'h00F0, 32, 3000.0);
+
+    // Back to PCIe between a quarter and three quarters into an FEC block
+    block_time = FEC_PHY_WORDS * KR_PERIOD;
+    block_start = fec_recent_end[4];
+    while (fec_recent_end[4] == block_start) begin
+      @(posedge clk_core);
+    end
+    block_start = fec_recent_end[4];
+    wait_until(block_start + block_time * (0.25 + ($urandom % 500) / 1000.0));
+    write_at = $realtime;
+    measure_switch(32'h0000_0040, "PCIe");
+    word_in_block = (u_rate_monitor_1.written_at - block_start) / KR_PERIOD;
+    $display("%0.1f ns: the write back to PCIe started at %0.1f ns and was taken at PHY word %0.1f of %0d of the FEC block",
+             $realtime, write_at, word_in_block, FEC_PHY_WORDS);
+    if (word_in_block < 0.1 * FEC_PHY_WORDS || word_in_block > 0.9 * FEC_PHY_WORDS) begin
+      report_error($sformatf("the write back to PCIe was taken at PHY word %0.1f, not inside the FEC block",
+                             word_in_block));
+    end
+    wait_delivered(16'h00F0, 1000.0);
+    wait_transmit('1, 8, 1000.0);
+
+    // Figures of the quads that kept running, and of the rate clocks
+    for (int q = 0; q < 4; q++) begin
+      if (TRAFFIC_QUADS[q]) begin
+        received = 0;
+        sent = 0;
+        for (int l = LANES_PER_QUAD * q; l < LANES_PER_QUAD * (q + 1); l++) begin
+          received += rx_words[l] - received_before[l];
+          sent += tx_blocks_seen[l] - sent_before[l];
+          if (rx_words[l] == received_before[l] || tx_blocks_seen[l] == sent_before[l]) begin
+            report_error($sformatf("lane %0d carried no traffic across the switches of quad 1", l));
+          end
+        end
+        $display("quad %0d: %0d words received and %0d blocks sent across the switches of quad 1, each checked against the model",
+                 q, received, sent);
+      end
+    end
+    $display("%0d errors of the lane checks across the switches of quad 1, on any lane",
+             errors - monitor_errors() - errors_before);
+    u_rate_monitor_0.report();
+    u_rate_monitor_1.report();
+    u_rate_monitor_2.report();
+    u_rate_monitor_3.report();
+    if (u_rate_monitor_1.switches != 2) begin
+      report_error($sformatf("the monitor timed %0d switches of quad 1, not 2", u_rate_monitor_1.switches),
+                   "rate switch time");
+    end
+  endtask
+`endif
+
   // Registers, responses and collisions on the register port
   task automatic run_registers();
     logic [31:0] data;
@@ -1803,6 +1991,9 @@ module hankora_pcs_tb;
       "reset_sweep": run_reset_sweep();
       "block_lock": run_block_lock();
       "block_hunt": run_block_hunt();
+`ifdef HANKORA_RATE_MONITOR
+      "rate_switch_traffic": run_rate_switch_traffic();
+`endif
       default: report_error($sformatf("unknown test %s", test_name));
     endcase
     finish_run();

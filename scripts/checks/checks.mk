@@ -121,7 +121,7 @@ report-cells:
 # Each check must fail on its case in tests/cases, with the line named here.
 CASES := tests/cases
 CASE_OUT = $(abspath $(BUILD))/checks/cases
-CHECK_CASES := case-flat-timing case-clock-tree case-scan case-reset-x case-targets
+CHECK_CASES := case-flat-timing case-clock-tree case-scan case-reset-x case-targets rate-switch-bad
 
 # $(call bad_case,name,command,expected line)
 define bad_case
