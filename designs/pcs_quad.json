@@ -46,7 +46,7 @@
     },
     {
       "port": "scan_clk",
-      "period_ns": null,
+      "period_ns": 5.0,
       "target_ns": 5.0
     }
   ],
@@ -104,7 +104,8 @@
       "+test=registers",
       "+test=reset_quad",
       "+test=block_lock",
-      "+test=block_hunt"
+      "+test=block_hunt",
+      "+test=scan_clock"
     ]
   },
   "spec": "doc/specification.rst",

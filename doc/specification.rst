@@ -777,7 +777,11 @@ switch selects its scan leg. A quad is timed in ``shift`` with ``scan_clk``
 at its ``clk_core`` and ``scan_clk`` pins at one time, so the top feeds each
 quad's ``scan_clk`` pin through a buffer chain of its own that is padded to
 the arrival at that quad's ``clk_core`` pin. ``scan_mode`` also holds the outputs of the reset
-synchronizers and of the switch's enable synchronizers. Clock gates are ICG
+synchronizers released and keeps both PHY legs of every rate switch off. With
+``scan_mode`` high and ``scan_en`` low (capture), every register behind the
+clock roots and the rate switches, the rate logic of each quad included, is
+clocked by ``scan_clk`` through its clock gate, whether or not the PHY
+clocks run. Clock gates are ICG
 cells behind the wrapper ``hankora_clock_gate``, with the test enable on
 ``scan_en``.
 

@@ -589,3 +589,5 @@ Run records
    top-13
    so-quad-7
    clocks-4
+   switch-1
+   mut-6

@@ -1957,6 +1957,88 @@ module hankora_pcs_tb;
     end
   endtask
 
+  // Scan capture on the rate clocks. With every PHY clock stopped, the rate
+  // logic of a quad can only run on the scan leg of its switch, which only
+  // scan_mode opens. The PHY transmit words must then move with scan_clk in
+  // scan_mode and at no other time. The functional checks stand down, because
+  // capture cycles carry no line traffic.
+  localparam real SCAN_PERIOD = 5.0;
+  localparam int SCAN_CYCLES = 64;
+  localparam int SCAN_QUIET_CYCLES = 32;
+
+  // Allow a quarter of the scrambled words to repeat the one before
+  localparam int SCAN_MIN_CHANGES = SCAN_CYCLES * 3 / 4;
+
+  task automatic run_scan_clock();
+    logic [15:0] last [LANE_COUNT];
+    int changes [LANE_COUNT];
+    int cycles;
+    int fewest;
+    int most;
+    logic clock_on;
+    string step;
+
+    // Start every transmit lane
+    reset_all();
+    tx_enabled = 1'b1;
+    wait_transmit('1, 4, 1000.0);
+
+    // Stop the checks and every PHY clock
+    checks_armed = 1'b0;
+    force pma_pcie = '0;
+    force pma_kr = '0;
+    scan_en = 1'b0;
+    $display("%0.1f ns: PHY clocks of every quad stopped", $realtime);
+
+    // Run scan_clk without scan_mode, then with it, then stop it
+    for (int phase = 0; phase < 3; phase++) begin
+      scan_mode = phase > 0;
+      clock_on = phase < 2;
+      cycles = phase == 1 ? SCAN_CYCLES : SCAN_QUIET_CYCLES;
+      step = phase == 0 ? "scan_clk running, scan_mode low" :
+             phase == 1 ? "scan_clk running, scan_mode high" : "scan_clk stopped, scan_mode high";
+      for (int l = 0; l < LANE_COUNT; l++) begin
+        last[l] = phy_tx[l];
+        changes[l] = 0;
+      end
+
+      // Count changes at the end of each high phase
+      repeat (cycles) begin
+        #(SCAN_PERIOD / 2.0);
+        scan_clk = clock_on;
+        #(SCAN_PERIOD / 2.0);
+        for (int l = 0; l < LANE_COUNT; l++) begin
+          if (phy_tx[l] !== last[l]) begin
+            changes[l]++;
+          end
+          last[l] = phy_tx[l];
+        end
+        scan_clk = 1'b0;
+      end
+
+      // Judge every lane
+      fewest = cycles;
+      most = 0;
+      for (int l = 0; l < LANE_COUNT; l++) begin
+        fewest = changes[l] < fewest ? changes[l] : fewest;
+        most = changes[l] > most ? changes[l] : most;
+      end
+      $display("%0.1f ns: %s for %0d periods, PHY transmit words changed %0d to %0d times a lane", $realtime, step,
+               cycles, fewest, most);
+      for (int l = 0; l < LANE_COUNT; l++) begin
+        if ($isunknown(phy_tx[l])) begin
+          report_error($sformatf("phy_tx_data_%0d is unknown with %s", l, step), "scan");
+        end
+        if (phase == 1 && changes[l] < SCAN_MIN_CHANGES) begin
+          report_error($sformatf("phy_tx_data_%0d changed %0d times in %0d scan_clk periods, %0d at least expected",
+                                 l, changes[l], cycles, SCAN_MIN_CHANGES), "scan");
+        end else if (phase != 1 && changes[l] != 0) begin
+          report_error($sformatf("phy_tx_data_%0d changed %0d times with %s", l, changes[l], step), "scan");
+        end
+      end
+    end
+  endtask
+
   // Run selection, watchdog and verdict
   initial begin
     if ($value$plusargs("seed=%d", seed)) begin
@@ -1991,6 +2073,7 @@ module hankora_pcs_tb;
       "reset_sweep": run_reset_sweep();
       "block_lock": run_block_lock();
       "block_hunt": run_block_hunt();
+      "scan_clock": run_scan_clock();
 `ifdef HANKORA_RATE_MONITOR
       "rate_switch_traffic": run_rate_switch_traffic();
 `endif
