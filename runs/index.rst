@@ -591,3 +591,4 @@ Run records
    clocks-4
    switch-1
    mut-6
+   handoff-1
