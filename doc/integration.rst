@@ -269,15 +269,15 @@ pins, so the drop of your grid up to those pins comes on top of them.
      - run
    * - ``pcs_quad``
      - 1.5% of the supply
-     - 0.28% on ``VDD`` and ``VSS``
-     - ``so-quad-6`` (``quad-9``)
+     - 0.37% on ``VDD`` and ``VSS``
+     - ``so-quad-7`` (``quad-9``)
    * - ``hankora_pcs``
      - 1.5% of the supply, with 3 mW for each SRAM
-     - 1.24% on ``VDD``, 1.14% on ``VSS``
-     - ``so-top-4`` (layout of ``top-8``)
+     - 1.33% on ``VDD``, 1.07% on ``VSS``
+     - ``so-top-7`` (``top-13``)
 
-The top's drop has not been measured on ``top-12``. The same runs give
-12.22 mW for each quad at SS and 140.3 mW for the top over the workload.
+The same runs give 12.25 mW for each quad and 188.6 mW for the top, the
+quads' cells included, over the workload at SS.
 
 Floorplan, keep-outs and routing layers
 ---------------------------------------

@@ -548,6 +548,16 @@ reports it, except in the sign-off runs (``so-*``), which give the sign-off comm
      -
      - ``clk_core`` with ``clk_cfg`` skew 108.1 ps; nothing unconstrained
 
+   * - ``so-top-7``
+     - top
+     - whole sign-off of ``top-13`` with ``--record``, 143 min
+     - +4.8 (SS, every mode)
+     -
+     - +11.5 (FF)
+     -
+     - 0
+     - 26 pass; open: placement (command fault), ``scan_clk`` port skew in ``shift`` 333.1 ps
+
 Run records
 -----------
 
@@ -592,3 +602,4 @@ Run records
    switch-1
    mut-6
    handoff-1
+   so-top-7

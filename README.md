@@ -9,81 +9,105 @@ SRAM with their FEC decoders, link deskew and descramblers, and an AXI4-Lite
 register block. Each quad switches rate on its own through a glitch-free
 clock switch, and both rates share one layout.
 
-![Top level after placement (runs top-6 to top-8, which place alike): the sixteen SRAMs along the north edge of the band, the lane logic in columns over the quads, and the strip of port buffers under the quads](doc/images/hankora_pcs.png)
+![Top level of top-13 after placement: the sixteen SRAMs along the north edge of the band, the lane logic over the quads, the four quads in a row along the south edge and the strip of port buffers under them](doc/images/hankora_pcs.png)
 
 **Status: not signed off.** Both levels are synthesized, placed, routed,
 repaired by an ECO stage and written to GDS by the project's own flow. The
-quad's whole sign-off run on `quad-9` (`so-quad-6`) passed every check of
-the design but the exception audit, which read constraints that changed
-during the run; that check then passed alone (`soq-exc`). The quad that the
-committed flow builds now reads its wires before its constraints in the
-routed stages and has not been through sign-off. The top's current layout
-(`top-12`) meets setup and hold in sign-off timing in every mode (+9.1 ps,
-hold +11.4 ps, `sot-12`) and in flat timing across both levels
-(`checks-7`, +7.7 ps), but has been through the sign-off placement, slack
-and clock checks only, not a whole run. Every miss is listed in `signoff/pending` and below. The RTL is frozen
-(see below).
+quad (`quad-9`) has SIGNOFF PASS from its whole sign-off run (`so-quad-7`).
+The top (`top-13`) meets setup and hold in every mode in the flow and in
+flat timing across both levels, its clock trees meet their targets
+(`checks-8`), and its whole sign-off run (`so-top-7`) passes 26 checks, among them setup and hold in every mode, IR drop, DRC and LVS, but leaves the legality check with a fault of the command and a port skew miss in `shift` open. Release 1.0 has not been made, because the
+design is not signed off; the hand-off views are built from the best
+routed layouts. Every miss is listed in `signoff/pending` and below. The
+RTL is frozen (see below).
 
 ## Targets and measured results
 
-Figures are from the runs named (records in `runs/`). `quad-9` is the
-quad of commit `43e8afb`; `top-12` is the top that the committed flow
-builds (commit `b138796` on), and `top-9` and `top-11` are earlier layouts
-of this closure. `so-*` and `sot-*` runs are the sign-off
-command's, `checks-*` the project's own checks (`make own-checks`).
+Figures are from the runs named (records in `runs/`). `quad-9` is the quad
+that the committed flow builds (GDS checksum `8eb2f0df...`), and `top-13`
+the top that it builds from commit `8d6b002` on. `so-*` and `sot-*` runs
+are the sign-off command's, `checks-*` the project's own checks (`make
+own-checks`), `switch-*` the rate switch run.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, quad | 740.7 ps (1.35 GHz) | sign-off setup +39.2 ps (SS), hold +9.2 ps (FF) in every mode | `so-quad-6` |
-| PHY words, quad | 350 ps (PCIe), 543 ps (KR) at the top's pins | window at the quad pins derived from the top's paths: inputs -14.2 to 347.6 ps, output delay 413.0 ps (SS, PCIe); met in sign-off | `so-quad-6` |
-| core clock, top, placed | 740.7 ps | +12.7 ps | `top-12` |
-| core clock, top, routed | 740.7 ps | -50.8 ps on 31 endpoints, +9.5 ps after the ECO, hold +11.5 ps, `shift` hold +11.5 ps | `top-12` |
-| core clock, top, sign-off | 740.7 ps | setup +9.1 ps (SS), hold +11.4 ps (FF) in `pcie`, `kr` and `shift` | `sot-12` (`top-12`) |
-| flat timing, both levels | every mode at SS and FF | `clk_core` +7.7 ps, `pma_pcie` +44.0 ps against the pin, hold +10.4 ps at FF and in `shift`; 4 reset synchronizer inputs unconstrained | `checks-7` (`top-12`) |
-| PCIe payload | 252.1 Gb/s at line rate (limit 250.0) | 252.1 Gb/s | `so-quad-6` |
-| KR payload | 160.0 Gb/s at line rate (limit 158.0) | 160.0 Gb/s | `so-quad-6` |
+| core clock, quad | 740.7 ps (1.35 GHz) | sign-off setup +41.0 ps (SS), hold +9.6 ps (FF) in every mode | `so-quad-7` |
+| PHY words, quad | 350 ps (PCIe), 543 ps (KR) at the top's pins | window at the quad pins derived from the top's paths: inputs -14.2 to 347.6 ps, output delay 413.0 ps (SS, PCIe); met in sign-off | `so-quad-7` |
+| core clock, top, routed | 740.7 ps | -50.8 ps on 31 endpoints before the ECO; +6.8 ps after it, hold +11.5 ps, `shift` hold +11.5 ps | `top-13` |
+| core clock, top, sign-off | 740.7 ps | setup +4.8 ps (SS), hold +11.5 ps (FF) in `pcie`, `kr` and `shift` | `so-top-7` |
+| flat timing, both levels | every mode at SS and FF | `clk_core` +11.5 ps, `pma_pcie` +44.0 ps against the pin, hold +10.4 ps at FF and in `shift`; nothing unconstrained | `checks-8` |
+| PCIe payload | 252.1 Gb/s at line rate (limit 250.0) | 252.1 Gb/s | `so-quad-7` |
+| KR payload | 160.0 Gb/s at line rate (limit 158.0) | 160.0 Gb/s | `so-quad-7` |
 | first corrected word | 140 core cycles | 137 (136 in the lane, 1 steering stage) | lane unit bench |
-| rate switch | 100 `pma_kr` cycles, no pulse under 500 ps | 11.5 to 12.9 cycles, 500.0 ps | `tb/rate_switch_tb.sv` |
-| rate clock tree, pcie and kr | 380 ps insertion, 60 ps skew | 283.8 to 303.6 ps, 19.8 ps | `checks-7` |
-| `clk_core` tree | 650 ps insertion, 120 ps skew over every sink of both levels with the `clk_cfg` registers | 423.6 to 544.7 ps, 121.0 ps (fails by 1.0 ps) | `checks-7` (`top-12`) |
-| `clk_cfg` tree | 450 ps from the `clk_core` port, 60 ps skew | 423.6 to 426.2 ps, 2.6 ps | `checks-7` |
-| clock-pin slew | 60 ps at TT (sign-off, ASAP7) | quad 25.5 ps; top built to at most 36 ps at SS, its sign-off check not finished | `so-quad-6`, `top-12` |
-| static IR drop, quad | 1.5% of the 3% | 0.28% on VDD and VSS | `so-quad-6` |
-| static IR drop, top | 1.5% of the 3% | 1.24% on VDD, 1.14% on VSS (old layout) | `so-top-4` |
-| DRC, LVS | clean | quad: 0, LVS pass; top: 0 and LVS pass on the old layout | `so-quad-6`, `so-top-4` |
-| placement legality | legal | quad pass; top: the sign-off check stops with a range error on the gap in the row stack (`top-12`), passed on `top-9` whose channels kept rows; the flow's own check passes and stands in | `so-quad-6`, `sot-12`, `sot-pt` |
-| die area | quad 14,000 um2, top 112,000 um2 | quad 13,622 um2; top 107,747 um2 | `so-quad-6`, `top-12` |
-| electrical | slew, load, fanout, a buffer at each port | pass at both levels | `so-quad-6`, `sot-pt` (`top-9`) |
-| power | | 12.22 mW for each quad at SS; 140.3 mW for the top (old layout) | `so-quad-6`, `so-top-4` |
+| rate switch, RTL | 100 `pma_kr` cycles, no pulse under 500 ps, other quads error-free | 9.6 to 11.1 cycles over 16 seeds, shortest pulse 500 ps, 0 errors; the run fails at seed 1 on unknown transmit words before the rate clock starts | `switch-1` |
+| rate switch, quad netlist with layout delays | as above | 9.8 and 10.0 cycles, 0 errors; low pulses of 471 ps (SS) and 487 ps (FF) in every cycle at the switch output, from the OR3 cell's slow fall | `switch-1` |
+| rate clock tree, `pcie` and `kr` | 380 ps insertion, 60 ps skew | 283.8 to 303.6 ps, 19.8 ps at both rates | `clocks-4` |
+| `clk_core` tree | 650 ps insertion, 120 ps skew over every sink of both levels with the `clk_cfg` registers | 437.1 to 545.2 ps, 108.1 ps | `clocks-4` |
+| `clk_cfg` tree | 450 ps from the `clk_core` port, 60 ps skew | 437.1 to 439.6 ps, 2.5 ps | `clocks-4` |
+| clock-pin slew | 60 ps at TT (sign-off, ASAP7) | quad 25.6 ps; top 50.3 ps | `so-quad-7`, `so-top-7` |
+| scan port skew in `shift` | 250 ps at the scan port registers (sign-off) | top: 333.1 ps at SS, the divider register at the end of its chain against the mean of 1,201 | `so-top-7` |
+| static IR drop | 1.5% of the 3% at each level | quad 0.37%; top 1.33% on VDD, 1.07% on VSS; 1.70% over both levels (`check-targets`) | `so-quad-7`, `so-top-7` |
+| DRC, LVS | clean | quad clean; top clean (258 rules run, no shorts or opens) | `so-quad-7`, `so-top-7` |
+| placement legality | legal | quad pass; top: the sign-off check stops with a range error on the gap in the row stack, the flow's own check passes and stands in | `so-quad-7`, `sot-pl2` |
+| die area | quad 14,000 um2, top 112,000 um2 | quad 13,622 um2; top 107,747 um2 | `so-quad-7`, `top-13` |
+| power | | 12.25 mW for each quad at SS; 188.6 mW for the top over the workload at SS, the quads' cells included | `so-quad-7`, `so-top-7` |
 | cells | about 280,000 instances | 274,917 synthesized (quad 44,786, top's own 95,757, 16 SRAMs) | `make report-cells` |
 | quad utilization | 68% | 68.1% at floorplan | `checks-4` |
 | channels | at most 12 um | 9.94 um | `ci-7` |
 | SLVT share | at most 28% | 0.1% of each level's cells | `ci-7` |
-| scan chains | at most 1,500 registers | 12 quad and 20 top chains of their own; shift simulated on `top-8` | `checks-5` |
-| RTL coverage | 90% of lines and branches | 98.91% of lines, 98.02% of branches (quad) | `so-quad-6` |
-| mutants | 26 of 30, 14 of 20 control | quad 28 of 30 and 18 of 20 | `so-quad-6` |
-| CI time | 30 minutes | 47.2 minutes with the lanes side by side (105.4 before), 17 of 17 steps | `ci-9` |
+| scan chains | at most 1,500 registers | 12 quad and 20 top chains of their own; every chain shifts in the final netlists | `checks-8` |
+| RTL coverage | 90% of lines and branches | quad 98.91% and 98.02%; top 98.96% and 98.52% | `so-quad-7`, `so-top-7` |
+| mutants | 26 of 30, 14 of 20 control | quad 28 of 30 and 19 of 20; top 28 of 30 and 20 of 20 | `so-quad-7`, `so-top-7` |
+| CI time | 30 minutes | 47.2 minutes with the lanes side by side, 17 of 17 steps | `ci-9` |
 
 Open items (each row of `signoff/pending` and its record in `runs/`):
 
-- The top's whole sign-off run has not run on `top-12`, so IR, DRC, LVS,
-  power and `levels` are judged on older layouts. `top-12` routes at
-  -50.8 ps before its ECO, and the tree stage's repair of the steering's
-  clock gate enables across the band swings by over 100 ps with small
-  changes of placement (`runs/setup-1.rst`).
-- `clk_core` skew with the `clk_cfg` registers is 121.0 ps against 120 ps
-  (`runs/clocks-2.rst`).
-- The sign-off legality check stops with a range error on the top's row
-  stack, which is cut across the height of the quads; keeping rows in the
-  channels avoided it but cost setup (`runs/placement-1.rst`).
-- Flat timing leaves four `rst_pma_n` synchronizer inputs unconstrained in
-  `pcie` and `kr` (`runs/constrained-1.rst`).
-- The quad's whole run has to pass in one run on the quad that the
-  committed flow builds (`runs/so-quad-6.rst`).
+- The top's sign-off legality check stops with a range error on the top's
+  row stack, which is cut across the height of the quads; rows kept in the
+  channels avoided it but cost setup, and the command's version 1.6d gives
+  the same error (`runs/placement-1.rst`, `sot-pl2`). The flow's own
+  legality check passes and stands in.
+- In `shift` the `clk_cfg` divider's register at the end of its scan chain
+  takes `scan_clk` 333.1 ps ahead of the mean of the scan port registers,
+  against 250 ps (`so-top-7`). Standing at the chain end keeps the hold
+  delay of PR-4 away, but makes it a port register; a lockup latch after
+  it needs a new layout.
+- The top routes at -50.8 ps on 31 endpoints before its ECO, which meets
+  them (`check-route-top`). The tree stage still hangs the SRAM clock pins
+  on leaves without sizing them and aims `clk_cfg` on a figure read with
+  both corners loaded; the ECO mends both on the routed layout
+  (`runs/top-13.rst`).
+- The rate switch run fails (`runs/switch-1.rst`). On the RTL, at seed 1
+  and 3 other seeds of 16, the transmit words are unknown during the first
+  reset until the rate clock starts. On the quad's netlist with the
+  layout's delays every low pulse of the PCIe rate clock at the switch
+  output is 471 ps at SS (487 ps at FF) against 500 ps, in steady state as
+  well as at a switch, because the OR3 cell falls 25 ps slower than it
+  rises. A combiner with matched edges needs an RTL change and new layouts
+  of both levels.
+- The quad's new bench run `scan_clock` catches the scan leg survivor, but
+  the sign-off mutant check has not run with it (`runs/mut-6.rst`).
 - Setup repair at placement adds about 32,000 buffers to the top, the
   largest class of added cells (`runs/cells-1.rst`).
-- Four mutant survivors are shown equivalent by proofs on copies of their
-  units, and a new run catches the fifth (`runs/mut-5.rst`).
+- CI takes 47.2 minutes against the aim of 30 (`ci-9`); the commits of the
+  latest session were not dry-run through CI as a whole.
+
+## Hand-off
+
+`make handoff` gathers the views of both levels from their final layouts
+into `build/handoff/`: GDS, LEF, Liberty at SS, TT and FF, the netlist,
+SPEF of each corner and the SDC of each of the three modes, with a manifest
+of every file's size and checksum and the commit. The pin order of both
+levels is in the integration notes (`doc/integration.rst`), generated from
+`flow/pins/` and the final layouts by `make pin-order`. The views of
+`quad-9` and `top-13` were gathered so (`handoff-1`).
+
+## Release
+
+Release 1.0 has not been made. It waits for SIGNOFF PASS at both levels
+and for the rate switch run to pass; the misses above stand in the way.
+The best routed layouts are `quad-9` (`so-quad-7`, SIGNOFF PASS) and
+`top-13` (`so-top-7`), built by the flow of commit `8d6b002`; its hand-off views are recorded in `runs/handoff-1.rst`.
 
 ## Using the repository
 
@@ -109,7 +133,9 @@ builds every result from the committed files into `build/`. Other targets:
 | `make equiv-route-quad`, `make equiv-route-top` | the routed netlist of one level proved equal to the RTL |
 | `make synth-lanes2` | both levels synthesized at two lanes a quad |
 | `make own-checks` | the project's own sign-off checks (`scripts/checks/`): flat timing, clock trees, scan shift, four-state reset, targets |
-| `make signoff` | the whole sign-off of both levels, quad first, and the project's own checks |
+| `make rate-switch`, `make rate-switch-netlist` | the rate switch run under traffic on the RTL, and on the quad's final netlist with the layout's delays at SS and FF |
+| `make handoff`, `make pin-order`, `make measure-clocks` | the hand-off views with their manifest, the pin order in the integration notes, and the clock arrivals that the notes quote |
+| `make signoff` | the whole sign-off of both levels, quad first, the project's own checks and the rate switch runs |
 
 The project needs the sign-off command `signoff` (its checks are the
 project's sign-off; only SIGNOFF PASS counts), the ASAP7 kit and the flow
@@ -138,8 +164,8 @@ message names it. Changes since the freeze:
 | `tb/` | the top-level testbench and unit testbenches |
 | `sdc/` | constraints of both levels for the modes `pcie`, `kr` and `shift` |
 | `flow/` | the place-and-route stages, their settings and the pin order |
-| `scripts/` | the floorplan check, the layout picture, the netlist writer and the own sign-off checks (`scripts/checks/`) |
+| `scripts/` | the floorplan check, the layout picture, the netlist writer, the pin order and clock arrival scripts, and the own sign-off checks (`scripts/checks/`) |
 | `signoff/` | the sign-off configuration, the specification's limits and the open items |
 | `tools/` | how the team tools run each step |
-| `doc/` | specification, interface, integration notes, design review |
+| `doc/` | specification, interface, integration notes with the pin order, design review |
 | `runs/` | the table of runs and their records |
