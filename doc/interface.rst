@@ -262,3 +262,20 @@ reset synchronizer releases: AXI4-Lite on the fourth or fifth ``clk_cfg``
 edge after ``rst_core_n`` rises, depending on the divider's phase. Until then ``s_axi_awready``, ``s_axi_wready`` and
 ``s_axi_arready`` are low. ``clk_cfg_out`` keeps running through every
 reset.
+
+After power-up, ``phy_tx_data_<l>`` is undefined until the rate clock of the
+lane's quad has started. The rate clock starts when the quad completes its
+first switch after both ``rst_pma_n_<q>`` and ``rst_core_n`` are released.
+Once both PHY clocks of the quad run, this is within 100 ``pma_kr`` cycles
+(155.15 ns) of the later release, the bound of every switch. The rate logic is
+held in reset until the switch has completed, and the first two edges of the
+rate clock clear the transmit registers, so the lines read 0 until the lane
+sends its first block. The PHY must ignore the transmit lines until the bound
+has passed.
+
+Later resets and rate changes stop the rate clock, and the lines are never
+unknown again. After a rate change the lines hold their last word while the
+clock is stopped. The first edge at the new rate gives one more word left from
+the old stream, and the lines read 0 from the second edge. ``rst_pma_n_<q>``
+and ``rst_core_n`` reset the rate logic at once, so the lines read 0 before the
+rate clock stops and hold 0 until it runs again.

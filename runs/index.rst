@@ -603,3 +603,4 @@ Run records
    mut-6
    handoff-1
    so-top-7
+   switch-2

@@ -476,6 +476,8 @@ module hankora_pcs_tb;
     ) u_phy (
       .pma_pcie    (pma_pcie[l / LANES_PER_QUAD]),
       .pma_kr      (pma_kr[l / LANES_PER_QUAD]),
+      .rst_core_n  (rst_core_n),
+      .rst_pma_n   (rst_pma_n[l / LANES_PER_QUAD]),
       .phy_rx_data (phy_rx[l]),
       .phy_tx_data (phy_tx[l])
     );

@@ -5,6 +5,8 @@ module hankora_tb_phy_lane #(
 ) (
   input  logic        pma_pcie,
   input  logic        pma_kr,
+  input  logic        rst_core_n,
+  input  logic        rst_pma_n,
   output logic [15:0] phy_rx_data,
   input  logic [15:0] phy_tx_data
 );
@@ -14,6 +16,9 @@ module hankora_tb_phy_lane #(
 
   localparam int QUAD = LANE / LANES_PER_QUAD;
   localparam int BUFFER_BITS = 4608;
+
+  // Bound of the first switch after power-up, 100 pma_kr cycles
+  localparam real LINE_START_LIMIT = 100 * 1.5515;
 
   // Line transmitter toward the receive port
   logic [BUFFER_BITS-1:0] line_bits;
@@ -44,6 +49,11 @@ module hankora_tb_phy_lane #(
   int          window_fill = 0;
   logic [57:0] far_history = '1;
 
+  // Transmit line defined from the quad's first switch on
+  realtime     released_at = -1.0;
+  realtime     line_defined_from = -1.0;
+  logic        line_defined = 1'b0;
+
   logic [31:0] pn_syndrome;
   logic [31:0] x_to_block;
   logic [129:0] eieos_line;
@@ -53,6 +63,15 @@ module hankora_tb_phy_lane #(
     x_to_block = gf_power_of_x(FEC_BLOCK_BITS);
     eieos_line = pcie_line_block(HEADER_ORDERED, eieos_payload());
     phy_rx_data = '0;
+  end
+
+  // Note the later release of the two resets after power-up. The lines are
+  // undefined until the quad's first switch, which may take up to the bound
+  // from that release, so an unknown word is an error only from then on.
+  initial begin
+    wait (rst_core_n === 1'b1 && rst_pma_n === 1'b1);
+    released_at = $realtime;
+    line_defined_from = released_at + LINE_START_LIMIT;
   end
 
   // Append bits to the line
@@ -582,11 +601,25 @@ module hankora_tb_phy_lane #(
       fec_window = '0;
       hunt_window = '0;
     end
+
+    // Arm the unknown check at the first word edge past the bound
+    if (!line_defined && line_defined_from >= 0.0 && $realtime >= line_defined_from) begin
+      line_defined = 1'b1;
+      if (LANE % LANES_PER_QUAD == 0) begin
+        $display("%0.3f ns: quad %0d transmit lines checked for unknown words from here, 100 pma_kr cycles after both resets were released at %0.3f ns",
+                 $realtime, QUAD, released_at);
+      end
+    end
+
     if (!checks_armed) begin
       return;
     end
+
+    // Ignore an undefined line before the bound
     if ($isunknown(word)) begin
-      report_error($sformatf("phy_tx_data_%0d is unknown", LANE), "unknown");
+      if (line_defined) begin
+        report_error($sformatf("phy_tx_data_%0d is unknown", LANE), "unknown");
+      end
       return;
     end
     if (far_kr) begin
