@@ -36,6 +36,20 @@ period, which the sign-off bench check asks for once a run toggles it.
    * - ``signoff run signoff/pcs_quad.toml --only design,bench`` on a copy
      - design and bench pass, 15 of 15 bench items
 
-Not run: the sign-off command's own mutant check with the new run, and the
-run on the quad's netlists. The top's bench list is full at 12 runs, so the
+The sign-off command's mutant check then ran with the new run in the list
+(``mut-q8``: ``signoff run signoff/pcs_quad.toml --only mutants -j 4`` on
+commit ``1d9af86``, 17 minutes). It catches 19 and leaves two survivors:
+
+.. code-block:: text
+
+   PASS  mutants      2 of 2 items passed, 1038 s
+   all: 96.667 % (at least 85), 29 of 30 caught (0 others proved equivalent)
+   control: 95 % (at least 70), 19 of 20 caught (0 others proved equivalent)
+   survivor 13 (all): rtl/quad/pcs_quad_reset.sv:113: u_reset.state[1] inverted in 'state <= RUN;'
+   survivor 97 (control): rtl/quad/pcs_rx_fec_lock.sv:111: '!locked' stuck at 1
+
+Before, ``so-quad-7`` caught 28 of 30 and 19 of 20 with the same draw.
+Survivors 13 and 97 are those of ``mut-5``.
+
+Not run: the run on the quad's netlists. The top's bench list is full at 12 runs, so the
 top does not run it.
