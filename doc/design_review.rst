@@ -248,8 +248,11 @@ the further rows below.
      - In shift a hop from a divider register at about 100 ps to a
        neighbour at 547 ps needs about 480 ps of hold delay.
      - minor
-     - The divider's registers stand at the end of their chain.
-     - the chain report of scan stitching; shift hold in flat timing and
+     - The divider's registers stand next to the end of their chain,
+       followed by a lockup latch on their clock and the chain's nearest
+       ordinary register, so that they are neither a late hop nor a scan
+       port register (the ECO stage adds both, ``top-16``).
+     - shift hold and port skew in sign-off; shift hold in flat timing and
        the scan shift simulation
    * - CL-1
      - Clock pins saw up to 83.6 ps of slew at the typical corner, against

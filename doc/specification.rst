@@ -786,10 +786,16 @@ cells behind the wrapper ``hankora_clock_gate``, with the test enable on
 ``scan_en``.
 
 The divider's two registers take ``scan_clk`` at the trunk's root in
-``shift``, about 400 ps ahead of every other register. They therefore stand
-at the end of their chain, where the next hop is the ``scan_out`` port. In
-the middle of a chain, a hop from them to a late neighbour would need about
-480 ps of hold delay.
+``shift``, about 400 ps ahead of every other register. A plain hop from them
+to a late neighbour would need about 480 ps of hold delay, and as the last
+registers of a chain they would drive ``scan_out`` about 330 ps ahead of the
+other scan port registers. They therefore stand next to the end of their
+chain, followed by a lockup latch (``scan_lockup_tail_<n>``) on their own
+clock and one ordinary register, the one nearest to them, which ends the
+chain. The latch is transparent while the clock is low, so it passes their
+bit half a ``scan_clk`` period after they take it, and the late register
+takes it at the next rising edge. In the function modes the latch drives only
+that register's scan input, so it counts in no clock's skew.
 
 In ``shift`` the functional input of every scan register is left untimed,
 because ``scan_en`` selects the scan input of all of them. The kit's scan

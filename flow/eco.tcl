@@ -88,6 +88,166 @@ if {[info exists cts_max_sink_slew] && [llength $cts_register_tree_macros]} {
 }
 puts "eco: $sized clock buffers sized up for slew"
 
+# Take the clk_cfg divider's registers off the scan port. The stitching
+# ends their chain with them, so in shift they drive scan_out about 330 ps
+# ahead of the other scan port registers (so-top-7). A lockup latch on
+# their clock now follows them, then the chain's register nearest to them,
+# which takes over the port. The latch passes their bit half a shift cycle
+# later, so the late register takes it without hold delay.
+proc centre_of {inst} {
+    set box [$inst getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+proc net_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getInst]
+        }
+    }
+    return ""
+}
+proc is_buffer {inst} {
+    return [expr {[$inst findITerm SI] eq "NULL" && [$inst findITerm A] ne "NULL" && [llength [$inst getITerms]] <= 4}]
+}
+proc register_behind {net} {
+    set inst [net_driver $net]
+    while {$inst ne "" && [is_buffer $inst]} {
+        set inst [net_driver [[$inst findITerm A] getNet]]
+    }
+    return $inst
+}
+proc matches_any {name patterns} {
+    foreach pattern $patterns {
+        if {[string match $pattern $name]} {
+            return 1
+        }
+    }
+    return 0
+}
+set tail_lockups 0
+if {[info exists scan_chain_tail] && [llength $scan_chain_tail]} {
+    set latch_master [[ord::get_db] findMaster $lockup_latch]
+    foreach port [$block getBTerms] {
+        if {![regexp {^scan_out_(\d+)$} [$port getName] -> chain]} {
+            continue
+        }
+        if {[$port getNet] eq "NULL"} {
+            continue
+        }
+
+        # Follow the port's buffers back to the chain's last register
+        set buffer ""
+        set last [net_driver [$port getNet]]
+        while {$last ne "" && [is_buffer $last]} {
+            set buffer $last
+            set last_net [[$buffer findITerm A] getNet]
+            set last [net_driver $last_net]
+        }
+        if {$buffer eq "" || $last eq "" || ![matches_any [string map {\\ {}} [$last getName]] $scan_chain_tail]} {
+            continue
+        }
+
+        # Walk back along the chain for the nearest register that may end it
+        lassign [centre_of $last] last_x last_y
+        set pick ""
+        set pick_distance 0
+        set inst $last
+        for {set step 0} {$step < 400} {incr step} {
+            set scan_in [$inst findITerm SI]
+            if {$scan_in eq "NULL" || [$scan_in getNet] eq "NULL"} {
+                break
+            }
+            set inst [register_behind [$scan_in getNet]]
+            if {$inst eq "" || [$inst findITerm SI] eq "NULL"} {
+                break
+            }
+            set name [string map {\\ {}} [$inst getName]]
+            if {[matches_any $name $scan_chain_tail] || [matches_any $name $scan_first_stage]} {
+                continue
+            }
+            lassign [centre_of $inst] x y
+            set distance [expr {abs($x - $last_x) + abs($y - $last_y)}]
+            if {$pick eq "" || $distance < $pick_distance} {
+                set pick $inst
+                set pick_distance $distance
+            }
+        }
+        if {$pick eq ""} {
+            puts "eco: no register can end scan chain $chain"
+            exit 1
+        }
+
+        # Close the chain where the register was, and hang it after the latch
+        set pick_in [[$pick findITerm SI] getNet]
+        set pick_out [[$pick findITerm QN] getNet]
+        set follower ""
+        set nets [list $pick_out]
+        for {set depth 0} {$depth < 12 && $follower eq "" && [llength $nets]} {incr depth} {
+            set next_nets {}
+            foreach net $nets {
+                foreach iterm [$net getITerms] {
+                    if {![$iterm isInputSignal]} {
+                        continue
+                    }
+                    set load [$iterm getInst]
+                    if {[[$iterm getMTerm] getName] eq "SI" && [$load findITerm SI] ne "NULL"} {
+                        set follower $iterm
+                    } elseif {[is_buffer $load] && [[$load findITerm Y] getNet] ne "NULL"} {
+                        lappend next_nets [[$load findITerm Y] getNet]
+                    }
+                }
+            }
+            set nets $next_nets
+        }
+        if {$follower eq ""} {
+            puts "eco: [$pick getName] has no follower on scan chain $chain"
+            exit 1
+        }
+        set old_net [$follower getNet]
+        $follower disconnect
+        $follower connect $pick_in
+        lappend rewired_nets [$old_net getName]
+
+        # Take out the buffers that fed only the follower
+        while {$old_net ne $pick_out} {
+            set loads 0
+            foreach iterm [$old_net getITerms] {
+                if {[$iterm isInputSignal]} {
+                    incr loads
+                }
+            }
+            set driver [net_driver $old_net]
+            if {$loads > 0 || $driver eq "" || ![is_buffer $driver]} {
+                break
+            }
+            set input_net [[$driver findITerm A] getNet]
+            odb::dbInst_destroy $driver
+            odb::dbNet_destroy $old_net
+            set old_net $input_net
+            lappend rewired_nets [$old_net getName]
+        }
+        set clock_net [[$last findITerm CLK] getNet]
+        set latch [odb::dbInst_create $block $latch_master scan_lockup_tail_$chain]
+        set latch_net [odb::dbNet_create $block scan_lockup_tail_${chain}_q]
+        [$latch findITerm D] connect $last_net
+        [$latch findITerm CLK] connect $clock_net
+        [$latch findITerm Q] connect $latch_net
+        [$pick findITerm SI] disconnect
+        [$pick findITerm SI] connect $latch_net
+        [$buffer findITerm A] disconnect
+        [$buffer findITerm A] connect $pick_out
+        $latch setLocation $last_x $last_y
+        $latch setPlacementStatus PLACED
+        lappend rewired_nets [$pick_in getName] [$pick_out getName] [$last_net getName] \
+            [$latch_net getName] [$clock_net getName]
+        puts [format "eco: scan chain %d ends at %s, %.1f um from %s, behind the lockup latch %s" \
+            $chain [$pick getName] [expr {$pick_distance / double([$block getDbUnitsPerMicron])}] \
+            [$last getName] [$latch getName]]
+        incr tail_lockups
+    }
+}
+puts "eco: $tail_lockups scan chains given a lockup latch after their tail"
+
 # Delay the divided clock's trunk taps by one small buffer where the
 # routed wires leave its registers too far ahead of the master clock's
 # latest register. The tree stage's delay step of about 20 ps is too
@@ -162,6 +322,56 @@ if {[info exists eco_divided_skew] && [llength $cts_trunk_taps]} {
     lassign [clock_arrival_range $cts_trunk_master] master_earliest master_latest
     lassign [divided_range] divided_earliest divided_latest divided_error
     puts [format "eco: %s read %.1f ps late with both corners loaded, at %s" $cts_trunk_divided $divided_error $reference]
+
+    # Size up the leaf buffers of the master clock's latest registers where
+    # the taps could not be delayed far enough within the insertion bound.
+    # A placement that the tree stage clocked later on average left the
+    # latest register 23 ps behind the divided clock's aim (top-14).
+    set latest_aim [expr {$eco_divided_skew + $eco_divided_insertion - ($divided_latest - $divided_earliest)}]
+    for {set round 0} {$round < 6 && $master_latest > $latest_aim} {incr round} {
+        set drivers {}
+        foreach pin [all_registers -clock_pins -rise_clock $cts_trunk_master] {
+            if {[is_tap $pin]} {
+                continue
+            }
+            set arrival [get_property $pin arrival_max_rise]
+            if {![string is double -strict $arrival] || $arrival <= $latest_aim} {
+                continue
+            }
+            set inst [$block findInst [regsub {/[^/]+$} [get_full_name $pin] {}]]
+            set net [[$inst findITerm [regsub {^.*/} [get_full_name $pin] {}]] getNet]
+            foreach iterm [$net getITerms] {
+                if {[$iterm isOutputSignal]} {
+                    dict set drivers [$iterm getInst] 1
+                }
+            }
+        }
+        set changed 0
+        foreach driver [dict keys $drivers] {
+            set master [[$driver getMaster] getName]
+            if {$master ni $cts_buffers} {
+                continue
+            }
+            set next [lindex $cts_buffers [expr {[lsearch -exact $cts_buffers $master] + 1}]]
+            if {$next eq ""} {
+                continue
+            }
+            $driver swapMaster [[ord::get_db] findMaster $next]
+            foreach iterm [$driver getITerms] {
+                if {[$iterm getNet] ne "NULL" && [$iterm getSigType] eq "SIGNAL"} {
+                    lappend rewired_nets [[$iterm getNet] getName]
+                }
+            }
+            incr changed
+        }
+        set before $master_latest
+        lassign [clock_arrival_range $cts_trunk_master] master_earliest master_latest
+        puts [format "eco: %d leaves of %s's registers after %.1f ps sized up, latest %.1f ps before and %.1f ps after" \
+            $changed $cts_trunk_master $latest_aim $before $master_latest]
+        if {$changed == 0} {
+            break
+        }
+    }
     set needed [expr {$master_latest - $eco_divided_skew - $divided_earliest}]
     set room [expr {$eco_divided_insertion - $divided_latest}]
     puts [format "eco: %s registers up to %.1f ps, %s at %.1f to %.1f ps, %d taps: %.1f ps of delay needed, %.1f ps of room" \
@@ -181,31 +391,58 @@ if {[info exists eco_divided_skew] && [llength $cts_trunk_taps]} {
         lassign [[lindex $tap_iterms 0] getAvgXY] found x y
         set dbu [$block getDbUnitsPerMicron]
         set name ${cts_trunk_divided}_tap_trim
-        set kept ""
-        foreach cell $eco_divided_buffers {
-            set tap_pins [lmap iterm $tap_iterms {
-                format "%s/%s" [[$iterm getInst] getName] [[$iterm getMTerm] getName]
-            }]
-            insert_buffer -load_pins [get_pins $tap_pins] -buffer_cell $cell \
-                -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
-                -buffer_name $name -net_name ${name}_net
+        set tap_pins [lmap iterm $tap_iterms {
+            format "%s/%s" [[$iterm getInst] getName] [[$iterm getMTerm] getName]
+        }]
+        proc insert_tap_buffer {cell} {
+            insert_buffer -load_pins [get_pins $::tap_pins] -buffer_cell $cell \
+                -location [list [expr {$::x / double($::dbu)}] [expr {$::y / double($::dbu)}]] \
+                -buffer_name $::name -net_name ${::name}_net
             lassign [divided_range] earliest latest
-            set delay [expr {$earliest - $divided_earliest}]
+            return [expr {$earliest - $::divided_earliest}]
+        }
+
+        # Take the buffer out by the net that it now drives, since the
+        # insertion may add a number to the names given
+        proc remove_tap_buffer {} {
+            set buffer_net [[lindex $::tap_iterms 0] getNet]
+            set buffer ""
+            foreach iterm [$buffer_net getITerms] {
+                if {[$iterm isOutputSignal]} {
+                    set buffer [$iterm getInst]
+                }
+            }
+            foreach iterm $::tap_iterms {
+                $iterm disconnect
+                $iterm connect $::tap_net
+            }
+            odb::dbInst_destroy $buffer
+            odb::dbNet_destroy $buffer_net
+        }
+
+        # The buffers come fastest first. Keep the first that fits both
+        # bounds, or else the slowest that keeps the insertion bound, since
+        # the specification's 450 ps is a hard limit and the skew aim has
+        # margin.
+        set kept ""
+        set fallback ""
+        foreach cell $eco_divided_buffers {
+            set delay [insert_tap_buffer $cell]
             puts [format "eco: %s at the taps adds %.1f ps" $cell $delay]
             if {$delay >= $needed && $delay <= $room} {
                 set kept $cell
                 break
             }
-
-            # Take the buffer out again
-            set buffer [$block findInst $name]
-            set buffer_net [$block findNet ${name}_net]
-            foreach iterm $tap_iterms {
-                $iterm disconnect
-                $iterm connect $tap_net
+            remove_tap_buffer
+            if {$delay > $room} {
+                break
             }
-            odb::dbInst_destroy $buffer
-            odb::dbNet_destroy $buffer_net
+            set fallback $cell
+        }
+        if {$kept eq "" && $fallback ne ""} {
+            set delay [insert_tap_buffer $fallback]
+            set kept $fallback
+            puts [format "eco: %s at the taps again, %.1f ps, short of the %.1f ps needed" $fallback $delay $needed]
         }
         foreach iterm $tap_iterms flag $held {
             [$iterm getInst] setDoNotTouch $flag
@@ -213,7 +450,7 @@ if {[info exists eco_divided_skew] && [llength $cts_trunk_taps]} {
         if {$kept eq ""} {
             puts "eco: no buffer of $eco_divided_buffers adds between $needed and $room ps"
         } else {
-            lappend rewired_nets [$tap_net getName] ${name}_net
+            lappend rewired_nets [$tap_net getName] [[[lindex $tap_iterms 0] getNet] getName]
             lassign [divided_range] divided_earliest divided_latest
             puts [format "eco: %s at the taps, %s now at %.1f to %.1f ps, %.1f ps ahead of %s's latest register" \
                 $kept $cts_trunk_divided $divided_earliest $divided_latest \

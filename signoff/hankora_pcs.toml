@@ -43,6 +43,12 @@ names = ["s_axi_wdata[7]", "s_axi_wdata[12]", "s_axi_wdata[13]", "s_axi_wdata[14
   "s_axi_wdata[31]", "s_axi_wstrb[2]", "s_axi_wstrb[3]"]
 reason = "CONTROL holds write data bits 0 to 6 and 8 to 11 under strobes 0 and 1, the counters clear on any write, and the other registers are read-only, so the AXI4-Lite bus's other write bits are reserved"
 
+# Scan lockup latch behind the clk_cfg divider's registers
+[[allow]]
+what = "latch"
+names = ["scan_lockup_tail_*"]
+reason = "the divider's registers take the clock at the trunk's root, so the latch on their clock holds their bit for half a shift cycle before the later register that ends their chain takes it"
+
 # Lane SRAM, with the project's own model
 [[macro]]
 name = "fakeram7_128x64"

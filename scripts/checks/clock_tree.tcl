@@ -17,8 +17,9 @@ set cfg_insertion_limit 450.0
 set switch_output u_rate_switch.u_or.u_or3/Y
 
 # The clk_cfg divider's own registers, which are the source of clk_cfg
-# and no sinks of clk_core
-set divider_registers {u_clk_div.*}
+# and no sinks of clk_core, and the scan lockup latch on their clock. The
+# latch drives only a scan input, which no function mode selects.
+set divider_registers {u_clk_div.* scan_lockup_tail_*}
 
 set column_format "%-11s %-27s %6s %15s %6s %7s %6s %6s %6s %4s %4s %4s %4s %5s  %s"
 
