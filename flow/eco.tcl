@@ -135,15 +135,31 @@ if {[info exists scan_chain_tail] && [llength $scan_chain_tail]} {
             continue
         }
 
-        # Follow the port's buffers back to the chain's last register
+        # Follow the port's buffers back toward the chain's last register, as
+        # far as they serve the port alone. A buffer whose input also feeds
+        # the function is where the port's path branches off, and only that
+        # buffer may move.
         set buffer ""
-        set last [net_driver [$port getNet]]
-        while {$last ne "" && [is_buffer $last]} {
-            set buffer $last
+        set driver [net_driver [$port getNet]]
+        while {$driver ne "" && [is_buffer $driver]} {
+            set buffer $driver
             set last_net [[$buffer findITerm A] getNet]
-            set last [net_driver $last_net]
+            set loads 0
+            foreach iterm [$last_net getITerms] {
+                if {[$iterm isInputSignal]} {
+                    incr loads
+                }
+            }
+            if {$loads > 1} {
+                break
+            }
+            set driver [net_driver $last_net]
         }
-        if {$buffer eq "" || $last eq "" || ![matches_any [string map {\\ {}} [$last getName]] $scan_chain_tail]} {
+        if {$buffer eq ""} {
+            continue
+        }
+        set last [register_behind $last_net]
+        if {$last eq "" || ![matches_any [string map {\\ {}} [$last getName]] $scan_chain_tail]} {
             continue
         }
 
