@@ -251,7 +251,7 @@ the further rows below.
      - The divider's registers stand next to the end of their chain,
        followed by a lockup latch on their clock and the chain's nearest
        ordinary register, so that they are neither a late hop nor a scan
-       port register (the ECO stage adds both, ``top-16``).
+       port register (the ECO stage adds both, ``top-17``).
      - shift hold and port skew in sign-off; shift hold in flat timing and
        the scan shift simulation
    * - CL-1
