@@ -10,7 +10,7 @@ SRAMs. The ports and
 registers are specified in *Hankora-PCS interface*, and the function in
 *Hankora-PCS specification*.
 
-Figures named ``top-13`` were measured on the top's current layout with the
+Figures named ``top-17`` were measured on the top's current layout with the
 quad of ``quad-9`` in place, using ``scripts/measure_clocks.tcl`` (``make
 measure-clocks``). Other figures name the run in ``runs/`` that gave them.
 The block is not signed off yet. The README lists what is open.
@@ -65,7 +65,7 @@ other clock and to each other.
 The arrivals below are taken from the rising edge at the block's own clock
 pin (``clk_core`` for the first four rows, ``pma_pcie_<q>`` for the last
 two). Each is midway between the early and the late arrival with 5% OCV, as
-the port budgets take it. They were measured on ``top-13`` in mode ``pcie``.
+the port budgets take it. They were measured on ``top-17`` in mode ``pcie``.
 
 .. list-table::
    :header-rows: 1
@@ -74,17 +74,17 @@ the port budgets take it. They were measured on ``top-13`` in mode ``pcie``.
      - SS
      - FF
    * - ``clk_core``, mean over the top's registers and SRAMs
-     - 473.1 ps (452.0 to 509.0)
-     - 282.4 ps (266.4 to 303.2)
+     - 476.6 ps (456.2 to 511.5)
+     - 285.6 ps (270.4 to 305.3)
    * - ``clk_core``, mean over the quads' registers
-     - 495.5 ps
-     - 292.8 ps
+     - 499.0 ps
+     - 295.9 ps
    * - ``clk_cfg``, mean over its registers
-     - 408.1 ps
-     - 226.5 ps
+     - 408.0 ps
+     - 226.1 ps
    * - ``clk_cfg_out`` at its pin
-     - 437.8 ps (early 405.9, late 469.7)
-     - 242.9 ps (early 225.9, late 259.8)
+     - 437.7 ps (early 405.8, late 469.6)
+     - 242.5 ps (early 225.6, late 259.5)
    * - ``pma_pcie_<q>`` at the quad's pin
      - 30.1 to 30.4 ps
      - 16.9 to 17.1 ps
@@ -94,12 +94,12 @@ the port budgets take it. They were measured on ``top-13`` in mode ``pcie``.
 
 Core lane words count from the mean ``clk_core`` arrival at the block's own
 registers, so you must balance the controller's and the MAC's registers to
-it: 473.1 ps after the edge at the ``clk_core`` pin at SS and 282.4 ps at
+it: 476.6 ps after the edge at the ``clk_core`` pin at SS and 285.6 ps at
 FF. The constraints of the hand-off name the register that stands for the
 mean (``-reference_pin``). The quads' registers are not in this mean. Across
 both levels the late ``clk_core`` arrivals, with the ``clk_cfg`` registers,
-span 437.1 to 545.2 ps at SS, a skew of 108.1 ps against the 120 ps of the
-specification (``checks-8``).
+span 437.0 to 547.9 ps at SS, a skew of 111.0 ps against the 120 ps of the
+specification (``checks-10``).
 
 AXI4-Lite counts from ``clk_cfg_out`` at its pin, so the master must run on
 ``clk_cfg_out`` and not on ``clk_core``. ``clk_cfg_out`` rises on every
@@ -152,8 +152,8 @@ with a minimum of 0 ps in each direction.
      -
 
 Every input is timed as driven by a ``BUFx4_ASAP7_75t_R`` and every output
-into 4 fF. Flat timing of both levels met these budgets on ``top-13`` at SS
-and FF in every mode (``checks-8``): ``clk_core`` by 11.5 ps, ``pma_pcie``
+into 4 fF. Flat timing of both levels met these budgets on ``top-17`` at SS
+and FF in every mode (``checks-10``): ``clk_core`` by 9.0 ps, ``pma_pcie``
 by 44.0 ps and AXI4-Lite by 140.6 ps in setup, and hold by 10.4 ps, with no
 unconstrained endpoint.
 
@@ -228,7 +228,7 @@ Power
 The block has one supply pair, ``VDD`` and ``VSS``. Its pins are the M9
 straps of the top's mesh, which run over the whole height of the die, and
 you feed the block there. The top builds its grid in ``flow/pdn.tcl`` as
-follows (the M9 positions are those of ``top-13``, listed with the pins
+follows (the M9 positions are those of ``top-17``, listed with the pins
 below):
 
 .. list-table::
@@ -291,7 +291,7 @@ the centre.
    :header-rows: 1
 
    * - item
-     - ``top-13``
+     - ``top-17``
    * - die of ``hankora_pcs``
      - 554.256 by 194.4 um
    * - die of ``pcs_quad``
@@ -339,7 +339,13 @@ shift at up to 200 MHz. In ``scan_mode`` every register runs on
 timed against the mean ``scan_clk`` arrival with 1,000 ps on each side.
 The constraints have no capture mode, so the timing of capture cycles with
 ``scan_en`` low has not been checked. The shift simulation through every
-chain last passed on ``top-8`` (``checks-5``).
+chain last passed on ``top-17`` (``checks-10``).
+
+The top's chain 10 holds the two registers of the ``clk_cfg`` divider near
+its end. They take ``scan_clk`` about 330 ps ahead of the other registers,
+so a lockup latch (``scan_lockup_tail_10``, transparent while the clock is
+low) follows them, and one ordinary register ends the chain. The chain
+still shifts one bit a cycle, with 1,490 registers.
 
 Figures that rest on the SRAM model
 -----------------------------------
