@@ -558,6 +558,86 @@ reports it, except in the sign-off runs (``so-*``), which give the sign-off comm
      - 0
      - 26 pass; open: placement (command fault), ``scan_clk`` port skew in ``shift`` 333.1 ps
 
+   * - ``top-14``
+     - top
+     - final; scan lockup latch stitched after global placement
+     - placed -92.2 (88), routed -94.3 (81), final -75.7 (25)
+     - -429.4
+     - +7.5; ``shift`` +5.7
+     -
+     - 0
+     - failed: placement repair stopped early, tree 26 ps later, skew 120.6 ps
+
+   * - ``top-15``
+     - top
+     - routing, stopped; ``top-14`` with PHY paths out of the placement repair
+     - placed +12.4, tree stage -125.5 (328), routed -136.2 (421)
+     - -11508.1
+     - +8.3
+     -
+     -
+     - failed: 2,548 tree buffers against 1,947, registers at 551.2 ps mean
+
+   * - ``top-16``
+     - top
+     - final, commit ``8372d3b``: ``top-13`` up to routing, lockup latch in the ECO
+     - routed -50.8 (31), final +5.4
+     - 0
+     - +11.5; ``shift`` +11.5
+     -
+     - 0
+     - chain 10 ends at a register 0.4 um from the divider, behind ``scan_lockup_tail_10``; the moved buffer also fed the divider (``so-top-8``)
+
+   * - ``so-top-8``
+     - top
+     - whole sign-off of ``top-16``, stopped after 35 min
+     -
+     -
+     -
+     -
+     -
+     - 11 checks; equiv fails on ``u_clk_div.divided``, placement open (command fault)
+
+   * - ``top-17``
+     - top
+     - final, commit ``fc0a3e7``: ``top-13`` up to routing, lockup latch in the ECO
+     - routed -50.8 (31), final +11.0
+     - 0
+     - +11.5; ``shift`` +11.5
+     -
+     - 0
+     - only the port's own buffer moves
+
+   * - ``checks-10``
+     - own checks on ``quad-9`` and ``top-17``
+     - flat ``clk_core`` +9.0, ``pma_pcie`` +44.0; clock trees; scan shift
+     -
+     -
+     - +10.4 (FF and ``shift``)
+     -
+     -
+     - ``clk_core`` with ``clk_cfg`` skew 111.0 ps; 68 chains shift
+
+   * - ``so-top-9``
+     - top
+     - whole sign-off of ``top-17`` with ``--record``, 148 min
+     - +5.8 (SS, every mode)
+     -
+     - +11.5 (FF)
+     -
+     - 0
+     - 26 pass; clocks fails only on the stale row (``scan_clk`` port skew 48.3 ps); levels without the quad's run; placement open (command fault)
+
+   * - ``checks-9``
+     - own checks on ``quad-9`` and ``top-16``
+     - flat ``clk_core`` +8.9, ``pma_pcie`` +44.0; clock trees; scan shift
+     -
+     -
+     - +10.4 (FF and ``shift``)
+     -
+     -
+     - ``clk_core`` with ``clk_cfg`` skew 111.1 ps; 68 chains shift; targets without IR figures failed
+
 Run records
 -----------
 
@@ -599,8 +679,11 @@ Run records
    top-13
    so-quad-7
    clocks-4
+   clocks-5
    switch-1
    mut-6
    handoff-1
    so-top-7
    switch-2
+   top-17
+   handoff-2

@@ -9,14 +9,15 @@ SRAM with their FEC decoders, link deskew and descramblers, and an AXI4-Lite
 register block. Each quad switches rate on its own through a glitch-free
 clock switch, and both rates share one layout.
 
-![Top level of top-13 after placement: the sixteen SRAMs along the north edge of the band, the lane logic over the quads, the four quads in a row along the south edge and the strip of port buffers under them](doc/images/hankora_pcs.png)
+![Top level of top-13 after placement, the same placement as top-17: the sixteen SRAMs along the north edge of the band, the lane logic over the quads, the four quads in a row along the south edge and the strip of port buffers under them](doc/images/hankora_pcs.png)
 
 **Status: not signed off.** Both levels are synthesized, placed, routed,
 repaired by an ECO stage and written to GDS by the project's own flow. The
 quad (`quad-9`) has SIGNOFF PASS from its whole sign-off run (`so-quad-7`).
-The top (`top-13`) meets setup and hold in every mode in the flow and in
-flat timing across both levels, its clock trees meet their targets
-(`checks-8`), and its whole sign-off run (`so-top-7`) passes 26 checks, among them setup and hold in every mode, IR drop, DRC and LVS, but leaves the legality check with a fault of the command and a port skew miss in `shift` open. Release 1.0 has not been made, because the
+The top (`top-17`) meets setup and hold in every mode in the flow and in
+flat timing across both levels, its clock trees meet their targets, every
+scan chain of both levels shifts (`checks-10`), and its whole sign-off run
+(`so-top-9`) passes 26 checks, among them setup and hold in every mode, equivalence, IR drop, DRC and LVS. Its clock check met the scan port skew in `shift` (48.3 ps against 250 ps) and failed only because the pending row for that miss was still listed; the row is removed. The legality check stays open with a fault of the command, and the levels check failed because the quad's recorded run had been overwritten in the build folder by a stopped run. Release 1.0 has not been made, because the
 design is not signed off; the hand-off views are built from the best
 routed layouts. Every miss is listed in `signoff/pending` and below. The
 RTL is frozen (see below).
@@ -24,8 +25,8 @@ RTL is frozen (see below).
 ## Targets and measured results
 
 Figures are from the runs named (records in `runs/`). `quad-9` is the quad
-that the committed flow builds (GDS checksum `8eb2f0df...`), and `top-13`
-the top that it builds from commit `8d6b002` on. `so-*` and `sot-*` runs
+that the committed flow builds (GDS checksum `8eb2f0df...`), and `top-17`
+the top that it builds from commit `fc0a3e7` on. `so-*` and `sot-*` runs
 are the sign-off command's, `checks-*` the project's own checks (`make
 own-checks`), `switch-*` the rate switch run.
 
@@ -33,31 +34,31 @@ own-checks`), `switch-*` the rate switch run.
 |---|---|---|---|
 | core clock, quad | 740.7 ps (1.35 GHz) | sign-off setup +41.0 ps (SS), hold +9.6 ps (FF) in every mode | `so-quad-7` |
 | PHY words, quad | 350 ps (PCIe), 543 ps (KR) at the top's pins | window at the quad pins derived from the top's paths: inputs -14.2 to 347.6 ps, output delay 413.0 ps (SS, PCIe); met in sign-off | `so-quad-7` |
-| core clock, top, routed | 740.7 ps | -50.8 ps on 31 endpoints before the ECO; +6.8 ps after it, hold +11.5 ps, `shift` hold +11.5 ps | `top-13` |
-| core clock, top, sign-off | 740.7 ps | setup +4.8 ps (SS), hold +11.5 ps (FF) in `pcie`, `kr` and `shift` | `so-top-7` |
-| flat timing, both levels | every mode at SS and FF | `clk_core` +11.5 ps, `pma_pcie` +44.0 ps against the pin, hold +10.4 ps at FF and in `shift`; nothing unconstrained | `checks-8` |
+| core clock, top, routed | 740.7 ps | -50.8 ps on 31 endpoints before the ECO; +11.0 ps after it, hold +11.5 ps, `shift` hold +11.5 ps | `top-17` |
+| core clock, top, sign-off | 740.7 ps | setup +5.8 ps (SS), hold +11.5 ps (FF) in `pcie`, `kr` and `shift` | `so-top-9` |
+| flat timing, both levels | every mode at SS and FF | `clk_core` +9.0 ps, `pma_pcie` +44.0 ps against the pin, AXI4-Lite +140.6 ps, hold +10.4 ps at FF and in `shift`; nothing unconstrained | `checks-10` |
 | PCIe payload | 252.1 Gb/s at line rate (limit 250.0) | 252.1 Gb/s | `so-quad-7` |
 | KR payload | 160.0 Gb/s at line rate (limit 158.0) | 160.0 Gb/s | `so-quad-7` |
 | first corrected word | 140 core cycles | 137 (136 in the lane, 1 steering stage) | lane unit bench |
-| rate switch, RTL | 100 `pma_kr` cycles, no pulse under 500 ps, other quads error-free | 9.6 to 11.1 cycles over 16 seeds, shortest pulse 500 ps, 0 errors; the run fails at seed 1 on unknown transmit words before the rate clock starts | `switch-1` |
-| rate switch, quad netlist with layout delays | as above | 9.8 and 10.0 cycles, 0 errors; low pulses of 471 ps (SS) and 487 ps (FF) in every cycle at the switch output, from the OR3 cell's slow fall | `switch-1` |
-| rate clock tree, `pcie` and `kr` | 380 ps insertion, 60 ps skew | 283.8 to 303.6 ps, 19.8 ps at both rates | `clocks-4` |
-| `clk_core` tree | 650 ps insertion, 120 ps skew over every sink of both levels with the `clk_cfg` registers | 437.1 to 545.2 ps, 108.1 ps | `clocks-4` |
-| `clk_cfg` tree | 450 ps from the `clk_core` port, 60 ps skew | 437.1 to 439.6 ps, 2.5 ps | `clocks-4` |
-| clock-pin slew | 60 ps at TT (sign-off, ASAP7) | quad 25.6 ps; top 50.3 ps | `so-quad-7`, `so-top-7` |
-| scan port skew in `shift` | 250 ps at the scan port registers (sign-off) | top: 333.1 ps at SS, the divider register at the end of its chain against the mean of 1,201 | `so-top-7` |
-| static IR drop | 1.5% of the 3% at each level | quad 0.37%; top 1.33% on VDD, 1.07% on VSS; 1.70% over both levels (`check-targets`) | `so-quad-7`, `so-top-7` |
-| DRC, LVS | clean | quad clean; top clean (258 rules run, no shorts or opens) | `so-quad-7`, `so-top-7` |
-| placement legality | legal | quad pass; top: the sign-off check stops with a range error on the gap in the row stack, the flow's own check passes and stands in | `so-quad-7`, `sot-pl2` |
-| die area | quad 14,000 um2, top 112,000 um2 | quad 13,622 um2; top 107,747 um2 | `so-quad-7`, `top-13` |
-| power | | 12.25 mW for each quad at SS; 188.6 mW for the top over the workload at SS, the quads' cells included | `so-quad-7`, `so-top-7` |
+| rate switch, RTL | 100 `pma_kr` cycles, no pulse under 500 ps, other quads error-free | passes at all 16 seeds: 9.6 to 11.1 cycles, shortest pulse 500 ps, 0 errors | `switch-2` |
+| rate switch, quad netlist with layout delays | as above | 9.8 and 10.0 cycles, 0 errors; low pulses of 471 ps (SS) and 487 ps (FF) in every cycle at the switch output, from the OR3 cell's slow fall | `switch-2` |
+| rate clock tree, `pcie` and `kr` | 380 ps insertion, 60 ps skew | 283.8 to 303.6 ps, 19.8 ps at both rates | `clocks-5` |
+| `clk_core` tree | 650 ps insertion, 120 ps skew over every sink of both levels with the `clk_cfg` registers | 436.9 to 548.0 ps, 111.1 ps | `clocks-5` |
+| `clk_cfg` tree | 450 ps from the `clk_core` port, 60 ps skew | 436.9 to 439.4 ps, 2.5 ps | `clocks-5` |
+| clock-pin slew | 60 ps at TT (sign-off, ASAP7) | quad 25.6 ps; top 50.3 ps | `so-quad-7`, `so-top-9` |
+| scan port skew in `shift` | 250 ps at the scan port registers (sign-off) | top: 48.3 ps at SS in `shift` (333.1 ps on `top-13`, `so-top-7`), 21.3 ps for `clk_core` in `pcie` and `kr` | `so-top-9` |
+| static IR drop | 1.5% of the 3% at each level | quad 0.37%; top 1.33% on VDD, 1.07% on VSS; 1.70% over both levels (`checks-10`) | `so-quad-7`, `so-top-9` |
+| DRC, LVS | clean | quad clean; top clean (no violations, no shorts or opens) | `so-quad-7`, `so-top-9` |
+| placement legality | legal | quad pass; top: the sign-off check stops with a range error on the gap in the row stack, the flow's own check passes and stands in | `so-quad-7`, `so-top-9` |
+| die area | quad 14,000 um2, top 112,000 um2 | quad 13,622 um2; top 107,747 um2 | `so-quad-7`, `top-17` |
+| power | | 12.25 mW for each quad at SS; 139.6 mW for the top over the workload at SS, the quads' cells included | `so-quad-7`, `so-top-9` |
 | cells | about 280,000 instances | 274,917 synthesized (quad 44,786, top's own 95,757, 16 SRAMs) | `make report-cells` |
 | quad utilization | 68% | 68.1% at floorplan | `checks-4` |
 | channels | at most 12 um | 9.94 um | `ci-7` |
 | SLVT share | at most 28% | 0.1% of each level's cells | `ci-7` |
-| scan chains | at most 1,500 registers | 12 quad and 20 top chains of their own; every chain shifts in the final netlists | `checks-8` |
-| RTL coverage | 90% of lines and branches | quad 98.91% and 98.02%; top 98.96% and 98.52% | `so-quad-7`, `so-top-7` |
-| mutants | 26 of 30, 14 of 20 control | quad 28 of 30 and 19 of 20; top 28 of 30 and 20 of 20 | `so-quad-7`, `so-top-7` |
+| scan chains | at most 1,500 registers | 12 quad and 20 top chains of their own; every chain shifts in the final netlists | `checks-10` |
+| RTL coverage | 90% of lines and branches | quad 98.91% and 98.02%; top 98.96% and 98.52% | `so-quad-7`, `so-top-9` |
+| mutants | 26 of 30, 14 of 20 control | quad 29 of 30 and 19 of 20; top 28 of 30 and 20 of 20 | `mut-q8`, `so-top-9` |
 | CI time | 30 minutes | 47.2 minutes with the lanes side by side, 17 of 17 steps | `ci-9` |
 
 Open items (each row of `signoff/pending` and its record in `runs/`):
@@ -65,32 +66,31 @@ Open items (each row of `signoff/pending` and its record in `runs/`):
 - The top's sign-off legality check stops with a range error on the top's
   row stack, which is cut across the height of the quads; rows kept in the
   channels avoided it but cost setup, and the command's version 1.6d gives
-  the same error (`runs/placement-1.rst`, `sot-pl2`). The flow's own
-  legality check passes and stands in.
-- In `shift` the `clk_cfg` divider's register at the end of its scan chain
-  takes `scan_clk` 333.1 ps ahead of the mean of the scan port registers,
-  against 250 ps (`so-top-7`). Standing at the chain end keeps the hold
-  delay of PR-4 away, but makes it a port register; a lockup latch after
-  it needs a new layout.
+  the same error on `top-17` (`runs/placement-1.rst`, `so-top-9`). The
+  flow's own legality check passes and stands in.
 - The top routes at -50.8 ps on 31 endpoints before its ECO, which meets
-  them (`check-route-top`). The tree stage still hangs the SRAM clock pins
-  on leaves without sizing them and aims `clk_cfg` on a figure read with
-  both corners loaded; the ECO mends both on the routed layout
-  (`runs/top-13.rst`).
-- The rate switch run fails (`runs/switch-1.rst`). On the RTL, at seed 1
-  and 3 other seeds of 16, the transmit words are unknown during the first
-  reset until the rate clock starts. On the quad's netlist with the
-  layout's delays every low pulse of the PCIe rate clock at the switch
-  output is 471 ps at SS (487 ps at FF) against 500 ps, in steady state as
-  well as at a switch, because the OR3 cell falls 25 ps slower than it
-  rises. A combiner with matched edges needs an RTL change and new layouts
-  of both levels.
-- The quad's new bench run `scan_clock` catches the scan leg survivor, but
-  the sign-off mutant check has not run with it (`runs/mut-6.rst`).
+  them (`check-route-top`). Two layouts that changed the scan chains before
+  the tree routed much worse, because placement repair and the tree builder
+  moved far on small changes (`runs/top-17.rst`).
+- On the quad's netlist with the layout's delays every low pulse of the
+  PCIe rate clock at the switch output is 471 ps at SS (487 ps at FF)
+  against 500 ps, in steady state as well as at a switch, because the OR3
+  cell falls 25 ps slower than it rises (`rate-switch-netlist`,
+  `runs/switch-2.rst`). A combiner with matched edges needs an RTL change
+  and new layouts of both levels. The RTL run passes at every seed.
+- The top's levels check needs the quad's own whole run, recorded in the
+  build folder, on the same GDS. `so-quad-7` judged that GDS, but a quad
+  run stopped during this work overwrote its folder, so `so-top-9` failed
+  levels. The quad's whole run was started again (`so-quad-9`).
+- The tree stage still hangs the SRAM clock pins on leaves without sizing
+  them and aims `clk_cfg` on a figure read with both corners loaded; the
+  ECO mends both on the routed layout (`runs/top-13.rst`). The tree stage
+  also fails if it must delay the divider's taps (seen in `top-14`).
 - Setup repair at placement adds about 32,000 buffers to the top, the
   largest class of added cells (`runs/cells-1.rst`).
-- CI takes 47.2 minutes against the aim of 30 (`ci-9`); the commits of the
-  latest session were not dry-run through CI as a whole.
+- CI takes 47.2 minutes against the aim of 30 (`ci-9`). The commits of the
+  latest session were not dry-run through CI as a whole; their bench
+  change ran in both simulators and in the quad's sign-off bench check.
 
 ## Hand-off
 
@@ -100,14 +100,15 @@ SPEF of each corner and the SDC of each of the three modes, with a manifest
 of every file's size and checksum and the commit. The pin order of both
 levels is in the integration notes (`doc/integration.rst`), generated from
 `flow/pins/` and the final layouts by `make pin-order`. The views of
-`quad-9` and `top-13` were gathered so (`handoff-1`).
+`quad-9` and `top-17` were gathered so (`handoff-2`).
 
 ## Release
 
-Release 1.0 has not been made. It waits for SIGNOFF PASS at both levels
-and for the rate switch run to pass; the misses above stand in the way.
-The best routed layouts are `quad-9` (`so-quad-7`, SIGNOFF PASS) and
-`top-13` (`so-top-7`), built by the flow of commit `8d6b002`; its hand-off views are recorded in `runs/handoff-1.rst`.
+Release 1.0 has not been made. It waits for SIGNOFF PASS at both levels,
+and the misses above stand in the way. The best routed layouts are
+`quad-9` (`so-quad-7`, SIGNOFF PASS) and `top-17` (`so-top-9`), built by
+the flow of commit `fc0a3e7`; their hand-off views are recorded in
+`runs/handoff-2.rst`.
 
 ## Using the repository
 
