@@ -628,6 +628,16 @@ reports it, except in the sign-off runs (``so-*``), which give the sign-off comm
      - 0
      - 26 pass; clocks fails only on the stale row (``scan_clk`` port skew 48.3 ps); levels without the quad's run; placement open (command fault)
 
+   * - ``so-quad-9``
+     - quad
+     - whole sign-off of ``quad-9`` with ``--record`` and the bench of ``switch-2``, 53 min
+     - +41.0 (SS)
+     -
+     - +9.6 (FF)
+     -
+     - 0
+     - SIGNOFF PASS, 27 checks; mutants 29 of 30 and 19 of 20
+
    * - ``checks-9``
      - own checks on ``quad-9`` and ``top-16``
      - flat ``clk_core`` +8.9, ``pma_pcie`` +44.0; clock trees; scan shift

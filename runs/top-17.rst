@@ -196,9 +196,16 @@ The levels check failed because the quad's own recorded run was gone from
 the build folder. ``so-quad-7`` had judged the same GDS, but a second quad
 run (``so-quad-8``), started to take the new bench through the quad's
 checks, was stopped to free the machine for the top and left its folder
-without a verdict. The quad's whole run was started again as ``so-quad-9``.
-The stopped run had passed 12 checks, the bench among them (15 of 15 items
-with the bench of ``switch-2``).
+without a verdict. The stopped run had passed 12 checks, the bench among
+them (15 of 15 items with the bench of ``switch-2``). The quad's whole run
+then ran again (``so-quad-9``, ``-j 12 --record``, 53 minutes) and gave
+SIGNOFF PASS on the same GDS, with 27 checks, setup +41.0 ps, hold +9.6 ps
+and mutants 29 of 30 and 19 of 20. The top's levels check alone
+(``--only levels``) still found no quad run on that GDS, both with the
+build folder that the two runs used (``sot-17lv``) and with the default one
+(``sot-17lv2``). ``so-quad-7`` and ``so-top-7``, which passed levels, both
+ran in the default build folder. Why the check does not take ``so-quad-9``
+was not found.
 
 The power figure of the workload came out at 139.6 mW against 188.6 mW in
 ``so-top-7``, on a layout that differs only in the ECO. The cause was not

@@ -13,11 +13,11 @@ clock switch, and both rates share one layout.
 
 **Status: not signed off.** Both levels are synthesized, placed, routed,
 repaired by an ECO stage and written to GDS by the project's own flow. The
-quad (`quad-9`) has SIGNOFF PASS from its whole sign-off run (`so-quad-7`).
+quad (`quad-9`) has SIGNOFF PASS from its whole sign-off runs (`so-quad-7`, and `so-quad-9` with the current bench).
 The top (`top-17`) meets setup and hold in every mode in the flow and in
 flat timing across both levels, its clock trees meet their targets, every
 scan chain of both levels shifts (`checks-10`), and its whole sign-off run
-(`so-top-9`) passes 26 checks, among them setup and hold in every mode, equivalence, IR drop, DRC and LVS. Its clock check met the scan port skew in `shift` (48.3 ps against 250 ps) and failed only because the pending row for that miss was still listed; the row is removed. The legality check stays open with a fault of the command, and the levels check failed because the quad's recorded run had been overwritten in the build folder by a stopped run. Release 1.0 has not been made, because the
+(`so-top-9`) passes 26 checks, among them setup and hold in every mode, equivalence, IR drop, DRC and LVS. Its clock check met the scan port skew in `shift` (48.3 ps against 250 ps) and failed only because the pending row for that miss was still listed; the row is removed. The legality check stays open with a fault of the command, and the levels check failed: it found no quad run on the same GDS, first because a stopped quad run had overwritten `so-quad-7`'s folder, and again after `so-quad-9` passed on that GDS (`sot-17lv`, `sot-17lv2`). Release 1.0 has not been made, because the
 design is not signed off; the hand-off views are built from the best
 routed layouts. Every miss is listed in `signoff/pending` and below. The
 RTL is frozen (see below).
@@ -58,7 +58,7 @@ own-checks`), `switch-*` the rate switch run.
 | SLVT share | at most 28% | 0.1% of each level's cells | `ci-7` |
 | scan chains | at most 1,500 registers | 12 quad and 20 top chains of their own; every chain shifts in the final netlists | `checks-10` |
 | RTL coverage | 90% of lines and branches | quad 98.91% and 98.02%; top 98.96% and 98.52% | `so-quad-7`, `so-top-9` |
-| mutants | 26 of 30, 14 of 20 control | quad 29 of 30 and 19 of 20; top 28 of 30 and 20 of 20 | `mut-q8`, `so-top-9` |
+| mutants | 26 of 30, 14 of 20 control | quad 29 of 30 and 19 of 20; top 28 of 30 and 20 of 20 | `so-quad-9`, `so-top-9` |
 | CI time | 30 minutes | 47.2 minutes with the lanes side by side, 17 of 17 steps | `ci-9` |
 
 Open items (each row of `signoff/pending` and its record in `runs/`):
@@ -78,10 +78,13 @@ Open items (each row of `signoff/pending` and its record in `runs/`):
   cell falls 25 ps slower than it rises (`rate-switch-netlist`,
   `runs/switch-2.rst`). A combiner with matched edges needs an RTL change
   and new layouts of both levels. The RTL run passes at every seed.
-- The top's levels check needs the quad's own whole run, recorded in the
-  build folder, on the same GDS. `so-quad-7` judged that GDS, but a quad
-  run stopped during this work overwrote its folder, so `so-top-9` failed
-  levels. The quad's whole run was started again (`so-quad-9`).
+- The top's levels check needs the quad's own whole run on the same GDS.
+  `so-quad-7` judged that GDS, but a quad run stopped during this work
+  overwrote its folder, so `so-top-9` failed levels. The quad's whole run
+  then passed again (`so-quad-9`, SIGNOFF PASS), and the top's levels check
+  alone still did not find it, with the build folder that both runs used
+  and with the default one (`sot-17lv`, `sot-17lv2`). The passing pair
+  `so-quad-7` and `so-top-7` ran in the default build folder. Not resolved.
 - The tree stage still hangs the SRAM clock pins on leaves without sizing
   them and aims `clk_cfg` on a figure read with both corners loaded; the
   ECO mends both on the routed layout (`runs/top-13.rst`). The tree stage
