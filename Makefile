@@ -331,8 +331,10 @@ signoff: all final views
 	echo "signoff: both levels and the own checks passed"
 
 # Continuous integration
-# Each step is a target. A step that fails counts against the run unless
-# signoff/pending lists it under its own name. The design checks run beside
+# Each step is a target. A step that fails counts against the run, unless
+# signoff/pending lists it under its own name and the step itself found
+# every miss within the figures of that row (only the routed slack checks
+# compare their figures with a row). The design checks run beside
 # the rest. Both levels are synthesized first, then the layout of both
 # levels (the top needs the quad's views) runs beside the netlists' proofs.
 # The checks of both layouts come last. Every lane keeps its own thread
@@ -343,7 +345,7 @@ CI_SYNTH_STEPS := synth-quad synth-top
 CI_LAYOUT_STEPS := place-quad route-quad check-route-quad equiv-route-quad early-quad \
   place-top route-top check-route-top equiv-route-top early-top
 CI_PROOF_STEPS := equiv-quad equiv-top
-CI_LAST_STEPS := check-floorplan check-slvt
+CI_LAST_STEPS := check-floorplan check-slvt case-routed-slack
 CI_STEPS := $(CI_DESIGN_STEPS) $(CI_SYNTH_STEPS) $(CI_PROOF_STEPS) $(CI_LAYOUT_STEPS) $(CI_LAST_STEPS)
 CI_DIR := $(BUILD)/ci
 CI_DESIGN_THREADS := 4
@@ -391,8 +393,10 @@ ci: | $(SLOW_LIBS) $(FAST_LIBS) $(TYPICAL_LIBS)
 	  if [ "$$status" = 0 ]; then \
 	    passed=$$((passed + 1)); \
 	    if [ -n "$$listed" ]; then echo "ci: $$step passed, so its row in signoff/pending can go"; fi; \
+	  elif [ -n "$$listed" ] && grep -q '^slack: FAIL as listed' $(CI_DIR)/$$step.log; then \
+	    pending="$$pending $$step"; echo "ci: $$step failed within the figures that signoff/pending lists"; \
 	  elif [ -n "$$listed" ]; then \
-	    pending="$$pending $$step"; echo "ci: $$step failed as signoff/pending lists"; \
+	    failed=$$((failed + 1)); echo "ci: $$step FAILED beyond its row in signoff/pending (status $${status:-none})"; \
 	  else \
 	    failed=$$((failed + 1)); echo "ci: $$step FAILED (status $${status:-none})"; \
 	  fi; \

@@ -134,21 +134,20 @@ place-top: $(BUILD)/$(TOP)/place/$(TOP).def
 route: route-quad route-top
 route-quad: $(BUILD)/$(QUAD)/route/$(QUAD).def
 route-top: $(BUILD)/$(TOP)/route/$(TOP).def
-# Slack of a routed level: any negative setup or hold WNS in the routed
-# report fails, for CI to hold against signoff/pending
-# $(call routed_slack,report)
+# Slack of a routed level
+# Any negative setup or hold WNS in the routed report fails. The check also
+# says whether every miss is within the figures of its row in
+# signoff/pending, which is all that CI accepts of a listed step.
+# $(call routed_slack,report,step)
 define routed_slack
-	@awk '{ hit = 0; for (i = 1; i < NF; i++) if ($$i == "WNS" && $$(i + 1) + 0 < 0) hit = 1; \
-	  if (hit) { print "slack: " $$0; bad = 1 } } \
-	  END { if (NR == 0) { print "slack: empty report"; bad = 1 } exit bad }' $(1) \
-	  && echo "slack: no negative slack in $(1)"
+	@python3 scripts/routed_slack.py $(1) --pending signoff/pending --step $(2)
 endef
 
 .PHONY: check-route-quad check-route-top
 check-route-quad: $(BUILD)/$(QUAD)/route/$(QUAD).def
-	$(call routed_slack,$(BUILD)/$(QUAD)/route/timing_routed.rpt)
+	$(call routed_slack,$(BUILD)/$(QUAD)/route/timing_routed.rpt,check-route-quad)
 check-route-top: $(BUILD)/$(TOP)/route/$(TOP).def
-	$(call routed_slack,$(BUILD)/$(TOP)/route/timing_routed.rpt)
+	$(call routed_slack,$(BUILD)/$(TOP)/route/timing_routed.rpt,check-route-top)
 
 eco-quad: $(BUILD)/$(QUAD)/eco/$(QUAD).def
 eco-top: $(BUILD)/$(TOP)/eco/$(TOP).def

@@ -121,7 +121,7 @@ report-cells:
 # Each check must fail on its case in tests/cases, with the line named here.
 CASES := tests/cases
 CASE_OUT = $(abspath $(BUILD))/checks/cases
-CHECK_CASES := case-flat-timing case-clock-tree case-scan case-reset-x case-targets rate-switch-bad
+CHECK_CASES := case-flat-timing case-clock-tree case-scan case-reset-x case-targets case-routed-slack rate-switch-bad
 
 # $(call bad_case,name,command,expected line)
 define bad_case
@@ -168,6 +168,18 @@ case-reset-x:
 	@patch -s -d $(CASE_OUT)/reset_unknown_bvalid/source -p1 < $(CASES)/reset_unknown_bvalid/hankora_regs.patch
 	$(call bad_case,reset_unknown_bvalid,$(CHECK_MAKE) check-reset-x \
 	  RESET_ROOT=$(CASE_OUT)/reset_unknown_bvalid/source CHECK_OUT=$(CASE_OUT)/reset_unknown_bvalid,s_axi_bvalid unknown)
+
+# A listed step passes CI only within its row's figures
+SLACK_CASE := $(CASES)/routed_slack_beyond
+SLACK_CHECK = python3 scripts/routed_slack.py --pending $(SLACK_CASE)/pending --step check-route-top
+
+.PHONY: case-routed-slack
+case-routed-slack:
+	$(call bad_case,routed_slack_worse,$(SLACK_CHECK) $(SLACK_CASE)/worse.rpt,worse than the row)
+	$(call bad_case,routed_slack_unnamed_hold,$(SLACK_CHECK) $(SLACK_CASE)/unnamed_hold.rpt,not named in signoff/pending)
+	$(call bad_case,routed_slack_within,$(SLACK_CHECK) $(SLACK_CASE)/within.rpt,^slack: FAIL as listed)
+	@if grep -q '^slack: FAIL as listed' $(CASE_OUT)/routed_slack_worse.log $(CASE_OUT)/routed_slack_unnamed_hold.log; then \
+	  echo "cases: FAIL (a miss beyond its row was taken as listed)"; exit 1; fi
 
 case-targets:
 	$(call bad_case,targets_ir_over,$(CHECK_MAKE) check-targets \
