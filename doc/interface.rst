@@ -170,7 +170,9 @@ in bit q of the field.
      - ``CONTROL``
      - RW
      - 0
-     - ``[3:0]`` rate per quad (1: KR, 0: PCIe); ``[6:4]`` bifurcation code;
+     - ``[3:0]`` rate per quad (1: KR, 0: PCIe); ``[6:4]`` bifurcation code
+       (codes 5 to 7 read back as written and act as code 4, but a write
+       that changes the code still clears the lanes at PCIe rate);
        ``[11:8]`` reversal of the link that starts at quad q
    * - ``0x008``
      - ``STATUS``
@@ -178,7 +180,8 @@ in bit q of the field.
      -
      - ``[3:0]`` rate in use per quad; ``[7:4]`` rate switch or rate-side
        reset in progress per quad; ``[11:8]`` link deskewed, for the link
-       that starts at quad q
+       that starts at quad q (0 where no PCIe link starts at quad q, which
+       includes a quad at KR rate)
    * - ``0x00C``
      - ``BLOCK_LOCK``
      - RO
@@ -189,7 +192,8 @@ in bit q of the field.
      - RO, write clears
      - 0
      - ``[15:0]`` FEC blocks of logical lane l with a corrected burst,
-       saturating
+       saturating; a block whose trapped burst lies in the parity bits alone
+       counts too
    * - ``0x080 + 4l``
      - ``FEC_UNCORRECTABLE_<l>``
      - RO, write clears
@@ -276,6 +280,11 @@ has passed.
 Later resets and rate changes stop the rate clock, and the lines are never
 unknown again. After a rate change the lines hold their last word while the
 clock is stopped. The first edge at the new rate gives one more word left from
-the old stream, and the lines read 0 from the second edge. ``rst_pma_n_<q>``
-and ``rst_core_n`` reset the rate logic at once, so the lines read 0 before the
-rate clock stops and hold 0 until it runs again.
+the old stream, and the lines read 0 from the second edge. After
+``rst_pma_n_<q>`` falls, at most two rate clock edges still give words of the
+old stream, and the lines read 0 from the third edge. ``rst_core_n`` reaches
+the rate logic of a quad about four ``clk_core`` cycles (3 ns) after it falls,
+so at most four ``pma_kr`` edges at KR rate, or five ``pma_pcie`` edges at PCIe
+rate, still give words of the old stream. The lines read 0 from the next
+edge. After either reset the lines read 0 before the rate clock stops and
+hold 0 until it runs again.

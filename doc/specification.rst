@@ -257,7 +257,11 @@ scrambler ``x^58 + x^39 + 1``: ``s[n] = d[n] ^ s[n-39] ^ s[n-58]`` over the
 continuous stream of payload bits, bit 0 first; the header is not scrambled.
 The receiver descrambles with ``d[n] = s[n] ^ s[n-39] ^ s[n-58]``. Both ends
 start with an all-ones history, so the first 58 payload bits after a reset or
-lane clear are correct only if the far end's history was also all ones.
+lane clear are correct only if the far end's history was also all ones. A
+loss and relock of FEC block lock does not clear the lane. The descrambler
+then continues from the history of the last word delivered before the loss,
+so bits 0 to 57 of the first word after the relock are correct only by
+chance.
 
 An FEC block carries 32 words. Each 66-bit block is transcoded to 65 bits: the
 transcode bit ``T`` is ``header[1]`` (1 for a data block, 0 for a control
@@ -466,8 +470,9 @@ In the first cycle of every lane clear the top drops ``tx_enable`` of a
 started lane and gives a waiting lane a single-cycle pulse. A clear therefore
 always empties the quad's transmit FIFOs, including words that wait for a
 start, and the link starts again from one start event. The lanes of one quad
-start on the same rate clock edge. The quads of a link run at one frequency,
-so their lanes leave within one PHY word of each other, apart from the phase
+start within one rate clock cycle of each other, because each lane passes
+the start through a synchronizer of its own. The quads of a link run at one
+frequency, so their lanes leave within one PHY word of each other, apart from the phase
 between the quads' PHY clocks, which the PHY aligns.
 
 A started lane that finds no whole block in its FIFO sends an idle block: at
