@@ -151,7 +151,14 @@
       "+test=reset_core",
       "+test=reset_quad",
       "+test=reset_sweep +verilator+rand+reset+2",
-      "+test=block_lock"
+      "+test=block_lock",
+      "+test=scrambler_standard",
+      "+test=training_sets",
+      "+test=align_descrambler",
+      "+test=control_skp",
+      "+test=clear_split",
+      "+test=status_rate",
+      "+test=reset_entry +watchdog_ns=16000"
     ]
   },
   "spec": "doc/specification.rst",

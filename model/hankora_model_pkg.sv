@@ -20,6 +20,11 @@ package hankora_model_pkg;
 
   localparam logic [7:0] SKP_SYMBOL = 8'hAA;
   localparam logic [7:0] SKP_END_SYMBOL = 8'hE1;
+  localparam logic [7:0] SKP_END_CONTROL_SYMBOL = 8'h78;
+  localparam logic [7:0] TS1_SYMBOL = 8'h1E;
+  localparam logic [7:0] TS2_SYMBOL = 8'h2D;
+  localparam logic [7:0] DC_BALANCE_LOW = 8'h20;
+  localparam logic [7:0] DC_BALANCE_HIGH = 8'hDF;
   localparam logic [7:0] KR_IDLE_TYPE = 8'h1E;
 
   // The generator without its x^32 term, bit k for x^k
@@ -27,11 +32,12 @@ package hankora_model_pkg;
   localparam int FEC_PERIOD = 42987;
   localparam int FEC_PREMULTIPLY = FEC_PERIOD - FEC_BLOCK_BITS + FEC_BURST_BITS;
 
-  typedef enum logic [1:0] {
+  typedef enum logic [2:0] {
     BLOCK_DATA,
     BLOCK_EIEOS,
     BLOCK_SKP,
-    BLOCK_ORDERED
+    BLOCK_ORDERED,
+    BLOCK_TS
   } pcie_kind_t;
 
   typedef enum logic [1:0] {
@@ -79,17 +85,18 @@ package hankora_model_pkg;
     return seeds[position % 8];
   endfunction
 
-  // State bit k holds v[n-23+k], so the taps n-2, n-7, n-15, n-18, n-21 and
-  // n-23 are bits 21, 16, 8, 5, 2 and 0
+  // Galois register D0 to D22, D22 feeding back into D0, D2, D5, D8, D16
+  // and D21
+  localparam logic [22:0] PCIE_FEEDBACK = 23'h210124;
+
   function automatic pcie_result_t pcie_keystream(logic [22:0] start);
     pcie_result_t result;
-    logic value;
+    logic key;
     result.state = start;
     for (int i = 0; i < 128; i++) begin
-      value = result.state[21] ^ result.state[16] ^ result.state[8] ^ result.state[5] ^ result.state[2] ^
-              result.state[0];
-      result.payload[i] = value;
-      result.state = {value, result.state[22:1]};
+      key = result.state[22];
+      result.payload[i] = key;
+      result.state = {result.state[21:0], key} ^ (key ? PCIE_FEEDBACK : 23'd0);
     end
     return result;
   endfunction
@@ -108,6 +115,9 @@ package hankora_model_pkg;
     end
     if (payload == eieos_payload()) begin
       return BLOCK_EIEOS;
+    end
+    if (payload[7:0] == TS1_SYMBOL || payload[7:0] == TS2_SYMBOL) begin
+      return BLOCK_TS;
     end
     if (payload[7:0] == SKP_SYMBOL) begin
       return BLOCK_SKP;
@@ -133,6 +143,20 @@ package hankora_model_pkg;
         result.state = state;
         result.payload = payload;
       end
+
+      // Symbols 14 and 15 that read 8'h20 or 8'hDF carry DC balance. The
+      // transmitter tests the plain symbol and the receiver the line symbol,
+      // so one test serves both directions.
+      BLOCK_TS: begin
+        result = pcie_keystream(state);
+        result.payload[7:0] = 8'd0;
+        for (int s = 14; s < 16; s++) begin
+          if (payload[8*s +: 8] == DC_BALANCE_LOW || payload[8*s +: 8] == DC_BALANCE_HIGH) begin
+            result.payload[8*s +: 8] = 8'd0;
+          end
+        end
+        result.payload = result.payload ^ payload;
+      end
       default: begin
         result = pcie_keystream(state);
         result.payload = payload;
@@ -146,28 +170,31 @@ package hankora_model_pkg;
     return {payload, header};
   endfunction
 
-  // A SKP of length symbols, returned in the low 2+8*length bits
-  function automatic logic [193:0] skp_line_bits(int length, logic [23:0] tail);
+  // A SKP of length symbols, returned in the low 2+8*length bits. The end
+  // symbol is SKP_END, or SKP_END_CTL for a control SKP.
+  function automatic logic [193:0] skp_line_bits(int length, logic [23:0] tail,
+                                                 logic [7:0] end_symbol = SKP_END_SYMBOL);
     logic [193:0] bits;
     bits = '0;
     bits[1:0] = HEADER_ORDERED;
     for (int s = 0; s < length - 4; s++) begin
       bits[2 + 8*s +: 8] = SKP_SYMBOL;
     end
-    bits[2 + 8*(length-4) +: 8] = SKP_END_SYMBOL;
+    bits[2 + 8*(length-4) +: 8] = end_symbol;
     bits[2 + 8*(length-3) +: 24] = tail;
     return bits;
   endfunction
 
   // The 16-symbol SKP that a transmitter writes as two core words
-  function automatic logic [127:0] skp_payload16(logic [23:0] tail);
+  function automatic logic [127:0] skp_payload16(logic [23:0] tail, logic [7:0] end_symbol = SKP_END_SYMBOL);
     logic [193:0] bits;
-    bits = skp_line_bits(16, tail);
+    bits = skp_line_bits(16, tail, end_symbol);
     return bits[129:2];
   endfunction
 
-  function automatic logic [63:0] skp_core_data(int length, logic [23:0] tail);
-    return {24'd0, tail, length[7:0], SKP_SYMBOL};
+  function automatic logic [63:0] skp_core_data(int length, logic [23:0] tail,
+                                                logic [7:0] end_symbol = SKP_END_SYMBOL);
+    return {16'd0, end_symbol, tail, length[7:0], SKP_SYMBOL};
   endfunction
 
   // KR scrambler, history bit k is s[n-1-k]

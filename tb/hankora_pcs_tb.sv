@@ -1735,6 +1735,463 @@ module hankora_pcs_tb;
     register_expect(ADDR_BLOCK_LOCK, 32'h0000_FFFF);
   endtask
 
+  // Blocks split by a lane clear. Logical lane 6 takes the start word of
+  // an ordered-set block, which leaves the line unscrambled, and keeps its
+  // second word until the clear has closed its ready. The other lanes of
+  // the cleared quads finish their blocks and wait. All of them then start
+  // again from an EIEOS, lane 6 after it has offered the held word first.
+  // The monitor below finds the EIEOS on each line by its bit pattern, so
+  // the check does not depend on the scrambler.
+  localparam int SPLIT_LANE = 6;
+  localparam int SPLIT_PASS_READIES = 10;
+  localparam int SPLIT_CLEAR_CYCLES = 6;
+
+  logic [193:0] split_line [LANE_COUNT];
+  realtime      split_eieos_at [LANE_COUNT];
+  logic         split_watching = 1'b0;
+  logic [63:0]  split_first = '0;
+  logic [63:0]  split_second = '0;
+  int           split_rounds = 0;
+
+  // Watch the transmit lines of a quad for the first EIEOS and for either
+  // word of the split block, at every bit offset
+  task automatic watch_split_quad(input int quad);
+    logic [129:0] eieos_line;
+    eieos_line = pcie_line_block(HEADER_ORDERED, eieos_payload());
+    forever begin
+      @(negedge pma_pcie[quad]);
+      if (split_watching) begin
+        for (int p = LANES_PER_QUAD * quad; p < LANES_PER_QUAD * (quad + 1); p++) begin
+          split_line[p] = {phy_tx[p], split_line[p][193:16]};
+          for (int k = 49; k <= 64; k++) begin
+            if (split_eieos_at[p] < 0.0 && split_line[p][k +: 130] == eieos_line) begin
+              split_eieos_at[p] = $realtime;
+            end
+          end
+          for (int k = 115; k <= 130; k++) begin
+            if (split_line[p][k +: 64] == split_first || split_line[p][k +: 64] == split_second) begin
+              report_error($sformatf("physical lane %0d sends the %s word of the block split by the clear", p,
+                                     split_line[p][k +: 64] == split_first ? "first" : "second"),
+                           "split block on the line");
+            end
+          end
+        end
+      end
+    end
+  endtask
+
+  // Let every lane pass one ready in each run of readies of this length
+  task automatic pass_readies(input int period);
+    int seen [LANE_COUNT];
+    for (int l = 0; l < LANE_COUNT; l++) begin
+      seen[l] = 0;
+    end
+    forever begin
+      @(negedge clk_core);
+      for (int l = 0; l < LANE_COUNT; l++) begin
+        if (tx_ready[l] === 1'b1) begin
+          seen[l]++;
+          if (seen[l] % period == 0) begin
+            tx_pass[l] = 1;
+          end
+        end
+      end
+    end
+  endtask
+
+  // One clear that splits a block on lane 6, by a CONTROL write of value,
+  // or by rst_pma_n of reset_quad when that is 0 or more
+  task automatic split_round(input string cause, input logic [31:0] value, input int reset_quad);
+    logic [31:0] merged;
+    logic [3:0] cleared;
+    logic busy;
+    int low_cycles [LANE_COUNT];
+    logic closed;
+    int first;
+    int lanes;
+    int physical;
+    int own_physical;
+    realtime started;
+    realtime earliest;
+    logic complete;
+    split_rounds++;
+    $display("%0.1f ns: split round %0d, %s", $realtime, split_rounds, cause);
+
+    // Quads that the clear reaches
+    if (reset_quad < 0) begin
+      merged = value & 32'h0000_0F7F;
+      cleared = control_clears(merged);
+    end else begin
+      merged = control_value;
+      cleared = link_quad_mask(bifurcation, reset_quad, rate_kr);
+    end
+
+    // Hold the other lanes of those quads at a block boundary
+    for (int l = 0; l < LANE_COUNT; l++) begin
+      tx_hold[l] = cleared[l / LANES_PER_QUAD] && l != SPLIT_LANE;
+    end
+    busy = 1'b1;
+    for (int wait_cycles = 0; busy && wait_cycles < 64; wait_cycles++) begin
+      @(posedge clk_core);
+      busy = 1'b0;
+      for (int l = 0; l < LANE_COUNT; l++) begin
+        busy |= tx_hold[l] && tx_busy[l];
+      end
+    end
+
+    // Lane 6 takes the start word and keeps the second. Symbol 0 of the
+    // block names no ordered set that the scrambler rules single out.
+    split_first = mix64(64'(split_rounds) * 2);
+    split_first[7:0] = 8'h4B;
+    split_second = mix64(64'(split_rounds) * 2 + 1);
+    g_lane[SPLIT_LANE].u_core.split_first = split_first;
+    g_lane[SPLIT_LANE].u_core.split_second = split_second;
+    g_lane[SPLIT_LANE].u_core.split_armed = 1'b1;
+    started = $realtime;
+    while (!g_lane[SPLIT_LANE].u_core.split_held && $realtime - started < 200.0) begin
+      @(posedge clk_core);
+    end
+    if (!g_lane[SPLIT_LANE].u_core.split_held) begin
+      report_error("lane 6 did not take the start word of the split block", "progress");
+    end
+
+    // Start the clear and watch the lines from here
+    for (int p = 0; p < LANE_COUNT; p++) begin
+      split_line[p] = '0;
+      split_eieos_at[p] = -1.0;
+    end
+    split_watching = 1'b1;
+    restart_transmit(cleared);
+    fork
+      begin
+        if (reset_quad < 0) begin
+          register_write(ADDR_CONTROL, value);
+          control_written = $realtime;
+          take_control(merged);
+          expect_clear(cleared, CLEAR_GRACE_CYCLES * core_period);
+        end else begin
+          quad_reset_fall[reset_quad] = core_cycle;
+          expect_clear(cleared, 4000.0);
+          rst_pma_n[reset_quad] = 1'b0;
+          #(3 * core_period + 0.01);
+          rst_pma_n[reset_quad] = 1'b1;
+        end
+      end
+
+      // Release the held word and the other lanes once the clear has kept
+      // the ready of every cleared lane low for six cycles. The lanes of a
+      // reset quad close first, so an earlier release would split blocks
+      // on the other quads of the link as well.
+      begin
+        for (int l = 0; l < LANE_COUNT; l++) begin
+          low_cycles[l] = 0;
+        end
+        closed = 1'b0;
+        while (!closed && $realtime - started < 1000.0) begin
+          @(negedge clk_core);
+          closed = 1'b1;
+          for (int l = 0; l < LANE_COUNT; l++) begin
+            if (low_cycles[l] < SPLIT_CLEAR_CYCLES) begin
+              low_cycles[l] = (tx_ready[l] === 1'b1) ? 0 : low_cycles[l] + 1;
+            end
+            closed &= low_cycles[l] >= SPLIT_CLEAR_CYCLES || !cleared[l / LANES_PER_QUAD];
+          end
+        end
+        if (!closed) begin
+          report_error("the ready of a cleared lane never stayed low for the clear", "progress");
+        end
+        g_lane[SPLIT_LANE].u_core.split_release = 1'b1;
+        release_transmit();
+        $display("%0.1f ns: lane 6 offers the held word at its next ready", $realtime);
+      end
+    join
+    if (reset_quad >= 0) begin
+      repeat (48) @(posedge clk_core);
+      expect_clear(cleared, CLEAR_GRACE_CYCLES * core_period);
+    end
+
+    // Wait for the first block on every line of the link
+    first = first_lane_of_link(SPLIT_LANE);
+    lanes = link_lane_count(SPLIT_LANE);
+    own_physical = steer_lane(SPLIT_LANE, bifurcation, reversal, rate_kr);
+    complete = 1'b0;
+    started = $realtime;
+    while (!complete && $realtime - started < 1000.0) begin
+      @(posedge clk_core);
+      complete = 1'b1;
+      for (int l = first; l < first + lanes; l++) begin
+        complete &= split_eieos_at[steer_lane(l, bifurcation, reversal, rate_kr)] >= 0.0;
+      end
+    end
+    wait_transmit(quad_lanes(cleared), 8, 1000.0);
+    split_watching = 1'b0;
+    if (g_lane[SPLIT_LANE].u_core.split_held) begin
+      report_error("lane 6 never took the held second word", "progress");
+      g_lane[SPLIT_LANE].u_core.split_held = 1'b0;
+      g_lane[SPLIT_LANE].u_core.split_release = 1'b0;
+    end
+
+    // Every lane of the link sends its first EIEOS within one PHY word
+    earliest = 1.0e9;
+    for (int l = first; l < first + lanes; l++) begin
+      physical = steer_lane(l, bifurcation, reversal, rate_kr);
+      if (split_eieos_at[physical] < 0.0) begin
+        report_error($sformatf("transmit lane %0d (physical %0d) sent no EIEOS after the clear", l, physical),
+                     "split alignment");
+      end else if (split_eieos_at[physical] < earliest) begin
+        earliest = split_eieos_at[physical];
+      end
+    end
+    for (int l = first; l < first + lanes; l++) begin
+      physical = steer_lane(l, bifurcation, reversal, rate_kr);
+      if (split_eieos_at[physical] >= 0.0 && split_eieos_at[physical] - earliest > pcie_period + 0.01) begin
+        report_error($sformatf("transmit lane %0d (physical %0d) sends its first EIEOS %0.3f ns after the first lane of its link, %0.1f PHY words",
+                               l, physical, split_eieos_at[physical] - earliest,
+                               (split_eieos_at[physical] - earliest) / pcie_period), "split alignment");
+      end
+    end
+    $display("%0.1f ns: first EIEOS of lane 6 (physical %0d) %0.3f ns after the first lane of its x%0d link",
+             $realtime, own_physical, split_eieos_at[own_physical] - earliest, lanes);
+    wait_delivered('1, 1000.0);
+  endtask
+
+  task automatic run_clear_split();
+    tx_eieos_interval = 256;
+    skp_interval = 8;
+    eieos_interval = 16;
+    reset_all();
+    tx_enabled = 1'b1;
+    fork
+      pass_readies(SPLIT_PASS_READIES);
+      watch_split_quad(0);
+      watch_split_quad(1);
+      watch_split_quad(2);
+      watch_split_quad(3);
+    join_none
+    wait_delivered('1, 1000.0);
+    wait_transmit('1, 4, 1000.0);
+    split_round("reversal write on the x16 link", 32'h0000_0100, -1);
+    split_round("rst_pma_n_2 on the x16 link", 32'd0, 2);
+    set_control(32'h0000_0010);
+    wait_delivered('1, 1000.0);
+    wait_transmit('1, 4, 1000.0);
+    split_round("reversal write on the x8 links", 32'h0000_0110, -1);
+    split_round("rst_pma_n_0 on the x8 link of quads 0 and 1", 32'd0, 0);
+  endtask
+
+  // STATUS right after the write response of a rate change. Quad 1 of four
+  // x4 links switches to KR and back, and the read address is taken at the
+  // first to fourth clk_cfg edge after the edge that took the response.
+  localparam int STATUS_GAPS = 4;
+
+  task automatic status_after_write(input logic [31:0] value, input int gap);
+    logic [31:0] merged;
+    logic [3:0] cleared;
+    logic [3:0] to_kr;
+    logic [1:0] write_response;
+    logic [1:0] read_response;
+    logic [31:0] data;
+    int read_edge;
+    longint responses;
+    merged = value & 32'h0000_0F7F;
+    cleared = control_clears(merged);
+    to_kr = merged[3:0] & ~rate_kr;
+    hold_transmit(cleared);
+    restart_transmit(cleared);
+    responses = u_axi.write_responses;
+    fork
+      u_axi.write_then_read(ADDR_CONTROL, value, 4'hF, ADDR_STATUS, gap, write_response, data, read_response,
+                            read_edge);
+      begin
+        wait (u_axi.write_responses != responses);
+        control_written = $realtime;
+        take_control(merged);
+        expect_clear(cleared, CLEAR_GRACE_CYCLES * core_period);
+        if (to_kr != '0) begin
+          kr_align(to_kr, KR_LEAD_TRAFFIC);
+        end
+      end
+    join
+    $display("%0.1f ns: CONTROL 0x%08h, STATUS taken at clk_cfg edge %0d after the write response reads 0x%03h",
+             $realtime, merged, read_edge, data[11:0]);
+    if (write_response !== RESP_OKAY || read_response !== RESP_OKAY) begin
+      report_error($sformatf("write of CONTROL or read of STATUS answered %b and %b", write_response, read_response),
+                   "register");
+    end
+    if (data[5] !== 1'b1 && data[1] !== merged[1]) begin
+      report_error($sformatf("STATUS 0x%03h at clk_cfg edge %0d after the write of CONTROL 0x%03h shows quad 1 neither switching nor at its new rate",
+                             data[11:0], read_edge, merged[11:0]), "status after rate write");
+    end
+    if (gap == 0 && read_edge != 1) begin
+      report_error($sformatf("STATUS read address taken at clk_cfg edge %0d after the write response, not 1",
+                             read_edge), "coverage");
+    end
+  endtask
+
+  task automatic run_status_rate();
+    realtime took;
+    skp_interval = 8;
+    eieos_interval = 16;
+    reset_all();
+    set_control(32'h0000_0040);
+    tx_enabled = 1'b1;
+    wait_delivered('1, 1000.0);
+    wait_transmit('1, 4, 1000.0);
+    for (int gap = 0; gap < STATUS_GAPS; gap++) begin
+      status_after_write(32'h0000_0042, gap);
+      wait_switch_end(4'b0010, control_written, "switch of quad 1 to KR", took);
+      finish_control();
+      status_after_write(32'h0000_0040, gap);
+      wait_switch_end(4'b0010, control_written, "switch of quad 1 to PCIe", took);
+      finish_control();
+    end
+    wait_delivered('1, 1000.0);
+    wait_transmit('1, 4, 1000.0);
+  endtask
+
+  // rst_core_n falling at a given moment, with the bookkeeping of
+  // pulse_core_reset. The release follows from reset_rise.
+  realtime     entry_fall_time = 0.0;
+
+  task automatic reset_fall();
+    for (int l = 0; l < LANE_COUNT; l++) begin
+      tx_dropping[l] = 1'b1;
+    end
+    retire_transmit('1);
+    entry_fall_time = $realtime;
+    first_access_edge = 0;
+    rst_core_n = 1'b0;
+    expect_clear('1, 4000.0);
+  endtask
+
+  task automatic reset_rise(input int cycles);
+    repeat (2) @(posedge clk_core);
+    restart_transmit('1);
+    take_control('0);
+    for (int l = 0; l < LANE_COUNT; l++) begin
+      tx_dropping[l] = 1'b0;
+    end
+    #(entry_fall_time + cycles * core_period + 0.01 - $realtime);
+    rst_core_n = 1'b1;
+    expect_clear('1, CLEAR_GRACE_CYCLES * core_period);
+  endtask
+
+  // Responses waiting on the register port when rst_core_n falls, at eight
+  // phases across a clk_cfg cycle. Each value is judged halfway through
+  // the clk_cfg cycle, once the edge has acted.
+  localparam int ENTRY_PHASES = 8;
+  localparam int ENTRY_PCIE_STEPS = 4;
+  localparam int ENTRY_KR_STEPS = 3;
+
+  task automatic entry_responses(input int phase);
+    logic waiting;
+    int edge_count;
+    int late_edge;
+    u_axi.leave_responses(ADDR_ID, 32'h1234_5678, ADDR_ID, waiting);
+    if (!waiting) begin
+      report_error("the write and read were not both answered before the reset", "progress");
+    end
+    @(posedge clk_cfg_out);
+    #(0.02 + phase * core_period / 4.0);
+    reset_fall();
+    $display("%0.3f ns: rst_core_n falls %0.3f ns after a clk_cfg edge with bvalid %b and rvalid %b", $realtime,
+             0.02 + phase * core_period / 4.0, s_axi_bvalid, s_axi_rvalid);
+
+    // Check the first four clk_cfg edges after the fall
+    late_edge = 0;
+    for (edge_count = 1; edge_count <= 4; edge_count++) begin
+      @(posedge clk_cfg_out);
+      @(negedge clk_cfg_out);
+      if ((s_axi_bvalid !== 1'b0 || s_axi_rvalid !== 1'b0) && late_edge == 0) begin
+        late_edge = edge_count;
+      end
+    end
+    if (late_edge != 0) begin
+      report_error($sformatf("bvalid or rvalid still high after clk_cfg edge %0d after rst_core_n fell %0.3f ns after a clk_cfg edge",
+                             late_edge, 0.02 + phase * core_period / 4.0), "valid in reset");
+    end
+    reset_rise(16);
+
+    // The responses are gone, and the first access after the reset works
+    if (s_axi_bvalid !== 1'b0 || s_axi_rvalid !== 1'b0) begin
+      report_error("a response from before rst_core_n is still waiting after it", "valid in reset");
+    end
+    register_expect(ADDR_ID, ID_VALUE);
+    if (first_access_edge < 4 || first_access_edge > 5) begin
+      report_error($sformatf("first register access taken at clk_cfg edge %0d after the reset, not 4 or 5",
+                             first_access_edge));
+    end
+  endtask
+
+  // rst_core_n just after a clk_core edge, step edges after one at which
+  // the anchor lane delivered a word. Every receive valid and transmit
+  // ready must be low after the first edge after the fall.
+  task automatic entry_lanes(input logic [31:0] value, input int anchor, input int step);
+    realtime started;
+    int high_lanes;
+    set_control(value);
+    wait_delivered('1, 3000.0);
+    wait_transmit('1, 4, 1000.0);
+    started = $realtime;
+    @(posedge clk_core);
+    #(0.02);
+    while (rx_valid[anchor] !== 1'b1 && $realtime - started < 200.0) begin
+      @(posedge clk_core);
+      #(0.02);
+    end
+    repeat (step) @(posedge clk_core);
+    #(0.02);
+    reset_fall();
+    $display("%0.3f ns: rst_core_n falls %0d edges after lane %0d delivered a word, CONTROL 0x%03h", $realtime, step,
+             anchor, value[11:0]);
+
+    // Judge the lanes halfway through each cycle
+    @(posedge clk_core);
+    for (int cycle_count = 1; cycle_count <= 4; cycle_count++) begin
+      @(negedge clk_core);
+      high_lanes = 0;
+      for (int l = 0; l < LANE_COUNT; l++) begin
+        if (rx_valid[l] !== 1'b0) begin
+          report_error($sformatf("core_rx_valid_%0d %b after clk_core edge %0d after rst_core_n fell", l, rx_valid[l],
+                                 cycle_count), "receive valid in reset");
+          high_lanes++;
+        end
+        if (tx_ready[l] !== 1'b0) begin
+          report_error($sformatf("core_tx_ready_%0d %b after clk_core edge %0d after rst_core_n fell", l, tx_ready[l],
+                                 cycle_count), "ready in reset");
+          high_lanes++;
+        end
+      end
+      if (high_lanes > 0) begin
+        $display("%0.3f ns: %0d lane ports active after clk_core edge %0d of the reset", $realtime, high_lanes,
+                 cycle_count);
+      end
+    end
+    reset_rise(16);
+  endtask
+
+  // Reset entry at the register port and at the core lane ports
+  task automatic run_reset_entry();
+    tx_junk = 1'b1;
+    skp_interval = 8;
+    eieos_interval = 16;
+    reset_all();
+    for (int phase = 0; phase < ENTRY_PHASES; phase++) begin
+      entry_responses(phase);
+    end
+
+    // Two x8 links and two x4 links at PCIe rate, then quad 3 at KR rate,
+    // which takes a few microseconds to lock after every reset
+    tx_enabled = 1'b1;
+    for (int step = 0; step < ENTRY_PCIE_STEPS; step++) begin
+      entry_lanes(32'h0000_0020, 0, step);
+    end
+    for (int step = 0; step < ENTRY_KR_STEPS; step++) begin
+      entry_lanes(32'h0000_0028, 12, step);
+    end
+    wait_delivered('1, 1000.0);
+  endtask
+
   // rst_core_n alone while two x8 links and a KR quad carry traffic, with
   // a register access in the first cycle after it, then a link change
   task automatic run_reset_core();
@@ -1832,6 +2289,477 @@ module hankora_pcs_tb;
     register_expect(ADDR_CONTROL, 32'd0);
     wait_delivered('1, 1000.0);
     wait_transmit('1, 4, 1000.0);
+  endtask
+
+  // Scripted controller words, forced onto the core transmit ports over the
+  // controller model, which offers nothing while tx_enabled is low
+  logic        script_transmit = 1'b0;
+  logic [67:0] script_port [LANE_COUNT] = '{default: '0};
+  logic        script_offered [LANE_COUNT] = '{default: 1'b0};
+
+`define HANKORA_SCRIPT_PORT(n) \
+  always @(script_transmit or script_port[n]) begin \
+    if (script_transmit) begin \
+      force dut.core_tx_valid_``n = script_port[n][67]; \
+      force dut.core_tx_start_``n = script_port[n][66]; \
+      force dut.core_tx_header_``n = script_port[n][65:64]; \
+      force dut.core_tx_data_``n = script_port[n][63:0]; \
+    end else begin \
+      release dut.core_tx_valid_``n; \
+      release dut.core_tx_start_``n; \
+      release dut.core_tx_header_``n; \
+      release dut.core_tx_data_``n; \
+    end \
+  end
+  `HANKORA_SCRIPT_PORT(0)
+  `HANKORA_SCRIPT_PORT(1)
+  `HANKORA_SCRIPT_PORT(2)
+  `HANKORA_SCRIPT_PORT(3)
+  `HANKORA_SCRIPT_PORT(4)
+  `HANKORA_SCRIPT_PORT(5)
+  `HANKORA_SCRIPT_PORT(6)
+  `HANKORA_SCRIPT_PORT(7)
+  `HANKORA_SCRIPT_PORT(8)
+  `HANKORA_SCRIPT_PORT(9)
+  `HANKORA_SCRIPT_PORT(10)
+  `HANKORA_SCRIPT_PORT(11)
+  `HANKORA_SCRIPT_PORT(12)
+  `HANKORA_SCRIPT_PORT(13)
+  `HANKORA_SCRIPT_PORT(14)
+  `HANKORA_SCRIPT_PORT(15)
+`undef HANKORA_SCRIPT_PORT
+
+  // Offer the scripted words. A word offered while ready is high is taken
+  // at the next edge.
+  task automatic drive_script();
+    script_word_t word;
+    script_transmit = 1'b1;
+    forever begin
+      @(negedge clk_core);
+      for (int l = 0; l < LANE_COUNT; l++) begin
+        if (script_offered[l] && edge_ready[l] === 1'b1) begin
+          void'(script_tx[l].pop_front());
+        end
+        script_offered[l] = 1'b0;
+        script_port[l] = '0;
+        if (tx_ready[l] === 1'b1 && script_tx[l].size() > 0) begin
+          word = script_tx[l][0];
+          script_port[l] = {1'b1, word.start, word.header, word.data};
+          script_offered[l] = 1'b1;
+        end
+      end
+    end
+  endtask
+
+  // Check every word at the core receive ports against the script
+  task automatic watch_script();
+    forever begin
+      @(posedge clk_core);
+      for (int l = 0; l < LANE_COUNT; l++) begin
+        if (edge_rx_valid[l] === 1'b1) begin
+          if (tracing(l)) begin
+            $display("%0.3f ns: trace lane %0d receives data 0x%h header %b start %b", $realtime, l, edge_rx_data[l],
+                     edge_rx_header[l], edge_rx_start[l]);
+          end
+          script_rx_word(l, edge_rx_data[l], edge_rx_header[l], edge_rx_start[l], core_cycle);
+        end
+      end
+    end
+  endtask
+
+  task automatic start_script();
+    fork
+      drive_script();
+      watch_script();
+    join_none
+  endtask
+
+  // Wait until every scripted word has been taken and received
+  logic        script_done = 1'b0;
+
+  task automatic wait_script(input realtime timeout, input string step);
+    realtime start;
+    int left;
+    int checked;
+    script_done = 1'b0;
+    start = $realtime;
+    do begin
+      repeat (8) @(posedge clk_core);
+      left = 0;
+      for (int l = 0; l < LANE_COUNT; l++) begin
+        left += script_rx[l].size() + script_tx[l].size();
+      end
+    end while (left != 0 && $realtime - start < timeout);
+    checked = 0;
+    for (int l = 0; l < LANE_COUNT; l++) begin
+      checked += script_rx_checked[l];
+      if (script_rx_skipped[l] != 0) begin
+        $display("%0.1f ns: %s: lane %0d passed over %0d words before a scripted SKP", $realtime, step, l,
+                 script_rx_skipped[l]);
+      end
+      if (script_rx[l].size() > 0) begin
+        report_error($sformatf("lane %0d: %0d scripted words not received within %0.0f ns, next a %s", l,
+                               script_rx[l].size(), timeout, script_rx[l][0].kind), "receive missing");
+      end
+      if (script_tx[l].size() > 0) begin
+        report_error($sformatf("lane %0d: %0d scripted words not taken within %0.0f ns", l, script_tx[l].size(),
+                               timeout), "transmit missing");
+      end
+    end
+    $display("%0.1f ns: %s: %0d scripted words received and checked", $realtime, step, checked);
+    script_done = 1'b1;
+  endtask
+
+  // Every lane of a link delivers its scripted words in the same cycles
+  function automatic void check_script_alignment();
+    int first;
+    int count;
+    for (int l = 0; l < LANE_COUNT; l++) begin
+      first = first_lane_of_link(l);
+      count = script_rx_cycles[l].size() < script_rx_cycles[first].size() ? script_rx_cycles[l].size() :
+              script_rx_cycles[first].size();
+      for (int k = 0; k < count; k++) begin
+        if (script_rx_cycles[l][k] != script_rx_cycles[first][k]) begin
+          report_error($sformatf("lane %0d delivers scripted word %0d in cycle %0d, lane %0d in cycle %0d", l, k + 1,
+                                 script_rx_cycles[l][k], first, script_rx_cycles[first][k]), "receive alignment");
+          break;
+        end
+      end
+    end
+  endfunction
+
+  // Wait for the rate sides to leave reset
+  task automatic wait_rate_sides();
+    logic [31:0] data;
+    realtime start;
+    start = $realtime;
+    do begin
+      register_read(ADDR_STATUS, data);
+    end while (data[7:4] != 4'h0 && $realtime - start < 1000.0);
+    $display("%0.1f ns: STATUS 0x%08h, rate sides out of reset", $realtime, data);
+  endtask
+
+  function automatic logic [127:0] script_payload(int lane, int index);
+    return {mix64(64'(1000 * lane + 2 * index + 1)), mix64(64'(1000 * lane + 2 * index))};
+  endfunction
+
+  // First 32 key bits of seed 1DBFBCh, bit 0 of symbol 0 leftmost
+  function automatic logic [31:0] scrambler_known_answer();
+    string text;
+    logic [31:0] bits;
+    text = "00110110101111010010100100011001";
+    for (int i = 0; i < 32; i++) begin
+      bits[i] = text[i] == "1";
+    end
+    return bits;
+  endfunction
+
+  // Index of the first EIEOS that the far end framed on a transmit line
+  function automatic int line_eieos(int physical);
+    for (int k = 0; k < line_blocks[physical].size(); k++) begin
+      if (line_blocks[physical][k].header == HEADER_ORDERED && line_blocks[physical][k].payload == eieos_payload()) begin
+        return k;
+      end
+    end
+    report_error($sformatf("transmit line %0d: no EIEOS framed", physical), "transmit line");
+    return -1;
+  endfunction
+
+  // Standard scrambler on lane 0 against the known answer, both directions
+  task automatic run_scrambler_standard();
+    logic [31:0] known;
+    logic [127:0] plain;
+    logic [127:0] key;
+    logic [127:0] line;
+    pcie_result_t stream;
+    int eieos;
+    known = scrambler_known_answer();
+    stream = pcie_keystream(pcie_seed(0));
+    $display("model: key bits 0 to 31 of seed 1DBFBC 0x%08h, known answer 0x%08h", stream.payload[31:0], known);
+    if (stream.payload[31:0] !== known) begin
+      report_error("model scrambler differs from the known answer", "model");
+    end
+    raw_line = 1'b1;
+    line_capture = 1'b1;
+    reset_all();
+    wait_rate_sides();
+
+    // Script both directions on every lane
+    script_clear();
+    for (int l = 0; l < LANE_COUNT; l++) begin
+      script_tx_block(l, HEADER_ORDERED, eieos_payload());
+      script_tx_block(l, HEADER_DATA, script_payload(l, 0));
+      script_tx_block(l, HEADER_DATA, script_payload(l, 1));
+      script_rx_eieos(l, 1'b0);
+      script_rx_skp(l, 16, {8'hC1, 8'(l), 8'h00}, SKP_END_SYMBOL, 1'b1);
+      if (l == 0) begin
+        plain = script_payload(l, 2);
+        stream = pcie_keystream(script_state[l]);
+        key = stream.payload;
+        key[31:0] = known;
+        script_state[l] = stream.state;
+        script_raw(l, pcie_line_block(HEADER_DATA, plain ^ key), PCIE_BLOCK_BITS);
+        script_expect(l, plain[63:0], HEADER_DATA, 1'b1, 1'b0, "known answer block");
+        script_expect(l, plain[127:64], HEADER_DATA, 1'b0, 1'b0, "known answer block");
+      end else begin
+        script_rx_block(l, HEADER_DATA, script_payload(l, 2));
+      end
+      script_rx_block(l, HEADER_DATA, script_payload(l, 3));
+    end
+    $display("%0.1f ns: every lane sends an EIEOS and two data blocks, and receives an EIEOS, a SKP and two data blocks",
+             $realtime);
+    start_script();
+    wait_script(2000.0, "scrambler_standard");
+    wait_transmit('1, 3, 1000.0);
+    check_script_alignment();
+
+    // Lane 0 on the line against the known answer
+    eieos = line_eieos(0);
+    if (eieos >= 0 && eieos + 1 < line_blocks[0].size()) begin
+      line = line_blocks[0][eieos + 1].payload;
+      plain = script_payload(0, 0);
+      $display("%0.1f ns: transmit lane 0, first data block after the EIEOS: key bits 0 to 31 0x%08h", $realtime,
+               line[31:0] ^ plain[31:0]);
+      if (line_blocks[0][eieos + 1].header != HEADER_DATA || (line[31:0] ^ plain[31:0]) != known) begin
+        report_error($sformatf("transmit lane 0: header %b, key bits 0x%08h, known answer 0x%08h",
+                               line_blocks[0][eieos + 1].header, line[31:0] ^ plain[31:0], known), "transmit line");
+      end
+    end else begin
+      report_error("transmit lane 0: no block after the EIEOS", "transmit line");
+    end
+
+    // Lane 13, position 13 and seed 19CFC9h, against the model
+    eieos = line_eieos(13);
+    if (eieos >= 0 && eieos + 1 < line_blocks[13].size()) begin
+      key = line_blocks[13][eieos + 1].payload ^ script_payload(13, 0);
+      stream = pcie_keystream(pcie_seed(13));
+      $display("%0.1f ns: transmit lane 13, first data block after the EIEOS: key bits 0 to 31 0x%08h, model 0x%08h",
+               $realtime, key[31:0], stream.payload[31:0]);
+      if (line_blocks[13][eieos + 1].header != HEADER_DATA || key != stream.payload) begin
+        report_error($sformatf("transmit lane 13: header %b, key 0x%h, model 0x%h", line_blocks[13][eieos + 1].header,
+                               key, stream.payload), "transmit line");
+      end
+    end else begin
+      report_error("transmit lane 13: no block after the EIEOS", "transmit line");
+    end
+  endtask
+
+  // TS1 or TS2 with symbols 14 and 15 as identifiers or DC balance
+  function automatic logic [127:0] training_set(logic [7:0] first, logic balance, int lane);
+    logic [127:0] payload;
+    payload[7:0] = first;
+    for (int s = 1; s < 14; s++) begin
+      payload[8*s +: 8] = 8'(37 * s + 11 * lane + first);
+    end
+    if (balance) begin
+      payload[127:112] = (first == TS1_SYMBOL) ? {DC_BALANCE_HIGH, DC_BALANCE_LOW} : {DC_BALANCE_LOW, DC_BALANCE_HIGH};
+    end else begin
+      payload[127:112] = (first == TS1_SYMBOL) ? 16'h4A4A : 16'h4545;
+    end
+    return payload;
+  endfunction
+
+  // TS1 and TS2 of a lane, each with identifiers and with DC balance
+  task automatic training_sets_of(input int lane, output logic [127:0] sets [4]);
+    for (int k = 0; k < 4; k++) begin
+      sets[k] = training_set(k < 2 ? TS1_SYMBOL : TS2_SYMBOL, k % 2 == 1, lane);
+    end
+  endtask
+
+  // Symbol 0 as given, symbols 1 to 13 scrambled, symbols 14 and 15
+  // scrambled unless given as 8'h20 or 8'hDF
+  function automatic void check_training_line(int lane, int block, logic [127:0] plain, logic [127:0] line,
+                                              logic [127:0] key);
+    logic [7:0] wanted;
+    logic [7:0] given;
+    int wrong;
+    wrong = 0;
+    for (int s = 0; s < 16; s++) begin
+      given = plain[8*s +: 8];
+      wanted = given;
+      if (s >= 1 && (s <= 13 || (given != DC_BALANCE_LOW && given != DC_BALANCE_HIGH))) begin
+        wanted ^= key[8*s +: 8];
+      end
+      if (line[8*s +: 8] !== wanted) begin
+        wrong++;
+        report_error($sformatf("transmit lane %0d block %0d symbol %0d: 8'h%h on the line, given 8'h%h, expected 8'h%h",
+                               lane, block, s, line[8*s +: 8], given, wanted), "transmit training set");
+      end
+    end
+    if (lane == 0) begin
+      $display("%0.1f ns: transmit lane 0 block %0d, %s: %0d of 16 symbols wrong on the line", $realtime, block,
+               plain[7:0] == TS1_SYMBOL ? "TS1" : "TS2", wrong);
+    end
+  endfunction
+
+  // TS1 and TS2 scrambled on transmit and descrambled on receive
+  task automatic run_training_sets();
+    logic [127:0] sets [4];
+    pcie_result_t stream;
+    logic [22:0] state;
+    int eieos;
+    raw_line = 1'b1;
+    line_capture = 1'b1;
+    reset_all();
+    wait_rate_sides();
+    script_clear();
+    for (int l = 0; l < LANE_COUNT; l++) begin
+      training_sets_of(l, sets);
+      script_tx_block(l, HEADER_ORDERED, eieos_payload());
+      script_rx_eieos(l, 1'b0);
+      script_rx_skp(l, 16, {8'hC2, 8'(l), 8'h00}, SKP_END_SYMBOL, 1'b1);
+      for (int k = 0; k < 4; k++) begin
+        script_tx_block(l, HEADER_ORDERED, sets[k]);
+        script_rx_block(l, HEADER_ORDERED, sets[k]);
+      end
+      script_tx_block(l, HEADER_DATA, script_payload(l, 0));
+      script_rx_block(l, HEADER_DATA, script_payload(l, 1));
+    end
+    $display("%0.1f ns: every lane sends and receives an EIEOS, TS1 and TS2 with identifiers and with DC balance, and a data block",
+             $realtime);
+    start_script();
+    wait_script(2000.0, "training_sets");
+    wait_transmit('1, 6, 1000.0);
+    check_script_alignment();
+
+    // Check the symbols of every transmit line
+    for (int l = 0; l < LANE_COUNT; l++) begin
+      training_sets_of(l, sets);
+      eieos = line_eieos(l);
+      if (eieos < 0 || eieos + 4 >= line_blocks[l].size()) begin
+        report_error($sformatf("transmit lane %0d: fewer than four blocks after the EIEOS", l), "transmit line");
+        continue;
+      end
+      state = pcie_seed(l);
+      for (int k = 0; k < 4; k++) begin
+        stream = pcie_keystream(state);
+        state = stream.state;
+        if (line_blocks[l][eieos + 1 + k].header != HEADER_ORDERED) begin
+          report_error($sformatf("transmit lane %0d block %0d: header %b", l, k + 1,
+                                 line_blocks[l][eieos + 1 + k].header), "transmit training set");
+        end
+        check_training_line(l, k + 1, sets[k], line_blocks[l][eieos + 1 + k].payload, stream.payload);
+      end
+    end
+  endtask
+
+  // Receive descrambler after the first alignment and after a relock
+  task automatic run_align_descrambler();
+    logic [31:0] data;
+    raw_line = 1'b1;
+    reset_all();
+    wait_rate_sides();
+
+    // Case A: five data blocks between the EIEOS and the first SKP
+    script_clear();
+    for (int l = 0; l < LANE_COUNT; l++) begin
+      script_rx_eieos(l, 1'b0);
+      for (int k = 0; k < 5; k++) begin
+        script_rx_block(l, HEADER_DATA, script_payload(l, k), 1'b0, 1'b0);
+      end
+      script_rx_skp(l, 16, {8'hC3, 8'(l), 8'h00}, SKP_END_SYMBOL, 1'b1);
+      for (int k = 5; k < 9; k++) begin
+        script_rx_block(l, HEADER_DATA, script_payload(l, k));
+      end
+    end
+    $display("%0.1f ns: case A, x16: every lane receives an EIEOS, five data blocks, a SKP and four data blocks",
+             $realtime);
+    start_script();
+    wait_script(2000.0, "case A");
+    check_script_alignment();
+    for (int l = 0; l < LANE_COUNT; l++) begin
+      if (script_rx_skipped[l] != 0) begin
+        report_error($sformatf("lane %0d: %0d words delivered before the first SKP", l, script_rx_skipped[l]),
+                     "receive order");
+      end
+    end
+
+    // Case B: align x4 links, break lane 0, then an EIEOS and at once a SKP.
+    // The link of lane 0 may drop the blocks still on their way when lane 0
+    // loses lock, so only the first two after the first SKP are expected.
+    set_control(32'h0000_0040);
+    #(100.0);
+    script_clear();
+    for (int l = 0; l < LANE_COUNT; l++) begin
+      script_rx_eieos(l, 1'b0);
+      script_rx_skp(l, 16, {8'hC4, 8'(l), 8'h00}, SKP_END_SYMBOL, 1'b1);
+      for (int k = 0; k < 6; k++) begin
+        script_rx_block(l, HEADER_DATA, script_payload(l, 10 + k), 1'b0, k < 2 || l >= LANES_PER_QUAD);
+      end
+      if (l == 0) begin
+        script_rx_invalid(l, script_payload(l, 16));
+      end else begin
+        script_rx_block(l, HEADER_DATA, script_payload(l, 16), 1'b0, l >= LANES_PER_QUAD);
+      end
+      script_rx_eieos(l, l >= LANES_PER_QUAD);
+      script_rx_skp(l, 16, {8'hC5, 8'(l), 8'h00}, SKP_END_SYMBOL, l < LANES_PER_QUAD);
+      for (int k = 17; k < 21; k++) begin
+        script_rx_block(l, HEADER_DATA, script_payload(l, k));
+      end
+    end
+    $display("%0.1f ns: case B, x4 links: every lane aligns, lane 0 gets header 00, then every lane an EIEOS and a SKP",
+             $realtime);
+    wait_script(2000.0, "case B");
+    register_read(ADDR_BLOCK_LOCK, data);
+    $display("%0.1f ns: BLOCK_LOCK 0x%04h", $realtime, data[15:0]);
+    check_script_alignment();
+  endtask
+
+  // Control SKPs of every length on aligned x4 links
+  task automatic run_control_skp();
+    int lengths [5];
+    logic [31:0] data;
+    logic [15:0] lost;
+    int reads;
+    lengths = '{8, 12, 16, 20, 24};
+    raw_line = 1'b1;
+    reset_all();
+    set_control(32'h0000_0040);
+    wait_rate_sides();
+    script_clear();
+    for (int l = 0; l < LANE_COUNT; l++) begin
+      script_rx_eieos(l, 1'b0);
+      script_rx_skp(l, 16, {8'hC6, 8'(l), 8'h00}, SKP_END_SYMBOL, 1'b1);
+      for (int k = 0; k < 4; k++) begin
+        script_rx_block(l, HEADER_DATA, script_payload(l, k));
+      end
+      script_rx_skp(l, 16, {8'hC7, 8'(l), 8'h01}, SKP_END_CONTROL_SYMBOL, 1'b0);
+      for (int k = 4; k < 6; k++) begin
+        script_rx_block(l, HEADER_DATA, script_payload(l, k));
+      end
+      script_rx_skp(l, lengths[(l + 1) % 5], {8'hC8, 8'(l), 8'h02}, SKP_END_SYMBOL, 1'b0);
+      for (int k = 6; k < 8; k++) begin
+        script_rx_block(l, HEADER_DATA, script_payload(l, k));
+      end
+      script_rx_skp(l, lengths[l % 5], {8'hC9, 8'(l), 8'h03}, SKP_END_CONTROL_SYMBOL, 1'b0);
+      for (int k = 8; k < 11; k++) begin
+        script_rx_block(l, HEADER_DATA, script_payload(l, k));
+      end
+    end
+    $display("%0.1f ns: every lane aligns, then receives a 16-symbol control SKP, a SKP and a control SKP of 8 to 24 symbols",
+             $realtime);
+    start_script();
+
+    // Watch BLOCK_LOCK from the first SKP word to the end of the script
+    wait_locked(16'hFFFF, 1000.0);
+    lost = '0;
+    reads = 0;
+    fork
+      wait_script(2000.0, "control_skp");
+      while (!script_done) begin
+        register_read(ADDR_BLOCK_LOCK, data);
+        reads++;
+        lost |= ~data[15:0];
+      end
+    join
+    register_read(ADDR_BLOCK_LOCK, data);
+    lost |= ~data[15:0];
+    $display("%0.1f ns: BLOCK_LOCK read %0d times, lanes 0x%04h lost lock, now 0x%04h", $realtime, reads + 1, lost,
+             data[15:0]);
+    if (lost != '0) begin
+      report_error($sformatf("lanes 0x%04h lost block lock on a SKP or control SKP", lost), "block sync");
+    end
+    check_script_alignment();
   endtask
 
   // PCIe block lock from every bit offset, loss of lock and relock
@@ -2074,8 +3002,15 @@ module hankora_pcs_tb;
       "reset_quad": run_reset_quad();
       "reset_sweep": run_reset_sweep();
       "block_lock": run_block_lock();
+      "scrambler_standard": run_scrambler_standard();
+      "training_sets": run_training_sets();
+      "align_descrambler": run_align_descrambler();
+      "control_skp": run_control_skp();
       "block_hunt": run_block_hunt();
       "scan_clock": run_scan_clock();
+      "clear_split": run_clear_split();
+      "status_rate": run_status_rate();
+      "reset_entry": run_reset_entry();
 `ifdef HANKORA_RATE_MONITOR
       "rate_switch_traffic": run_rate_switch_traffic();
 `endif

@@ -157,6 +157,161 @@ module hankora_tb_axi_master (
     rready = 1'b0;
   endtask
 
+  // Write a register and present a read address a given number of cycles
+  // after the write response, zero meaning the falling edge right after it.
+  // The read's edge is counted from the edge that took the response.
+  longint write_responses = 0;
+
+  task automatic write_then_read(input logic [11:0] address, input logic [31:0] data, input logic [3:0] strobes,
+                                 input logic [11:0] read_address, input int gap,
+                                 output logic [1:0] write_response, output logic [31:0] read_data,
+                                 output logic [1:0] read_response, output int read_edge);
+    longint response_cycle;
+    logic address_pending;
+    logic data_pending;
+    int waited;
+
+    // Address and data of the write
+    address_pending = 1'b1;
+    data_pending = 1'b1;
+    waited = 0;
+    bready = 1'b1;
+    arvalid = 1'b0;
+    while (address_pending || data_pending) begin
+      @(negedge clk);
+      awvalid = address_pending;
+      awaddr = address;
+      wvalid = data_pending;
+      wdata = data;
+      wstrb = strobes;
+      #(0.1);
+      if (address_pending && awready === 1'b1) begin
+        address_pending = 1'b0;
+        write_accept_cycle = cycle;
+      end
+      if (data_pending && wready === 1'b1) begin
+        data_pending = 1'b0;
+      end
+      waited++;
+      if (waited > TIMEOUT) begin
+        report_error($sformatf("AXI write to 0x%03h not accepted", address));
+        break;
+      end
+    end
+
+    // Write response
+    @(negedge clk);
+    awvalid = 1'b0;
+    wvalid = 1'b0;
+    waited = 0;
+    #(0.1);
+    while (bvalid !== 1'b1 && waited < TIMEOUT) begin
+      @(negedge clk);
+      #(0.1);
+      waited++;
+    end
+    write_response = bresp;
+    response_cycle = cycle;
+    if (waited >= TIMEOUT) begin
+      report_error($sformatf("AXI write to 0x%03h got no response", address));
+      write_response = 2'bxx;
+    end
+    @(negedge clk);
+    bready = 1'b0;
+    write_responses++;
+    last_write_done = $realtime;
+
+    // Read address from the falling edge after the response, or later
+    repeat (gap) @(negedge clk);
+    rready = 1'b1;
+    arvalid = 1'b1;
+    araddr = read_address;
+    waited = 0;
+    #(0.1);
+    while (arready !== 1'b1 && waited < TIMEOUT) begin
+      @(negedge clk);
+      #(0.1);
+      waited++;
+    end
+    read_accept_cycle = cycle;
+    read_edge = int'(cycle - response_cycle);
+    if (waited >= TIMEOUT) begin
+      report_error($sformatf("AXI read of 0x%03h not accepted", read_address));
+    end
+
+    // Read data
+    @(negedge clk);
+    arvalid = 1'b0;
+    waited = 0;
+    #(0.1);
+    while (rvalid !== 1'b1 && waited < TIMEOUT) begin
+      @(negedge clk);
+      #(0.1);
+      waited++;
+    end
+    read_data = rdata;
+    read_response = rresp;
+    if (waited >= TIMEOUT) begin
+      report_error($sformatf("AXI read of 0x%03h got no data", read_address));
+      read_response = 2'bxx;
+    end
+    @(negedge clk);
+    rready = 1'b0;
+  endtask
+
+  // Have a write and a read answered and leave both responses waiting,
+  // with bready and rready low
+  task automatic leave_responses(input logic [11:0] address, input logic [31:0] data,
+                                 input logic [11:0] read_address, output logic waiting);
+    logic address_pending;
+    logic data_pending;
+    logic read_pending;
+    int waited;
+    address_pending = 1'b1;
+    data_pending = 1'b1;
+    read_pending = 1'b1;
+    waited = 0;
+    bready = 1'b0;
+    rready = 1'b0;
+    while (address_pending || data_pending || read_pending) begin
+      @(negedge clk);
+      awvalid = address_pending;
+      awaddr = address;
+      wvalid = data_pending;
+      wdata = data;
+      wstrb = 4'hF;
+      arvalid = read_pending;
+      araddr = read_address;
+      #(0.1);
+      if (address_pending && awready === 1'b1) begin
+        address_pending = 1'b0;
+      end
+      if (data_pending && wready === 1'b1) begin
+        data_pending = 1'b0;
+      end
+      if (read_pending && arready === 1'b1) begin
+        read_pending = 1'b0;
+      end
+      waited++;
+      if (waited > TIMEOUT) begin
+        report_error($sformatf("AXI write to 0x%03h or read of 0x%03h not accepted", address, read_address));
+        break;
+      end
+    end
+    @(negedge clk);
+    awvalid = 1'b0;
+    wvalid = 1'b0;
+    arvalid = 1'b0;
+    waited = 0;
+    #(0.1);
+    while ((bvalid !== 1'b1 || rvalid !== 1'b1) && waited < TIMEOUT) begin
+      @(negedge clk);
+      #(0.1);
+      waited++;
+    end
+    waiting = (bvalid === 1'b1 && rvalid === 1'b1);
+  endtask
+
   // Write and read one register with both requests raised in one cycle
   task automatic write_and_read(input logic [11:0] address, input logic [31:0] data, input logic [3:0] strobes,
                                 output logic [1:0] write_response, output logic [31:0] read_data,

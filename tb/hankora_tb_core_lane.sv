@@ -29,6 +29,18 @@ module hankora_tb_core_lane #(
   longint      last_ready_cycle = -8;
   longint      last_ready_seen = -8;
 
+  // Block split by a lane clear. The test arms the lane with the two words
+  // of an ordered-set block. The lane offers the first word at its next
+  // block boundary, then passes every ready until the test releases the
+  // second word, which it offers at the next ready, start clear.
+  logic        split_armed = 1'b0;
+  logic        split_held = 1'b0;
+  logic        split_release = 1'b0;
+  logic [63:0] split_first = '0;
+  logic [63:0] split_second = '0;
+  logic        split_word = 1'b0;
+  longint      split_taken_cycle = 0;
+
   // Receive state
   logic        hunting = 1'b1;
   logic        have_block = 1'b0;
@@ -114,6 +126,23 @@ module hankora_tb_core_lane #(
     end
     ready_before = (ready === 1'b1);
 
+    // Words of a split block belong to no stream
+    if (split_word) begin
+      if (taken && split_armed) begin
+        split_armed = 1'b0;
+        split_held = 1'b1;
+        split_taken_cycle = core_cycle;
+        $display("%0.1f ns: lane %0d took the start word of a block and holds its second word", $realtime, LANE);
+      end else if (taken && split_held) begin
+        split_held = 1'b0;
+        split_release = 1'b0;
+        split_taken_cycle = core_cycle;
+        $display("%0.1f ns: lane %0d took the held second word without start", $realtime, LANE);
+      end
+      split_word = 1'b0;
+      return;
+    end
+
     // Count runs of eight words taken at the full rate
     if (offered && taken) begin
       ready_streak = (core_cycle - last_ready_cycle == 2) ? ready_streak + 1 : 1;
@@ -172,8 +201,16 @@ module hankora_tb_core_lane #(
     if (core_tx_ready === 1'b1) begin
       last_ready_seen = core_cycle;
     end
-    if (!passing && tx_enabled && checks_armed && core_tx_ready === 1'b1 && !tx_stop[LANE] &&
-        (tx_pending || !tx_hold[LANE])) begin
+    if (!passing && tx_enabled && checks_armed && core_tx_ready === 1'b1 &&
+        ((split_armed && !tx_pending) || (split_held && split_release))) begin
+      offered = 1'b1;
+      split_word = 1'b1;
+      core_tx_valid = 1'b1;
+      core_tx_header = HEADER_ORDERED;
+      core_tx_data = split_armed ? split_first : split_second;
+      core_tx_start = split_armed;
+    end else if (!passing && tx_enabled && checks_armed && core_tx_ready === 1'b1 && !tx_stop[LANE] &&
+                 !split_held && (tx_pending || !tx_hold[LANE])) begin
       if (!tx_pending) begin
         tx_block = make_tx_block();
         tx_pending = 1'b1;
@@ -241,9 +278,20 @@ module hankora_tb_core_lane #(
   endfunction
 
   // Drop queued blocks up to a found one
-  function automatic void drop_to(int physical, int found);
+  // The receive descrambler sees every word that reaches the lane, also
+  // those that deskew drops, so a dropped PCIe block still steps it.
+  function automatic void drop_to(int physical, int found, int position);
+    rx_entry_t dropped;
+    pcie_result_t scrambled;
     for (int j = 0; j < found; j++) begin
-      void'(rx_expect[physical].pop_front());
+      dropped = rx_expect[physical].pop_front();
+      if (!dropped.kr) begin
+        scrambled = pcie_scramble_block(descrambler, dropped.kind, dropped.payload, position);
+        descrambler = scrambled.state;
+        if (dropped.kind == BLOCK_EIEOS) begin
+          scrambler_unknown = 1'b0;
+        end
+      end
     end
   endfunction
 
@@ -290,7 +338,7 @@ module hankora_tb_core_lane #(
         end
         return;
       end
-      drop_to(physical, found);
+      drop_to(physical, found, 0);
       entry = rx_expect[physical].pop_front();
       if (LANE % LANES_PER_QUAD == 0) begin
         $display("%0.1f ns: lane %0d aligned on FEC block %0d word %0d", $realtime, LANE, entry.fec_block, entry.word + 1);
@@ -363,17 +411,11 @@ module hankora_tb_core_lane #(
         end
         return;
       end
-      drop_to(physical, found);
+      drop_to(physical, found, position);
       entry = rx_expect[physical].pop_front();
       if (LANE % LANES_PER_QUAD == 0) begin
         $display("%0.1f ns: lane %0d aligned on the SKP of block %0d from physical lane %0d",
                  $realtime, LANE, entry.index, physical);
-      end
-
-      // A SKP that follows the last checked block with nothing lost left
-      // before the clear reached the lane, so the descrambler runs on
-      if (!(in_grace && found == 0 && resumable)) begin
-        descrambler = pcie_seed(position);
       end
       resumable = 1'b0;
       hunting = 1'b0;

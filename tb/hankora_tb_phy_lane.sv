@@ -108,6 +108,7 @@ module hankora_tb_phy_lane #(
     entry.parity_only = 1'b0;
     entry.skp_length = 0;
     entry.skp_tail = '0;
+    entry.skp_end = SKP_END_SYMBOL;
     position = link_position(logical_of_physical(LANE), bifurcation, rate_kr);
 
     // Choose the block from the lead-in or the steady pattern. Each SKP
@@ -145,7 +146,8 @@ module hankora_tb_phy_lane #(
         entry.payload = '0;
         entry.skp_length = skp_length_now();
         entry.skp_tail = {8'h5C, block_index[15:0]};
-        skp_bits = skp_line_bits(entry.skp_length, entry.skp_tail);
+        entry.skp_end = skp_control[LANE] ? SKP_END_CONTROL_SYMBOL : SKP_END_SYMBOL;
+        skp_bits = skp_line_bits(entry.skp_length, entry.skp_tail, entry.skp_end);
         append_bits(skp_bits, 2 + 8 * entry.skp_length);
         skp_count++;
       end
@@ -282,6 +284,7 @@ module hankora_tb_phy_lane #(
       entry.payload = {64'd0, decoded[65*w+1 +: 64]};
       entry.skp_length = 0;
       entry.skp_tail = '0;
+      entry.skp_end = SKP_END_SYMBOL;
       entry.index = block_index + w;
       entry.fec_block = fec_block;
       entry.word = w;
@@ -511,6 +514,9 @@ module hankora_tb_phy_lane #(
         far_locked = 1'b1;
         block_fill = 0;
         far_state = pcie_seed(position);
+        if (line_capture) begin
+          line_blocks[LANE].push_back('{header: HEADER_ORDERED, payload: eieos_payload(), seen: when});
+        end
         far_block(1'b0, BLOCK_EIEOS, HEADER_ORDERED, eieos_payload(), when - 129.0 / 16.0);
       end
       return;
@@ -530,6 +536,9 @@ module hankora_tb_phy_lane #(
     end
     if (block_fill == PCIE_BLOCK_BITS) begin
       block_fill = 0;
+      if (line_capture) begin
+        line_blocks[LANE].push_back('{header: block_bits[1:0], payload: block_bits[129:2], seen: block_time});
+      end
       kind = pcie_classify(block_bits[1:0], block_bits[129:2]);
       scrambled = pcie_scramble_block(far_state, kind, block_bits[129:2], position);
       far_state = scrambled.state;

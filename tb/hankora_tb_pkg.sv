@@ -12,6 +12,7 @@ package hankora_tb_pkg;
     logic [127:0] payload;
     int          skp_length;
     logic [23:0] skp_tail;
+    logic [7:0]  skp_end;
     int          index;
     int          fec_block;
     int          word;
@@ -41,6 +42,7 @@ package hankora_tb_pkg;
   int          eieos_interval = 0;
   int          skp_lengths [LANE_COUNT] = '{default: 16};
   logic        skp_length_rotate = 1'b0;
+  logic [LANE_COUNT-1:0] skp_control = '0;
   int          skew_bits [LANE_COUNT] = '{default: 0};
 
   // Scripted receive line. While raw_line is set, every PCIe lane sends the
@@ -49,7 +51,7 @@ package hankora_tb_pkg;
   // start it at that bit of a PHY word. The receive data checks skip the
   // lanes meanwhile.
   typedef struct {
-    logic [129:0] bits;
+    logic [193:0] bits;
     int           count;
     int           offset;
   } raw_block_t;
@@ -146,6 +148,17 @@ package hankora_tb_pkg;
   realtime     rx_grace_until [LANE_COUNT] = '{default: 0.0};
   logic        rx_hunt_request [LANE_COUNT] = '{default: 1'b0};
   logic        rx_scrambler_unknown [LANE_COUNT] = '{default: 1'b0};
+
+  // Blocks that the far end framed on each transmit line, as they were on
+  // the line, recorded while line_capture is set
+  typedef struct {
+    logic [1:0]   header;
+    logic [127:0] payload;
+    realtime      seen;
+  } line_block_t;
+
+  logic        line_capture = 1'b0;
+  line_block_t line_blocks [LANE_COUNT][$];
 
   // Trace of one logical lane over a time window, for debugging a run
   int          trace_lane = -1;
@@ -271,6 +284,147 @@ package hankora_tb_pkg;
         tx_epoch[lane] = tx_epoch_count;
         tx_epoch_blocks[lane] = 0;
       end
+    end
+  endfunction
+
+  // Scripted words. A receive word marked hunt lets the check pass over
+  // the words before it, which it then counts.
+  typedef struct {
+    logic [63:0] data;
+    logic [1:0]  header;
+    logic        start;
+    logic        hunt;
+    string       kind;
+  } script_word_t;
+
+  script_word_t script_rx [LANE_COUNT][$];
+  script_word_t script_tx [LANE_COUNT][$];
+  logic [22:0] script_state [LANE_COUNT];
+  int          script_tx_blocks [LANE_COUNT] = '{default: 0};
+  longint      script_rx_cycles [LANE_COUNT][$];
+  int          script_rx_checked [LANE_COUNT] = '{default: 0};
+  int          script_rx_skipped [LANE_COUNT] = '{default: 0};
+  int          script_rx_after [LANE_COUNT] = '{default: 0};
+
+  function automatic int script_position(int physical);
+    return link_position(logical_of_physical(physical), bifurcation, rate_kr);
+  endfunction
+
+  function automatic void script_raw(int physical, logic [193:0] bits, int count);
+    raw_blocks[physical].push_back('{bits: bits, count: count, offset: -1});
+  endfunction
+
+  function automatic void script_expect(int physical, logic [63:0] data, logic [1:0] header, logic start,
+                                        logic hunt, string kind);
+    script_rx[logical_of_physical(physical)].push_back('{data: data, header: header, start: start, hunt: hunt,
+                                                          kind: kind});
+  endfunction
+
+  // Queue an EIEOS on a receive line, which reseeds the far end
+  function automatic void script_rx_eieos(int physical, logic delivered);
+    logic [127:0] payload;
+    payload = eieos_payload();
+    script_raw(physical, pcie_line_block(HEADER_ORDERED, payload), PCIE_BLOCK_BITS);
+    script_state[physical] = pcie_seed(script_position(physical));
+    if (delivered) begin
+      script_expect(physical, payload[63:0], HEADER_ORDERED, 1'b1, 1'b0, "EIEOS");
+      script_expect(physical, payload[127:64], HEADER_ORDERED, 1'b0, 1'b0, "EIEOS");
+    end
+  endfunction
+
+  // Queue a SKP or control SKP of length symbols and its SKP word
+  function automatic void script_rx_skp(int physical, int length, logic [23:0] tail, logic [7:0] end_symbol,
+                                        logic hunt);
+    script_raw(physical, skp_line_bits(length, tail, end_symbol), 2 + 8 * length);
+    script_expect(physical, skp_core_data(length, tail, end_symbol), HEADER_ORDERED, 1'b1, hunt,
+                  end_symbol == SKP_END_SYMBOL ? "SKP word" : "control SKP word");
+  endfunction
+
+  // Queue a block scrambled by the far end. The words expected at the core
+  // port follow from the receive rule applied to the line, which differs
+  // from the plain block only for a TS identifier that scrambles to a DC
+  // balance value.
+  function automatic void script_rx_block(int physical, logic [1:0] header, logic [127:0] plain, logic hunt = 1'b0,
+                                          logic delivered = 1'b1);
+    pcie_result_t line;
+    pcie_result_t plain_out;
+    pcie_kind_t kind;
+    int position;
+    position = script_position(physical);
+    kind = pcie_classify(header, plain);
+    line = pcie_scramble_block(script_state[physical], kind, plain, position);
+    plain_out = pcie_scramble_block(script_state[physical], pcie_classify(header, line.payload),
+                                    line.payload, position);
+    script_state[physical] = line.state;
+    script_raw(physical, pcie_line_block(header, line.payload), PCIE_BLOCK_BITS);
+    if (delivered) begin
+      script_expect(physical, plain_out.payload[63:0], header, 1'b1, hunt, kind.name());
+      script_expect(physical, plain_out.payload[127:64], header, 1'b0, 1'b0, kind.name());
+    end
+  endfunction
+
+  // Queue a block with an invalid sync header, which no core port sees
+  function automatic void script_rx_invalid(int physical, logic [127:0] payload);
+    script_raw(physical, pcie_line_block(2'b00, payload), PCIE_BLOCK_BITS);
+  endfunction
+
+  // Queue a block for the controller to offer, and the far end's
+  // expectation of it
+  function automatic void script_tx_block(int logical, logic [1:0] header, logic [127:0] payload);
+    tx_entry_t entry;
+    script_tx[logical].push_back('{data: payload[63:0], header: header, start: 1'b1, hunt: 1'b0, kind: ""});
+    script_tx[logical].push_back('{data: payload[127:64], header: header, start: 1'b0, hunt: 1'b0, kind: ""});
+    entry.kr = 1'b0;
+    entry.kind = pcie_classify(header, payload);
+    entry.header = header;
+    entry.payload = payload;
+    entry.index = script_tx_blocks[logical];
+    entry.epoch = tx_epoch[logical];
+    tx_expect[logical].push_back(entry);
+    script_tx_blocks[logical]++;
+  endfunction
+
+  // Check a word at a core receive port against the scripted words
+  function automatic void script_rx_word(int lane, logic [63:0] data, logic [1:0] header, logic start,
+                                         longint cycle);
+    script_word_t head;
+    logic skp_like;
+    logic match;
+    if (script_rx[lane].size() == 0) begin
+      script_rx_after[lane]++;
+      return;
+    end
+    head = script_rx[lane][0];
+
+    // Find a SKP word by everything but its end symbol
+    if (head.hunt) begin
+      skp_like = head.header == HEADER_ORDERED && head.data[7:0] == SKP_SYMBOL;
+      match = header === head.header && start === head.start &&
+              (skp_like ? data[39:0] === head.data[39:0] : data === head.data);
+      if (!match) begin
+        script_rx_skipped[lane]++;
+        return;
+      end
+    end
+    void'(script_rx[lane].pop_front());
+    script_rx_cycles[lane].push_back(cycle);
+    script_rx_checked[lane]++;
+    if (data !== head.data || header !== head.header || start !== head.start) begin
+      report_error($sformatf("lane %0d %s %0d: data 0x%h header %b start %b, expected data 0x%h header %b start %b",
+                             lane, head.kind, script_rx_checked[lane], data, header, start, head.data, head.header,
+                             head.start), $sformatf("receive %s", head.kind));
+    end
+  endfunction
+
+  // Drop every scripted expectation and count
+  function automatic void script_clear();
+    for (int l = 0; l < LANE_COUNT; l++) begin
+      script_rx[l].delete();
+      script_tx[l].delete();
+      script_rx_cycles[l].delete();
+      script_rx_checked[l] = 0;
+      script_rx_skipped[l] = 0;
+      script_rx_after[l] = 0;
     end
   endfunction
 
