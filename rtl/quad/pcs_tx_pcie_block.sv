@@ -28,6 +28,11 @@ module pcs_tx_pcie_block (
   logic         scrambled_now;
   logic         skp;
   logic         skp_now;
+  logic         training;
+  logic         training_now;
+  logic         low_balance;
+  logic         high_balance;
+  logic [15:0]  key_mask;
   logic         eieos;
   logic         eieos_now;
   logic         eieos_slice;
@@ -48,6 +53,7 @@ module pcs_tx_pcie_block (
   assign header_now = first_slice ? (take_head ? fifo_header : 2'b10) : header;
   assign scrambled_now = first_slice ? (header_now == 2'b10) : scrambled;
   assign skp_now = first_slice ? (take_head & (fifo_header != 2'b10) & (fifo_data[7:0] == 8'hAA)) : skp;
+  assign training_now = first_slice ? (take_head & (fifo_header == 2'b01) & ((fifo_data[7:0] == 8'h1E) | (fifo_data[7:0] == 8'h2D))) : training;
 
   // Select the slice of the head word
   always_comb begin
@@ -59,6 +65,28 @@ module pcs_tx_pcie_block (
     endcase
     if (!from_fifo_now) begin
       raw_slice = 16'h0000;
+    end
+  end
+
+  // Mask the key by block type
+  // A TS1 or TS2 sends symbol 0 as given, and symbols 14 and 15 too where
+  // they carry DC balance (8'h20 or 8'hDF). The register still advances over
+  // all 16 symbols. The balance test reads the head word directly, because it
+  // only counts in the last slice, which is fifo_data[63:48].
+  assign low_balance = (fifo_data[55:48] == 8'h20) | (fifo_data[55:48] == 8'hDF);
+  assign high_balance = (fifo_data[63:56] == 8'h20) | (fifo_data[63:56] == 8'hDF);
+
+  always_comb begin
+    if (scrambled_now) begin
+      key_mask = 16'hFFFF;
+    end else if (!training_now) begin
+      key_mask = 16'h0000;
+    end else if (first_slice) begin
+      key_mask = 16'hFF00;
+    end else if (slice == 3'd7) begin
+      key_mask = {{8{~high_balance}}, {8{~low_balance}}};
+    end else begin
+      key_mask = 16'hFFFF;
     end
   end
 
@@ -92,7 +120,7 @@ module pcs_tx_pcie_block (
   // Shift the scrambled slice in
   always_ff @(posedge clk) begin
     if (fill) begin
-      payload <= {raw_slice ^ (keystream & {16{scrambled_now}}), payload[127:16]};
+      payload <= {raw_slice ^ (keystream & key_mask), payload[127:16]};
       eieos <= eieos_now;
     end
     if (fill && first_slice) begin
@@ -100,6 +128,7 @@ module pcs_tx_pcie_block (
       header <= header_now;
       scrambled <= scrambled_now;
       skp <= skp_now;
+      training <= training_now;
     end
   end
 

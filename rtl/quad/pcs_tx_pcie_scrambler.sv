@@ -9,6 +9,9 @@ module pcs_tx_pcie_scrambler (
   output logic [15:0] keystream
 );
 
+  // Feedback of D22 into D0, D2, D5, D8, D16 and D21
+  localparam logic [22:0] TAPS = 23'h210125;
+
   logic [22:0] seed;
   logic [22:0] state;
   logic [22:0] state_advanced;
@@ -27,17 +30,43 @@ module pcs_tx_pcie_scrambler (
     endcase
   end
 
-  // Run the sequence sixteen values ahead
-  always_comb begin
-    logic [22:0] step;
-    logic        value;
-    step = state;
-    for (int i = 0; i < 16; i++) begin
-      value = step[21] ^ step[16] ^ step[8] ^ step[5] ^ step[2] ^ step[0];
-      keystream[i] = value;
-      step = {value, step[22:1]};
+  // Fold sixteen register steps into sums of state bits
+  // Entries 0 to 15 are the key bits and 16 to 38 the next state. Taking them
+  // from a table makes every output one balanced XOR tree over the present
+  // state rather than a chain of sixteen shifts.
+  typedef logic [22:0] sum_table_t [39];
+
+  function automatic sum_table_t state_sums();
+    sum_table_t  sums;
+    logic [22:0] register [23];
+    logic [22:0] feedback;
+    for (int k = 0; k < 23; k++) begin
+      register[k] = 23'h1 << k;
     end
-    state_advanced = step;
+    for (int i = 0; i < 16; i++) begin
+      feedback = register[22];
+      sums[i] = feedback;
+      for (int k = 22; k > 0; k--) begin
+        register[k] = TAPS[k] ? (register[k - 1] ^ feedback) : register[k - 1];
+      end
+      register[0] = feedback;
+    end
+    for (int k = 0; k < 23; k++) begin
+      sums[16 + k] = register[k];
+    end
+    return sums;
+  endfunction
+
+  localparam sum_table_t STATE_SUMS = state_sums();
+
+  // Run the register sixteen values ahead
+  always_comb begin
+    for (int i = 0; i < 16; i++) begin
+      keystream[i] = ^(state & STATE_SUMS[i]);
+    end
+    for (int k = 0; k < 23; k++) begin
+      state_advanced[k] = ^(state & STATE_SUMS[16 + k]);
+    end
   end
 
   always_ff @(posedge clk) begin

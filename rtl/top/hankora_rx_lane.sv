@@ -221,6 +221,26 @@ module hankora_rx_lane (
     .burst_pattern  (decoder_pattern)
   );
 
+  // Descramble PCIe words before they enter the ring
+  // Deskew drops words that the far end scrambled, so the state is advanced
+  // here on every word the lane receives, a word lost to overflow included.
+  // At KR rate the word passes unchanged.
+  logic [63:0] write_data;
+
+  hankora_pcie_descrambler u_pcie_descrambler (
+    .clk        (clk),
+    .rst        (flush),
+    .scan_en    (scan_en),
+    .seed_index (seed_index),
+    .active     (pcie_mode),
+    .valid      (in_valid),
+    .data_in    (in_data),
+    .header     (in_header),
+    .start      (in_start),
+    .skp        (in_skp),
+    .data_out   (write_data)
+  );
+
   // Lane buffer
   logic        buffer_write;
   logic [6:0]  buffer_write_address;
@@ -241,7 +261,7 @@ module hankora_rx_lane (
     .scan_en       (scan_en),
     .write_valid   (buffer_write),
     .write_address (buffer_write_address),
-    .write_data    (in_data),
+    .write_data    (write_data),
     .write_side    ({in_header, in_start, in_skp}),
     .read_valid    (buffer_read),
     .read_address  (buffer_read_address),
@@ -305,22 +325,6 @@ module hankora_rx_lane (
                      & (output_word[2:0] == 3'd0 | output_word == 5'd31);
   assign kr_header = marked_word ? 2'b11 : {corrected_word[0], ~corrected_word[0]};
 
-  // PCIe descrambling
-  logic [63:0] pcie_data;
-
-  hankora_pcie_descrambler u_pcie_descrambler (
-    .clk        (clk),
-    .rst        (flush),
-    .scan_en    (scan_en),
-    .seed_index (seed_index),
-    .advance    (data_valid & pcie_mode),
-    .data_in    (read_data),
-    .header     (read_side[3:2]),
-    .start      (read_side[1]),
-    .skp        (read_side[0]),
-    .data_out   (pcie_data)
-  );
-
   // Core receive port
   logic output_clk;
 
@@ -346,7 +350,7 @@ module hankora_rx_lane (
   end
 
   always_ff @(posedge output_clk) begin
-    out_data <= kr_rate ? kr_data : pcie_data;
+    out_data <= kr_rate ? kr_data : read_data;
     out_header <= kr_rate ? kr_header : read_side[3:2];
   end
 
