@@ -163,11 +163,11 @@ module pcs_rx_pcie_sync (
   assign header_ok = ^header_bits;
   assign low_filler = aligned[7:0] == 8'hAA;
   assign high_filler = aligned[15:8] == 8'hAA;
-  assign low_end = aligned[7:0] == 8'hE1;
+  assign low_end = aligned[7:0] == 8'hE1 || aligned[7:0] == 8'h78;
   assign skp_here = header_bits == 2'b01 && low_filler;
 
-  // SKP_END can only open an even word, because the set grows in steps of
-  // four symbols
+  // SKP_END or SKP_END_CTL can only open an even word, because the set grows
+  // in steps of four symbols
   assign end_here = !skp_end_seen && !word_count[0] && low_end;
   assign skp_bad = !skp_end_seen && !end_here && (!(low_filler && high_filler) || word_count == 4'd10);
 
@@ -256,7 +256,7 @@ module pcs_rx_pcie_sync (
       word_header = 2'b01;
       word_start = eieos_first;
     end else if (emit_skp) begin
-      word_data = {24'h0, aligned, collect[47:40], skp_length, 8'hAA};
+      word_data = {16'h0, collect[39:32], aligned, collect[47:40], skp_length, 8'hAA};
       word_header = header;
       word_start = 1'b1;
     end else begin
