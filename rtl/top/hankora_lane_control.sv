@@ -26,7 +26,8 @@ module hankora_lane_control #(
   output logic [4*LANES-1:0][1:0]   lane_link,
   output logic [3:0]                link_active,
   output logic [3:0]                link_locked,
-  output logic [4*LANES-1:0]        tx_enable
+  output logic [4*LANES-1:0]        tx_enable,
+  output logic [4*LANES-1:0]        tx_kr_mode
 );
 
   localparam int LANE_COUNT = 4 * LANES;
@@ -141,6 +142,7 @@ module hankora_lane_control #(
         clear_q <= 1'b1;
         steer_select[lane] <= 2'd0;
         kr_mode[lane] <= 1'b0;
+        tx_kr_mode[lane] <= 1'b0;
         rx_seed_index[lane] <= 3'd0;
         tx_seed_index[lane] <= 3'd0;
         lane_link[lane] <= 2'd0;
@@ -148,6 +150,7 @@ module hankora_lane_control #(
         clear_q <= quad_clear[QUAD];
         steer_select[lane] <= reversed ? span + 2'd1 : 2'd0;
         kr_mode[lane] <= rate_is_kr[QUAD] && span == 2'd0;
+        tx_kr_mode[lane] <= rate_is_kr[QUAD];
         rx_seed_index[lane] <= position;
         tx_seed_index[lane] <= reversed ? mirror_position : position;
         lane_link[lane] <= start;
@@ -156,7 +159,9 @@ module hankora_lane_control #(
 
     assign lane_clear[lane] = clear_q;
 
-    // count the first two words that the quad takes after a clear
+    // Count the first two words that the quad takes after a clear. At PCIe
+    // rate the port drops every word before the first block start, so these
+    // are always one whole block.
     always_ff @(posedge clk) begin
       if (rst || clear_q) begin
         written <= 2'd0;

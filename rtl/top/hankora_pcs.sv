@@ -486,6 +486,7 @@ module hankora_pcs #(
   logic [3:0]                  link_locked;
   logic [3:0]                  link_deskewed;
   logic [LANE_COUNT-1:0]       tx_enable;
+  logic [LANE_COUNT-1:0]       tx_kr_mode;
 
   // receive lanes
   logic [LANE_COUNT-1:0]       ring_eieos;
@@ -1254,7 +1255,8 @@ module hankora_pcs #(
     .lane_link     (lane_link),
     .link_active   (link_active),
     .link_locked   (link_locked),
-    .tx_enable     (tx_enable)
+    .tx_enable     (tx_enable),
+    .tx_kr_mode    (tx_kr_mode)
   );
 
   // receive steering
@@ -1363,6 +1365,21 @@ module hankora_pcs #(
     logic [63:0] data_q;
     logic [1:0]  header_q;
     logic        start_q;
+    logic        taken;
+    logic        seek_start;
+
+    assign taken = port_tx_valid[lane] && tx_port_ready[lane];
+
+    // At PCIe rate, drop every word that the lane takes after a reset or
+    // clear until the first block start, so that the second word of a block
+    // split by the clear never reaches the quad or counts toward the start.
+    always_ff @(posedge clk_core_root) begin
+      if (lane_rst[lane] || lane_clear[lane]) begin
+        seek_start <= !tx_kr_mode[lane];
+      end else if (taken && port_tx_start[lane]) begin
+        seek_start <= 1'b0;
+      end
+    end
 
     always_ff @(posedge clk_core_root) begin
       if (lane_rst[lane] || lane_clear[lane]) begin
@@ -1370,7 +1387,7 @@ module hankora_pcs #(
         tx_port_valid[lane] <= 1'b0;
       end else begin
         tx_port_ready[lane] <= steer_tx_ready[lane];
-        tx_port_valid[lane] <= port_tx_valid[lane] && tx_port_ready[lane];
+        tx_port_valid[lane] <= taken && (port_tx_start[lane] || !seek_start);
       end
     end
 
