@@ -420,6 +420,7 @@ module hankora_pcs #(
   logic [LANE_COUNT-1:0][1:0]  port_rx_header;
   logic [LANE_COUNT-1:0]       port_rx_start;
   logic [LANE_COUNT-1:0]       port_rx_valid;
+  logic [LANE_COUNT-1:0]       port_rx_valid_open;
   logic [LANE_COUNT-1:0][63:0] port_tx_data;
   logic [LANE_COUNT-1:0][1:0]  port_tx_header;
   logic [LANE_COUNT-1:0]       port_tx_start;
@@ -539,16 +540,17 @@ module hankora_pcs #(
 
   assign clk_cfg_out = clk_cfg_root;
 
-  // Take the clk_cfg reset from a register after the clk_core synchronizer,
-  // which falls at the first clk_core edge of a reset even where the reset
-  // port starts low.
+  // Assert the clk_cfg reset with the clk_core synchronizer and release it
+  // one clk_core edge later, at the edge where the divider sets its phase,
+  // which never carries a clk_cfg edge. The release is then seen alike in
+  // simulation and on the layout.
   always_ff @(posedge clk_core_root) begin
     rst_n_to_cfg <= rst_n_core;
   end
 
   hankora_reset_sync u_rst_cfg_sync (
     .clk       (clk_cfg_root),
-    .rst_n_in  (rst_n_to_cfg),
+    .rst_n_in  (rst_n_core && rst_n_to_cfg),
     .scan_mode (scan_mode),
     .rst_n_out (rst_n_cfg)
   );
@@ -579,7 +581,7 @@ module hankora_pcs #(
   assign core_rx_data_0 = port_rx_data[0];
   assign core_rx_header_0 = port_rx_header[0];
   assign core_rx_start_0 = port_rx_start[0];
-  assign core_rx_valid_0 = port_rx_valid[0];
+  assign core_rx_valid_0 = port_rx_valid_open[0];
   assign port_tx_data[0] = core_tx_data_0;
   assign port_tx_header[0] = core_tx_header_0;
   assign port_tx_start[0] = core_tx_start_0;
@@ -591,7 +593,7 @@ module hankora_pcs #(
   assign core_rx_data_1 = port_rx_data[1];
   assign core_rx_header_1 = port_rx_header[1];
   assign core_rx_start_1 = port_rx_start[1];
-  assign core_rx_valid_1 = port_rx_valid[1];
+  assign core_rx_valid_1 = port_rx_valid_open[1];
   assign port_tx_data[1] = core_tx_data_1;
   assign port_tx_header[1] = core_tx_header_1;
   assign port_tx_start[1] = core_tx_start_1;
@@ -603,7 +605,7 @@ module hankora_pcs #(
   assign core_rx_data_2 = port_rx_data[2];
   assign core_rx_header_2 = port_rx_header[2];
   assign core_rx_start_2 = port_rx_start[2];
-  assign core_rx_valid_2 = port_rx_valid[2];
+  assign core_rx_valid_2 = port_rx_valid_open[2];
   assign port_tx_data[2] = core_tx_data_2;
   assign port_tx_header[2] = core_tx_header_2;
   assign port_tx_start[2] = core_tx_start_2;
@@ -615,7 +617,7 @@ module hankora_pcs #(
   assign core_rx_data_3 = port_rx_data[3];
   assign core_rx_header_3 = port_rx_header[3];
   assign core_rx_start_3 = port_rx_start[3];
-  assign core_rx_valid_3 = port_rx_valid[3];
+  assign core_rx_valid_3 = port_rx_valid_open[3];
   assign port_tx_data[3] = core_tx_data_3;
   assign port_tx_header[3] = core_tx_header_3;
   assign port_tx_start[3] = core_tx_start_3;
@@ -627,7 +629,7 @@ module hankora_pcs #(
   assign core_rx_data_4 = port_rx_data[4];
   assign core_rx_header_4 = port_rx_header[4];
   assign core_rx_start_4 = port_rx_start[4];
-  assign core_rx_valid_4 = port_rx_valid[4];
+  assign core_rx_valid_4 = port_rx_valid_open[4];
   assign port_tx_data[4] = core_tx_data_4;
   assign port_tx_header[4] = core_tx_header_4;
   assign port_tx_start[4] = core_tx_start_4;
@@ -639,7 +641,7 @@ module hankora_pcs #(
   assign core_rx_data_5 = port_rx_data[5];
   assign core_rx_header_5 = port_rx_header[5];
   assign core_rx_start_5 = port_rx_start[5];
-  assign core_rx_valid_5 = port_rx_valid[5];
+  assign core_rx_valid_5 = port_rx_valid_open[5];
   assign port_tx_data[5] = core_tx_data_5;
   assign port_tx_header[5] = core_tx_header_5;
   assign port_tx_start[5] = core_tx_start_5;
@@ -651,7 +653,7 @@ module hankora_pcs #(
   assign core_rx_data_6 = port_rx_data[6];
   assign core_rx_header_6 = port_rx_header[6];
   assign core_rx_start_6 = port_rx_start[6];
-  assign core_rx_valid_6 = port_rx_valid[6];
+  assign core_rx_valid_6 = port_rx_valid_open[6];
   assign port_tx_data[6] = core_tx_data_6;
   assign port_tx_header[6] = core_tx_header_6;
   assign port_tx_start[6] = core_tx_start_6;
@@ -663,7 +665,7 @@ module hankora_pcs #(
   assign core_rx_data_7 = port_rx_data[7];
   assign core_rx_header_7 = port_rx_header[7];
   assign core_rx_start_7 = port_rx_start[7];
-  assign core_rx_valid_7 = port_rx_valid[7];
+  assign core_rx_valid_7 = port_rx_valid_open[7];
   assign port_tx_data[7] = core_tx_data_7;
   assign port_tx_header[7] = core_tx_header_7;
   assign port_tx_start[7] = core_tx_start_7;
@@ -676,7 +678,7 @@ module hankora_pcs #(
   assign core_rx_data_8 = port_rx_data[8];
   assign core_rx_header_8 = port_rx_header[8];
   assign core_rx_start_8 = port_rx_start[8];
-  assign core_rx_valid_8 = port_rx_valid[8];
+  assign core_rx_valid_8 = port_rx_valid_open[8];
   assign port_tx_data[8] = core_tx_data_8;
   assign port_tx_header[8] = core_tx_header_8;
   assign port_tx_start[8] = core_tx_start_8;
@@ -688,7 +690,7 @@ module hankora_pcs #(
   assign core_rx_data_9 = port_rx_data[9];
   assign core_rx_header_9 = port_rx_header[9];
   assign core_rx_start_9 = port_rx_start[9];
-  assign core_rx_valid_9 = port_rx_valid[9];
+  assign core_rx_valid_9 = port_rx_valid_open[9];
   assign port_tx_data[9] = core_tx_data_9;
   assign port_tx_header[9] = core_tx_header_9;
   assign port_tx_start[9] = core_tx_start_9;
@@ -700,7 +702,7 @@ module hankora_pcs #(
   assign core_rx_data_10 = port_rx_data[10];
   assign core_rx_header_10 = port_rx_header[10];
   assign core_rx_start_10 = port_rx_start[10];
-  assign core_rx_valid_10 = port_rx_valid[10];
+  assign core_rx_valid_10 = port_rx_valid_open[10];
   assign port_tx_data[10] = core_tx_data_10;
   assign port_tx_header[10] = core_tx_header_10;
   assign port_tx_start[10] = core_tx_start_10;
@@ -712,7 +714,7 @@ module hankora_pcs #(
   assign core_rx_data_11 = port_rx_data[11];
   assign core_rx_header_11 = port_rx_header[11];
   assign core_rx_start_11 = port_rx_start[11];
-  assign core_rx_valid_11 = port_rx_valid[11];
+  assign core_rx_valid_11 = port_rx_valid_open[11];
   assign port_tx_data[11] = core_tx_data_11;
   assign port_tx_header[11] = core_tx_header_11;
   assign port_tx_start[11] = core_tx_start_11;
@@ -726,7 +728,7 @@ module hankora_pcs #(
   assign core_rx_data_12 = port_rx_data[12];
   assign core_rx_header_12 = port_rx_header[12];
   assign core_rx_start_12 = port_rx_start[12];
-  assign core_rx_valid_12 = port_rx_valid[12];
+  assign core_rx_valid_12 = port_rx_valid_open[12];
   assign port_tx_data[12] = core_tx_data_12;
   assign port_tx_header[12] = core_tx_header_12;
   assign port_tx_start[12] = core_tx_start_12;
@@ -738,7 +740,7 @@ module hankora_pcs #(
   assign core_rx_data_13 = port_rx_data[13];
   assign core_rx_header_13 = port_rx_header[13];
   assign core_rx_start_13 = port_rx_start[13];
-  assign core_rx_valid_13 = port_rx_valid[13];
+  assign core_rx_valid_13 = port_rx_valid_open[13];
   assign port_tx_data[13] = core_tx_data_13;
   assign port_tx_header[13] = core_tx_header_13;
   assign port_tx_start[13] = core_tx_start_13;
@@ -750,7 +752,7 @@ module hankora_pcs #(
   assign core_rx_data_14 = port_rx_data[14];
   assign core_rx_header_14 = port_rx_header[14];
   assign core_rx_start_14 = port_rx_start[14];
-  assign core_rx_valid_14 = port_rx_valid[14];
+  assign core_rx_valid_14 = port_rx_valid_open[14];
   assign port_tx_data[14] = core_tx_data_14;
   assign port_tx_header[14] = core_tx_header_14;
   assign port_tx_start[14] = core_tx_start_14;
@@ -762,7 +764,7 @@ module hankora_pcs #(
   assign core_rx_data_15 = port_rx_data[15];
   assign core_rx_header_15 = port_rx_header[15];
   assign core_rx_start_15 = port_rx_start[15];
-  assign core_rx_valid_15 = port_rx_valid[15];
+  assign core_rx_valid_15 = port_rx_valid_open[15];
   assign port_tx_data[15] = core_tx_data_15;
   assign port_tx_header[15] = core_tx_header_15;
   assign port_tx_start[15] = core_tx_start_15;
@@ -1410,9 +1412,10 @@ module hankora_pcs #(
     assign tx_port_start[lane] = start_q;
   end
 
-  // Hold ready low in the first reset cycle too, because the port register
-  // is cleared one edge after the lane's reset copy rises
+  // Close the core ports from the edge at which the lane's reset copy rises,
+  // because their registers are cleared only one edge later
   assign port_tx_ready = tx_port_ready & ~lane_rst;
+  assign port_rx_valid_open = port_rx_valid & ~lane_rst;
 
   // transmit steering
   hankora_tx_steering #(

@@ -62,7 +62,8 @@ module hankora_regs #(
     REG_NONE
   } register_t;
 
-  logic            accept;
+  logic            in_reset;
+  logic [3:0]      switch_pending;
   logic            aw_held;
   logic            w_held;
   logic            ar_held;
@@ -102,12 +103,13 @@ module hankora_regs #(
     return REG_NONE;
   endfunction
 
-  // Take no transfer until the synchronized reset and its register are both
-  // released, because the register holds no known value before its first edge.
-  assign accept = rst_n_sync && !rst;
-  assign s_axi_awready = accept && !aw_held && !s_axi_bvalid;
-  assign s_axi_wready = accept && !w_held && !s_axi_bvalid;
-  assign s_axi_arready = accept && !ar_held && !s_axi_rvalid;
+  // Reset the block from the first edge after the synchronizer asserts, and
+  // take no transfer until its register is released too, because the
+  // register holds no known value before its first edge.
+  assign in_reset = rst || !rst_n_sync;
+  assign s_axi_awready = !in_reset && !aw_held && !s_axi_bvalid;
+  assign s_axi_wready = !in_reset && !w_held && !s_axi_bvalid;
+  assign s_axi_arready = !in_reset && !ar_held && !s_axi_rvalid;
 
   assign write_register = decode(write_address);
   assign read_register = decode(read_address);
@@ -137,7 +139,7 @@ module hankora_regs #(
 
   // write channel
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (in_reset) begin
       aw_held <= 1'b0;
       w_held <= 1'b0;
       write_last <= 1'b0;
@@ -183,13 +185,19 @@ module hankora_regs #(
     end
   end
 
+  // A rate written to CONTROL comes back as busy from the first row only
+  // five clk_core cycles later. Show a quad as switching while its rate in
+  // use differs from CONTROL, so that a STATUS read right after the write
+  // response never finds the quad settled at its old rate.
+  assign switch_pending = status_busy | (status_rate_kr ^ control_rate_kr);
+
   // select read data on clk_core
   always_comb begin
     read_value = 32'd0;
     case (read_register)
       REG_ID: read_value = ID_VALUE;
       REG_CONTROL: read_value = {20'd0, control_reverse, 1'b0, control_bifurcation, control_rate_kr};
-      REG_STATUS: read_value = {20'd0, status_deskewed, status_busy, status_rate_kr};
+      REG_STATUS: read_value = {20'd0, status_deskewed, switch_pending, status_rate_kr};
       REG_BLOCK_LOCK: read_value = 32'(status_block_lock);
       REG_CORRECTED: read_value = {16'd0, corrected_count[read_lane]};
       REG_UNCORRECTABLE: read_value = {16'd0, uncorrectable_count[read_lane]};
@@ -213,7 +221,7 @@ module hankora_regs #(
 
   // read channel
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (in_reset) begin
       ar_held <= 1'b0;
       s_axi_rvalid <= 1'b0;
       s_axi_rdata <= 32'd0;
