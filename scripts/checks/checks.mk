@@ -90,22 +90,34 @@ check-scan:
 	if [ -n "$$failed" ]; then echo "check-scan: failed:$$failed"; exit 1; fi
 
 # Four-state simulation: no control output unknown after reset
-# RESET_ROOT moves the sources to a patched copy.
+# The bench runs once with the PHY clocks running from power-up and once with
+# them stopped until after the resets. RESET_ROOT moves the sources to a
+# patched copy.
 RESET_ROOT ?= .
-RESET_LOG = $(abspath $(CHECK_OUT))/reset/reset.log
+RESET_DIR = $(abspath $(CHECK_OUT))/reset
 RESET_SIM_S ?= 1800
+RESET_POWER_UP := running stopped
 
 check-reset-x:
-	@mkdir -p $(dir $(RESET_LOG))
-	@echo "reset: four-state simulation of the RTL from an unknown state"
-	@timeout $(RESET_SIM_S) $(call sim_run,reset_bench,1ns/1ps,$(addprefix $(RESET_ROOT)/,$(RTL_INCLUDE)),$(SIM_MODELS) $(addprefix $(RESET_ROOT)/,$(TOP_FILES)) scripts/checks/reset_bench.sv) > $(RESET_LOG) 2>&1 \
-	  && status=0 || status=$$?; \
-	grep '^reset_check\|^RESET' $(RESET_LOG) || tail -20 $(RESET_LOG); \
-	if [ $$status -eq 0 ] && tail -5 $(RESET_LOG) | grep -q '^RESET PASS'; then \
-	  echo "reset: pass"; \
-	else \
-	  echo "reset: FAIL (status $$status, see $(RESET_LOG))"; exit 1; \
-	fi
+	@mkdir -p $(RESET_DIR)
+	@failed=""; \
+	for power_up in $(RESET_POWER_UP); do \
+	  log=$(RESET_DIR)/reset_$$power_up.log; \
+	  plusargs=""; \
+	  if [ $$power_up = stopped ]; then plusargs=+phy_stopped_at_power_up; fi; \
+	  echo "reset: four-state simulation of the RTL from an unknown state, PHY clocks $$power_up at power-up"; \
+	  timeout $(RESET_SIM_S) $(call sim_run,reset_bench,1ns/1ps,$(addprefix $(RESET_ROOT)/,$(RTL_INCLUDE)),$(SIM_MODELS) $(addprefix $(RESET_ROOT)/,$(TOP_FILES)) scripts/checks/reset_bench.sv $$plusargs) > $$log 2>&1 \
+	    && status=0 || status=$$?; \
+	  grep '^reset_check\|^RESET' $$log || tail -20 $$log; \
+	  if [ $$status -eq 0 ] && tail -5 $$log | grep -q '^RESET PASS'; then \
+	    echo "reset: pass with the PHY clocks $$power_up at power-up"; \
+	  else \
+	    echo "reset: FAIL (PHY clocks $$power_up at power-up, status $$status, see $$log)"; \
+	    failed="$$failed $$power_up"; \
+	  fi; \
+	done; \
+	if [ -n "$$failed" ]; then exit 1; fi; \
+	echo "reset: pass"
 
 # Utilization, channels, SLVT share, instance count, IR drop, clock slew
 check-targets: | $(SLOW_LIBS)

@@ -9,39 +9,52 @@ module reset_bench;
   localparam int LANE_COUNT = QUADS * LANES;
   localparam int SCAN_CHAINS = 68;
 
-  // Clock periods and the specification's minimum reset lengths, in ns
+  // Clock periods and minimum reset lengths, in ns
   localparam real CORE_PERIOD = 0.7407;
   localparam real PCIE_PERIOD = 1.0;
   localparam real KR_PERIOD = 1.5515;
   localparam real CORE_RESET = 16 * CORE_PERIOD;
-  localparam real PMA_RESET = 16 * KR_PERIOD;
-  localparam real RUN_AFTER_RESET = 400.0;
+  localparam real PMA_RESET = 3 * CORE_PERIOD;
+
+  // Switch bound and waits, in ns
+  localparam real SWITCH_BOUND = 100 * KR_PERIOD;
+  localparam real BLOCK_LOCK_DELAY = SWITCH_BOUND + 3 * CORE_PERIOD;
+  localparam real SETTLE = 250.0;
+  localparam real PHY_STOPPED_AFTER_RESET = 100.0;
+  localparam int CFG_START_CYCLES = 8;
 
   // Clocks, with each quad's PHY clocks at a phase of their own
+  // A PHY clock stops after its current half period, at either level.
   logic clk_core = 1'b0;
   logic [QUADS-1:0] pma_pcie = '0;
   logic [QUADS-1:0] pma_kr = '0;
+  logic phy_clocks_run = 1'b0;
   always #(CORE_PERIOD / 2) clk_core = !clk_core;
   for (genvar quad = 0; quad < QUADS; quad++) begin : g_phy_clock
     initial begin
       #(0.13 * (quad + 1));
-      forever #(PCIE_PERIOD / 2) pma_pcie[quad] = !pma_pcie[quad];
+      forever begin
+        wait (phy_clocks_run);
+        #(PCIE_PERIOD / 2) pma_pcie[quad] = !pma_pcie[quad];
+      end
     end
     initial begin
       #(0.21 * (quad + 1));
-      forever #(KR_PERIOD / 2) pma_kr[quad] = !pma_kr[quad];
+      forever begin
+        wait (phy_clocks_run);
+        #(KR_PERIOD / 2) pma_kr[quad] = !pma_kr[quad];
+      end
     end
   end
 
-  // Resets, asserted from the start for their minimum length
+  // Resets, asserted from power-up
   logic rst_core_n = 1'b0;
   logic [QUADS-1:0] rst_pma_n = '0;
-  initial begin
-    #(CORE_RESET) rst_core_n = 1'b1;
-  end
-  initial begin
-    #(PMA_RESET) rst_pma_n = '1;
-  end
+  string phase = "power-up";
+  realtime core_release;
+  bit powered_up = 1'b0;
+  bit rate_started = 1'b0;
+  bit done = 1'b0;
 
   // Ports, every input held at a known value
   logic [15:0] phy_rx [LANE_COUNT];
@@ -163,6 +176,91 @@ module reset_bench;
     .scan_en     (scan_en)
   );
 
+  // Reset pulses at the minimum lengths, off the clk_core edge
+  // Each quad's rst_pma_n falls at a phase of its own against clk_core.
+  task automatic pulse_pma(int quad);
+    #(0.17 * quad);
+    rst_pma_n[quad] = 1'b0;
+    #(PMA_RESET);
+    rst_pma_n[quad] = 1'b1;
+  endtask
+
+  task automatic pulse_core();
+    rst_core_n = 1'b0;
+    #(CORE_RESET);
+    rst_core_n = 1'b1;
+  endtask
+
+  task automatic pulse_resets(bit core, bit pma);
+    @(posedge clk_core);
+    #(0.3);
+    fork
+      if (core) pulse_core();
+      if (pma) begin
+        fork
+          pulse_pma(0);
+          pulse_pma(1);
+          pulse_pma(2);
+          pulse_pma(3);
+        join
+      end
+    join
+  endtask
+
+  task automatic run_reset(string name, bit core, bit pma, bit phy_stopped);
+    phase = name;
+    $display("reset_check: %s at %.3f ns", name, $realtime);
+    if (phy_stopped) begin
+      phy_clocks_run = 1'b0;
+      #(20.0);
+    end
+    pulse_resets(core, pma);
+    if (phy_stopped) begin
+      #(PHY_STOPPED_AFTER_RESET);
+      phy_clocks_run = 1'b1;
+      $display("reset_check: %s, PHY clocks started at %.3f ns", name, $realtime);
+    end
+    #(SETTLE);
+  endtask
+
+  // Reset sequence
+  initial begin
+    bit phy_stopped_at_power_up;
+    if (LANES != 4) $fatal(1, "reset_bench: written for four lanes a quad, not %0d", LANES);
+    phy_stopped_at_power_up = $test$plusargs("phy_stopped_at_power_up");
+    phy_clocks_run = !phy_stopped_at_power_up;
+    $display("reset_check: rst_core_n held %.3f ns, rst_pma_n %.3f ns, PHY clocks %s at power-up",
+             CORE_RESET, PMA_RESET, phy_stopped_at_power_up ? "stopped" : "running");
+
+    fork
+      #(PMA_RESET) rst_pma_n = '1;
+      #(CORE_RESET) rst_core_n = 1'b1;
+    join
+    core_release = $realtime;
+    powered_up = 1'b1;
+    rate_started = !phy_stopped_at_power_up;
+    $display("reset_check: power-up resets released at %.3f ns", $realtime);
+    if (phy_stopped_at_power_up) begin
+      #(PHY_STOPPED_AFTER_RESET);
+      phy_clocks_run = 1'b1;
+      $display("reset_check: power-up, PHY clocks started at %.3f ns", $realtime);
+      #(BLOCK_LOCK_DELAY);
+      rate_started = 1'b1;
+      $display("reset_check: block_lock sampled from %.3f ns", $realtime);
+      #(SETTLE - BLOCK_LOCK_DELAY);
+    end else begin
+      #(SETTLE);
+    end
+
+    run_reset("rst_pma_n alone, PHY clocks running", 1'b0, 1'b1, 1'b0);
+    run_reset("rst_core_n alone, PHY clocks running", 1'b1, 1'b0, 1'b0);
+    run_reset("both resets, PHY clocks running", 1'b1, 1'b1, 1'b0);
+    run_reset("rst_pma_n alone, PHY clocks stopped", 1'b0, 1'b1, 1'b1);
+    run_reset("rst_core_n alone, PHY clocks stopped", 1'b1, 1'b0, 1'b1);
+    run_reset("both resets, PHY clocks stopped", 1'b1, 1'b1, 1'b1);
+    done = 1'b1;
+  end
+
   // Control outputs of the top, as the interface document lists them
   wire [5 + 3 * LANE_COUNT:0] top_controls = {
     clk_cfg_out, s_axi_awready, s_axi_wready, s_axi_bvalid, s_axi_arready, s_axi_rvalid,
@@ -173,10 +271,10 @@ module reset_bench;
 `define QUAD_CONTROLS(q) \
   assign quad_controls[q] = { \
     dut.u_quad_``q.rate_busy, dut.u_quad_``q.rate_is_kr, dut.u_quad_``q.block_lock, \
-    dut.u_quad_``q.core_rx_valid_0, dut.u_quad_``q.core_rx_start_0, dut.u_quad_``q.core_tx_ready_0, \
-    dut.u_quad_``q.core_rx_valid_1, dut.u_quad_``q.core_rx_start_1, dut.u_quad_``q.core_tx_ready_1, \
+    dut.u_quad_``q.core_rx_valid_3, dut.u_quad_``q.core_rx_start_3, dut.u_quad_``q.core_tx_ready_3, \
     dut.u_quad_``q.core_rx_valid_2, dut.u_quad_``q.core_rx_start_2, dut.u_quad_``q.core_tx_ready_2, \
-    dut.u_quad_``q.core_rx_valid_3, dut.u_quad_``q.core_rx_start_3, dut.u_quad_``q.core_tx_ready_3};
+    dut.u_quad_``q.core_rx_valid_1, dut.u_quad_``q.core_rx_start_1, dut.u_quad_``q.core_tx_ready_1, \
+    dut.u_quad_``q.core_rx_valid_0, dut.u_quad_``q.core_rx_start_0, dut.u_quad_``q.core_tx_ready_0};
   `QUAD_CONTROLS(0)
   `QUAD_CONTROLS(1)
   `QUAD_CONTROLS(2)
@@ -200,26 +298,77 @@ module reset_bench;
     return $sformatf("u_quad_%0d.%s_%0d", quad, lane_names[bit_index % 3], bit_index / 3);
   endfunction
 
-  // Sample every control output at each falling clk_core edge after reset
+  // Sample at each falling clk_core edge from the power-up release to the end,
+  // through every later reset, but no output before a running clock has
+  // defined it. After power-up, clk_cfg runs only from the divider's phase
+  // load, so the clk_cfg outputs are sampled from the first rising clk_cfg_out
+  // edge, which must come within CFG_START_CYCLES. block_lock crosses from the
+  // rate clock, which starts with the quad's first switch, so after a power-up
+  // with the PHY clocks stopped it is sampled from the switch bound after they
+  // start, plus the synchronizer.
+  localparam int BLOCK_LOCK_LOW = 3 * LANES;
+  localparam int CORE_BITS = 3 * LANE_COUNT;
   int top_unknown [$bits(top_controls)];
   int quad_unknown [QUADS][$bits(quad_controls[0])];
+  int top_samples [$bits(top_controls)];
+  int quad_samples [QUADS][$bits(quad_controls[0])];
+  realtime top_first [$bits(top_controls)];
+  realtime quad_first [QUADS][$bits(quad_controls[0])];
+  string top_first_phase [$bits(top_controls)];
+  string quad_first_phase [QUADS][$bits(quad_controls[0])];
   int samples = 0;
+  bit cfg_started = 1'b0;
+  bit cfg_sampled = 1'b0;
+
+  // Wait for the divider to start clk_cfg
+  initial begin
+    wait (powered_up);
+    fork
+      begin
+        @(posedge clk_cfg_out);
+        cfg_started = 1'b1;
+        $display("reset_check: first clk_cfg_out edge at %.3f ns, %.1f clk_core cycles after rst_core_n",
+                 $realtime, ($realtime - core_release) / CORE_PERIOD);
+      end
+      begin
+        repeat (CFG_START_CYCLES) @(posedge clk_core);
+      end
+    join_any
+    cfg_sampled = 1'b1;
+    if (!cfg_started) begin
+      $display("reset_check: clk_cfg_out did not start within %0d clk_core cycles", CFG_START_CYCLES);
+    end
+  end
+
+  // Sample every control output
   initial begin
     int unknown_outputs;
-    if (LANES != 4) $fatal(1, "reset_bench: written for four lanes a quad, not %0d", LANES);
-    $display("reset_check: rst_core_n held %.1f ns, rst_pma_n %.1f ns, then %.0f ns of checks",
-             CORE_RESET, PMA_RESET, RUN_AFTER_RESET);
-    wait (rst_core_n && &rst_pma_n);
-    $display("reset_check: both resets released at %.3f ns", $realtime);
-    repeat ($rtoi(RUN_AFTER_RESET / CORE_PERIOD)) begin
+    wait (powered_up);
+    while (!done) begin
       @(negedge clk_core);
       samples++;
       for (int bit_index = 0; bit_index < $bits(top_controls); bit_index++) begin
-        if ($isunknown(top_controls[bit_index])) top_unknown[bit_index]++;
+        if (bit_index >= CORE_BITS && !cfg_sampled) continue;
+        top_samples[bit_index]++;
+        if ($isunknown(top_controls[bit_index])) begin
+          if (top_unknown[bit_index] == 0) begin
+            top_first[bit_index] = $realtime;
+            top_first_phase[bit_index] = phase;
+          end
+          top_unknown[bit_index]++;
+        end
       end
       for (int quad = 0; quad < QUADS; quad++) begin
         for (int bit_index = 0; bit_index < $bits(quad_controls[0]); bit_index++) begin
-          if ($isunknown(quad_controls[quad][bit_index])) quad_unknown[quad][bit_index]++;
+          if (bit_index >= BLOCK_LOCK_LOW && bit_index < BLOCK_LOCK_LOW + LANES && !rate_started) continue;
+          quad_samples[quad][bit_index]++;
+          if ($isunknown(quad_controls[quad][bit_index])) begin
+            if (quad_unknown[quad][bit_index] == 0) begin
+              quad_first[quad][bit_index] = $realtime;
+              quad_first_phase[quad][bit_index] = phase;
+            end
+            quad_unknown[quad][bit_index]++;
+          end
         end
       end
     end
@@ -228,23 +377,26 @@ module reset_bench;
     unknown_outputs = 0;
     for (int bit_index = 0; bit_index < $bits(top_controls); bit_index++) begin
       if (top_unknown[bit_index] != 0) begin
-        $display("reset_check: %s unknown in %0d of %0d samples", top_control_name(bit_index),
-                 top_unknown[bit_index], samples);
+        $display("reset_check: %s unknown in %0d of %0d samples, first at %.3f ns (%s)",
+                 top_control_name(bit_index), top_unknown[bit_index], top_samples[bit_index],
+                 top_first[bit_index], top_first_phase[bit_index]);
         unknown_outputs++;
       end
     end
     for (int quad = 0; quad < QUADS; quad++) begin
       for (int bit_index = 0; bit_index < $bits(quad_controls[0]); bit_index++) begin
         if (quad_unknown[quad][bit_index] != 0) begin
-          $display("reset_check: %s unknown in %0d of %0d samples", quad_control_name(quad, bit_index),
-                   quad_unknown[quad][bit_index], samples);
+          $display("reset_check: %s unknown in %0d of %0d samples, first at %.3f ns (%s)",
+                   quad_control_name(quad, bit_index), quad_unknown[quad][bit_index],
+                   quad_samples[quad][bit_index],
+                   quad_first[quad][bit_index], quad_first_phase[quad][bit_index]);
           unknown_outputs++;
         end
       end
     end
     $display("reset_check: %0d samples of %0d top and %0d quad control outputs, %0d of them unknown",
              samples, $bits(top_controls), QUADS * $bits(quad_controls[0]), unknown_outputs);
-    if (unknown_outputs != 0) begin
+    if (unknown_outputs != 0 || !cfg_started) begin
       $error("RESET FAIL: control outputs unknown after reset");
     end else begin
       $display("RESET PASS");
