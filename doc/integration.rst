@@ -168,7 +168,8 @@ itself, as ordinary 16-symbol blocks.
 
 Receive words come without back pressure. At PCIe rate a SKP ordered set
 arrives as one word (header ``2'b01``, ``data[7:0]`` is ``8'hAA``,
-``data[15:8]`` the number of symbols), and the lanes of a link deliver each
+``data[15:8]`` the number of symbols, ``data[47:40]`` the end symbol, which
+is ``8'h78`` for a control SKP), and the lanes of a link deliver each
 block in the same cycle. At KR rate an uncorrectable FEC block has header
 ``2'b11`` on its words 1, 9, 17, 25 and 32.
 

@@ -125,8 +125,11 @@ rate switch or stopped for a restart of its link. After ``rst_pma_n_<q>``
 falls it is low on every lane of quad q within eight ``clk_core`` cycles,
 before any logic behind the port is reset. Words taken before it falls are
 dropped with the quad's FIFOs. A word presented while ready is low is ignored. A PCIe block is two
-words, the first with ``core_tx_start_<l>`` set. The controller keeps up with
-the line when it offers a word whenever ready is high.
+words, the first with ``core_tx_start_<l>`` set. After every lane clear the
+lane drops each word that it takes until the first word with
+``core_tx_start_<l>`` set. Such a word completes its handshake but is never
+sent, and it does not count toward the start of the link. The controller
+keeps up with the line when it offers a word whenever ready is high.
 
 The lanes of a PCIe link leave the line within one PHY word of each other,
 apart from the phase between the PHY clocks of its quads, from the first
@@ -141,7 +144,10 @@ Core receive words
 
 ``core_rx_valid_<l>`` marks a word. There is no back pressure. At PCIe rate a
 block is two words in order, except SKP, which is one word; the lanes of a
-link deliver their words in the same cycle, starting with a SKP word. A link
+link deliver their words in the same cycle, starting with a SKP word. A SKP
+word holds the set's end symbol in ``core_rx_data_<l>[47:40]``, ``8'hE1``
+for a SKP and ``8'h78`` for a control SKP, and is otherwise the same for
+both kinds. A link
 delivers nothing while any of its lanes lacks block lock. At KR rate each word
 is one 66-bit block, with header ``2'b11`` on words 1, 9, 17, 25 and 32 of an
 uncorrectable FEC block. A lane delivers at most one word in two cycles.
@@ -179,7 +185,9 @@ in bit q of the field.
      - RO
      -
      - ``[3:0]`` rate in use per quad; ``[7:4]`` rate switch or rate-side
-       reset in progress per quad; ``[11:8]`` link deskewed, for the link
+       reset in progress per quad, also set while the rate in ``CONTROL``
+       differs from the rate in use, so a read after the write response of a
+       rate change never shows the quad settled at its old rate; ``[11:8]`` link deskewed, for the link
        that starts at quad q (0 where no PCIe link starts at quad q, which
        includes a quad at KR rate)
    * - ``0x00C``
@@ -260,6 +268,11 @@ Resets alone
        its link restart with it; other quads and the registers are unaffected
      - 3 ``clk_core`` cycles (2.2 ns); the PHY clocks need not run, but the
        switch completes only once both run
+
+When ``rst_core_n`` falls, ``s_axi_bvalid`` and ``s_axi_rvalid`` are low
+from the first ``clk_cfg`` edge after the fall, and every
+``core_rx_valid_<l>`` and ``core_tx_ready_<l>`` from the first ``clk_core``
+edge, whatever the phase. A response that was not yet taken is lost.
 
 The first access after a reset ends may come in the first cycle after the
 reset synchronizer releases: AXI4-Lite on the fourth or fifth ``clk_cfg``

@@ -174,25 +174,31 @@ Ordered sets that matter to the PCS:
        are ``8'hFF`` (k = 0 to 3); 16 symbols
    * - SKP
      - ``L-4`` symbols of ``8'hAA``, then ``8'hE1`` (SKP_END), then three
-       more symbols; ``L`` is 8, 12, 16, 20 or 24
+       more symbols (``L`` is 8, 12, 16, 20 or 24)
+   * - control SKP
+     - as SKP, with ``8'h78`` (SKP_END_CTL) as the end symbol
+   * - TS1, TS2
+     - symbol 0 is ``8'h1E`` (TS1) or ``8'h2D`` (TS2), 16 symbols in all
 
-A SKP ordered set has a variable length because retimers add or remove
-symbols in groups of four. On receive it passes as a single core word with
-``start`` set and header ``2'b01``: ``data[7:0]`` is ``8'hAA``,
-``data[15:8]`` is ``L``, ``data[39:16]`` holds the three symbols after
-SKP_END (the first in ``data[23:16]``), and the other data bits are zero.
-A transmitter that sends SKP writes it as an ordinary 16-symbol block of two
-core words.
+Both kinds of SKP ordered set have a variable length because retimers add or
+remove symbols in groups of four. On receive either kind passes as a single
+core word with ``start`` set and header ``2'b01``. In that word
+``data[7:0]`` is ``8'hAA`` and ``data[15:8]`` is ``L``. ``data[39:16]``
+holds the three symbols after the end symbol (the first in ``data[23:16]``),
+``data[47:40]`` holds the end symbol itself (``8'hE1`` or ``8'h78``), and the
+other data bits are zero. A transmitter that sends either kind writes it as
+an ordinary 16-symbol block of two core words.
 
 PCIe scrambler
 ^^^^^^^^^^^^^^
 
-Each lane has an additive scrambler on the polynomial
-``x^23 + x^21 + x^16 + x^8 + x^5 + x^2 + 1``. Its sequence ``v`` obeys
-``v[n] = v[n-2] ^ v[n-7] ^ v[n-15] ^ v[n-18] ^ v[n-21] ^ v[n-23]``. The state
-holds the last 23 values, state bit ``k`` being ``v[n-23+k]``, so the seed
-sets ``v[-23]`` to ``v[-1]``. The seed depends on the lane's position ``i``
-within its link, taken modulo 8:
+Each lane has an additive scrambler, the Galois register ``D0`` to ``D22``
+of ``x^23 + x^21 + x^16 + x^8 + x^5 + x^2 + 1``. For each bit on the line the
+key bit is ``D22``. The register then shifts by one place. ``D0`` takes
+``D22``, each ``Dk`` for k = 2, 5, 8, 16 and 21 takes ``D(k-1) ^ D22``, and
+every other ``Dk`` takes ``D(k-1)``. The seed is loaded with its bit ``k`` in
+``Dk`` and depends on the lane's position ``i`` within its link, taken modulo
+8:
 
 .. list-table::
    :header-rows: 1
@@ -216,13 +222,28 @@ within its link, taken modulo 8:
      - ``23'h0277CE``
      - ``23'h1BB807``
 
+With the seed ``23'h1DBFBC`` the first 32 key bits, from bit 0 of symbol 0
+of the first block, are ``00110110101111010010100100011001``.
+
 The rules for each block, in order on the line:
 
-- a data block: each of the 128 payload bits, from bit 0 of symbol 0, is XORed
-  with the next value of ``v``; the scrambler advances 128 values;
-- an EIEOS: not scrambled; the scrambler is loaded with its seed after it;
-- a SKP ordered set: not scrambled, and the scrambler does not advance;
-- any other ordered set: not scrambled; the scrambler advances 128 values.
+- A data block has each of its 128 payload bits, from bit 0 of symbol 0,
+  XORed with the next key bit, and the scrambler advances 128 values.
+- A TS1 or TS2 advances the scrambler 128 values, and symbol ``s`` takes key
+  bits ``8s`` to ``8s+7``. Symbol 0 is never scrambled and symbols 1 to 13
+  always are. Symbols 14 and 15 are scrambled unless they carry DC balance
+  (``8'h20`` or ``8'hDF``).
+- An EIEOS is not scrambled, and the scrambler is loaded with its seed after
+  it.
+- A SKP or control SKP is not scrambled, and the scrambler does not advance.
+- Any other ordered set is not scrambled, and the scrambler advances 128
+  values.
+
+The transmitter tells DC balance from the symbol that the controller gives,
+and the receiver from the symbol on the line. A symbol 14 or 15 that the
+controller gives as ``8'h20`` or ``8'hDF`` is therefore sent as given, and a
+symbol 14 or 15 that reads ``8'h20`` or ``8'hDF`` on the line is delivered as
+received, even where the far end scrambled it to that value.
 
 The scrambler is also loaded with its seed when the lane leaves reset or a
 lane clear.
@@ -237,13 +258,13 @@ the following bit. While locked, the lane reads a header and then:
 
 - after ``2'b10``, 128 payload bits;
 - after ``2'b01``, 128 payload bits, unless symbol 0 is ``8'hAA``; then it
-  finds SKP_END at symbol 4, 8, 12, 16 or 20 and the set ends three symbols
-  later;
+  finds SKP_END or SKP_END_CTL at symbol 4, 8, 12, 16 or 20 and the set ends
+  three symbols later;
 - after ``2'b00`` or ``2'b11``, block lock is lost and the lane hunts again.
 
-A SKP with symbols other than ``8'hAA`` before SKP_END, or with no SKP_END by
-symbol 20, also drops block lock, and no word of a block with an invalid
-header leaves. The EIEOS on which lock is taken is passed on as two words, so
+A SKP with symbols other than ``8'hAA`` before its end symbol, or with no end
+symbol by symbol 20, also drops block lock, and no word of a block with an
+invalid header leaves. The EIEOS on which lock is taken is passed on as two words, so
 that the receive descrambler is seeded after every relock. Every EIEOS received while locked must
 arrive on the lane's current block boundary; it is passed on as an ordinary
 ordered set.
@@ -365,7 +386,8 @@ Receive data runs north and transmit data runs south.
      - top
      - ``clk_core``
    * - 8
-     - receive descrambler
+     - receive descrambler (PCIe: between steps 5 and 6, KR: after the
+       correction)
      - top
      - ``clk_core``
    * - 9
@@ -460,7 +482,10 @@ started until it has, so a start is never left running unseen.
 
 At PCIe rate the top raises ``tx_enable`` for every lane of a link in one
 cycle, one cycle after it has seen every lane of the link take a whole block
-(two words) since the clear. The extra cycle puts the start at least four core
+(a start word and the word after it) since the clear. Until a lane's first
+word with ``start`` set after a clear, the top drops every word that the lane
+takes, so such a word never reaches the quad's transmit FIFO and does not
+count toward the start. The extra cycle puts the start at least four core
 cycles (2.96 ns) after the write pointer of the last of those words changes,
 more than the two PHY cycles that its synchronizer needs, so every lane finds
 its first block at its first block boundary. At KR rate the top raises a
@@ -595,8 +620,18 @@ Receive descrambler
 
 At PCIe rate each logical lane descrambles with the scrambler of the
 transmitter, seeded by its position in its link, and follows the same rules.
-At KR rate it runs the self-synchronous descrambler on every word, after the
-correction. A SKP word passes unchanged and does not advance the scrambler.
+The descrambler sits between the steering and the lane buffer, so the SRAM
+holds descrambled words. It steps on every word that the lane receives, in
+line order, including the words that deskew later drops (the words before
+the first SKP after an alignment and the words of a ring that overflows).
+The data after an alignment is therefore descrambled with the state of the
+far end, as long as every word since the last EIEOS reached the lane. A SKP
+word of either kind passes unchanged and does not advance the scrambler. The
+descrambler is seeded at reset and at every lane clear, with the position
+that the lane has after the clear.
+
+At KR rate the self-synchronous descrambler runs on every word after the
+correction.
 
 Clocks
 ------
