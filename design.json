@@ -143,22 +143,15 @@
       "+test=workload",
       "+test=kr",
       "+test=steering",
-      "+test=skp",
-      "+test=skew",
+      "+test=skp,control_skp",
+      "+test=skew,scrambler_standard",
       "+test=slow_line",
-      "+test=rate_switch",
-      "+test=registers +verilator+rand+reset+2",
-      "+test=reset_core",
+      "+test=rate_switch,align_descrambler",
+      "+test=registers,status_rate +verilator+rand+reset+2",
+      "+test=reset_core,reset_entry +watchdog_ns=16000",
       "+test=reset_quad",
-      "+test=reset_sweep +verilator+rand+reset+2",
-      "+test=block_lock",
-      "+test=scrambler_standard",
-      "+test=training_sets",
-      "+test=align_descrambler",
-      "+test=control_skp",
-      "+test=clear_split",
-      "+test=status_rate",
-      "+test=reset_entry +watchdog_ns=16000"
+      "+test=reset_sweep,training_sets +verilator+rand+reset+2",
+      "+test=clear_split,block_lock"
     ]
   },
   "spec": "doc/specification.rst",

@@ -99,13 +99,15 @@
     "plusargs": [
       "+test=workload",
       "+test=kr",
-      "+test=skp",
+      "+test=skp,control_skp",
       "+test=slow_line",
       "+test=registers",
       "+test=reset_quad",
       "+test=block_lock",
       "+test=block_hunt",
-      "+test=scan_clock"
+      "+test=scan_clock",
+      "+test=skew,scrambler_standard",
+      "+test=reset_sweep,training_sets +verilator+rand+reset+2"
     ]
   },
   "spec": "doc/specification.rst",

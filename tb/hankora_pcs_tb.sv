@@ -31,6 +31,16 @@ module hankora_pcs_tb;
   logic [1:0]  tx_header [LANE_COUNT];
   logic        tx_start [LANE_COUNT];
   logic        tx_valid [LANE_COUNT];
+
+  // Scripted controller words, which take the core transmit ports over from
+  // the controller model while script_transmit is high
+  logic        script_transmit = 1'b0;
+  logic [67:0] script_port [LANE_COUNT] = '{default: '0};
+  logic        script_offered [LANE_COUNT] = '{default: 1'b0};
+  logic [63:0] model_tx_data [LANE_COUNT];
+  logic [1:0]  model_tx_header [LANE_COUNT];
+  logic        model_tx_start [LANE_COUNT];
+  logic        model_tx_valid [LANE_COUNT];
   logic        tx_ready [LANE_COUNT];
 
   // Register port
@@ -486,12 +496,18 @@ module hankora_pcs_tb;
       .LANE (l)
     ) u_core (
       .clk_core       (clk_core),
-      .core_tx_data   (tx_data[l]),
-      .core_tx_header (tx_header[l]),
-      .core_tx_start  (tx_start[l]),
-      .core_tx_valid  (tx_valid[l]),
+      .core_tx_data   (model_tx_data[l]),
+      .core_tx_header (model_tx_header[l]),
+      .core_tx_start  (model_tx_start[l]),
+      .core_tx_valid  (model_tx_valid[l]),
       .core_tx_ready  (tx_ready[l])
     );
+
+    // Pick the controller model or the script
+    assign tx_valid[l] = script_transmit ? script_port[l][67] : model_tx_valid[l];
+    assign tx_start[l] = script_transmit ? script_port[l][66] : model_tx_start[l];
+    assign tx_header[l] = script_transmit ? script_port[l][65:64] : model_tx_header[l];
+    assign tx_data[l] = script_transmit ? script_port[l][63:0] : model_tx_data[l];
   end
 
   hankora_tb_axi_master u_axi (
@@ -654,7 +670,7 @@ module hankora_pcs_tb;
     for (int l = 0; l < LANE_COUNT; l++) begin
       physical = steer_lane(l, bifurcation, reversal, rate_kr);
       edge_ready[l] = tx_ready[l];
-      edge_valid[l] = tx_valid[l];
+      edge_valid[l] = model_tx_valid[l];
       since = core_cycle - quad_reset_fall[physical / LANES_PER_QUAD];
       edge_in_reset[l] = core_low_edges > 1 || (since > READY_DROP_CYCLES &&
                                          (since <= READY_DROP_CYCLES + 8 || !rst_pma_n[physical / LANES_PER_QUAD]));
@@ -2291,43 +2307,6 @@ module hankora_pcs_tb;
     wait_transmit('1, 4, 1000.0);
   endtask
 
-  // Scripted controller words, forced onto the core transmit ports over the
-  // controller model, which offers nothing while tx_enabled is low
-  logic        script_transmit = 1'b0;
-  logic [67:0] script_port [LANE_COUNT] = '{default: '0};
-  logic        script_offered [LANE_COUNT] = '{default: 1'b0};
-
-`define HANKORA_SCRIPT_PORT(n) \
-  always @(script_transmit or script_port[n]) begin \
-    if (script_transmit) begin \
-      force dut.core_tx_valid_``n = script_port[n][67]; \
-      force dut.core_tx_start_``n = script_port[n][66]; \
-      force dut.core_tx_header_``n = script_port[n][65:64]; \
-      force dut.core_tx_data_``n = script_port[n][63:0]; \
-    end else begin \
-      release dut.core_tx_valid_``n; \
-      release dut.core_tx_start_``n; \
-      release dut.core_tx_header_``n; \
-      release dut.core_tx_data_``n; \
-    end \
-  end
-  `HANKORA_SCRIPT_PORT(0)
-  `HANKORA_SCRIPT_PORT(1)
-  `HANKORA_SCRIPT_PORT(2)
-  `HANKORA_SCRIPT_PORT(3)
-  `HANKORA_SCRIPT_PORT(4)
-  `HANKORA_SCRIPT_PORT(5)
-  `HANKORA_SCRIPT_PORT(6)
-  `HANKORA_SCRIPT_PORT(7)
-  `HANKORA_SCRIPT_PORT(8)
-  `HANKORA_SCRIPT_PORT(9)
-  `HANKORA_SCRIPT_PORT(10)
-  `HANKORA_SCRIPT_PORT(11)
-  `HANKORA_SCRIPT_PORT(12)
-  `HANKORA_SCRIPT_PORT(13)
-  `HANKORA_SCRIPT_PORT(14)
-  `HANKORA_SCRIPT_PORT(15)
-`undef HANKORA_SCRIPT_PORT
 
   // Offer the scripted words. A word offered while ready is high is taken
   // at the next edge.
@@ -2970,26 +2949,8 @@ module hankora_pcs_tb;
   endtask
 
   // Run selection, watchdog and verdict
-  initial begin
-    if ($value$plusargs("seed=%d", seed)) begin
-      $display("seed %0d", seed);
-    end
-    if ($value$plusargs("test=%s", test_name)) begin
-      $display("test %s", test_name);
-    end
-    if ($value$plusargs("kr_lead_shift=%d", kr_lead_shift)) begin
-      $display("KR leads moved by %0d words", kr_lead_shift);
-    end
-    if ($value$plusargs("kr_reset_lead=%d", kr_reset_lead)) begin
-      $display("KR lead after a reset %0d words", kr_reset_lead);
-    end
-    trace_register_port = $test$plusargs("trace_register_port");
-    if ($value$plusargs("trace_lane=%d", trace_lane)) begin
-      void'($value$plusargs("trace_from_ns=%f", trace_from));
-      void'($value$plusargs("trace_to_ns=%f", trace_to));
-    end
-    $display("quad receive latency allowed for the first-word bound: %0d core cycles", quad_rx_latency);
-    case (test_name)
+  task automatic run_test(string name);
+    case (name)
       "workload": run_workload();
       "kr": run_kr();
       "steering": run_steering();
@@ -3014,10 +2975,62 @@ module hankora_pcs_tb;
 `ifdef HANKORA_RATE_MONITOR
       "rate_switch_traffic": run_rate_switch_traffic();
 `endif
-      default: report_error($sformatf("unknown test %s", test_name));
+      default: report_error($sformatf("unknown test %s", name));
     endcase
+  endtask
+
+  initial begin
+    string test_names [$];
+    int part_start;
+    part_start = 0;
+    if ($value$plusargs("seed=%d", seed)) begin
+      $display("seed %0d", seed);
+    end
+    if ($value$plusargs("test=%s", test_name)) begin
+      $display("test %s", test_name);
+    end
+    if ($value$plusargs("kr_lead_shift=%d", kr_lead_shift)) begin
+      $display("KR leads moved by %0d words", kr_lead_shift);
+    end
+    if ($value$plusargs("kr_reset_lead=%d", kr_reset_lead)) begin
+      $display("KR lead after a reset %0d words", kr_reset_lead);
+    end
+    trace_register_port = $test$plusargs("trace_register_port");
+    if ($value$plusargs("trace_lane=%d", trace_lane)) begin
+      void'($value$plusargs("trace_from_ns=%f", trace_from));
+      void'($value$plusargs("trace_to_ns=%f", trace_to));
+    end
+    $display("quad receive latency allowed for the first-word bound: %0d core cycles", quad_rx_latency);
+    // Run each test of a comma-separated list in turn
+    for (int position = 0; position < test_name.len(); position++) begin
+      if (test_name.getc(position) == ",") begin
+        test_names.push_back(test_name.substr(part_start, position - 1));
+        part_start = position + 1;
+      end
+    end
+    test_names.push_back(test_name.substr(part_start, test_name.len() - 1));
+    foreach (test_names[part]) begin
+      if (test_names.size() > 1) begin
+        $display("%0.1f ns: test %0d of %0d, %s", $realtime, part + 1, test_names.size(), test_names[part]);
+      end
+      if (part > 0) begin
+        between_tests();
+      end
+      run_test(test_names[part]);
+    end
     finish_run();
   end
+
+  // Hand the streams of one test to the stale lists before the next test
+  // resets the block, as a reset in mid-traffic does
+  task automatic between_tests();
+    tx_enabled = 1'b0;
+    script_transmit = 1'b0;
+    @(negedge clk_core);
+    retire_transmit('1);
+    restart_transmit('1);
+    expect_clear('1, 4000.0);
+  endtask
 
   // Watchdog
   initial begin
