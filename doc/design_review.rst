@@ -321,6 +321,51 @@ the further rows below.
        ``pcie`` and ``kr``.
      - the flat timing check; sign-off's constraint checks of the top
 
+Review of the scrambler and control change
+------------------------------------------
+
+The PCIe scrambler moved to the standard's Galois register, TS1 and TS2
+became scrambled, the receive descrambler moved ahead of the lane buffer,
+block sync took the control SKP, a word without start after a clear is
+dropped, and STATUS and the reset entry of the AXI4-Lite and receive ports
+changed. One reading of that change by cases, with the top's placement and
+tree stage reports, gave two faults. The cases that held included the seed
+after a clear with a new position, the reload after an EIEOS, a relock in
+mid-block, ring overflow, reversal and bifurcation writes, both SKP kinds,
+the TS1/TS2 masks, a STATUS read at every phase after a rate write, a reset
+in every cycle of an AXI4-Lite transfer and the KR first-word bound.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - RV-1
+     - The start test of a dropped word sat between the core transmit ports
+       and the port's valid register, on paths that the 370 ps input budget
+       leaves mostly to wire. At placement ``seek_start`` was the top's worst
+       ``clk_core`` endpoint (+5.7 ps), and the tree stage ended at -8.6 ps
+       on 6 endpoints.
+     - minor
+     - The port register takes the handshake alone and the word is dropped
+       on its registered start bit; the next word comes two cycles later at
+       the earliest.
+     - ``test=clear_split``; the top's routed timing
+   * - RV-2
+     - The interface promised the AXI4-Lite responses and the core valids
+       and readies low from the first edge after ``rst_core_n`` falls,
+       whatever the phase. The assertion path from the port through the
+       synchronizers is not timed, so a fall just before an edge can miss
+       it on the layout.
+     - minor
+     - The interface states the first edge for a fall that reaches the
+       registers before it, and one edge later otherwise.
+     - ``test=reset_entry`` (zero delay)
+
 Runs of the first whole pass
 ----------------------------
 

@@ -272,7 +272,10 @@ Resets alone
 When ``rst_core_n`` falls, ``s_axi_bvalid`` and ``s_axi_rvalid`` are low
 from the first ``clk_cfg`` edge after the fall, and every
 ``core_rx_valid_<l>`` and ``core_tx_ready_<l>`` from the first ``clk_core``
-edge, whatever the phase. A response that was not yet taken is lost.
+edge. A response that was not yet taken is lost. The assertion runs from the
+port through the reset synchronizers to these registers without a timing
+check, so the first edge holds for a fall that reaches them before it; a
+fall within that path's delay of an edge takes effect one edge later.
 
 The first access after a reset ends may come in the first cycle after the
 reset synchronizer releases: AXI4-Lite on the fourth or fifth ``clk_cfg``
