@@ -399,7 +399,7 @@ module hankora_tb_core_lane #(
       found = -1;
       for (int j = 0; j < rx_expect[physical].size(); j++) begin
         entry = rx_expect[physical][j];
-        if (!entry.kr && entry.kind == BLOCK_SKP && seen_data == skp_core_data(entry.skp_length, entry.skp_tail)) begin
+        if (!entry.kr && entry.kind == BLOCK_SKP && seen_data == skp_core_data(entry.skp_length, entry.skp_tail, entry.skp_end)) begin
           found = j;
           break;
         end
@@ -434,7 +434,7 @@ module hankora_tb_core_lane #(
       end
       block = rx_expect[physical].pop_front();
       if (block.kind == BLOCK_SKP) begin
-        wanted = skp_core_data(block.skp_length, block.skp_tail);
+        wanted = skp_core_data(block.skp_length, block.skp_tail, block.skp_end);
         wanted_header = HEADER_ORDERED;
         wanted_start = 1'b1;
       end else begin

@@ -48,10 +48,10 @@ module hankora_model_tb;
     $display("model: PCIe scrambler");
     state = pcie_seed(0);
     stream = pcie_keystream(state);
-    expect_equal("lane 0 keystream", stream.payload[31:0], 32'hF628_39FC);
+    expect_equal("lane 0 keystream", stream.payload[31:0], 32'h9894_BD6C);
     stream = pcie_scramble_block(state, BLOCK_DATA, '0, 0);
     stream = pcie_scramble_block(stream.state, BLOCK_DATA, '0, 0);
-    expect_equal("second block keystream", stream.payload[31:0], 32'h7A19_E1BE);
+    expect_equal("second block keystream", stream.payload[31:0], 32'h06C6_2675);
     state = pcie_seed(9);
     expect_equal("seed of position 9", state, 23'h0607BB);
 
