@@ -1370,30 +1370,28 @@ module hankora_pcs #(
     logic        taken;
     logic        seek_start;
 
-    always_ff @(posedge clk_core_root) begin
-      if (lane_rst[lane] || lane_clear[lane]) begin
-        tx_port_ready[lane] <= 1'b0;
-        taken <= 1'b0;
-      end else begin
-        tx_port_ready[lane] <= steer_tx_ready[lane];
-        taken <= port_tx_valid[lane] && tx_port_ready[lane];
-      end
-    end
+    assign taken = port_tx_valid[lane] && tx_port_ready[lane];
 
     // At PCIe rate, drop every word that the lane takes after a reset or
     // clear until the first block start, so that the second word of a block
     // split by the clear never reaches the quad or counts toward the start.
-    // The test sits after the port register to keep the core input paths
-    // short. The next word is taken two cycles later at the earliest.
     always_ff @(posedge clk_core_root) begin
       if (lane_rst[lane] || lane_clear[lane]) begin
         seek_start <= !tx_kr_mode[lane];
-      end else if (taken && start_q) begin
+      end else if (taken && port_tx_start[lane]) begin
         seek_start <= 1'b0;
       end
     end
 
-    assign tx_port_valid[lane] = taken && (start_q || !seek_start);
+    always_ff @(posedge clk_core_root) begin
+      if (lane_rst[lane] || lane_clear[lane]) begin
+        tx_port_ready[lane] <= 1'b0;
+        tx_port_valid[lane] <= 1'b0;
+      end else begin
+        tx_port_ready[lane] <= steer_tx_ready[lane];
+        tx_port_valid[lane] <= taken && (port_tx_start[lane] || !seek_start);
+      end
+    end
 
     // Load the word in every ready cycle, so that it holds until the next.
     hankora_clock_gate u_word_gate (
