@@ -351,9 +351,10 @@ in every cycle of an AXI4-Lite transfer and the KR first-word bound.
        ``clk_core`` endpoint (+5.7 ps), and the tree stage ended at -8.6 ps
        on 6 endpoints.
      - minor
-     - The port register takes the handshake alone and the word is dropped
-       on its registered start bit; the next word comes two cycles later at
-       the earliest.
+     - None kept. Testing the registered start bit after the port register
+       moved the whole top layout (``top-19``: -76.7 ps on 277 endpoints
+       after the tree stage, congested global routing), so the test stays
+       on the input paths, which met timing at placement.
      - ``test=clear_split``; the top's routed timing
    * - RV-2
      - The interface promised the AXI4-Lite responses and the core valids
