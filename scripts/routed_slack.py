@@ -11,7 +11,7 @@ LINE = re.compile(
     r"hold\s+(?P<hold>no paths|WNS\s+\S+(?:\s+TNS\s+\S+\s+\(\d+\))?)\s*$")
 FIGURES = re.compile(r"^WNS\s+(?P<wns>-?\d+(?:\.\d+)?)(?:\s+TNS\s+(?P<tns>-?\d+(?:\.\d+)?)\s+\((?P<count>\d+)\))?$")
 ALLOWANCE = re.compile(
-    r"(?P<name>[A-Za-z_][\w\[\]]*) (?P<check>setup|hold) by (?P<ps>\d+(?:\.\d+)?) ps"
+    r"(?P<name>path delay|[A-Za-z_][\w\[\]]*) (?P<check>setup|hold) by (?P<ps>\d+(?:\.\d+)?) ps"
     r"(?: on (?P<count>\d+) endpoints?)?")
 
 # Rounding of the report's one decimal
