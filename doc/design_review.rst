@@ -353,8 +353,8 @@ in every cycle of an AXI4-Lite transfer and the KR first-word bound.
      - minor
      - None kept. Testing the registered start bit after the port register
        moved the whole top layout (``top-19``: -76.7 ps on 277 endpoints
-       after the tree stage, congested global routing), so the test stays
-       on the input paths, which met timing at placement.
+       after the tree stage against -8.6 ps on 6), so the test stays on the
+       input paths, which met timing at placement.
      - ``test=clear_split``; the top's routed timing
    * - RV-2
      - The interface promised the AXI4-Lite responses and the core valids
