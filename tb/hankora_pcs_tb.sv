@@ -3022,11 +3022,13 @@ module hankora_pcs_tb;
   end
 
   // Hand the streams of one test to the stale lists before the next test
-  // resets the block, as a reset in mid-traffic does
+  // resets the block, as a reset in mid-traffic does, and hold the port
+  // checks off until that reset has settled, as at power-up
   task automatic between_tests();
     tx_enabled = 1'b0;
     script_transmit = 1'b0;
     @(negedge clk_core);
+    checks_armed = 1'b0;
     retire_transmit('1);
     restart_transmit('1);
     expect_clear('1, 4000.0);
