@@ -648,6 +648,46 @@ reports it, except in the sign-off runs (``so-*``), which give the sign-off comm
      -
      - ``clk_core`` with ``clk_cfg`` skew 111.1 ps; 68 chains shift; targets without IR figures failed
 
+   * - ``quad-10``
+     - quad
+     - final and views, RTL of ``57d26f5`` (standard scrambler, TS1/TS2, control SKP)
+     - routed ``clk_core`` +7.5, ``pma_pcie`` +84.7; final +11.9
+     - 0
+     - +7.6; ``shift`` +7.6
+     -
+     - 0
+     - 45,151 cells at synthesis; 9,874 um2 of cells
+
+   * - ``top-18``
+     - top
+     - tree stage, RTL of ``57d26f5``; stopped in routing
+     - placed +5.7, tree repaired -8.6 (6)
+     -
+     -
+     -
+     -
+     - 94,608 cells at synthesis
+
+   * - ``top-19``
+     - top
+     - tree stage, RTL of ``f2942bf`` (start test after the port register); stopped
+     - placed -24.5 (22), tree repaired -76.7 (277)
+     -
+     -
+     -
+     -
+     - change taken back
+
+   * - ``top-20``
+     - top
+     - final, RTL of ``57d26f5``, flow of ``fc0a3e7``
+     - routed -50.9 (64), final -19.3 (23)
+     - routed -623.1, final -173.3
+     - routed -3.0 (2), final +11.5; ``shift`` +9.3
+     -
+     - 0
+     - ``clk_cfg`` 134.0 ps ahead of ``clk_core``'s latest register after the ECO
+
 Run records
 -----------
 
@@ -697,3 +737,5 @@ Run records
    switch-2
    top-17
    handoff-2
+   bench-6
+   top-20
