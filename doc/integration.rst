@@ -10,9 +10,11 @@ SRAMs. The ports and
 registers are specified in *Hankora-PCS interface*, and the function in
 *Hankora-PCS specification*.
 
-Figures named ``top-17`` were measured on the top's current layout with the
-quad of ``quad-9`` in place, using ``scripts/measure_clocks.tcl`` (``make
-measure-clocks``). Other figures name the run in ``runs/`` that gave them.
+Figures named ``top-20`` were measured on the top's current layout with
+the quad of ``quad-10`` in place, using ``scripts/measure_clocks.tcl``
+(``make measure-clocks``). Figures named ``top-17`` are of the layout
+before the last RTL change; the floorplan, pins and grid did not change.
+Other figures name the run in ``runs/`` that gave them.
 The block is not signed off yet. The README lists what is open.
 
 What the block needs and gives
@@ -65,7 +67,8 @@ other clock and to each other.
 The arrivals below are taken from the rising edge at the block's own clock
 pin (``clk_core`` for the first four rows, ``pma_pcie_<q>`` for the last
 two). Each is midway between the early and the late arrival with 5% OCV, as
-the port budgets take it. They were measured on ``top-17`` in mode ``pcie``.
+the port budgets take it. They were measured on ``top-20`` in mode ``pcie``
+(``make measure-clocks``, run ``checks-11``).
 
 .. list-table::
    :header-rows: 1
@@ -74,36 +77,36 @@ the port budgets take it. They were measured on ``top-17`` in mode ``pcie``.
      - SS
      - FF
    * - ``clk_core``, mean over the top's registers and SRAMs
-     - 476.6 ps (456.2 to 511.5)
-     - 285.6 ps (270.4 to 305.3)
+     - 504.1 ps (483.4 to 540.6)
+     - 305.0 ps (292.0 to 332.7)
    * - ``clk_core``, mean over the quads' registers
-     - 499.0 ps
-     - 295.9 ps
+     - 509.4 ps
+     - 302.1 ps
    * - ``clk_cfg``, mean over its registers
-     - 408.0 ps
-     - 226.1 ps
+     - 404.6 ps
+     - 223.7 ps
    * - ``clk_cfg_out`` at its pin
-     - 437.7 ps (early 405.8, late 469.6)
-     - 242.5 ps (early 225.6, late 259.5)
+     - 432.8 ps (early 401.8, late 463.8)
+     - 238.8 ps (early 222.3, late 255.2)
    * - ``pma_pcie_<q>`` at the quad's pin
      - 30.1 to 30.4 ps
-     - 16.9 to 17.1 ps
+     - 16.9 to 17.0 ps
    * - ``pma_pcie_<q>``, mean over the quad's registers
-     - 296.7 to 297.0 ps
-     - 175.5 to 175.6 ps
+     - 299.5 to 300.0 ps
+     - 177.2 to 177.4 ps
 
 Core lane words count from the mean ``clk_core`` arrival at the block's own
 registers, so you must balance the controller's and the MAC's registers to
-it: 476.6 ps after the edge at the ``clk_core`` pin at SS and 285.6 ps at
+it: 504.1 ps after the edge at the ``clk_core`` pin at SS and 305.0 ps at
 FF. The constraints of the hand-off name the register that stands for the
 mean (``-reference_pin``). The quads' registers are not in this mean. Across
 both levels the late ``clk_core`` arrivals, with the ``clk_cfg`` registers,
-span 437.0 to 547.9 ps at SS, a skew of 111.0 ps against the 120 ps of the
-specification (``checks-10``).
+span 433.1 to 578.9 ps at SS, a skew of 145.9 ps against the 120 ps of the
+specification (``checks-11``), which is an open miss of ``top-20``.
 
 AXI4-Lite counts from ``clk_cfg_out`` at its pin, so the master must run on
 ``clk_cfg_out`` and not on ``clk_core``. ``clk_cfg_out`` rises on every
-second ``clk_core`` edge, about 438 ps after it at SS. Which of the two
+second ``clk_core`` edge, about 433 ps after it at SS. Which of the two
 edges it takes is set when the core reset leaves its synchronizer. It may
 then stay low for one more ``clk_core`` cycle, but it never gives a pulse
 shorter than one ``clk_core`` period, and it runs through every reset. A
@@ -152,10 +155,10 @@ with a minimum of 0 ps in each direction.
      -
 
 Every input is timed as driven by a ``BUFx4_ASAP7_75t_R`` and every output
-into 4 fF. Flat timing of both levels met these budgets on ``top-17`` at SS
-and FF in every mode (``checks-10``): ``clk_core`` by 9.0 ps, ``pma_pcie``
-by 44.0 ps and AXI4-Lite by 140.6 ps in setup, and hold by 10.4 ps, with no
-unconstrained endpoint.
+into 4 fF. Flat timing of both levels on ``top-20`` (``checks-11``) meets
+``pma_pcie`` by 84.4 ps in setup and hold by 7.6 ps at FF in every mode,
+with no unconstrained endpoint, but misses ``clk_core`` setup by 19.1 ps on
+23 endpoints at SS, an open miss of that layout.
 
 Data on the ports
 -----------------
@@ -340,7 +343,8 @@ shift at up to 200 MHz. In ``scan_mode`` every register runs on
 timed against the mean ``scan_clk`` arrival with 1,000 ps on each side.
 The constraints have no capture mode, so the timing of capture cycles with
 ``scan_en`` low has not been checked. The shift simulation through every
-chain last passed on ``top-17`` (``checks-10``).
+chain last passed on ``top-17`` (``checks-10``) and was not run on
+``top-20``.
 
 The top's chain 10 holds the two registers of the ``clk_cfg`` divider near
 its end. They take ``scan_clk`` about 330 ps ahead of the other registers,
