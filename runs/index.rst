@@ -688,6 +688,15 @@ reports it, except in the sign-off runs (``so-*``), which give the sign-off comm
      - 0
      - ``clk_cfg`` 134.0 ps ahead of ``clk_core``'s latest register after the ECO
 
+   * - ``checks-11``
+     - own checks on ``quad-10`` and ``top-20``: clock trees and flat timing
+     - flat ``clk_core`` -19.1 (23) at SS, ``pma_pcie`` +84.4
+     -
+     - +7.6 (FF)
+     -
+     -
+     - ``clk_core`` with ``clk_cfg`` 433.1 to 578.9 ps, skew 145.9 ps; top ``kr`` clock sessions timed out
+
 Run records
 -----------
 
