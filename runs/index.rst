@@ -697,6 +697,16 @@ reports it, except in the sign-off runs (``so-*``), which give the sign-off comm
      -
      - ``clk_core`` with ``clk_cfg`` 433.1 to 578.9 ps, skew 145.9 ps; top ``kr`` clock sessions timed out
 
+   * - ``ci-10``
+     - both
+     - CI dry run on a clean clone of ``61f5f8b``, 74.2 min beside a sign-off run
+     - routed top -50.9 (64), within its row
+     -
+     - -3.0 (2), within its row
+     -
+     - 0
+     - 18 of 18 steps; top coverage 98.99% and 98.53%, mutants 27 of 30 and 20 of 20
+
 Run records
 -----------
 
@@ -748,3 +758,4 @@ Run records
    handoff-2
    bench-6
    top-20
+   ci-10
