@@ -707,6 +707,16 @@ reports it, except in the sign-off runs (``so-*``), which give the sign-off comm
      - 0
      - 18 of 18 steps; top coverage 98.99% and 98.53%, mutants 27 of 30 and 20 of 20
 
+   * - ``so-quad-10``
+     - quad
+     - whole sign-off of ``quad-10`` with ``--record``, 125 min beside CI
+     - +36.4 (SS)
+     -
+     - +7.1 (FF)
+     -
+     - 0
+     - 25 pass; power and IR stopped (compiler killed for memory); mutants 29 of 30 and 19 of 20
+
 Run records
 -----------
 
@@ -759,3 +769,4 @@ Run records
    bench-6
    top-20
    ci-10
+   so-quad-10

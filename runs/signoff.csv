@@ -16,16 +16,15 @@ hankora_pcs,timed_endpoints,161353
 hankora_pcs,wire_length_um,1.81917e+06
 pcs_quad,bench_kr_payload_gbps,160
 pcs_quad,bench_payload_gbps,252.1
-pcs_quad,cell_area_um2,9806.97
-pcs_quad,core_area_um2,13119.7
-pcs_quad,die_area_um2,13622.2
-pcs_quad,excepted_endpoints,4944
+pcs_quad,cell_area_um2,9824.49
+pcs_quad,core_area_um2,13164
+pcs_quad,die_area_um2,13667.4
+pcs_quad,excepted_endpoints,4960
 pcs_quad,exceptions,26
-pcs_quad,hold_slack_ns,0.009589
+pcs_quad,hold_slack_ns,0.007099
 pcs_quad,max_delays_ns,0.7407
 pcs_quad,period_ns,0.7407
-pcs_quad,power_mw,12.247
-pcs_quad,setup_slack_ns,0.041039
-pcs_quad,synth_cells,44786
-pcs_quad,timed_endpoints,81309
-pcs_quad,wire_length_um,259074
+pcs_quad,setup_slack_ns,0.036406
+pcs_quad,synth_cells,45151
+pcs_quad,timed_endpoints,81329
+pcs_quad,wire_length_um,259524

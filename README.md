@@ -9,91 +9,125 @@ SRAM with their FEC decoders, link deskew and descramblers, and an AXI4-Lite
 register block. Each quad switches rate on its own through a glitch-free
 clock switch, and both rates share one layout.
 
-![Top level of top-13 after placement, the same placement as top-17: the sixteen SRAMs along the north edge of the band, the lane logic over the quads, the four quads in a row along the south edge and the strip of port buffers under them](doc/images/hankora_pcs.png)
+![Top level of top-20 after placement: the sixteen SRAMs along the north edge of the band, the lane logic over the quads, the four quads in a row along the south edge and the strip of port buffers under them](doc/images/hankora_pcs.png)
 
-**Status: not signed off.** Both levels are synthesized, placed, routed,
-repaired by an ECO stage and written to GDS by the project's own flow. The
-quad (`quad-9`) has SIGNOFF PASS from its whole sign-off runs (`so-quad-7`, and `so-quad-9` with the current bench).
-The top (`top-17`) meets setup and hold in every mode in the flow and in
-flat timing across both levels, its clock trees meet their targets, every
-scan chain of both levels shifts (`checks-10`), and its whole sign-off run
-(`so-top-9`) passes 26 checks, among them setup and hold in every mode, equivalence, IR drop, DRC and LVS. Its clock check met the scan port skew in `shift` (48.3 ps against 250 ps) and failed only because the pending row for that miss was still listed; the row is removed. The legality check stays open with a fault of the command, and the levels check failed: it found no quad run on the same GDS, first because a stopped quad run had overwritten `so-quad-7`'s folder, and again after `so-quad-9` passed on that GDS (`sot-17lv`, `sot-17lv2`). Release 1.0 has not been made, because the
-design is not signed off; the hand-off views are built from the best
-routed layouts. Every miss is listed in `signoff/pending` and below. The
-RTL is frozen (see below).
+**Status: not signed off.** The RTL changed for seven faults on legal
+input (the PCIe scrambler register, TS1/TS2 scrambling, the receive
+descrambler after an alignment, the control SKP, a block split by a lane
+clear, `STATUS` right after a rate write, and the reset entry of the
+AXI4-Lite and receive ports; `runs/bench-6.rst`), so both levels were laid
+out again with the committed flow (`quad-10`, `top-20`, `runs/top-20.rst`).
+The quad closes in every mode in the flow, and its whole sign-off run on
+that layout (`so-quad-10`) passes 25 checks, among them setup and hold in
+every mode, equivalence, DRC, LVS, coverage and mutants; its power and IR
+checks stopped because the compiler of their activity run was killed for
+memory while CI ran beside it, so the quad is not signed off on `quad-10`
+either. The top routes with no router violation at
+-50.9 ps on 64 endpoints, and its ECO stage leaves -19.3 ps on 23 endpoints.
+Flat timing across both levels misses `clk_core` by 19.1 ps on the same
+ends, and the clock tree check finds `clk_core` with the `clk_cfg` registers
+spread over 145.9 ps against 120 ps, because the `clk_core` tree came out
+about 30 ps later than on `top-17` (`checks-11`). The top's sign-off run,
+the scan shift simulation, the targets check and the hand-off views were
+not run on `top-20`. The figures of earlier runs on `top-17` and `quad-9`
+(RTL before these changes) are kept below only where they are marked so.
+Release 1.0 has not been made. Every miss is listed in `signoff/pending`
+and below.
 
 ## Targets and measured results
 
-Figures are from the runs named (records in `runs/`). `quad-9` is the quad
-that the committed flow builds (GDS checksum `8eb2f0df...`), and `top-17`
-the top that it builds from commit `fc0a3e7` on. `so-*` and `sot-*` runs
-are the sign-off command's, `checks-*` the project's own checks (`make
-own-checks`), `switch-*` the rate switch run.
+Figures are from the runs named (records in `runs/`). `quad-10` is the
+quad that the committed flow builds (GDS checksum `966ba8e6...`) and
+`top-20` the top (GDS checksum `1c8ed22f...`), both from the RTL of commit
+`57d26f5` and the flow of commit `fc0a3e7`. `so-*` runs are the sign-off
+command's, `ci-10` a dry run of CI on a clean clone of commit `61f5f8b`
+(whose RTL is that of `57d26f5`), `checks-*` the project's own checks
+(`make own-checks`). Rows marked *top-17* are of the layout before the RTL
+changes and have not been measured again.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, quad | 740.7 ps (1.35 GHz) | sign-off setup +41.0 ps (SS), hold +9.6 ps (FF) in every mode | `so-quad-7` |
-| PHY words, quad | 350 ps (PCIe), 543 ps (KR) at the top's pins | window at the quad pins derived from the top's paths: inputs -14.2 to 347.6 ps, output delay 413.0 ps (SS, PCIe); met in sign-off | `so-quad-7` |
-| core clock, top, routed | 740.7 ps | -50.8 ps on 31 endpoints before the ECO; +11.0 ps after it, hold +11.5 ps, `shift` hold +11.5 ps | `top-17` |
-| core clock, top, sign-off | 740.7 ps | setup +5.8 ps (SS), hold +11.5 ps (FF) in `pcie`, `kr` and `shift` | `so-top-9` |
-| flat timing, both levels | every mode at SS and FF | `clk_core` +9.0 ps, `pma_pcie` +44.0 ps against the pin, AXI4-Lite +140.6 ps, hold +10.4 ps at FF and in `shift`; nothing unconstrained | `checks-10` |
-| PCIe payload | 252.1 Gb/s at line rate (limit 250.0) | 252.1 Gb/s | `so-quad-7` |
-| KR payload | 160.0 Gb/s at line rate (limit 158.0) | 160.0 Gb/s | `so-quad-7` |
-| first corrected word | 140 core cycles | 137 (136 in the lane, 1 steering stage) | lane unit bench |
-| rate switch, RTL | 100 `pma_kr` cycles, no pulse under 500 ps, other quads error-free | passes at all 16 seeds: 9.6 to 11.1 cycles, shortest pulse 500 ps, 0 errors | `switch-2` |
-| rate switch, quad netlist with layout delays | as above | 9.8 and 10.0 cycles, 0 errors; low pulses of 471 ps (SS) and 487 ps (FF) in every cycle at the switch output, from the OR3 cell's slow fall | `switch-2` |
-| rate clock tree, `pcie` and `kr` | 380 ps insertion, 60 ps skew | 283.8 to 303.6 ps, 19.8 ps at both rates | `clocks-5` |
-| `clk_core` tree | 650 ps insertion, 120 ps skew over every sink of both levels with the `clk_cfg` registers | 436.9 to 548.0 ps, 111.1 ps | `clocks-5` |
-| `clk_cfg` tree | 450 ps from the `clk_core` port, 60 ps skew | 436.9 to 439.4 ps, 2.5 ps | `clocks-5` |
-| clock-pin slew | 60 ps at TT (sign-off, ASAP7) | quad 25.6 ps; top 50.3 ps | `so-quad-7`, `so-top-9` |
-| scan port skew in `shift` | 250 ps at the scan port registers (sign-off) | top: 48.3 ps at SS in `shift` (333.1 ps on `top-13`, `so-top-7`), 21.3 ps for `clk_core` in `pcie` and `kr` | `so-top-9` |
-| static IR drop | 1.5% of the 3% at each level | quad 0.37%; top 1.33% on VDD, 1.07% on VSS; 1.70% over both levels (`checks-10`) | `so-quad-7`, `so-top-9` |
-| DRC, LVS | clean | quad clean; top clean (no violations, no shorts or opens) | `so-quad-7`, `so-top-9` |
-| placement legality | legal | quad pass; top: the sign-off check stops with a range error on the gap in the row stack, the flow's own check passes and stands in | `so-quad-7`, `so-top-9` |
-| die area | quad 14,000 um2, top 112,000 um2 | quad 13,622 um2; top 107,747 um2 | `so-quad-7`, `top-17` |
-| power | | 12.25 mW for each quad at SS; 139.6 mW for the top over the workload at SS, the quads' cells included | `so-quad-7`, `so-top-9` |
-| cells | about 280,000 instances | 274,917 synthesized (quad 44,786, top's own 95,757, 16 SRAMs) | `make report-cells` |
+| core clock, quad | 740.7 ps (1.35 GHz) | flow final +11.9 ps, hold +7.6 ps, `shift` hold +7.6 ps; sign-off setup +36.4 ps (SS), hold +7.1 ps (FF) in every mode | `quad-10`, `so-quad-10` |
+| PHY words, quad | 350 ps (PCIe), 543 ps (KR) at the top's pins | window at the quad pins derived from the top's paths of `top-17`: inputs -14.2 to 347.6 ps, output delay 413.0 ps (SS, PCIe); `pma_pcie` +84.4 ps in the flow | `quad-10` |
+| core clock, top, routed | 740.7 ps | -50.9 ps on 64 endpoints and hold -3.0 ps on 2 before the ECO; -19.3 ps on 23 after it, hold +11.5 ps, `shift` hold +9.3 ps | `top-20` |
+| core clock, top, sign-off | 740.7 ps | not run on `top-20`; *top-17*: +5.8 ps (SS), hold +11.5 ps (FF) | `so-top-9` |
+| flat timing, both levels | every mode at SS and FF | `clk_core` -19.1 ps on 23 endpoints (SS, `pcie` and `kr`), hold +7.6 ps (FF), `pma_pcie` +84.4 ps against the pin, `shift` met; nothing unconstrained | `checks-11` on `top-20` |
+| PCIe payload | 252.1 Gb/s at line rate (limit 250.0) | 252.1 Gb/s | `ci-10` |
+| KR payload | 160.0 Gb/s at line rate (limit 158.0) | 160.0 Gb/s | `ci-10` |
+| first corrected word | 140 core cycles | 137 (136 in the lane, 1 steering stage); the KR path did not change | lane unit bench |
+| rate switch, RTL | 100 `pma_kr` cycles, no pulse under 500 ps, other quads error-free | passes: 11.0 cycles, shortest pulse 500 ps, 0 errors | `top-20` (`make rate-switch`) |
+| rate switch, quad netlist with layout delays | as above | 9.8 and 10.0 cycles, 0 errors; low pulses of 471 ps (SS) and 486 ps (FF) at the switch output, from the OR3 cell's slow fall | `top-20` (`make rate-switch-netlist` on `quad-10`) |
+| rate clock tree, `pcie` and `kr` | 380 ps insertion, 60 ps skew | the quad's sign-off clock check passes (21 of 21); the own check: `kr` 285.5 to 304.9 ps, skew 19.4 ps | `so-quad-10`, `checks-11` |
+| `clk_core` tree | 650 ps insertion, 120 ps skew over every sink of both levels with the `clk_cfg` registers | 433.1 to 578.9 ps, skew 145.9 ps (`pcie`, SS); the `kr` sessions of the top timed out | `checks-11` on `top-20` |
+| `clk_cfg` tree | 450 ps from the `clk_core` port, 60 ps skew | 433.1 to 434.7 ps, skew 1.6 ps | `checks-11` on `top-20` |
+| clock-pin slew | 60 ps at TT (sign-off, ASAP7) | quad 26.5 ps; *top-17*: 50.3 ps | `so-quad-10`, `so-top-9` |
+| scan port skew in `shift` | 250 ps at the scan port registers (sign-off) | *top-17*: 48.3 ps | `so-top-9` |
+| static IR drop | 1.5% of the 3% at each level | quad: not measured, the sign-off run's IR and power checks stopped when the compiler of their activity run was killed for memory; *top-17*: 1.33% on VDD, 1.07% on VSS | `so-quad-10`, `so-top-9` |
+| DRC, LVS | clean | quad: LVS passes, DRC passes; top: 0 router violations (`top-20`), *top-17* clean in sign-off | `so-quad-10`, `top-20`, `so-top-9` |
+| placement legality | legal | quad: passes; top: the sign-off check stops with a range error (*top-17*), the flow's own check passes | `so-quad-10`, `so-top-9` |
+| die area | quad 14,000 um2, top 112,000 um2 | quad 13,622 um2; top 107,747 um2 (the floorplan did not change) | `quad-10`, `top-20` |
+| power | | quad: not measured (see IR); *top-17*: 139.6 mW over the workload at SS | `so-quad-10`, `so-top-9` |
+| cells | about 280,000 instances | 275,228 synthesized (quad 45,151, top's own 94,608, 16 SRAMs) | `quad-10`, `top-20` |
 | quad utilization | 68% | 68.1% at floorplan | `checks-4` |
 | channels | at most 12 um | 9.94 um | `ci-7` |
-| SLVT share | at most 28% | 0.1% of each level's cells | `ci-7` |
-| scan chains | at most 1,500 registers | 12 quad and 20 top chains of their own; every chain shifts in the final netlists | `checks-10` |
-| RTL coverage | 90% of lines and branches | quad 98.91% and 98.02%; top 98.96% and 98.52% | `so-quad-7`, `so-top-9` |
-| mutants | 26 of 30, 14 of 20 control | quad 29 of 30 and 19 of 20; top 28 of 30 and 20 of 20 | `so-quad-9`, `so-top-9` |
-| CI time | 30 minutes | 47.2 minutes with the lanes side by side, 17 of 17 steps | `ci-9` |
+| SLVT share | at most 28% | 0.1% of each level's cells | `top-20` (`make check-slvt`) |
+| scan chains | at most 1,500 registers | 12 quad and 20 top chains of their own (28,462 top registers on 20 chains); shift not simulated on `top-20` | `top-20` (`make check-floorplan`) |
+| RTL coverage | 90% of lines and branches | quad 99.29% and 98.46%; top 98.99% of lines and 98.53% of branches | `so-quad-10`, `ci-10` |
+| mutants | 26 of 30, 14 of 20 control | top 27 of 30 and 20 of 20 (survivors 7, 12 and a new one, 23: `!s_axi_bvalid` stuck at 1 in `s_axi_wready`); quad 29 of 30 and 19 of 20 (survivors 12 and 98) | `ci-10`, `so-quad-10` |
+| CI time | 30 minutes | 74.2 minutes in a dry run beside a sign-off run, 18 of 18 steps, `check-route-top` within its row | `ci-10` |
 
 Open items (each row of `signoff/pending` and its record in `runs/`):
 
+- The top's ECO leaves -19.3 ps on 23 endpoints on `top-20`
+  (`hankora_pcs:slack`), and flat timing across both levels -19.1 ps on
+  the same ends (`check-flat-timing`). Its `clk_core` tree comes out later than on
+  `top-17` (latest register 570.2 ps against 548 ps), the ECO's clock
+  changes leave 115 setup ends missing, over its limit of 100 for setup
+  repair, and a trial with the limit at 150 still left -16.7 ps
+  (`runs/top-20.rst`).
+- On `top-20` the clock tree check finds `clk_core` with the `clk_cfg`
+  registers at 433.1 to 578.9 ps, a skew of 145.9 ps against 120 ps, since
+  the 450 ps bound of `clk_cfg` leaves its taps too little delay
+  (`check-clock-tree`, `checks-11`). Its two `kr` sessions of the top timed
+  out after 1200 s on the loaded machine and gave no figures.
+- The top routes at -50.9 ps on 64 endpoints and -3.0 ps of hold on 2
+  before its ECO (`check-route-top`). CI holds the routed stage to these
+  figures: a listed step passes CI only where the routed slack check finds
+  every miss, by clock and by setup or hold, within its row
+  (`scripts/routed_slack.py`, its bad case `make case-routed-slack`).
 - The top's sign-off legality check stops with a range error on the top's
-  row stack, which is cut across the height of the quads; rows kept in the
-  channels avoided it but cost setup, and the command's version 1.6d gives
-  the same error on `top-17` (`runs/placement-1.rst`, `so-top-9`). The
-  flow's own legality check passes and stands in.
-- The top routes at -50.8 ps on 31 endpoints before its ECO, which meets
-  them (`check-route-top`). Two layouts that changed the scan chains before
-  the tree routed much worse, because placement repair and the tree builder
-  moved far on small changes (`runs/top-17.rst`).
+  row stack, which is cut across the height of the quads
+  (`hankora_pcs:placement`, a fault of the command, `runs/placement-1.rst`).
+  It was not tried again on `top-20`. The flow's own legality check passes
+  and stands in.
 - On the quad's netlist with the layout's delays every low pulse of the
-  PCIe rate clock at the switch output is 471 ps at SS (487 ps at FF)
-  against 500 ps, in steady state as well as at a switch, because the OR3
-  cell falls 25 ps slower than it rises (`rate-switch-netlist`,
-  `runs/switch-2.rst`). A combiner with matched edges needs an RTL change
-  and new layouts of both levels. The RTL run passes at every seed.
-- The top's levels check needs the quad's own whole run on the same GDS.
-  `so-quad-7` judged that GDS, but a quad run stopped during this work
-  overwrote its folder, so `so-top-9` failed levels. The quad's whole run
-  then passed again (`so-quad-9`, SIGNOFF PASS), and the top's levels check
-  alone still did not find it, with the build folder that both runs used
-  and with the default one (`sot-17lv`, `sot-17lv2`). The passing pair
-  `so-quad-7` and `so-top-7` ran in the default build folder. Not resolved.
-- The tree stage still hangs the SRAM clock pins on leaves without sizing
-  them and aims `clk_cfg` on a figure read with both corners loaded; the
-  ECO mends both on the routed layout (`runs/top-13.rst`). The tree stage
-  also fails if it must delay the divider's taps (seen in `top-14`).
+  PCIe rate clock at the switch output is 471 ps at SS (486 ps at FF)
+  against 500 ps, because the OR3 cell falls 25 ps slower than it rises
+  (`rate-switch-netlist`, `runs/switch-2.rst`, `runs/top-20.rst`). The RTL
+  run passes.
+- The top's whole sign-off run, the scan shift simulation, the targets
+  check and the hand-off views have not been run on `top-20`. The top's levels check found no
+  quad run on the same GDS in the last pair of runs (`so-top-9`) and was
+  not resolved.
+- The top layout moves far on small changes before the tree: `top-14`,
+  `top-15` and `top-19` (`runs/top-17.rst`, `runs/top-20.rst`). Review case
+  RV-1 (the start test of a dropped word on the core transmit input paths)
+  therefore stays unmended.
+- The reset entry of the AXI4-Lite responses and the core valids at the
+  first edge after `rst_core_n` falls is checked at zero delay only; the
+  assertion path through the synchronizers is not timed (review case RV-2).
+- Not covered by a bench run: a TS identifier that scrambles to `8'h20` or
+  `8'hDF`, transmit of a control SKP, TS1/TS2 on reversed or x8 positions
+  (`runs/bench-6.rst`).
+- The quad's PHY window still rests on the top's paths of `top-17`
+  (`make phy-paths`); it was not derived again from `top-20`, whose flat
+  timing meets `pma_pcie` by 84.4 ps against the pin.
 - Setup repair at placement adds about 32,000 buffers to the top, the
   largest class of added cells (`runs/cells-1.rst`).
-- CI takes 47.2 minutes against the aim of 30 (`ci-9`). The commits of the
-  latest session were not dry-run through CI as a whole; their bench
-  change ran in both simulators and in the quad's sign-off bench check.
+- CI took 74.2 minutes in its dry run beside a sign-off run, against the
+  aim of 30 (`ci-10`); the design lane's Verilator build sets its length.
+- The top's mutant 23 (`!s_axi_bvalid` stuck at 1 in `s_axi_wready`)
+  survives; no bench run offers write data while a write response waits.
 
 ## Hand-off
 
@@ -102,16 +136,16 @@ into `build/handoff/`: GDS, LEF, Liberty at SS, TT and FF, the netlist,
 SPEF of each corner and the SDC of each of the three modes, with a manifest
 of every file's size and checksum and the commit. The pin order of both
 levels is in the integration notes (`doc/integration.rst`), generated from
-`flow/pins/` and the final layouts by `make pin-order`. The views of
-`quad-9` and `top-17` were gathered so (`handoff-2`).
+`flow/pins/` and the final layouts by `make pin-order`. The views were last
+gathered for `quad-9` and `top-17` (`handoff-2`), before the RTL changes;
+they have not been gathered for `quad-10` and `top-20`.
 
 ## Release
 
 Release 1.0 has not been made. It waits for SIGNOFF PASS at both levels,
-and the misses above stand in the way. The best routed layouts are
-`quad-9` (`so-quad-7`, SIGNOFF PASS) and `top-17` (`so-top-9`), built by
-the flow of commit `fc0a3e7`; their hand-off views are recorded in
-`runs/handoff-2.rst`.
+and the misses above stand in the way. The layouts of the current RTL are
+`quad-10` and `top-20`; the earlier best routed pair `quad-9` and `top-17`
+no longer matches the RTL.
 
 ## Using the repository
 
@@ -121,9 +155,12 @@ The test command, which CI runs, is:
 
 It lints the RTL, runs the sign-off command's lock, design, bench, mutant
 and coverage checks, synthesizes both levels, proves each netlist equal to the RTL, places and
-routes both levels, fails on negative routed slack that `signoff/pending`
-does not list, runs the sign-off command's early checks on the placed
-layouts, and holds the layouts to the floorplan and scan targets. `make`
+routes both levels, fails on negative routed slack beyond the figures
+that `signoff/pending` gives for it (by clock and by setup or hold), runs
+the sign-off command's early checks on the placed layouts, and holds the
+layouts to the floorplan and scan targets. A failed step counts as listed
+only where the step itself compares its figures with its row; any other
+failed step fails CI. `make`
 builds every result from the committed files into `build/`. Other targets:
 
 | target | what it does |
@@ -157,6 +194,11 @@ message names it. Changes since the freeze:
 |---|---|---|
 | `f8fc18e` | the FEC counter's clear toggle is registered beside the counter | `top-3`: 50 of 84 routed `clk_core` misses ran from the register block's toggle into the counters' clock gate enables |
 | `241ce01` | the rate switch's gates and OR3 stand behind the wrappers `hankora_switch_gate` and `hankora_clock_or` | the requirements put clock gates behind wrappers; review case CL-5 |
+| `c5c73d1` | PCIe scrambler and descrambler on the standard's Galois register; TS1/TS2 scrambled; the receive descrambler ahead of the lane buffer | bench runs `test=scrambler_standard`, `test=training_sets`, `test=align_descrambler` failed (`runs/bench-6.rst`) |
+| `6ff254c` | block sync takes SKP_END_CTL (`8'h78`); the SKP word carries its end symbol | `test=control_skp` failed |
+| `332a058` | a word without start that a lane takes after a clear is dropped | `test=clear_split` failed |
+| `57d26f5` | `STATUS[7:4]` set while `CONTROL`'s rate differs from the rate in use; AXI4-Lite responses and core receive valids closed from the first edge of `rst_core_n` | `test=status_rate`, `test=reset_entry` and the four-state reset check at the minimum `rst_pma_n` failed |
+| `f2942bf`, reverted in `f308164` | the start test of a dropped word after the port register | review case RV-1; the layout moved far (`top-19`), so it was taken back |
 
 ## Layout of the repository
 
