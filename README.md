@@ -128,6 +128,9 @@ Open items (each row of `signoff/pending` and its record in `runs/`):
   aim of 30 (`ci-10`); the design lane's Verilator build sets its length.
 - The top's mutant 23 (`!s_axi_bvalid` stuck at 1 in `s_axi_wready`)
   survives; no bench run offers write data while a write response waits.
+- The quad's power and IR drop were not measured on `quad-10`: the sign-off
+  run's activity compile was killed for memory (`pcs_quad:power`,
+  `pcs_quad:ir`, `runs/so-quad-10.rst`).
 
 ## Hand-off
 
