@@ -31,6 +31,118 @@ proc timing_misses {} {
     return $result
 }
 
+# Note each cell's place, size and nets, to find what a round of changes
+# touches
+proc note_cells {} {
+    set cells {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        set nets {}
+        foreach iterm [$inst getITerms] {
+            if {[$iterm getNet] ne "NULL" && [$iterm getSigType] eq "SIGNAL"} {
+                lappend nets [[$iterm getNet] getName]
+            }
+        }
+        dict set cells [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName] $nets]
+    }
+    return $cells
+}
+
+# Legalize a round of changes, take the wires off every net whose cells
+# were added, moved, resized or removed, or that was rewired, and route
+# those nets again in detail
+proc route_changes {cells_before rewired} {
+    set block [ord::get_db_block]
+    detailed_placement
+    check_placement -verbose
+    set touched {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        set nets {}
+        foreach iterm [$inst getITerms] {
+            if {[$iterm getNet] ne "NULL" && [$iterm getSigType] eq "SIGNAL"} {
+                lappend nets [[$iterm getNet] getName]
+            }
+        }
+        if {[dict exists $cells_before $name]} {
+            lassign [dict get $cells_before $name] location master old_nets
+            dict unset cells_before $name
+            if {$location eq [$inst getLocation] && $master eq [[$inst getMaster] getName] && $old_nets eq $nets} {
+                continue
+            }
+            set nets [concat $nets $old_nets]
+        }
+        foreach net $nets {
+            dict set touched $net 1
+        }
+    }
+    dict for {name entry} $cells_before {
+        foreach net [lindex $entry 2] {
+            dict set touched $net 1
+        }
+    }
+    foreach net $rewired {
+        dict set touched $net 1
+    }
+    set destroyed 0
+    foreach name [dict keys $touched] {
+        set net [$block findNet $name]
+        if {$net eq "NULL" || [$net isSpecial]} {
+            continue
+        }
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+            incr destroyed
+        }
+    }
+    puts "eco: [dict size $touched] nets touched, wires taken off $destroyed of them"
+    global_route -end_incremental
+    detailed_route -output_drc $::build_dir/$::level/$::stage/drc.rpt \
+        -bottom_routing_layer $::min_routing_layer -top_routing_layer $::max_routing_layer
+    extract_routed
+}
+
+# Put a buffer halfway along each wire whose load sees more slew than its
+# limit. Setup repair leaves such a wire alone, and repair_design on the
+# routed top rebuffered thousands of nets (top-4).
+proc mend_slew {} {
+    with_output_to_variable text {
+        report_check_types -max_slew -violators
+    }
+    set count 0
+    foreach line [split $text \n] {
+        if {![regexp {^\s*(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> name]} {
+            continue
+        }
+        set pin [get_pins -quiet $name]
+        if {$pin eq "" || [get_property $pin direction] ne "input"} {
+            puts "eco: slew at $name is not at a load, and stays"
+            continue
+        }
+        set block [ord::get_db_block]
+        set load [[$block findInst [regsub {/[^/]+$} $name {}]] findITerm [regsub {^.*/} $name {}]]
+        set driver ""
+        foreach iterm [[$load getNet] getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver $iterm
+            }
+        }
+        if {$driver eq ""} {
+            puts "eco: slew at $name has no driver in the block, and stays"
+            continue
+        }
+        lassign [$load getAvgXY] found x y
+        lassign [$driver getAvgXY] found driver_x driver_y
+        set dbu [expr {double([$block getDbUnitsPerMicron])}]
+        insert_buffer -load_pins $pin -buffer_cell $::eco_slew_buffer \
+            -location [list [expr {($x + $driver_x) / 2.0 / $dbu}] [expr {($y + $driver_y) / 2.0 / $dbu}]] \
+            -buffer_name slew_mend_$count -net_name slew_mend_$count
+        puts "eco: $name takes a buffer halfway along its wire"
+        incr count
+    }
+    return $count
+}
+
 # Size up the leaf buffers that drive an SRAM clock pin where their sinks
 # see more slew than the tree is built to. The SRAM clock pins are hung on
 # register leaves once the tree stands, and their load left those leaves
@@ -339,55 +451,6 @@ if {[info exists eco_divided_skew] && [llength $cts_trunk_taps]} {
     lassign [divided_range] divided_earliest divided_latest divided_error
     puts [format "eco: %s read %.1f ps late with both corners loaded, at %s" $cts_trunk_divided $divided_error $reference]
 
-    # Size up the leaf buffers of the master clock's latest registers where
-    # the taps could not be delayed far enough within the insertion bound.
-    # A placement that the tree stage clocked later on average left the
-    # latest register 23 ps behind the divided clock's aim (top-14).
-    set latest_aim [expr {$eco_divided_skew + $eco_divided_insertion - ($divided_latest - $divided_earliest)}]
-    for {set round 0} {$round < 6 && $master_latest > $latest_aim} {incr round} {
-        set drivers {}
-        foreach pin [all_registers -clock_pins -rise_clock $cts_trunk_master] {
-            if {[is_tap $pin]} {
-                continue
-            }
-            set arrival [get_property $pin arrival_max_rise]
-            if {![string is double -strict $arrival] || $arrival <= $latest_aim} {
-                continue
-            }
-            set inst [$block findInst [regsub {/[^/]+$} [get_full_name $pin] {}]]
-            set net [[$inst findITerm [regsub {^.*/} [get_full_name $pin] {}]] getNet]
-            foreach iterm [$net getITerms] {
-                if {[$iterm isOutputSignal]} {
-                    dict set drivers [$iterm getInst] 1
-                }
-            }
-        }
-        set changed 0
-        foreach driver [dict keys $drivers] {
-            set master [[$driver getMaster] getName]
-            if {$master ni $cts_buffers} {
-                continue
-            }
-            set next [lindex $cts_buffers [expr {[lsearch -exact $cts_buffers $master] + 1}]]
-            if {$next eq ""} {
-                continue
-            }
-            $driver swapMaster [[ord::get_db] findMaster $next]
-            foreach iterm [$driver getITerms] {
-                if {[$iterm getNet] ne "NULL" && [$iterm getSigType] eq "SIGNAL"} {
-                    lappend rewired_nets [[$iterm getNet] getName]
-                }
-            }
-            incr changed
-        }
-        set before $master_latest
-        lassign [clock_arrival_range $cts_trunk_master] master_earliest master_latest
-        puts [format "eco: %d leaves of %s's registers after %.1f ps sized up, latest %.1f ps before and %.1f ps after" \
-            $changed $cts_trunk_master $latest_aim $before $master_latest]
-        if {$changed == 0} {
-            break
-        }
-    }
     set needed [expr {$master_latest - $eco_divided_skew - $divided_earliest}]
     set room [expr {$eco_divided_insertion - $divided_latest}]
     puts [format "eco: %s registers up to %.1f ps, %s at %.1f to %.1f ps, %d taps: %.1f ps of delay needed, %.1f ps of room" \
@@ -436,29 +499,38 @@ if {[info exists eco_divided_skew] && [llength $cts_trunk_taps]} {
             odb::dbNet_destroy $buffer_net
         }
 
-        # The buffers come fastest first. Keep the first that fits both
-        # bounds, or else the slowest that keeps the insertion bound, since
-        # the specification's 450 ps is a hard limit and the skew aim has
-        # margin.
+        # Try every buffer and keep the fastest that fits both bounds, or
+        # else the slowest that keeps the insertion bound, since the
+        # specification's 450 ps is a hard limit and the skew aim has
+        # margin. Their delays do not follow the order of the list: on
+        # top-20 the RVT buffer added 31.2 ps and the LVT one was never
+        # tried.
         set kept ""
+        set kept_delay 0.0
         set fallback ""
+        set fallback_delay 0.0
         foreach cell $eco_divided_buffers {
             set delay [insert_tap_buffer $cell]
-            puts [format "eco: %s at the taps adds %.1f ps" $cell $delay]
-            if {$delay >= $needed && $delay <= $room} {
-                set kept $cell
-                break
-            }
             remove_tap_buffer
+            puts [format "eco: %s at the taps adds %.1f ps" $cell $delay]
             if {$delay > $room} {
-                break
+                continue
             }
-            set fallback $cell
+            if {$delay >= $needed && ($kept eq "" || $delay < $kept_delay)} {
+                set kept $cell
+                set kept_delay $delay
+            }
+            if {$delay > $fallback_delay} {
+                set fallback $cell
+                set fallback_delay $delay
+            }
         }
         if {$kept eq "" && $fallback ne ""} {
-            set delay [insert_tap_buffer $fallback]
             set kept $fallback
-            puts [format "eco: %s at the taps again, %.1f ps, short of the %.1f ps needed" $fallback $delay $needed]
+            puts [format "eco: %s adds the most, %.1f ps, short of the %.1f ps needed" $fallback $fallback_delay $needed]
+        }
+        if {$kept ne ""} {
+            set delay [insert_tap_buffer $kept]
         }
         foreach iterm $tap_iterms flag $held {
             [$iterm getInst] setDoNotTouch $flag
@@ -539,7 +611,8 @@ foreach path $late_paths {
         }
         set cell [$block findInst $instance]
         set master [[$cell getMaster] getName]
-        if {![regexp $hold_cell_pattern $master] && $master ne $hold_mend_cell} {
+        if {![regexp $hold_cell_pattern $master] && $master ne $hold_mend_cell
+                && !([info exists eco_trim_buffers] && [regexp $eco_trim_buffers $master])} {
             continue
         }
 
@@ -568,97 +641,51 @@ if {[dict size $trimmed]} {
 }
 puts "eco: [dict size $trimmed] delay cells chosen to come off paths near a setup miss"
 
-# Note each cell's place, size and nets, to find what the repairs touch
-set cells_before {}
-foreach inst [$block getInsts] {
-    set nets {}
-    foreach iterm [$inst getITerms] {
-        if {[$iterm getNet] ne "NULL" && [$iterm getSigType] eq "SIGNAL"} {
-            lappend nets [[$iterm getNet] getName]
-        }
-    }
-    dict set cells_before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName] $nets]
-}
+# Note the cells, to find what the repairs touch
+set cells_before [note_cells]
 
 # Repair slew and load only where a limit is broken, since repair on a
 # routed layout would otherwise buffer long wires that meet their limits,
-# then setup and hold on the extracted wires
-global_route -start_incremental
-set limits [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] \
-    + [sta::max_fanout_violation_count]}]
-puts "eco: $limits slew, load and fanout violations, $setup_count setup ends miss"
-
-# Leave setup to the RTL or the placement where many ends miss, since
-# rerouting the many nets that repair then touches costs more than it wins
-set eco_setup_ends 100
-# Repair slew and load only where setup is met, since repair_design on a
-# routed top rebuffered thousands of nets without regard to timing and
-# turned -50.1 ps into -210.0 ps
-if {$setup_count <= $eco_setup_ends} {
-    if {$limits > 0 && $setup_count == 0} {
-        repair_design
-    }
-    repair_timing -setup -setup_margin $eco_setup_margin {*}$eco_tool_options
-} else {
-    puts "eco: more than $eco_setup_ends setup ends miss, so the ECO mends hold alone"
-}
-repair_hold
-mend_hold
-detailed_placement
-check_placement -verbose
-
-# Find the nets whose cells were added, moved, resized or removed
-set touched {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    set nets {}
-    foreach iterm [$inst getITerms] {
-        if {[$iterm getNet] ne "NULL" && [$iterm getSigType] eq "SIGNAL"} {
-            lappend nets [[$iterm getNet] getName]
+# then setup and hold on the extracted wires. Repeat the round on its
+# routed wires while setup still misses, up to the settings' count, since
+# the routed wires of a repair can take back a few picoseconds of it
+# (top-20: one core_tx end at -2.6 ps after the first round).
+for {set round 0} {$round < $eco_repair_rounds} {incr round} {
+    if {$round > 0} {
+        lassign [timing_misses] setup_worst setup_total setup_count
+        if {$setup_count == 0} {
+            break
         }
+        set cells_before [note_cells]
     }
-    if {[dict exists $cells_before $name]} {
-        lassign [dict get $cells_before $name] location master old_nets
-        if {$location eq [$inst getLocation] && $master eq [[$inst getMaster] getName] && $old_nets eq $nets} {
-            dict unset cells_before $name
-            continue
+    global_route -start_incremental
+    set limits [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] \
+        + [sta::max_fanout_violation_count]}]
+    puts "eco: round $round, $limits slew, load and fanout violations, $setup_count setup ends miss"
+
+    # Leave setup to the RTL or the placement where more ends miss than the
+    # settings allow, since rerouting the many nets that repair then touches
+    # costs more than it wins. Run repair_design only where setup is met,
+    # since on a routed top it rebuffered thousands of nets without regard
+    # to timing and turned -50.1 ps into -210.0 ps. Where setup misses, a
+    # wire over its slew limit gets its own buffer instead.
+    if {$setup_count <= $eco_setup_ends} {
+        if {$limits > 0 && $setup_count == 0} {
+            repair_design
+        } elseif {$limits > 0 && [info exists eco_slew_buffer]} {
+            mend_slew
         }
-        dict unset cells_before $name
-        set nets [concat $nets $old_nets]
+        repair_timing -setup -setup_margin $eco_setup_margin {*}$eco_tool_options
+    } else {
+        puts "eco: more than $eco_setup_ends setup ends miss, so the ECO mends hold alone"
     }
-    foreach net $nets {
-        dict set touched $net 1
-    }
-}
-dict for {name entry} $cells_before {
-    foreach net [lindex $entry 2] {
-        dict set touched $net 1
-    }
-}
-foreach net $rewired_nets {
-    dict set touched $net 1
-}
+    repair_hold
+    mend_hold
 
-# Take the wires off the touched nets, so that the router lays them anew
-set destroyed 0
-foreach name [dict keys $touched] {
-    set net [$block findNet $name]
-    if {$net eq "NULL" || [$net isSpecial]} {
-        continue
-    }
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-        incr destroyed
-    }
+    # Route the repairs in detail
+    route_changes $cells_before $rewired_nets
+    set rewired_nets {}
 }
-puts "eco: [dict size $touched] nets touched, wires taken off $destroyed of them"
-global_route -end_incremental
-
-# Route the changes in detail
-detailed_route -output_drc $build_dir/$level/$stage/drc.rpt \
-    -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer
-extract_routed
 report_clock_groups repaired
 report_worst_slack -max
 report_worst_slack -min

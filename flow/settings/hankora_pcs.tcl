@@ -120,15 +120,31 @@ set spef_every_scene 1
 # register that the slow corner reaches 10 ps earlier, and sign-off's
 # extraction gives the port wires about 5 ps more.
 set eco_setup_margin 15
+# The clk_cfg tap delay moves about 50 clk_cfg to clk_core ends past zero
+# on the routed top (top-20: 64 ends routed, 117 after the taps), and the
+# delay cells that the trim takes off leave few of them for repair
+set eco_setup_ends 200
+set eco_repair_rounds 3
+# A reversal bus wire of top-20 reached its load at 480 ps of slew against
+# the library's 320 ps, so it gets a buffer halfway
+set eco_slew_buffer BUFx4_ASAP7_75t_R
 set eco_trim_setup_margin 35.0
 set eco_trim_hold_margin 5.0
+# Hold repair pads with plain buffers as well as delay cells, and the
+# core_tx inputs of top-20 carried four BUFx4 of them (170 ps at SS) where
+# the trim took delay cells alone, so buffers that hold repair placed may
+# come off too
+set eco_trim_buffers {^BUFx[234]f?_ASAP7_75t_[RL]$}
 # The ECO delays the clk_cfg taps by one buffer, the fastest that fits,
 # where the routed clk_cfg registers lie further than this from clk_core's
 # latest register of the top. The specification allows 120 ps over both
 # levels, and the quads' registers stayed 2 ps inside the top's (checks-7).
 set eco_divided_skew 114.0
-set eco_divided_insertion 446.0
-set eco_divided_buffers {BUFx2_ASAP7_75t_SL BUFx2_ASAP7_75t_R BUFx2_ASAP7_75t_L BUFx4_ASAP7_75t_L}
+# The ECO reads clk_cfg about 3 ps later than the final layout gives it
+# (top-20: 437.9 against 434.7 ps), so this aim keeps about 5 ps under the
+# specification's 450 ps
+set eco_divided_insertion 448.0
+set eco_divided_buffers {BUFx2_ASAP7_75t_SL BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_L BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_L}
 
 # Views
 set view_mode pcie
