@@ -551,10 +551,13 @@ set misses_before [timing_misses]
 lassign $misses_before setup_worst setup_total setup_count
 
 # Take delay cells back off the paths that miss setup or come near it,
-# where every mode leaves hold room at that end. Hold repair at global
-# route estimates the wires and padded the top's core_tx inputs with up to
-# 176 ps of delay cells, which the extracted wires show as not needed
-# (so-top-3t: setup -13.9 ps, hold +60.8 ps at FF).
+# where every mode leaves hold room on the early paths through them. Hold
+# repair at global route estimates the wires and padded the top's core_tx
+# inputs with up to 176 ps of delay cells, which the extracted wires show
+# as not needed (so-top-3t: setup -13.9 ps, hold +60.8 ps at FF). The room
+# is judged on the worst early path through each cell, since the worst
+# early path to the end may run through another input (top-20: core_tx_valid
+# at +44.8 ps beside core_tx_start at +45.7 ps, whose cells stayed).
 set scene_names [lmap scene [sta::scenes] {$scene name}]
 set trimmed {}
 set late_paths {}
@@ -562,51 +565,53 @@ if {[info exists eco_trim_setup_margin]} {
     set late_paths [find_timing_paths -path_delay max -slack_max $eco_trim_setup_margin \
         -group_path_count 1000 -endpoint_path_count 1]
 }
-foreach path $late_paths {
-    set pin [get_property $path endpoint]
 
-    # Find the hold room over every mode and corner
-    set room ""
-    foreach mode [concat $sdc_mode $sdc_extra_modes] {
+# Find the worst early path through a cell's output over every mode and
+# corner, with its slack, the cell's own delay on it and the cells on it
+proc early_through {instance} {
+    set worst ""
+    foreach mode [concat $::sdc_mode $::sdc_extra_modes] {
         set_mode $mode
-        foreach early [find_timing_paths -path_delay min -to $pin -scenes $scene_names] {
-            set slack [get_property $early slack]
-            if {$room eq "" || $slack < $room} {
-                set room $slack
-                set early_path $early
+        foreach early [find_timing_paths -path_delay min -through [get_pins $instance/Y] -scenes $::scene_names] {
+            if {$worst eq "" || [get_property $early slack] < [get_property $worst slack]} {
+                set worst $early
             }
         }
     }
-    set_mode $sdc_mode
-    if {$room eq ""} {
-        continue
+    set_mode $::sdc_mode
+    if {$worst eq ""} {
+        return ""
     }
-    set room [expr {$room - $hold_margin - $eco_trim_hold_margin}]
-
-    # Note the delay of each cell on the early path
-    set early_delay {}
+    set cells {}
+    set delay 0.0
     set previous ""
-    foreach point [get_property $early_path points] {
+    foreach point [get_property $worst points] {
         set name [get_full_name [get_property $point pin]]
         set arrival [get_property $point arrival]
+        set cell [lindex [split $name /] 0]
         if {$previous ne ""} {
             lassign $previous previous_name previous_arrival
-            set instance [lindex [split $name /] 0]
-            if {[lindex [split $previous_name /] 0] eq $instance} {
-                dict set early_delay $instance [expr {$arrival - $previous_arrival}]
+            if {[lindex [split $previous_name /] 0] eq $cell} {
+                dict set cells $cell 1
+                if {$cell eq $instance} {
+                    set delay [expr {$arrival - $previous_arrival}]
+                }
             }
         }
         set previous [list $name $arrival]
     }
+    return [list [expr {[get_property $worst slack] - $::hold_margin - $::eco_trim_hold_margin}] $delay [dict keys $cells]]
+}
 
-    # Take the delay cells of the late path, the slowest first, while the
-    # room lasts
+foreach path $late_paths {
+
+    # Gather the delay cells of the late path that drive it alone
     set candidates {}
     foreach point [get_property $path points] {
         set name [get_full_name [get_property $point pin]]
         set instance [lindex [split $name /] 0]
-        if {![dict exists $early_delay $instance] || ![string match hold* $instance]
-                || [dict exists $trimmed $instance] || [lsearch -exact -index 0 $candidates $instance] >= 0} {
+        if {![string match hold* $instance] || [dict exists $trimmed $instance]
+                || [lsearch -exact -index 0 $candidates $instance] >= 0} {
             continue
         }
         set cell [$block findInst $instance]
@@ -615,8 +620,6 @@ foreach path $late_paths {
                 && !([info exists eco_trim_buffers] && [regexp $eco_trim_buffers $master])} {
             continue
         }
-
-        # Keep a cell that drives more than this end
         set output NULL
         foreach iterm [$cell getITerms] {
             if {[$iterm isOutputSignal]} {
@@ -626,14 +629,40 @@ foreach path $late_paths {
         if {$output eq "NULL" || [llength [$output getITerms]] != 2} {
             continue
         }
-        lappend candidates [list $instance [dict get $early_delay $instance]]
-    }
-    foreach candidate [lsort -real -decreasing -index 1 $candidates] {
-        lassign $candidate instance delay
-        if {$delay < $room} {
-            dict set trimmed $instance $delay
-            set room [expr {$room - $delay}]
+        set early [early_through $instance]
+        if {$early eq ""} {
+            continue
         }
+        lappend candidates [concat $instance $early]
+    }
+
+    # Take them, the slowest first, while the room on the early path of
+    # each one taken, and of each cell taken before on the same early
+    # path, lasts
+    foreach candidate [lsort -real -decreasing -index 2 $candidates] {
+        lassign $candidate instance room delay cells
+        foreach cell $cells {
+            if {[dict exists $trimmed $cell]} {
+                set room [expr {$room - [lindex [dict get $trimmed $cell] 0]}]
+            }
+        }
+        set fits [expr {$delay > 0.0 && $delay < $room}]
+        dict for {other entry} $trimmed {
+            lassign $entry other_delay other_room other_cells
+            if {$instance in $other_cells && $other_room < $delay} {
+                set fits 0
+            }
+        }
+        if {!$fits} {
+            continue
+        }
+        dict for {other entry} $trimmed {
+            lassign $entry other_delay other_room other_cells
+            if {$instance in $other_cells} {
+                dict set trimmed $other [list $other_delay [expr {$other_room - $delay}] $other_cells]
+            }
+        }
+        dict set trimmed $instance [list $delay [expr {$room - $delay}] $cells]
     }
 }
 if {[dict size $trimmed]} {
@@ -647,15 +676,17 @@ set cells_before [note_cells]
 # Repair slew and load only where a limit is broken, since repair on a
 # routed layout would otherwise buffer long wires that meet their limits,
 # then setup and hold on the extracted wires. Repeat the round on its
-# routed wires while setup still misses, up to the settings' count, since
-# the routed wires of a repair can take back a few picoseconds of it
-# (top-20: one core_tx end at -2.6 ps after the first round).
+# routed wires while the worst setup slack stays under the settings' aim,
+# up to their count of rounds, since the routed wires of a repair can take
+# back a few picoseconds of it (top-20: one core_tx end at -2.6 ps after
+# the first round).
 for {set round 0} {$round < $eco_repair_rounds} {incr round} {
     if {$round > 0} {
-        lassign [timing_misses] setup_worst setup_total setup_count
-        if {$setup_count == 0} {
+        set worst_path [lindex [find_timing_paths -path_delay max -group_path_count 1 -sort_by_slack] 0]
+        if {$worst_path eq "" || [get_property $worst_path slack] >= $eco_repair_slack} {
             break
         }
+        lassign [timing_misses] setup_worst setup_total setup_count
         set cells_before [note_cells]
     }
     global_route -start_incremental

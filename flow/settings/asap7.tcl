@@ -48,9 +48,11 @@ set extra_mode_clocks {shift scan_clk}
 set extra_mode_early_inputs {scan_in_*}
 set extra_mode_hold_margin 30.0
 
-# Most setup ends that the ECO repairs, and its rounds of repair
+# Most setup ends that the ECO repairs, its rounds of repair, and the
+# worst setup slack that ends them
 set eco_setup_ends 100
 set eco_repair_rounds 1
+set eco_repair_slack 0.0
 
 # Clock layers from M4 up
 set min_clock_layer M4

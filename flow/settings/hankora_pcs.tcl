@@ -125,6 +125,9 @@ set eco_setup_margin 15
 # delay cells that the trim takes off leave few of them for repair
 set eco_setup_ends 200
 set eco_repair_rounds 3
+# Sign-off read a core_tx end 4.4 ps worse than the flow's +3.4 ps
+# (top-21), so the rounds go on until every end has this much
+set eco_repair_slack 6.0
 # A reversal bus wire of top-20 reached its load at 480 ps of slew against
 # the library's 320 ps, so it gets a buffer halfway
 set eco_slew_buffer BUFx4_ASAP7_75t_R
@@ -133,8 +136,8 @@ set eco_trim_hold_margin 5.0
 # Hold repair pads with plain buffers as well as delay cells, and the
 # core_tx inputs of top-20 carried four BUFx4 of them (170 ps at SS) where
 # the trim took delay cells alone, so buffers that hold repair placed may
-# come off too
-set eco_trim_buffers {^BUFx[234]f?_ASAP7_75t_[RL]$}
+# come off too, in any size that setup repair gave them
+set eco_trim_buffers {^BUFx[0-9]+f?_ASAP7_75t_[RL]$}
 # The ECO delays the clk_cfg taps by one buffer, the fastest that fits,
 # where the routed clk_cfg registers lie further than this from clk_core's
 # latest register of the top. The specification allows 120 ps over both
