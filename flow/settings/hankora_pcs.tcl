@@ -125,9 +125,9 @@ set eco_setup_margin 15
 # delay cells that the trim takes off leave few of them for repair
 set eco_setup_ends 200
 set eco_repair_rounds 3
-# Sign-off read a core_tx end 4.4 ps worse than the flow's +3.4 ps
-# (top-21), so the rounds go on until every end has this much
-set eco_repair_slack 6.0
+# Sign-off read core_tx ends 4.4 and 6.5 ps worse than the flow (+3.4 and
+# +6.1 ps), so the rounds go on until every end has this much
+set eco_repair_slack 12.0
 # A reversal bus wire of top-20 reached its load at 480 ps of slew against
 # the library's 320 ps, so it gets a buffer halfway
 set eco_slew_buffer BUFx4_ASAP7_75t_R
