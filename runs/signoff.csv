@@ -24,6 +24,7 @@ pcs_quad,exceptions,26
 pcs_quad,hold_slack_ns,0.007099
 pcs_quad,max_delays_ns,0.7407
 pcs_quad,period_ns,0.7407
+pcs_quad,power_mw,12.3455
 pcs_quad,setup_slack_ns,0.036406
 pcs_quad,synth_cells,45151
 pcs_quad,timed_endpoints,81329
