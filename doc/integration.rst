@@ -10,7 +10,7 @@ SRAMs. The ports and
 registers are specified in *Hankora-PCS interface*, and the function in
 *Hankora-PCS specification*.
 
-Figures named ``top-20`` were measured on the top's current layout with
+Figures named ``top-21`` were measured on the top's current layout with
 the quad of ``quad-10`` in place, using ``scripts/measure_clocks.tcl``
 (``make measure-clocks``). Figures named ``top-17`` are of the layout
 before the last RTL change; the floorplan, pins and grid did not change.
@@ -67,8 +67,8 @@ other clock and to each other.
 The arrivals below are taken from the rising edge at the block's own clock
 pin (``clk_core`` for the first four rows, ``pma_pcie_<q>`` for the last
 two). Each is midway between the early and the late arrival with 5% OCV, as
-the port budgets take it. They were measured on ``top-20`` in mode ``pcie``
-(``make measure-clocks``, run ``checks-11``).
+the port budgets take it. They were measured on ``top-21`` in mode ``pcie``
+(``make measure-clocks``, run ``checks-13``).
 
 .. list-table::
    :header-rows: 1
@@ -77,17 +77,17 @@ the port budgets take it. They were measured on ``top-20`` in mode ``pcie``
      - SS
      - FF
    * - ``clk_core``, mean over the top's registers and SRAMs
-     - 504.1 ps (483.4 to 540.6)
-     - 305.0 ps (292.0 to 332.7)
+     - 505.0 ps (484.3 to 534.1)
+     - 305.9 ps (292.8 to 332.1)
    * - ``clk_core``, mean over the quads' registers
-     - 509.4 ps
-     - 302.1 ps
+     - 510.4 ps
+     - 303.1 ps
    * - ``clk_cfg``, mean over its registers
-     - 404.6 ps
-     - 223.7 ps
+     - 409.6 ps
+     - 225.3 ps
    * - ``clk_cfg_out`` at its pin
-     - 432.8 ps (early 401.8, late 463.8)
-     - 238.8 ps (early 222.3, late 255.2)
+     - 437.8 ps (early 406.4, late 469.2)
+     - 240.4 ps (early 223.8, late 257.0)
    * - ``pma_pcie_<q>`` at the quad's pin
      - 30.1 to 30.4 ps
      - 16.9 to 17.0 ps
@@ -97,16 +97,16 @@ the port budgets take it. They were measured on ``top-20`` in mode ``pcie``
 
 Core lane words count from the mean ``clk_core`` arrival at the block's own
 registers, so you must balance the controller's and the MAC's registers to
-it: 504.1 ps after the edge at the ``clk_core`` pin at SS and 305.0 ps at
+it: 505.0 ps after the edge at the ``clk_core`` pin at SS and 305.9 ps at
 FF. The constraints of the hand-off name the register that stands for the
 mean (``-reference_pin``). The quads' registers are not in this mean. Across
 both levels the late ``clk_core`` arrivals, with the ``clk_cfg`` registers,
-span 433.1 to 578.9 ps at SS, a skew of 145.9 ps against the 120 ps of the
-specification (``checks-11``), which is an open miss of ``top-20``.
+span 438.4 to 574.2 ps at SS, a skew of 135.7 ps against the 120 ps of the
+specification (``checks-13``), which is an open miss of ``top-21``.
 
 AXI4-Lite counts from ``clk_cfg_out`` at its pin, so the master must run on
 ``clk_cfg_out`` and not on ``clk_core``. ``clk_cfg_out`` rises on every
-second ``clk_core`` edge, about 433 ps after it at SS. Which of the two
+second ``clk_core`` edge, about 438 ps after it at SS. Which of the two
 edges it takes is set when the core reset leaves its synchronizer. It may
 then stay low for one more ``clk_core`` cycle, but it never gives a pulse
 shorter than one ``clk_core`` period, and it runs through every reset. A
@@ -155,10 +155,9 @@ with a minimum of 0 ps in each direction.
      -
 
 Every input is timed as driven by a ``BUFx4_ASAP7_75t_R`` and every output
-into 4 fF. Flat timing of both levels on ``top-20`` (``checks-11``) meets
-``pma_pcie`` by 84.4 ps in setup and hold by 7.6 ps at FF in every mode,
-with no unconstrained endpoint, but misses ``clk_core`` setup by 19.1 ps on
-23 endpoints at SS, an open miss of that layout.
+into 4 fF. Flat timing of both levels on ``top-21`` (``checks-13``) meets
+``clk_core`` by 6.1 ps and ``pma_pcie`` by 84.4 ps in setup at SS, and hold
+by 6.1 ps at FF, in every mode, with no unconstrained endpoint.
 
 Data on the ports
 -----------------
@@ -343,8 +342,8 @@ shift at up to 200 MHz. In ``scan_mode`` every register runs on
 timed against the mean ``scan_clk`` arrival with 1,000 ps on each side.
 The constraints have no capture mode, so the timing of capture cycles with
 ``scan_en`` low has not been checked. The shift simulation through every
-chain last passed on ``top-17`` (``checks-10``) and was not run on
-``top-20``.
+chain passes on the final netlists of ``quad-10`` and ``top-21``
+(``checks-13``).
 
 The top's chain 10 holds the two registers of the ``clk_cfg`` divider near
 its end. They take ``scan_clk`` about 330 ps ahead of the other registers,

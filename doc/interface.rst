@@ -223,6 +223,10 @@ Outcomes where requests meet
      - outcome
    * - AXI write and read accepted in the same cycle, same register
      - the write takes effect first; the read returns the written value
+   * - AXI write address or data offered while a write response waits
+       (``s_axi_bvalid`` high)
+     - neither is accepted: ``s_axi_awready`` and ``s_axi_wready`` stay low
+       until the cycle after the response is taken
    * - counter event in the cycle of a clear
      - the counter reads 1 after the clear
    * - counter at 65,535 and another event

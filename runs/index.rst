@@ -717,6 +717,85 @@ reports it, except in the sign-off runs (``so-*``), which give the sign-off comm
      - 0
      - 25 pass; power and IR stopped (compiler killed for memory); mutants 29 of 30 and 19 of 20
 
+   * - ``top-21``
+     - top
+     - ECO and final of commit ``ad0ddc4`` on ``top-20``'s routed database
+     - final +8.0; sign-off slack (``sot-21c``) +1.5
+     - 0
+     - +6.1, ``shift`` +6.1; sign-off +5.3 (FF)
+     -
+     - 0
+     - 1,086 delay cells trimmed; ``clk_cfg`` 126.7 ps ahead of the latest ``clk_core`` register in the ECO's reading
+
+   * - ``sot-21a``, ``sot-21b``
+     - top
+     - sign-off slack and electrical checks on the ECO trials eco-6 and eco-9
+     - -1.0 (1), -0.4 (1), both on core transmit inputs
+     -
+     - +5.3 (FF)
+     -
+     -
+     - electrical passes (19 of 19)
+
+   * - ``cts-1``
+     - top
+     - tree stage again on ``top-20``'s placement, tree buffers BUFx8 to BUFx16f
+     - routed -66.5 (83), final -21.0 (52)
+     - routed -1,472.6, final -207.2
+     - routed +0.6, final +9.3
+     -
+     - 0
+     - latest routed ``clk_core`` sink 547.5 ps; not taken
+
+   * - ``cts-2``
+     - top
+     - tree stage again, tree buffers BUFx6f to BUFx16f; stopped
+     - tree repaired -9.2 (15), global route repaired -174.5 (1,175)
+     -
+     -
+     -
+     -
+     - not taken
+
+   * - ``checks-13``
+     - own checks on ``quad-10`` and ``top-21``: clock trees, flat timing, scan shift, clock arrivals
+     - flat ``clk_core`` +6.1 at SS, ``pma_pcie`` +84.4
+     -
+     - +6.1 (FF)
+     -
+     -
+     - ``clk_core`` with ``clk_cfg`` 438.4 to 574.2 ps, skew 135.7 ps; ``clk_cfg`` 438.4 to 440.2 ps; 12 and 68 chains shift
+
+   * - ``so-quad-11``
+     - quad
+     - whole sign-off of ``quad-10`` with ``--record``, 103 min; power and IR alone before it
+     - +36.4 (SS)
+     -
+     - +7.1 (FF)
+     -
+     - 0
+     - SIGNOFF PASS, 27 checks; 12.35 mW, 0.28% drop; mutants 29 of 30 and 19 of 20
+
+   * - ``handoff-3``
+     - both
+     - ``make handoff`` on ``quad-10`` and ``top-21`` at commit ``ad0ddc4``
+     -
+     -
+     -
+     -
+     -
+     - 24 files; both abstracts agree with their DEF
+
+   * - ``bench-7``, ``bench-7b``
+     - top bench
+     - four tests for the gaps of ``bench-6``; the bench built as the sign-off command builds it
+     -
+     -
+     -
+     -
+     -
+     - pass in both simulators; build at ``-O1`` over 42 min against 13, so held back
+
 Run records
 -----------
 
@@ -770,3 +849,7 @@ Run records
    top-20
    ci-10
    so-quad-10
+   top-21
+   so-quad-11
+   handoff-3
+   bench-7
