@@ -272,15 +272,16 @@ pins, so the drop of your grid up to those pins comes on top of them.
      - run
    * - ``pcs_quad``
      - 1.5% of the supply
-     - 0.37% on ``VDD`` and ``VSS``
-     - ``so-quad-7`` (``quad-9``)
+     - 0.28% on ``VDD`` and ``VSS``
+     - ``so-quad-11`` (``quad-10``)
    * - ``hankora_pcs``
      - 1.5% of the supply, with 3 mW for each SRAM
-     - 1.33% on ``VDD``, 1.07% on ``VSS``
-     - ``so-top-7`` (``top-13``)
+     - 1.23% on ``VDD``, 1.07% on ``VSS``
+     - ``so-top-11`` (``top-21``)
 
-The same runs give 12.25 mW for each quad and 188.6 mW for the top, the
-quads' cells included, over the workload at SS.
+Over the workload at SS each quad takes 12.35 mW (``so-quad-11``). The
+top took 188.6 mW with the quads' cells included on ``top-13``
+(``so-top-7``); its figure on ``top-21`` was not read.
 
 Floorplan, keep-outs and routing layers
 ---------------------------------------

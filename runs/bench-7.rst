@@ -75,8 +75,9 @@ The bench's test sequence runs in one coroutine, which Verilator writes as
 one C++ function. The new tests took it from 63 to 72 MB. The sign-off
 command builds the bench at ``-O1``, and on ``so-top-11`` the 63 MB file
 compiled in about 13 minutes. The same command line on the bench with the
-new tests (run ``bench-7b``) was still compiling that file after 42 minutes
-of CPU time, and a build at ``-Os`` had not finished after 100 minutes. CI
+new tests (run ``bench-7b``) was stopped after 47 minutes of CPU time,
+still compiling that file, and a build at ``-Os`` had not finished after
+100 minutes. CI
 builds the bench for its bench, coverage and mutant checks, so the tests
 wait for the sequence to be split into functions of their own.
 

@@ -794,7 +794,17 @@ reports it, except in the sign-off runs (``so-*``), which give the sign-off comm
      -
      -
      -
-     - pass in both simulators; build at ``-O1`` over 42 min against 13, so held back
+     - pass in both simulators; build at ``-O1`` over 47 min against 13, so held back
+
+   * - ``so-top-11``
+     - top
+     - whole sign-off of ``top-21`` with ``--record`` at ``-j 4``; stopped at the end of the session
+     - +1.5 (SS)
+     -
+     - +5.3 (FF)
+     -
+     - 0
+     - 21 pass, placement open (listed fault of the command); clocks, DRC and mutants unfinished; 1.23% drop
 
 Run records
 -----------
@@ -853,3 +863,4 @@ Run records
    so-quad-11
    handoff-3
    bench-7
+   so-top-11

@@ -9,87 +9,77 @@ SRAM with their FEC decoders, link deskew and descramblers, and an AXI4-Lite
 register block. Each quad switches rate on its own through a glitch-free
 clock switch, and both rates share one layout.
 
-![Top level of top-20 after placement: the sixteen SRAMs along the north edge of the band, the lane logic over the quads, the four quads in a row along the south edge and the strip of port buffers under them](doc/images/hankora_pcs.png)
+![Top level of top-20 after placement, which top-21 keeps: the sixteen SRAMs along the north edge of the band, the lane logic over the quads, the four quads in a row along the south edge and the strip of port buffers under them](doc/images/hankora_pcs.png)
 
-**Status: not signed off.** The RTL changed for seven faults on legal
-input (the PCIe scrambler register, TS1/TS2 scrambling, the receive
-descrambler after an alignment, the control SKP, a block split by a lane
-clear, `STATUS` right after a rate write, and the reset entry of the
-AXI4-Lite and receive ports; `runs/bench-6.rst`), so both levels were laid
-out again with the committed flow (`quad-10`, `top-20`, `runs/top-20.rst`).
-The quad closes in every mode in the flow, and its whole sign-off run on
-that layout (`so-quad-10`) passes 25 checks, among them setup and hold in
-every mode, equivalence, DRC, LVS, coverage and mutants; its power and IR
-checks stopped because the compiler of their activity run was killed for
-memory while CI ran beside it, so the quad is not signed off on `quad-10`
-either. The top routes with no router violation at
--50.9 ps on 64 endpoints, and its ECO stage leaves -19.3 ps on 23 endpoints.
-Flat timing across both levels misses `clk_core` by 19.1 ps on the same
-ends, and the clock tree check finds `clk_core` with the `clk_cfg` registers
-spread over 145.9 ps against 120 ps, because the `clk_core` tree came out
-about 30 ps later than on `top-17` (`checks-11`). The top's sign-off run,
-the scan shift simulation, the targets check and the hand-off views were
-not run on `top-20`. The figures of earlier runs on `top-17` and `quad-9`
-(RTL before these changes) are kept below only where they are marked so.
-Release 1.0 has not been made. Every miss is listed in `signoff/pending`
-and below.
+**Status: not signed off.** The quad's whole sign-off run gives SIGNOFF
+PASS on its current layout (`so-quad-11` on `quad-10`). The top's current
+layout `top-21` is the ECO stage of the committed flow on the routed
+database of `top-20` (`runs/top-21.rst`). It meets setup by 1.5 ps and hold
+by 5.3 ps in the sign-off command's slack check, flat timing across both
+levels meets every mode, and the scan shift simulation passes through every
+chain of both levels (`checks-13`). Its `clk_core` tree misses the
+specification's skew: the `clk_core` sinks and the `clk_cfg` registers
+span 438.4 to 574.2 ps, 135.7 ps against 120 ps. A tree built with larger
+buffers met the skew but missed setup by 21.0 ps after its ECO (`cts-1`),
+so the skew stays open. The top's whole sign-off run (`so-top-11`) passed 21
+checks, among them setup and hold in every mode, equivalence, LVS, the
+bench, coverage, power, IR drop and gate-level simulation, and its
+placement check stopped on the listed fault of the command. Its clock, DRC,
+mutant, constraint and levels checks were still running when the session
+ended, so it gave no verdict. Release 1.0 has not been made. Every
+miss is listed in `signoff/pending` and below.
 
 ## Targets and measured results
 
 Figures are from the runs named (records in `runs/`). `quad-10` is the
 quad that the committed flow builds (GDS checksum `966ba8e6...`) and
-`top-20` the top (GDS checksum `1c8ed22f...`), both from the RTL of commit
-`57d26f5` and the flow of commit `fc0a3e7`. `so-*` runs are the sign-off
+`top-21` the top (GDS checksum `63c4a455...`), both from the RTL of commit
+`57d26f5`; `top-21` is the ECO and final stage of commit `ad0ddc4` on the
+routed database of `top-20`. `so-*` and `sot-*` runs are the sign-off
 command's, `ci-10` a dry run of CI on a clean clone of commit `61f5f8b`
 (whose RTL is that of `57d26f5`), `checks-*` the project's own checks
-(`make own-checks`). Rows marked *top-17* are of the layout before the RTL
-changes and have not been measured again.
+(`make own-checks`).
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, quad | 740.7 ps (1.35 GHz) | flow final +11.9 ps, hold +7.6 ps, `shift` hold +7.6 ps; sign-off setup +36.4 ps (SS), hold +7.1 ps (FF) in every mode | `quad-10`, `so-quad-10` |
-| PHY words, quad | 350 ps (PCIe), 543 ps (KR) at the top's pins | window at the quad pins derived from the top's paths of `top-17`: inputs -14.2 to 347.6 ps, output delay 413.0 ps (SS, PCIe); `pma_pcie` +84.4 ps in the flow | `quad-10` |
-| core clock, top, routed | 740.7 ps | -50.9 ps on 64 endpoints and hold -3.0 ps on 2 before the ECO; -19.3 ps on 23 after it, hold +11.5 ps, `shift` hold +9.3 ps | `top-20` |
-| core clock, top, sign-off | 740.7 ps | not run on `top-20`; *top-17*: +5.8 ps (SS), hold +11.5 ps (FF) | `so-top-9` |
-| flat timing, both levels | every mode at SS and FF | `clk_core` -19.1 ps on 23 endpoints (SS, `pcie` and `kr`), hold +7.6 ps (FF), `pma_pcie` +84.4 ps against the pin, `shift` met; nothing unconstrained | `checks-11` on `top-20` |
-| PCIe payload | 252.1 Gb/s at line rate (limit 250.0) | 252.1 Gb/s | `ci-10` |
-| KR payload | 160.0 Gb/s at line rate (limit 158.0) | 160.0 Gb/s | `ci-10` |
+| core clock, quad | 740.7 ps (1.35 GHz) | flow final +11.9 ps, hold +7.6 ps; sign-off setup +36.4 ps (SS), hold +7.1 ps (FF) in every mode | `quad-10`, `so-quad-11` |
+| PHY words, quad | 350 ps (PCIe), 543 ps (KR) at the top's pins | window at the quad pins derived from the top's paths of `top-17`: inputs -14.2 to 347.6 ps, output delay 413.0 ps (SS, PCIe); derived from `top-21` the paths differ by at most 0.6 ps; `pma_pcie` +84.4 ps against the pin in flat timing | `quad-10`, `checks-13` |
+| core clock, top, routed | 740.7 ps | -50.9 ps on 64 endpoints and hold -3.0 ps on 2 before the ECO; +8.0 ps after it, hold +6.1 ps, `shift` hold +6.1 ps | `top-20`, `top-21` |
+| core clock, top, sign-off | 740.7 ps | setup +1.5 ps (SS), hold +5.3 ps (FF) in every mode | `sot-21c`, `so-top-11` |
+| flat timing, both levels | every mode at SS and FF | `clk_core` +6.1 ps (SS), hold +6.1 ps (FF), `pma_pcie` +84.4 ps against the pin, `shift` met; nothing unconstrained | `checks-13` |
+| PCIe payload | 252.1 Gb/s at line rate (limit 250.0) | 252.1 Gb/s | `so-quad-11` |
+| KR payload | 160.0 Gb/s at line rate (limit 158.0) | 160.0 Gb/s | `so-quad-11` |
 | first corrected word | 140 core cycles | 137 (136 in the lane, 1 steering stage); the KR path did not change | lane unit bench |
 | rate switch, RTL | 100 `pma_kr` cycles, no pulse under 500 ps, other quads error-free | passes: 11.0 cycles, shortest pulse 500 ps, 0 errors | `top-20` (`make rate-switch`) |
 | rate switch, quad netlist with layout delays | as above | 9.8 and 10.0 cycles, 0 errors; low pulses of 471 ps (SS) and 486 ps (FF) at the switch output, from the OR3 cell's slow fall | `top-20` (`make rate-switch-netlist` on `quad-10`) |
-| rate clock tree, `pcie` and `kr` | 380 ps insertion, 60 ps skew | the quad's sign-off clock check passes (21 of 21); the own check: `kr` 285.5 to 304.9 ps, skew 19.4 ps | `so-quad-10`, `checks-11` |
-| `clk_core` tree | 650 ps insertion, 120 ps skew over every sink of both levels with the `clk_cfg` registers | 433.1 to 578.9 ps, skew 145.9 ps (`pcie`, SS); the `kr` sessions of the top timed out | `checks-11` on `top-20` |
-| `clk_cfg` tree | 450 ps from the `clk_core` port, 60 ps skew | 433.1 to 434.7 ps, skew 1.6 ps | `checks-11` on `top-20` |
-| clock-pin slew | 60 ps at TT (sign-off, ASAP7) | quad 26.5 ps; *top-17*: 50.3 ps | `so-quad-10`, `so-top-9` |
-| scan port skew in `shift` | 250 ps at the scan port registers (sign-off) | *top-17*: 48.3 ps | `so-top-9` |
-| static IR drop | 1.5% of the 3% at each level | quad: not measured, the sign-off run's IR and power checks stopped when the compiler of their activity run was killed for memory; *top-17*: 1.33% on VDD, 1.07% on VSS | `so-quad-10`, `so-top-9` |
-| DRC, LVS | clean | quad: LVS passes, DRC passes; top: 0 router violations (`top-20`), *top-17* clean in sign-off | `so-quad-10`, `top-20`, `so-top-9` |
-| placement legality | legal | quad: passes; top: the sign-off check stops with a range error (*top-17*), the flow's own check passes | `so-quad-10`, `so-top-9` |
-| die area | quad 14,000 um2, top 112,000 um2 | quad 13,622 um2; top 107,747 um2 (the floorplan did not change) | `quad-10`, `top-20` |
-| power | | quad: not measured (see IR); *top-17*: 139.6 mW over the workload at SS | `so-quad-10`, `so-top-9` |
+| rate clock tree, `pcie` and `kr` | 380 ps insertion, 60 ps skew | the quad's sign-off clock check passes (21 of 21); the own check: 279.4 to 299.1 ps, skew 19.4 ps at both rates | `so-quad-11`, `checks-13` |
+| `clk_core` tree | 650 ps insertion, 120 ps skew over every sink of both levels with the `clk_cfg` registers | 438.4 to 574.2 ps, skew 135.7 ps (`pcie` and `kr`, SS) | `checks-13` on `top-21` |
+| `clk_cfg` tree | 450 ps from the `clk_core` port, 60 ps skew | 438.4 to 440.2 ps, skew 1.7 ps | `checks-13` on `top-21` |
+| clock-pin slew | 60 ps at TT (sign-off, ASAP7) | quad 26.5 ps; top not measured on `top-21` (the clock check of `so-top-11` did not finish) | `so-quad-11` |
+| scan port skew in `shift` | 250 ps at the scan port registers (sign-off) | not measured on `top-21` (as above) | `so-top-11` |
+| static IR drop | 1.5% of the 3% at each level | quad 0.28%; top 1.23% on VDD, 1.07% on VSS | `so-quad-11`, `so-top-11` |
+| DRC, LVS | clean | quad: both pass; top: 0 router violations, LVS passes, the sign-off DRC did not finish | `so-quad-11`, `top-21`, `so-top-11` |
+| placement legality | legal | quad: passes; top: the sign-off check stops with a range error (a fault of the command), the flow's own check passes | `so-quad-11`, `so-top-11` |
+| die area | quad 14,000 um2, top 112,000 um2 | quad 13,667 um2; top 107,747 um2 (the floorplan did not change) | `so-quad-11`, `top-21` |
+| power | | quad 12.35 mW over the workload; top: the power check passes (11 of 11), and its figure comes only with the run's report, which did not come | `so-quad-11`, `so-top-11` |
 | cells | about 280,000 instances | 275,228 synthesized (quad 45,151, top's own 94,608, 16 SRAMs) | `quad-10`, `top-20` |
 | quad utilization | 68% | 68.1% at floorplan | `checks-4` |
 | channels | at most 12 um | 9.94 um | `ci-7` |
 | SLVT share | at most 28% | 0.1% of each level's cells | `top-20` (`make check-slvt`) |
-| scan chains | at most 1,500 registers | 12 quad and 20 top chains of their own (28,462 top registers on 20 chains); shift not simulated on `top-20` | `top-20` (`make check-floorplan`) |
-| RTL coverage | 90% of lines and branches | quad 99.29% and 98.46%; top 98.99% of lines and 98.53% of branches | `so-quad-10`, `ci-10` |
-| mutants | 26 of 30, 14 of 20 control | top 27 of 30 and 20 of 20 (survivors 7, 12 and a new one, 23: `!s_axi_bvalid` stuck at 1 in `s_axi_wready`); quad 29 of 30 and 19 of 20 (survivors 12 and 98) | `ci-10`, `so-quad-10` |
+| scan chains | at most 1,500 registers | 12 quad chains of at most 1,329 registers and 20 top chains of their own (28,462 top registers); all 12 and 68 chains shift in the final netlists | `checks-13` |
+| RTL coverage | 90% of lines and branches | quad 99.29% and 98.46%; top 98.99% and 98.53% (`ci-10`), and the check passes on `top-21` (3 of 3) | `so-quad-11`, `ci-10`, `so-top-11` |
+| mutants | 26 of 30, 14 of 20 control | quad 29 of 30 and 19 of 20 (survivors 12 and 98); top 27 of 30 and 20 of 20 (survivors 7, 12 and 23); the mutant check of `so-top-11` did not finish | `so-quad-11`, `ci-10` |
 | CI time | 30 minutes | 74.2 minutes in a dry run beside a sign-off run, 18 of 18 steps, `check-route-top` within its row | `ci-10` |
 
 Open items (each row of `signoff/pending` and its record in `runs/`):
 
-- The top's ECO leaves -19.3 ps on 23 endpoints on `top-20`
-  (`hankora_pcs:slack`), and flat timing across both levels -19.1 ps on
-  the same ends (`check-flat-timing`). Its `clk_core` tree comes out later than on
-  `top-17` (latest register 570.2 ps against 548 ps), the ECO's clock
-  changes leave 115 setup ends missing, over its limit of 100 for setup
-  repair, and a trial with the limit at 150 still left -16.7 ps
-  (`runs/top-20.rst`).
-- On `top-20` the clock tree check finds `clk_core` with the `clk_cfg`
-  registers at 433.1 to 578.9 ps, a skew of 145.9 ps against 120 ps, since
-  the 450 ps bound of `clk_cfg` leaves its taps too little delay
-  (`check-clock-tree`, `checks-11`). Its two `kr` sessions of the top timed
-  out after 1200 s on the loaded machine and gave no figures.
+- On `top-21` the clock tree check finds `clk_core` with the `clk_cfg`
+  registers at 438.4 to 574.2 ps, a skew of 135.7 ps against 120 ps
+  (`check-clock-tree`, `checks-13`). The latest `clk_core` sinks, two SRAM
+  clock pins and a gated branch of the transmit steering, lie later than
+  the 450 ps bound of `clk_cfg` allows. Three attempts on the routed tree
+  and two trees built with larger buffers did not meet skew and setup
+  together (`runs/top-21.rst`).
 - The top routes at -50.9 ps on 64 endpoints and -3.0 ps of hold on 2
   before its ECO (`check-route-top`). CI holds the routed stage to these
   figures: a listed step passes CI only where the routed slack check finds
@@ -98,39 +88,44 @@ Open items (each row of `signoff/pending` and its record in `runs/`):
 - The top's sign-off legality check stops with a range error on the top's
   row stack, which is cut across the height of the quads
   (`hankora_pcs:placement`, a fault of the command, `runs/placement-1.rst`).
-  It was not tried again on `top-20`. The flow's own legality check passes
-  and stands in.
+  Tried again on `top-21` in `so-top-11`, it stopped the same way (an index
+  of 414 into a list of 310 rows). The flow's own legality check passes and
+  stands in.
 - On the quad's netlist with the layout's delays every low pulse of the
   PCIe rate clock at the switch output is 471 ps at SS (486 ps at FF)
   against 500 ps, because the OR3 cell falls 25 ps slower than it rises
   (`rate-switch-netlist`, `runs/switch-2.rst`, `runs/top-20.rst`). The RTL
   run passes.
-- The top's whole sign-off run, the scan shift simulation, the targets
-  check and the hand-off views have not been run on `top-20`. The top's levels check found no
-  quad run on the same GDS in the last pair of runs (`so-top-9`) and was
-  not resolved.
+- The ECO's settings changed after `top-20` was routed, and every stage
+  hashes its level's settings, so `make` will lay out both levels again
+  from the floorplan. That rebuild has not been run; `top-21` kept the
+  stages up to routing of `top-20` (`runs/top-21.rst`).
 - The top layout moves far on small changes before the tree: `top-14`,
   `top-15` and `top-19` (`runs/top-17.rst`, `runs/top-20.rst`). Review case
   RV-1 (the start test of a dropped word on the core transmit input paths)
-  therefore stays unmended.
+  therefore stays unmended, and those inputs are the top's closest setup
+  paths in sign-off.
 - The reset entry of the AXI4-Lite responses and the core valids at the
   first edge after `rst_core_n` falls is checked at zero delay only; the
   assertion path through the synchronizers is not timed (review case RV-2).
 - Not covered by a bench run: a TS identifier that scrambles to `8'h20` or
-  `8'hDF`, transmit of a control SKP, TS1/TS2 on reversed or x8 positions
-  (`runs/bench-6.rst`).
-- The quad's PHY window still rests on the top's paths of `top-17`
-  (`make phy-paths`); it was not derived again from `top-20`, whose flat
-  timing meets `pma_pcie` by 84.4 ps against the pin.
+  `8'hDF`, transmit of a control SKP, and TS1/TS2 on reversed or x8
+  positions. The top's mutant 23 (`!s_axi_bvalid` stuck at 1 in
+  `s_axi_wready`) survives. Tests for all four pass in the four-state
+  simulator and in Verilator, but they make the bench's one generated test
+  function 14% larger, and its build at `-O1` then ran over 47 minutes
+  against 13, so they are held back until the test sequence is split
+  (`runs/bench-7.rst`). The interface now states the outcome that the
+  mutant breaks.
+- The bench's scripted tests cannot share a run, and a test's line
+  settings are not restored after it (`runs/bench-7.rst`).
+- The quad's PHY window rests on the top's paths of `top-17`; derived from
+  `top-21` they differ by at most 0.6 ps, and the quad was not laid out
+  again for that (`runs/top-21.rst`).
 - Setup repair at placement adds about 32,000 buffers to the top, the
   largest class of added cells (`runs/cells-1.rst`).
 - CI took 74.2 minutes in its dry run beside a sign-off run, against the
   aim of 30 (`ci-10`); the design lane's Verilator build sets its length.
-- The top's mutant 23 (`!s_axi_bvalid` stuck at 1 in `s_axi_wready`)
-  survives; no bench run offers write data while a write response waits.
-- The quad's power and IR drop were not measured on `quad-10`: the sign-off
-  run's activity compile was killed for memory (`pcs_quad:power`,
-  `pcs_quad:ir`, `runs/so-quad-10.rst`).
 
 ## Hand-off
 
@@ -140,15 +135,13 @@ SPEF of each corner and the SDC of each of the three modes, with a manifest
 of every file's size and checksum and the commit. The pin order of both
 levels is in the integration notes (`doc/integration.rst`), generated from
 `flow/pins/` and the final layouts by `make pin-order`. The views were last
-gathered for `quad-9` and `top-17` (`handoff-2`), before the RTL changes;
-they have not been gathered for `quad-10` and `top-20`.
+gathered for `quad-10` and `top-21` (`handoff-3`).
 
 ## Release
 
 Release 1.0 has not been made. It waits for SIGNOFF PASS at both levels,
 and the misses above stand in the way. The layouts of the current RTL are
-`quad-10` and `top-20`; the earlier best routed pair `quad-9` and `top-17`
-no longer matches the RTL.
+`quad-10` and `top-21`.
 
 ## Using the repository
 
