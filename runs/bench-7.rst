@@ -1,5 +1,5 @@
 Four bench runs for gaps left by the PCIe and control fixes, held back
-=====================================================================
+======================================================================
 
 ``bench-6`` left four cases without a run: a TS identifier that scrambles
 to a DC balance value, transmit of a control SKP, TS1 and TS2 on reversed

@@ -692,6 +692,7 @@ reports it, except in the sign-off runs (``so-*``), which give the sign-off comm
      - own checks on ``quad-10`` and ``top-20``: clock trees and flat timing
      - flat ``clk_core`` -19.1 (23) at SS, ``pma_pcie`` +84.4
      -
+     -
      - +7.6 (FF)
      -
      -
@@ -760,6 +761,7 @@ reports it, except in the sign-off runs (``so-*``), which give the sign-off comm
    * - ``checks-13``
      - own checks on ``quad-10`` and ``top-21``: clock trees, flat timing, scan shift, clock arrivals
      - flat ``clk_core`` +6.1 at SS, ``pma_pcie`` +84.4
+     -
      -
      - +6.1 (FF)
      -
