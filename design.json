@@ -142,16 +142,16 @@
     "plusargs": [
       "+test=workload",
       "+test=kr",
-      "+test=steering",
+      "+test=steering,training_reversed",
       "+test=skp,control_skp",
       "+test=skew,scrambler_standard",
       "+test=slow_line",
       "+test=rate_switch,align_descrambler",
-      "+test=registers,status_rate +verilator+rand+reset+2",
+      "+test=registers,status_rate,write_wait +verilator+rand+reset+2",
       "+test=reset_core,reset_entry +watchdog_ns=16000",
       "+test=reset_quad",
       "+test=reset_sweep,training_sets +verilator+rand+reset+2",
-      "+test=clear_split,block_lock"
+      "+test=clear_split,block_lock,training_ident,control_skp_tx"
     ]
   },
   "spec": "doc/specification.rst",

@@ -2741,6 +2741,605 @@ module hankora_pcs_tb;
     check_script_alignment();
   endtask
 
+  // Writes whose response waits with bready low while the master offers
+  // the next write. The port may take the next address or data beat during
+  // the wait or after it, so both outcomes pass and are counted.
+  typedef struct {
+    logic [11:0] address;
+    logic [31:0] data;
+    logic [3:0]  strobes;
+    logic [1:0]  response;
+  } held_write_t;
+
+  localparam int HELD_WRITES = 3;
+  localparam int RESPONSE_HOLD_CYCLES = 6;
+  localparam int ADDRESS_LAG_CYCLES = 3;
+  localparam int WRITE_STALL_CYCLES = 64;
+  localparam int QUIET_CYCLES = 8;
+
+  function automatic held_write_t held_write(logic [11:0] address, logic [31:0] data, logic [3:0] strobes,
+                                             logic [1:0] response);
+    held_write_t entry;
+    entry.address = address;
+    entry.data = data;
+    entry.strobes = strobes;
+    entry.response = response;
+    return entry;
+  endfunction
+
+  // Apply a CONTROL write to the models once its response is taken
+  function automatic void held_control(held_write_t entry);
+    logic [31:0] merged;
+    logic [3:0] cleared;
+    for (int b = 0; b < 4; b++) begin
+      merged[8*b +: 8] = entry.strobes[b] ? entry.data[8*b +: 8] : control_value[8*b +: 8];
+    end
+    merged &= 32'h0000_0F7F;
+    cleared = control_clears(merged);
+    take_control(merged);
+    expect_clear(cleared, CLEAR_GRACE_CYCLES * core_period);
+  endfunction
+
+  task automatic held_writes(input string step, input logic data_first, input held_write_t writes [HELD_WRITES],
+                             input logic [31:0] expected);
+    longint address_cycle [HELD_WRITES];
+    longint data_cycle [HELD_WRITES];
+    int next_address;
+    int next_data;
+    int issued;
+    int taken;
+    int waiting_cycles;
+    int early_addresses;
+    int early_data;
+    longint cycle;
+    longint progress_cycle;
+    logic offer_address;
+    logic offer_data;
+    logic take;
+    logic address_ready;
+    logic data_ready;
+    logic response_valid;
+    logic [1:0] response;
+    logic valid_before;
+    logic taken_before;
+    logic [1:0] response_before;
+    logic fresh;
+
+    $display("%0.1f ns: write_wait, %s: %0d writes, each response held %0d clk_cfg cycles", $realtime, step,
+             HELD_WRITES, RESPONSE_HOLD_CYCLES);
+    restart_transmit('1);
+    for (int k = 0; k < HELD_WRITES; k++) begin
+      address_cycle[k] = -1;
+      data_cycle[k] = -1;
+    end
+    next_address = 0;
+    next_data = 0;
+    issued = 0;
+    taken = 0;
+    waiting_cycles = 0;
+    early_addresses = 0;
+    early_data = 0;
+    cycle = 0;
+    progress_cycle = 0;
+    valid_before = 1'b0;
+    taken_before = 1'b0;
+    response_before = '0;
+
+    while (taken < HELD_WRITES) begin
+
+      // Offer each write once the one before has both halves accepted.
+      // With data first, the address follows its data beat a few cycles
+      // after that beat was accepted.
+      offer_data = next_data < HELD_WRITES &&
+                   (next_data == 0 || (address_cycle[next_data-1] >= 0 && data_cycle[next_data-1] >= 0));
+      offer_address = next_address < HELD_WRITES &&
+                      (next_address == 0 ||
+                       (address_cycle[next_address-1] >= 0 && data_cycle[next_address-1] >= 0));
+      if (data_first && offer_address) begin
+        offer_address = data_cycle[next_address] >= 0 && cycle >= data_cycle[next_address] + ADDRESS_LAG_CYCLES;
+      end
+      take = waiting_cycles >= RESPONSE_HOLD_CYCLES;
+      u_axi.write_cycle(offer_address, offer_address ? writes[next_address].address : 12'h000, offer_data,
+                        offer_data ? writes[next_data].data : 32'h0, offer_data ? writes[next_data].strobes : 4'h0,
+                        take, address_ready, data_ready, response_valid, response);
+      if ($isunknown({address_ready, data_ready, response_valid})) begin
+        report_error($sformatf("write_wait, %s, cycle %0d: awready %b, wready %b, bvalid %b", step, cycle,
+                               address_ready, data_ready, response_valid), "write wait");
+      end
+
+      // A waiting response stays up and keeps its value
+      if (valid_before && !taken_before) begin
+        if (response_valid !== 1'b1) begin
+          report_error($sformatf("write_wait, %s, cycle %0d: response %0d withdrawn before bready", step, cycle,
+                                 issued), "write wait");
+        end else if (response !== response_before) begin
+          report_error($sformatf("write_wait, %s, cycle %0d: bresp of response %0d changed from %b to %b", step,
+                                 cycle, issued, response_before, response), "write wait");
+        end
+      end
+
+      // A new response answers the oldest write without one, and only
+      // after both its halves were accepted in earlier cycles
+      fresh = response_valid === 1'b1 && (!valid_before || taken_before);
+      if (fresh) begin
+        if (issued >= HELD_WRITES) begin
+          report_error($sformatf("write_wait, %s, cycle %0d: response %0d, but only %0d writes were offered", step,
+                                 cycle, issued + 1, HELD_WRITES), "write wait");
+        end else begin
+          if (address_cycle[issued] < 0 || data_cycle[issued] < 0 || address_cycle[issued] >= cycle ||
+              data_cycle[issued] >= cycle) begin
+            report_error($sformatf("write_wait, %s, cycle %0d: response %0d before both halves of write %0d were accepted",
+                                   step, cycle, issued + 1, issued + 1), "write wait");
+          end
+          if (response !== writes[issued].response) begin
+            report_error($sformatf("write_wait, %s, cycle %0d: response %0d is %b, write %0d to 0x%03h expects %b",
+                                   step, cycle, issued + 1, response, issued + 1, writes[issued].address,
+                                   writes[issued].response), "write wait");
+          end
+          $display("%0.1f ns: write_wait, %s, cycle %0d: response %0d (%b) up, bready held low", $realtime, step,
+                   cycle, issued + 1, response);
+        end
+        issued++;
+        waiting_cycles = 0;
+        progress_cycle = cycle;
+      end
+
+      // Neither half is taken while a response waits
+      if (response_valid === 1'b1 && (address_ready === 1'b1 || data_ready === 1'b1)) begin
+        report_error($sformatf("write_wait, %s, cycle %0d: awready %b, wready %b while response %0d waits", step,
+                               cycle, address_ready, data_ready, issued), "write wait");
+      end
+
+      // Count the handshakes of this edge
+      if (offer_address && address_ready === 1'b1) begin
+        address_cycle[next_address] = cycle;
+        if (response_valid === 1'b1) begin
+          early_addresses++;
+        end
+        $display("%0.1f ns: write_wait, %s, cycle %0d: address of write %0d accepted%s", $realtime, step, cycle,
+                 next_address + 1, response_valid === 1'b1 ? " while a response waits" : "");
+        next_address++;
+        progress_cycle = cycle;
+      end
+      if (offer_data && data_ready === 1'b1) begin
+        data_cycle[next_data] = cycle;
+        if (response_valid === 1'b1) begin
+          early_data++;
+        end
+        $display("%0.1f ns: write_wait, %s, cycle %0d: data of write %0d accepted%s", $realtime, step, cycle,
+                 next_data + 1, response_valid === 1'b1 ? " while a response waits" : "");
+        next_data++;
+        progress_cycle = cycle;
+      end
+      if (take && response_valid === 1'b1) begin
+        $display("%0.1f ns: write_wait, %s, cycle %0d: response %0d taken", $realtime, step, cycle, taken + 1);
+        if (writes[taken].address == ADDR_CONTROL) begin
+          held_control(writes[taken]);
+        end
+        taken++;
+        waiting_cycles = 0;
+        progress_cycle = cycle;
+      end else if (response_valid === 1'b1) begin
+        waiting_cycles++;
+      end
+
+      valid_before = response_valid === 1'b1;
+      taken_before = take && response_valid === 1'b1;
+      response_before = response;
+      cycle++;
+      if (cycle - progress_cycle > WRITE_STALL_CYCLES) begin
+        report_error($sformatf("write_wait, %s: no progress for %0d clk_cfg cycles, %0d addresses, %0d data beats accepted, %0d responses",
+                               step, WRITE_STALL_CYCLES, next_address, next_data, issued), "write wait");
+        break;
+      end
+    end
+
+    // No further response may follow, taken or not. This loop and the
+    // long loops of the tests below stay rolled, because Verilator would
+    // copy each unrolled body into the one coroutine that runs every test,
+    // which then grows too large to compile.
+    /*verilator unroll_disable*/
+    for (int k = 0; k < QUIET_CYCLES; k++) begin
+      u_axi.write_cycle(1'b0, 12'h000, 1'b0, 32'h0, 4'h0, 1'b1, address_ready, data_ready, response_valid,
+                        response);
+      if (response_valid !== 1'b0) begin
+        report_error($sformatf("write_wait, %s: bvalid %b %0d cycles after the last response was taken", step,
+                               response_valid, k + 1), "write wait");
+      end
+    end
+    u_axi.write_cycle(1'b0, 12'h000, 1'b0, 32'h0, 4'h0, 1'b0, address_ready, data_ready, response_valid, response);
+    $display("%0.1f ns: write_wait, %s: %0d responses, %0d addresses and %0d data beats accepted while a response waited",
+             $realtime, step, issued, early_addresses, early_data);
+
+    // Each write lands with its own data and strobes
+    register_expect(ADDR_CONTROL, expected);
+  endtask
+
+  task automatic run_write_wait();
+    held_write_t writes [HELD_WRITES];
+    reset_all();
+    take_control('0);
+    register_expect(ADDR_ID, ID_VALUE);
+
+    // Address and data together behind each held response
+    writes[0] = held_write(ADDR_CONTROL, 32'h0000_0A40, 4'b0001, RESP_OKAY);
+    writes[1] = held_write(12'h010, 32'hFFFF_FFFF, 4'hF, RESP_SLVERR);
+    writes[2] = held_write(ADDR_CONTROL, 32'h0000_0530, 4'b0010, RESP_OKAY);
+    held_writes("address and data together", 1'b0, writes, 32'h0000_0540);
+
+    // Data offered alone behind each held response, its address later
+    writes[0] = held_write(ADDR_CONTROL, 32'h0000_0C20, 4'b0010, RESP_OKAY);
+    writes[1] = held_write(12'h800, 32'hFFFF_FFFF, 4'hF, RESP_SLVERR);
+    writes[2] = held_write(ADDR_CONTROL, 32'h0000_0310, 4'b0001, RESP_OKAY);
+    held_writes("data before address", 1'b1, writes, 32'h0000_0C10);
+  endtask
+
+  // Start the script processes once in a run, because a second driver and
+  // watcher would take every scripted word twice
+  logic        script_started = 1'b0;
+
+  task automatic start_script_once();
+    if (script_started) begin
+      script_transmit = 1'b1;
+    end else begin
+      script_started = 1'b1;
+      start_script();
+    end
+  endtask
+
+  // TS1 and TS2 whose identifier in symbol 14 or 15 scrambles to 8'h20 or
+  // 8'hDF. On x16 every lane sends and receives the same 16 sets after its
+  // EIEOS, and the key decides where this happens. With the identifiers
+  // 8'h4A and 8'h45 it happens at positions 0, 2, 4 and 7, in TS1 and TS2
+  // and for both values, once sets 5, 14 and 16 are TS2.
+  localparam int IDENT_SETS = 16;
+
+  function automatic logic [7:0] ident_first(int number);
+    return (number == 5 || number == 14 || number == 16) ? TS2_SYMBOL : TS1_SYMBOL;
+  endfunction
+
+  function automatic logic dc_balance(logic [7:0] symbol);
+    return symbol == DC_BALANCE_LOW || symbol == DC_BALANCE_HIGH;
+  endfunction
+
+  task automatic run_training_ident();
+    logic [127:0] plain;
+    logic [127:0] line;
+    logic [127:0] delivered;
+    logic [127:0] key;
+    pcie_result_t stream;
+    logic [22:0] state;
+    int cases [4];
+    int lane_cases [LANE_COUNT];
+    int on_line;
+    int eieos;
+    int kind;
+    raw_line = 1'b1;
+    line_capture = 1'b1;
+    reset_all();
+    take_control('0);
+    wait_rate_sides();
+
+    // Script both directions from the key of each lane
+    script_clear();
+    for (int l = 0; l < LANE_COUNT; l++) begin
+      line_blocks[l].delete();
+    end
+    cases = '{default: 0};
+    /*verilator unroll_disable*/
+    for (int l = 0; l < LANE_COUNT; l++) begin
+      lane_cases[l] = 0;
+      script_tx_eieos(l);
+      script_rx_eieos(l, 1'b0);
+      script_rx_skp(l, 16, {8'hCA, 8'(l), 8'h00}, SKP_END_SYMBOL, 1'b1);
+      state = pcie_seed(link_position(l, bifurcation, rate_kr));
+      /*verilator unroll_disable*/
+      for (int k = 0; k < IDENT_SETS; k++) begin
+        plain = training_set(ident_first(k + 1), 1'b0, l);
+        stream = pcie_keystream(state);
+        state = stream.state;
+        key = stream.payload;
+
+        // Apply the TS rules of both directions
+        line = plain;
+        delivered = plain;
+        for (int s = 1; s < 16; s++) begin
+          line[8*s +: 8] = plain[8*s +: 8] ^ key[8*s +: 8];
+        end
+        for (int s = 14; s < 16; s++) begin
+          if (dc_balance(line[8*s +: 8])) begin
+            delivered[8*s +: 8] = line[8*s +: 8];
+            kind = 2 * (plain[7:0] == TS2_SYMBOL) + (line[8*s +: 8] == DC_BALANCE_HIGH);
+            cases[kind]++;
+            lane_cases[l]++;
+            $display("model: lane %0d block %0d %s symbol %0d: identifier 8'h%h, key 8'h%h, 8'h%h on the line",
+                     l, k + 1, plain[7:0] == TS1_SYMBOL ? "TS1" : "TS2", s, plain[8*s +: 8], key[8*s +: 8],
+                     line[8*s +: 8]);
+          end
+        end
+        script_tx_scrambled(l, HEADER_ORDERED, plain);
+        script_raw(l, pcie_line_block(HEADER_ORDERED, line), PCIE_BLOCK_BITS);
+        script_expect(l, delivered[63:0], HEADER_ORDERED, 1'b1, 1'b0, "TS with identifiers");
+        script_expect(l, delivered[127:64], HEADER_ORDERED, 1'b0, 1'b0, "TS with identifiers");
+      end
+      script_state[l] = state;
+      script_tx_scrambled(l, HEADER_DATA, script_payload(l, 0));
+      script_rx_block(l, HEADER_DATA, script_payload(l, 1));
+    end
+    $display("model: identifiers scrambled to DC balance: TS1 to 8'h20 %0d, TS1 to 8'hDF %0d, TS2 to 8'h20 %0d, TS2 to 8'hDF %0d",
+             cases[0], cases[1], cases[2], cases[3]);
+    /*verilator unroll_disable*/
+    for (int c = 0; c < 4; c++) begin
+      if (cases[c] == 0) begin
+        report_error($sformatf("model: no %s identifier scrambles to 8'h%s in the script", c < 2 ? "TS1" : "TS2",
+                               c % 2 ? "DF" : "20"), "coverage");
+      end
+    end
+    $display("%0.1f ns: every lane sends and receives an EIEOS, %0d TS1 and TS2 with identifiers and a data block",
+             $realtime, IDENT_SETS);
+    start_script_once();
+    wait_script(2000.0, "training_ident");
+    wait_transmit('1, IDENT_SETS + 2, 1000.0);
+    check_script_alignment();
+
+    // Check every transmit line against the key
+    /*verilator unroll_disable*/
+    for (int l = 0; l < LANE_COUNT; l++) begin
+      eieos = line_eieos(l);
+      if (eieos < 0 || eieos + IDENT_SETS + 1 >= line_blocks[l].size()) begin
+        report_error($sformatf("transmit lane %0d: fewer than %0d blocks after the EIEOS", l, IDENT_SETS + 1),
+                     "transmit line");
+        continue;
+      end
+      state = pcie_seed(link_position(l, bifurcation, rate_kr));
+      on_line = 0;
+      /*verilator unroll_disable*/
+      for (int k = 0; k < IDENT_SETS; k++) begin
+        plain = training_set(ident_first(k + 1), 1'b0, l);
+        stream = pcie_keystream(state);
+        state = stream.state;
+        line = line_blocks[l][eieos + 1 + k].payload;
+        if (line_blocks[l][eieos + 1 + k].header != HEADER_ORDERED) begin
+          report_error($sformatf("transmit lane %0d block %0d: header %b", l, k + 1,
+                                 line_blocks[l][eieos + 1 + k].header), "transmit training set");
+        end
+        check_training_line(l, k + 1, plain, line, stream.payload);
+        for (int s = 14; s < 16; s++) begin
+          on_line += dc_balance(line[8*s +: 8]);
+        end
+      end
+
+      // Check the data block on the advanced key
+      stream = pcie_keystream(state);
+      plain = script_payload(l, 0);
+      if (line_blocks[l][eieos + 1 + IDENT_SETS].header != HEADER_DATA ||
+          line_blocks[l][eieos + 1 + IDENT_SETS].payload != (plain ^ stream.payload)) begin
+        report_error($sformatf("transmit lane %0d: data block after the sets is header %b payload 0x%h, expected 0x%h",
+                               l, line_blocks[l][eieos + 1 + IDENT_SETS].header,
+                               line_blocks[l][eieos + 1 + IDENT_SETS].payload, plain ^ stream.payload),
+                     "transmit line");
+      end
+      if (lane_cases[l] > 0 || on_line > 0) begin
+        $display("%0.1f ns: transmit lane %0d: %0d identifiers read as DC balance on the line, %0d expected", $realtime,
+                 l, on_line, lane_cases[l]);
+      end
+    end
+  endtask
+
+  // Control SKP and SKP from the controller between data blocks on x4
+  // links. Each goes on the line as given and leaves the scrambler where
+  // it was, so the data blocks after it take the next key.
+  localparam int SKP_TX_BLOCKS = 9;
+
+  // Block k after the EIEOS: 0 data, 1 SKP, 2 control SKP
+  function automatic int skp_tx_kind(int block);
+    int kinds [SKP_TX_BLOCKS];
+    kinds = '{0, 2, 0, 1, 0, 2, 1, 0, 0};
+    return kinds[block];
+  endfunction
+
+  function automatic logic [127:0] skp_tx_payload(int lane, int block);
+    if (skp_tx_kind(block) == 0) begin
+      return script_payload(lane, block);
+    end
+    return skp_payload16({8'hD0 + 8'(block), 8'(lane), 8'h5A},
+                         skp_tx_kind(block) == 2 ? SKP_END_CONTROL_SYMBOL : SKP_END_SYMBOL);
+  endfunction
+
+  task automatic run_control_skp_tx();
+    logic [127:0] plain;
+    logic [127:0] line;
+    logic [1:0] header;
+    pcie_result_t stream;
+    logic [22:0] state;
+    int physical;
+    int eieos;
+    int index;
+    int idles;
+    int skps;
+    logic failed;
+    raw_line = 1'b1;
+    line_capture = 1'b1;
+    reset_all();
+    take_control('0);
+    set_control(32'h0000_0040);
+    wait_rate_sides();
+    script_clear();
+    /*verilator unroll_disable*/
+    for (int l = 0; l < LANE_COUNT; l++) begin
+      line_blocks[l].delete();
+      script_tx_eieos(l);
+      /*verilator unroll_disable*/
+      for (int k = 0; k < SKP_TX_BLOCKS; k++) begin
+        script_tx_scrambled(l, skp_tx_kind(k) == 0 ? HEADER_DATA : HEADER_ORDERED, skp_tx_payload(l, k));
+      end
+    end
+    $display("%0.1f ns: x4 links, every lane sends an EIEOS, then data, control SKP, data, SKP, data, control SKP, SKP and two data blocks",
+             $realtime);
+    start_script_once();
+    wait_script(2000.0, "control_skp_tx");
+    wait_transmit('1, SKP_TX_BLOCKS + 1, 1000.0);
+
+    // Walk every line from its EIEOS. An idle block may stand between two
+    // scripted blocks and takes the key as a data block of zeros.
+    /*verilator unroll_disable*/
+    for (int l = 0; l < LANE_COUNT; l++) begin
+      physical = steer_lane(l, bifurcation, reversal, rate_kr);
+      eieos = line_eieos(physical);
+      if (eieos < 0) begin
+        continue;
+      end
+      state = pcie_seed(link_position(l, bifurcation, rate_kr));
+      index = eieos + 1;
+      idles = 0;
+      skps = 0;
+      failed = 1'b0;
+      /*verilator unroll_disable*/
+      for (int k = 0; k < SKP_TX_BLOCKS && !failed; k++) begin
+        plain = skp_tx_payload(l, k);
+        forever begin
+          if (index >= line_blocks[physical].size()) begin
+            report_error($sformatf("transmit lane %0d: line ends before block %0d after the EIEOS", l, k + 1),
+                         "transmit line");
+            failed = 1'b1;
+            break;
+          end
+          header = line_blocks[physical][index].header;
+          line = line_blocks[physical][index].payload;
+          index++;
+          stream = pcie_keystream(state);
+          if (skp_tx_kind(k) == 0 && header == HEADER_DATA && line == (plain ^ stream.payload)) begin
+            state = stream.state;
+            break;
+          end
+          if (skp_tx_kind(k) != 0 && header == HEADER_ORDERED && line == plain) begin
+            skps++;
+            break;
+          end
+          if (header == HEADER_DATA && line == stream.payload) begin
+            state = stream.state;
+            idles++;
+            continue;
+          end
+          report_error($sformatf("transmit lane %0d block %0d (%s): header %b payload 0x%h, expected 0x%h%s", l, k + 1,
+                                 skp_tx_kind(k) == 0 ? "data" : skp_tx_kind(k) == 1 ? "SKP" : "control SKP", header,
+                                 line, skp_tx_kind(k) == 0 ? plain ^ stream.payload : plain,
+                                 (skp_tx_kind(k) != 0 && line == (plain ^ stream.payload)) ? ", scrambled" : ""),
+                       "transmit SKP");
+          failed = 1'b1;
+          break;
+        end
+      end
+      if (!failed) begin
+        $display("%0.1f ns: transmit lane %0d (position %0d): %0d SKPs unscrambled, %0d data blocks on the key, %0d idle blocks",
+                 $realtime, l, link_position(l, bifurcation, rate_kr), skps, SKP_TX_BLOCKS - skps, idles);
+      end
+    end
+  endtask
+
+  // TS1 and TS2 on reversed links, x8 and x4 under code 2 with the links
+  // of quads 0 and 3 reversed, then x16 reversed. Each logical lane uses
+  // the seed of its position, and its sets carry the lane number, so a
+  // lane that reaches the wrong line or port shows.
+  task automatic training_reversed_round(input logic [31:0] value);
+    logic [127:0] sets [4];
+    logic [127:0] plain;
+    pcie_result_t stream;
+    logic [22:0] state;
+    int physical;
+    int logical;
+    int position;
+    int eieos;
+    int wrong_before;
+    string mapping;
+    set_control(value);
+    wait_rate_sides();
+    script_clear();
+    for (int l = 0; l < LANE_COUNT; l++) begin
+      line_blocks[l].delete();
+    end
+    /*verilator unroll_disable*/
+    for (int l = 0; l < LANE_COUNT; l++) begin
+      training_sets_of(l, sets);
+      script_tx_eieos(l);
+      /*verilator unroll_disable*/
+      for (int k = 0; k < 4; k++) begin
+        script_tx_scrambled(l, HEADER_ORDERED, sets[k]);
+      end
+      script_tx_scrambled(l, HEADER_DATA, script_payload(l, 0));
+    end
+    /*verilator unroll_disable*/
+    for (int p = 0; p < LANE_COUNT; p++) begin
+      logical = logical_of_physical(p);
+      training_sets_of(logical, sets);
+      script_rx_eieos(p, 1'b0);
+      script_rx_skp(p, 16, {8'hCB, 8'(logical), 8'h00}, SKP_END_SYMBOL, 1'b1);
+      /*verilator unroll_disable*/
+      for (int k = 0; k < 4; k++) begin
+        script_rx_block(p, HEADER_ORDERED, sets[k]);
+      end
+      script_rx_block(p, HEADER_DATA, script_payload(logical, 1));
+    end
+    mapping = "";
+    /*verilator unroll_disable*/
+    for (int l = 0; l < LANE_COUNT; l++) begin
+      mapping = {mapping, $sformatf(" %0d", steer_lane(l, bifurcation, reversal, rate_kr))};
+    end
+    $display("%0.1f ns: CONTROL 0x%03h, logical lanes 0 to 15 on physical lanes%s", $realtime, control_value[11:0],
+             mapping);
+    wait_script(2000.0, $sformatf("training_reversed 0x%03h", control_value[11:0]));
+    wait_transmit('1, 6, 1000.0);
+    check_script_alignment();
+
+    // Check every logical lane's line at its position's seed
+    /*verilator unroll_disable*/
+    for (int l = 0; l < LANE_COUNT; l++) begin
+      training_sets_of(l, sets);
+      physical = steer_lane(l, bifurcation, reversal, rate_kr);
+      position = link_position(l, bifurcation, rate_kr);
+      eieos = line_eieos(physical);
+      if (eieos < 0 || eieos + 5 >= line_blocks[physical].size()) begin
+        report_error($sformatf("transmit lane %0d (physical %0d): fewer than five blocks after the EIEOS", l, physical),
+                     "transmit line");
+        continue;
+      end
+      wrong_before = errors;
+      state = pcie_seed(position);
+      /*verilator unroll_disable*/
+      for (int k = 0; k < 4; k++) begin
+        stream = pcie_keystream(state);
+        state = stream.state;
+        if (line_blocks[physical][eieos + 1 + k].header != HEADER_ORDERED) begin
+          report_error($sformatf("transmit lane %0d (physical %0d) block %0d: header %b", l, physical, k + 1,
+                                 line_blocks[physical][eieos + 1 + k].header), "transmit training set");
+        end
+        check_training_line(l, k + 1, sets[k], line_blocks[physical][eieos + 1 + k].payload, stream.payload);
+      end
+      stream = pcie_keystream(state);
+      plain = script_payload(l, 0);
+      if (line_blocks[physical][eieos + 5].header != HEADER_DATA ||
+          line_blocks[physical][eieos + 5].payload != (plain ^ stream.payload)) begin
+        report_error($sformatf("transmit lane %0d (physical %0d): data block after the sets is header %b payload 0x%h, expected 0x%h",
+                               l, physical, line_blocks[physical][eieos + 5].header,
+                               line_blocks[physical][eieos + 5].payload, plain ^ stream.payload), "transmit line");
+      end
+      $display("%0.1f ns: transmit lane %0d on physical lane %0d, position %0d, seed 23'h%h: %s", $realtime, l,
+               physical, position, pcie_seed(position), errors == wrong_before ? "sets and data on the key" : "wrong");
+    end
+  endtask
+
+  task automatic run_training_reversed();
+    raw_line = 1'b1;
+    line_capture = 1'b1;
+    reset_all();
+    take_control('0);
+    start_script_once();
+    /*verilator unroll_disable*/
+    for (int round = 0; round < 2; round++) begin
+      training_reversed_round(round == 0 ? 32'h0000_0920 : 32'h0000_0100);
+    end
+  endtask
+
   // PCIe block lock from every bit offset, loss of lock and relock
   task automatic run_block_lock();
     logic [31:0] data;
@@ -2949,31 +3548,38 @@ module hankora_pcs_tb;
   endtask
 
   // Run selection, watchdog and verdict
+  // Each test runs in a process of its own (fork and join), because a
+  // compiled bench otherwise inlines every test into the one function of
+  // this sequence, and its C++ build time grows faster than its size.
   task automatic run_test(string name);
     case (name)
-      "workload": run_workload();
-      "kr": run_kr();
-      "steering": run_steering();
-      "skp": run_skp();
-      "skew": run_skew();
-      "slow_line": run_slow_line();
-      "rate_switch": run_rate_switch();
-      "registers": run_registers();
-      "reset_core": run_reset_core();
-      "reset_quad": run_reset_quad();
-      "reset_sweep": run_reset_sweep();
-      "block_lock": run_block_lock();
-      "scrambler_standard": run_scrambler_standard();
-      "training_sets": run_training_sets();
-      "align_descrambler": run_align_descrambler();
-      "control_skp": run_control_skp();
-      "block_hunt": run_block_hunt();
-      "scan_clock": run_scan_clock();
-      "clear_split": run_clear_split();
-      "status_rate": run_status_rate();
-      "reset_entry": run_reset_entry();
+      "workload": fork run_workload(); join
+      "kr": fork run_kr(); join
+      "steering": fork run_steering(); join
+      "skp": fork run_skp(); join
+      "skew": fork run_skew(); join
+      "slow_line": fork run_slow_line(); join
+      "rate_switch": fork run_rate_switch(); join
+      "registers": fork run_registers(); join
+      "reset_core": fork run_reset_core(); join
+      "reset_quad": fork run_reset_quad(); join
+      "reset_sweep": fork run_reset_sweep(); join
+      "block_lock": fork run_block_lock(); join
+      "scrambler_standard": fork run_scrambler_standard(); join
+      "training_sets": fork run_training_sets(); join
+      "align_descrambler": fork run_align_descrambler(); join
+      "control_skp": fork run_control_skp(); join
+      "block_hunt": fork run_block_hunt(); join
+      "scan_clock": fork run_scan_clock(); join
+      "clear_split": fork run_clear_split(); join
+      "status_rate": fork run_status_rate(); join
+      "reset_entry": fork run_reset_entry(); join
+      "write_wait": fork run_write_wait(); join
+      "training_ident": fork run_training_ident(); join
+      "control_skp_tx": fork run_control_skp_tx(); join
+      "training_reversed": fork run_training_reversed(); join
 `ifdef HANKORA_RATE_MONITOR
-      "rate_switch_traffic": run_rate_switch_traffic();
+      "rate_switch_traffic": fork run_rate_switch_traffic(); join
 `endif
       default: report_error($sformatf("unknown test %s", name));
     endcase

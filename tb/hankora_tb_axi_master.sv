@@ -312,6 +312,27 @@ module hankora_tb_axi_master (
     waiting = (bvalid === 1'b1 && rvalid === 1'b1);
   endtask
 
+  // Drive the write channels for one clk_cfg cycle from its falling edge,
+  // and return the ready and response that the next rising edge will take
+  task automatic write_cycle(input logic address_valid, input logic [11:0] address, input logic data_valid,
+                             input logic [31:0] data, input logic [3:0] strobes, input logic response_ready,
+                             output logic address_ready, output logic data_ready, output logic response_valid,
+                             output logic [1:0] response);
+    @(negedge clk);
+    awvalid = address_valid;
+    awaddr = address;
+    wvalid = data_valid;
+    wdata = data;
+    wstrb = strobes;
+    bready = response_ready;
+    arvalid = 1'b0;
+    #(0.1);
+    address_ready = awready;
+    data_ready = wready;
+    response_valid = bvalid;
+    response = bresp;
+  endtask
+
   // Write and read one register with both requests raised in one cycle
   task automatic write_and_read(input logic [11:0] address, input logic [31:0] data, input logic [3:0] strobes,
                                 output logic [1:0] write_response, output logic [31:0] read_data,

@@ -384,6 +384,34 @@ package hankora_tb_pkg;
     script_tx_blocks[logical]++;
   endfunction
 
+  // Transmit scrambler state of each scripted logical lane, from its EIEOS on
+  logic [22:0] script_tx_state [LANE_COUNT];
+
+  function automatic void script_tx_eieos(int logical);
+    script_tx_block(logical, HEADER_ORDERED, eieos_payload());
+    script_tx_state[logical] = pcie_seed(link_position(logical, bifurcation, rate_kr));
+  endfunction
+
+  // Queue a block for the controller after script_tx_eieos. The far end
+  // applies the receive rule to the line, so where a TS identifier
+  // scrambles to 8'h20 or 8'hDF it expects that value in place of the
+  // identifier.
+  function automatic void script_tx_scrambled(int logical, logic [1:0] header, logic [127:0] payload);
+    pcie_result_t line;
+    pcie_result_t delivered;
+    tx_entry_t entry;
+    int position;
+    position = link_position(logical, bifurcation, rate_kr);
+    line = pcie_scramble_block(script_tx_state[logical], pcie_classify(header, payload), payload, position);
+    delivered = pcie_scramble_block(script_tx_state[logical], pcie_classify(header, line.payload), line.payload,
+                                    position);
+    script_tx_state[logical] = line.state;
+    script_tx_block(logical, header, payload);
+    entry = tx_expect[logical].pop_back();
+    entry.payload = delivered.payload;
+    tx_expect[logical].push_back(entry);
+  endfunction
+
   // Check a word at a core receive port against the scripted words
   function automatic void script_rx_word(int lane, logic [63:0] data, logic [1:0] header, logic start,
                                          longint cycle);
