@@ -808,6 +808,26 @@ reports it, except in the sign-off runs (``so-*``), which give the sign-off comm
      - 0
      - 21 pass, placement open (listed fault of the command); clocks, DRC and mutants unfinished; 1.23% drop
 
+   * - ``bench-8``
+     - top bench
+     - the four tests of ``bench-7`` with each test in a process of its own; the bench built as the sign-off command builds it
+     -
+     -
+     -
+     -
+     -
+     - 12 of 12 runs pass; largest generated file 14.2 MB, build 13 min 12 s at ``-j 4``
+
+   * - ``rebuild-1``
+     - both
+     - ``make gds-quad gds-top`` from a clean checkout of ``9502b9c`` into an empty build folder
+     -
+     -
+     -
+     -
+     -
+     - every stage rebuilt; both GDS equal to ``quad-10`` and ``top-21`` byte for byte
+
 Run records
 -----------
 
@@ -866,3 +886,5 @@ Run records
    handoff-3
    bench-7
    so-top-11
+   bench-8
+   rebuild-1

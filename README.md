@@ -34,8 +34,9 @@ miss is listed in `signoff/pending` and below.
 Figures are from the runs named (records in `runs/`). `quad-10` is the
 quad that the committed flow builds (GDS checksum `966ba8e6...`) and
 `top-21` the top (GDS checksum `63c4a455...`), both from the RTL of commit
-`57d26f5`; `top-21` is the ECO and final stage of commit `ad0ddc4` on the
-routed database of `top-20`. `so-*` and `sot-*` runs are the sign-off
+`57d26f5`. `make gds-quad gds-top` on a clean checkout of commit
+`9502b9c` rebuilds both layouts from synthesis, every stage's result equal
+to these byte for byte (`rebuild-1`). `so-*` and `sot-*` runs are the sign-off
 command's, `ci-10` a dry run of CI on a clean clone of commit `61f5f8b`
 (whose RTL is that of `57d26f5`), `checks-*` the project's own checks
 (`make own-checks`).
@@ -96,10 +97,6 @@ Open items (each row of `signoff/pending` and its record in `runs/`):
   against 500 ps, because the OR3 cell falls 25 ps slower than it rises
   (`rate-switch-netlist`, `runs/switch-2.rst`, `runs/top-20.rst`). The RTL
   run passes.
-- The ECO's settings changed after `top-20` was routed, and every stage
-  hashes its level's settings, so `make` will lay out both levels again
-  from the floorplan. That rebuild has not been run; `top-21` kept the
-  stages up to routing of `top-20` (`runs/top-21.rst`).
 - The top layout moves far on small changes before the tree: `top-14`,
   `top-15` and `top-19` (`runs/top-17.rst`, `runs/top-20.rst`). Review case
   RV-1 (the start test of a dropped word on the core transmit input paths)
