@@ -828,6 +828,16 @@ reports it, except in the sign-off runs (``so-*``), which give the sign-off comm
      -
      - every stage rebuilt; both GDS equal to ``quad-10`` and ``top-21`` byte for byte
 
+   * - ``ci-11``
+     - both
+     - dry run of CI on a clean clone of ``20f4f28``, beside ``so-top-12``
+     - routed ``clk_core`` -50.9 (top, listed)
+     -
+     - -3.0 (top, listed)
+     -
+     - 0
+     - 18 of 18 steps in 2201 s; top mutants 28 of 30, control 20 of 20
+
 Run records
 -----------
 
@@ -888,3 +898,4 @@ Run records
    so-top-11
    bench-8
    rebuild-1
+   ci-11

@@ -37,8 +37,8 @@ quad that the committed flow builds (GDS checksum `966ba8e6...`) and
 `57d26f5`. `make gds-quad gds-top` on a clean checkout of commit
 `9502b9c` rebuilds both layouts from synthesis, every stage's result equal
 to these byte for byte (`rebuild-1`). `so-*` and `sot-*` runs are the sign-off
-command's, `ci-10` a dry run of CI on a clean clone of commit `61f5f8b`
-(whose RTL is that of `57d26f5`), `checks-*` the project's own checks
+command's, `ci-11` a dry run of CI on a clean clone of commit `20f4f28`,
+`checks-*` the project's own checks
 (`make own-checks`).
 
 | target | specification | measured | run |
@@ -68,9 +68,9 @@ command's, `ci-10` a dry run of CI on a clean clone of commit `61f5f8b`
 | channels | at most 12 um | 9.94 um | `ci-7` |
 | SLVT share | at most 28% | 0.1% of each level's cells | `top-20` (`make check-slvt`) |
 | scan chains | at most 1,500 registers | 12 quad chains of at most 1,329 registers and 20 top chains of their own (28,462 top registers); all 12 and 68 chains shift in the final netlists | `checks-13` |
-| RTL coverage | 90% of lines and branches | quad 99.29% and 98.46%; top 98.99% and 98.53% (`ci-10`), and the check passes on `top-21` (3 of 3) | `so-quad-11`, `ci-10`, `so-top-11` |
-| mutants | 26 of 30, 14 of 20 control | quad 29 of 30 and 19 of 20 (survivors 12 and 98); top 27 of 30 and 20 of 20 (survivors 7, 12 and 23); the mutant check of `so-top-11` did not finish | `so-quad-11`, `ci-10` |
-| CI time | 30 minutes | 74.2 minutes in a dry run beside a sign-off run, 18 of 18 steps, `check-route-top` within its row | `ci-10` |
+| RTL coverage | 90% of lines and branches | quad 99.29% and 98.46%; top 98.99% and 98.53% | `so-quad-11`, `ci-11` |
+| mutants | 26 of 30, 14 of 20 control | quad 29 of 30 and 19 of 20 (survivors 12 and 98); top 28 of 30 and 20 of 20 (survivors 7 and 12, which no port shows, `runs/bench-5.rst`) | `so-quad-11`, `ci-11` |
+| CI time | 30 minutes | 36.7 minutes in a dry run beside a sign-off run, 18 of 18 steps, `check-route-top` within its row | `ci-11` |
 
 Open items (each row of `signoff/pending` and its record in `runs/`):
 
@@ -105,15 +105,6 @@ Open items (each row of `signoff/pending` and its record in `runs/`):
 - The reset entry of the AXI4-Lite responses and the core valids at the
   first edge after `rst_core_n` falls is checked at zero delay only; the
   assertion path through the synchronizers is not timed (review case RV-2).
-- Not covered by a bench run: a TS identifier that scrambles to `8'h20` or
-  `8'hDF`, transmit of a control SKP, and TS1/TS2 on reversed or x8
-  positions. The top's mutant 23 (`!s_axi_bvalid` stuck at 1 in
-  `s_axi_wready`) survives. Tests for all four pass in the four-state
-  simulator and in Verilator, but they make the bench's one generated test
-  function 14% larger, and its build at `-O1` then ran over 47 minutes
-  against 13, so they are held back until the test sequence is split
-  (`runs/bench-7.rst`). The interface now states the outcome that the
-  mutant breaks.
 - The bench's scripted tests cannot share a run, and a test's line
   settings are not restored after it (`runs/bench-7.rst`).
 - The quad's PHY window rests on the top's paths of `top-17`; derived from
@@ -121,8 +112,8 @@ Open items (each row of `signoff/pending` and its record in `runs/`):
   again for that (`runs/top-21.rst`).
 - Setup repair at placement adds about 32,000 buffers to the top, the
   largest class of added cells (`runs/cells-1.rst`).
-- CI took 74.2 minutes in its dry run beside a sign-off run, against the
-  aim of 30 (`ci-10`); the design lane's Verilator build sets its length.
+- CI took 36.7 minutes in its dry run beside a sign-off run, against the
+  aim of 30 (`ci-11`); the design lane's Verilator build sets its length.
 
 ## Hand-off
 
