@@ -273,15 +273,16 @@ pins, so the drop of your grid up to those pins comes on top of them.
    * - ``pcs_quad``
      - 1.5% of the supply
      - 0.28% on ``VDD`` and ``VSS``
-     - ``so-quad-11`` (``quad-10``)
+     - ``so-quad-12`` (``quad-10``)
    * - ``hankora_pcs``
      - 1.5% of the supply, with 3 mW for each SRAM
      - 1.23% on ``VDD``, 1.07% on ``VSS``
-     - ``so-top-11`` (``top-21``)
+     - ``so-top-12`` (``top-21``)
 
-Over the workload at SS each quad takes 12.35 mW (``so-quad-11``). The
-top took 188.6 mW with the quads' cells included on ``top-13``
-(``so-top-7``); its figure on ``top-21`` was not read.
+Over the workload at SS each quad takes 12.35 mW (``so-quad-12``). The
+top takes 141.1 mW on ``top-21`` (``so-top-12``), with 3 mW for each SRAM.
+The quads' timing views carry no power and count 0 mW in that figure, so
+the block takes about 190.5 mW with the quads.
 
 Floorplan, keep-outs and routing layers
 ---------------------------------------

@@ -838,6 +838,26 @@ reports it, except in the sign-off runs (``so-*``), which give the sign-off comm
      - 0
      - 18 of 18 steps in 2201 s; top mutants 28 of 30, control 20 of 20
 
+   * - ``so-top-12``
+     - top
+     - whole sign-off of ``top-21`` with ``--record`` at ``-j 5``, commit ``9502b9c``, 152 min
+     - +1.5 (SS)
+     -
+     - +5.3 (FF)
+     -
+     - 0
+     - 27 pass, placement open (listed fault of the command), levels failed on the quad's older bench inputs; 141.1 mW, 1.23% drop
+
+   * - ``so-quad-12``, ``so-top-12b``
+     - quad, top
+     - whole sign-off of ``quad-10`` with the current bench at ``-j 6``, 37 min; then the top's ``levels`` check alone
+     - +36.4 (SS)
+     -
+     - +7.1 (FF)
+     -
+     - 0
+     - quad SIGNOFF PASS, 27 checks, figures as ``so-quad-11``; top ``levels`` passes
+
 Run records
 -----------
 
@@ -899,3 +919,5 @@ Run records
    bench-8
    rebuild-1
    ci-11
+   so-top-12
+   so-quad-12

@@ -12,22 +12,24 @@ clock switch, and both rates share one layout.
 ![Top level of top-20 after placement, which top-21 keeps: the sixteen SRAMs along the north edge of the band, the lane logic over the quads, the four quads in a row along the south edge and the strip of port buffers under them](doc/images/hankora_pcs.png)
 
 **Status: not signed off.** The quad's whole sign-off run gives SIGNOFF
-PASS on its current layout (`so-quad-11` on `quad-10`). The top's current
+PASS on its current layout (`so-quad-12` on `quad-10`). The top's current
 layout `top-21` is the ECO stage of the committed flow on the routed
-database of `top-20` (`runs/top-21.rst`). It meets setup by 1.5 ps and hold
-by 5.3 ps in the sign-off command's slack check, flat timing across both
-levels meets every mode, and the scan shift simulation passes through every
-chain of both levels (`checks-13`). Its `clk_core` tree misses the
-specification's skew: the `clk_core` sinks and the `clk_cfg` registers
-span 438.4 to 574.2 ps, 135.7 ps against 120 ps. A tree built with larger
-buffers met the skew but missed setup by 21.0 ps after its ECO (`cts-1`),
-so the skew stays open. The top's whole sign-off run (`so-top-11`) passed 21
-checks, among them setup and hold in every mode, equivalence, LVS, the
-bench, coverage, power, IR drop and gate-level simulation, and its
-placement check stopped on the listed fault of the command. Its clock, DRC,
-mutant, constraint and levels checks were still running when the session
-ended, so it gave no verdict. Release 1.0 has not been made. Every
-miss is listed in `signoff/pending` and below.
+database of `top-20` (`runs/top-21.rst`). Its whole sign-off run
+(`so-top-12`) passed 27 checks, among them setup (+1.5 ps) and hold
+(+5.3 ps) in every mode, clocks, DRC, LVS, equivalence, the bench,
+coverage, mutants, power, IR drop and gate-level simulation. Its placement
+check stopped on the listed fault of the command, and its levels check
+failed because the quad's run on record had read the bench before the
+bench's last change. The quad's run was then repeated with the current
+bench, and the levels check alone passed (`so-top-12b`); no whole run of
+the top has followed. Flat timing across both levels meets every mode, and
+the scan shift simulation passes through every chain of both levels
+(`checks-13`). The `clk_core` tree misses the specification's skew: the
+`clk_core` sinks and the `clk_cfg` registers span 438.4 to 574.2 ps,
+135.7 ps against 120 ps. A tree built with larger buffers met the skew but
+missed setup by 21.0 ps after its ECO (`cts-1`), so the skew stays open.
+Release 1.0 has not been made. Every miss is listed in `signoff/pending`
+and below.
 
 ## Targets and measured results
 
@@ -43,33 +45,33 @@ command's, `ci-11` a dry run of CI on a clean clone of commit `20f4f28`,
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, quad | 740.7 ps (1.35 GHz) | flow final +11.9 ps, hold +7.6 ps; sign-off setup +36.4 ps (SS), hold +7.1 ps (FF) in every mode | `quad-10`, `so-quad-11` |
+| core clock, quad | 740.7 ps (1.35 GHz) | flow final +11.9 ps, hold +7.6 ps; sign-off setup +36.4 ps (SS), hold +7.1 ps (FF) in every mode | `quad-10`, `so-quad-12` |
 | PHY words, quad | 350 ps (PCIe), 543 ps (KR) at the top's pins | window at the quad pins derived from the top's paths of `top-17`: inputs -14.2 to 347.6 ps, output delay 413.0 ps (SS, PCIe); derived from `top-21` the paths differ by at most 0.6 ps; `pma_pcie` +84.4 ps against the pin in flat timing | `quad-10`, `checks-13` |
 | core clock, top, routed | 740.7 ps | -50.9 ps on 64 endpoints and hold -3.0 ps on 2 before the ECO; +8.0 ps after it, hold +6.1 ps, `shift` hold +6.1 ps | `top-20`, `top-21` |
-| core clock, top, sign-off | 740.7 ps | setup +1.5 ps (SS), hold +5.3 ps (FF) in every mode | `sot-21c`, `so-top-11` |
+| core clock, top, sign-off | 740.7 ps | setup +1.5 ps (SS), hold +5.3 ps (FF) in every mode | `sot-21c`, `so-top-12` |
 | flat timing, both levels | every mode at SS and FF | `clk_core` +6.1 ps (SS), hold +6.1 ps (FF), `pma_pcie` +84.4 ps against the pin, `shift` met; nothing unconstrained | `checks-13` |
-| PCIe payload | 252.1 Gb/s at line rate (limit 250.0) | 252.1 Gb/s | `so-quad-11` |
-| KR payload | 160.0 Gb/s at line rate (limit 158.0) | 160.0 Gb/s | `so-quad-11` |
+| PCIe payload | 252.1 Gb/s at line rate (limit 250.0) | 252.1 Gb/s | `so-quad-12` |
+| KR payload | 160.0 Gb/s at line rate (limit 158.0) | 160.0 Gb/s | `so-quad-12` |
 | first corrected word | 140 core cycles | 137 (136 in the lane, 1 steering stage); the KR path did not change | lane unit bench |
 | rate switch, RTL | 100 `pma_kr` cycles, no pulse under 500 ps, other quads error-free | passes: 11.0 cycles, shortest pulse 500 ps, 0 errors | `top-20` (`make rate-switch`) |
 | rate switch, quad netlist with layout delays | as above | 9.8 and 10.0 cycles, 0 errors; low pulses of 471 ps (SS) and 486 ps (FF) at the switch output, from the OR3 cell's slow fall | `top-20` (`make rate-switch-netlist` on `quad-10`) |
-| rate clock tree, `pcie` and `kr` | 380 ps insertion, 60 ps skew | the quad's sign-off clock check passes (21 of 21); the own check: 279.4 to 299.1 ps, skew 19.4 ps at both rates | `so-quad-11`, `checks-13` |
+| rate clock tree, `pcie` and `kr` | 380 ps insertion, 60 ps skew | the quad's sign-off clock check passes (21 of 21); the own check: 279.4 to 299.1 ps, skew 19.4 ps at both rates | `so-quad-12`, `checks-13` |
 | `clk_core` tree | 650 ps insertion, 120 ps skew over every sink of both levels with the `clk_cfg` registers | 438.4 to 574.2 ps, skew 135.7 ps (`pcie` and `kr`, SS) | `checks-13` on `top-21` |
 | `clk_cfg` tree | 450 ps from the `clk_core` port, 60 ps skew | 438.4 to 440.2 ps, skew 1.7 ps | `checks-13` on `top-21` |
-| clock-pin slew | 60 ps at TT (sign-off, ASAP7) | quad 26.5 ps; top not measured on `top-21` (the clock check of `so-top-11` did not finish) | `so-quad-11` |
-| scan port skew in `shift` | 250 ps at the scan port registers (sign-off) | not measured on `top-21` (as above) | `so-top-11` |
-| static IR drop | 1.5% of the 3% at each level | quad 0.28%; top 1.23% on VDD, 1.07% on VSS | `so-quad-11`, `so-top-11` |
-| DRC, LVS | clean | quad: both pass; top: 0 router violations, LVS passes, the sign-off DRC did not finish | `so-quad-11`, `top-21`, `so-top-11` |
-| placement legality | legal | quad: passes; top: the sign-off check stops with a range error (a fault of the command), the flow's own check passes | `so-quad-11`, `so-top-11` |
-| die area | quad 14,000 um2, top 112,000 um2 | quad 13,667 um2; top 107,747 um2 (the floorplan did not change) | `so-quad-11`, `top-21` |
-| power | | quad 12.35 mW over the workload; top: the power check passes (11 of 11), and its figure comes only with the run's report, which did not come | `so-quad-11`, `so-top-11` |
+| clock-pin slew | 60 ps at TT (sign-off, ASAP7) | quad 26.5 ps; top 45.1 ps, 0 of 28,467 pins over | `so-quad-12`, `so-top-12` |
+| scan port skew in `shift` | 250 ps at the scan port registers (sign-off) | top 75.9 ps at SS | `so-top-12` |
+| static IR drop | 1.5% of the 3% at each level | quad 0.28%; top 1.23% on VDD, 1.07% on VSS (estimates, with the SRAMs' and quads' power from their views) | `so-quad-12`, `so-top-12` |
+| DRC, LVS | clean | quad: both pass; top: 0 router violations, sign-off DRC and LVS pass | `so-quad-12`, `top-21`, `so-top-12` |
+| placement legality | legal | quad: passes; top: the sign-off check stops with a range error (a fault of the command), the flow's own check passes | `so-quad-12`, `so-top-12` |
+| die area | quad 14,000 um2, top 112,000 um2 | quad 13,667 um2; top 108,083 um2 | `so-quad-12`, `so-top-12` |
+| power | | quad 12.35 mW over the workload; top 141.1 mW over the workload at SS, in which the quads count 0 mW because their timing views carry no power, so about 190.5 mW in all (an estimate, with 3 mW per SRAM) | `so-quad-12`, `so-top-12` |
 | cells | about 280,000 instances | 275,228 synthesized (quad 45,151, top's own 94,608, 16 SRAMs) | `quad-10`, `top-20` |
 | quad utilization | 68% | 68.1% at floorplan | `checks-4` |
 | channels | at most 12 um | 9.94 um | `ci-7` |
 | SLVT share | at most 28% | 0.1% of each level's cells | `top-20` (`make check-slvt`) |
 | scan chains | at most 1,500 registers | 12 quad chains of at most 1,329 registers and 20 top chains of their own (28,462 top registers); all 12 and 68 chains shift in the final netlists | `checks-13` |
-| RTL coverage | 90% of lines and branches | quad 99.29% and 98.46%; top 98.99% and 98.53% | `so-quad-11`, `ci-11` |
-| mutants | 26 of 30, 14 of 20 control | quad 29 of 30 and 19 of 20 (survivors 12 and 98); top 28 of 30 and 20 of 20 (survivors 7 and 12, which no port shows, `runs/bench-5.rst`) | `so-quad-11`, `ci-11` |
+| RTL coverage | 90% of lines and branches | quad 99.29% and 98.46%; top 98.99% and 98.53% | `so-quad-12`, `so-top-12`, `ci-11` |
+| mutants | 26 of 30, 14 of 20 control | quad 29 of 30 and 19 of 20 (survivors 12 and 98); top 28 of 30 and 20 of 20 (survivors 7 and 12, which no port shows, `runs/bench-5.rst`) | `so-quad-12`, `so-top-12`, `ci-11` |
 | CI time | 30 minutes | 36.7 minutes in a dry run beside a sign-off run, 18 of 18 steps, `check-route-top` within its row | `ci-11` |
 
 Open items (each row of `signoff/pending` and its record in `runs/`):
@@ -89,9 +91,14 @@ Open items (each row of `signoff/pending` and its record in `runs/`):
 - The top's sign-off legality check stops with a range error on the top's
   row stack, which is cut across the height of the quads
   (`hankora_pcs:placement`, a fault of the command, `runs/placement-1.rst`).
-  Tried again on `top-21` in `so-top-11`, it stopped the same way (an index
-  of 414 into a list of 310 rows). The flow's own legality check passes and
+  Tried again on `top-21` in `so-top-11` and `so-top-12`, it stopped the
+  same way (an index of 414 into a list of 310 rows). The flow's own legality check passes and
   stands in.
+- The top's last whole sign-off run (`so-top-12`) ended in SIGNOFF FAIL on
+  its levels check alone, because the quad's run on record predated the
+  bench change of commit `9502b9c`. After the quad's run was repeated
+  (`so-quad-12`, PASS) the levels check passed alone (`so-top-12b`), but
+  the top has no whole run whose verdict is OPEN.
 - On the quad's netlist with the layout's delays every low pulse of the
   PCIe rate clock at the switch output is 471 ps at SS (486 ps at FF)
   against 500 ps, because the OR3 cell falls 25 ps slower than it rises
