@@ -277,12 +277,11 @@ pins, so the drop of your grid up to those pins comes on top of them.
    * - ``hankora_pcs``
      - 1.5% of the supply, with 3 mW for each SRAM
      - 1.23% on ``VDD``, 1.07% on ``VSS``
-     - ``so-top-12`` (``top-21``)
+     - ``so-top-12p`` (``top-21``)
 
 Over the workload at SS each quad takes 12.35 mW (``so-quad-12``). The
-top takes 141.1 mW on ``top-21`` (``so-top-12``), with 3 mW for each SRAM.
-The quads' timing views carry no power and count 0 mW in that figure, so
-the block takes about 190.5 mW with the quads.
+block takes 190.5 mW on ``top-21`` (``so-top-12p``), with 3 mW for each
+SRAM and each quad at that figure.
 
 Floorplan, keep-outs and routing layers
 ---------------------------------------

@@ -858,6 +858,16 @@ reports it, except in the sign-off runs (``so-*``), which give the sign-off comm
      - 0
      - quad SIGNOFF PASS, 27 checks, figures as ``so-quad-11``; top ``levels`` passes
 
+   * - ``so-top-12p``
+     - top
+     - power and IR drop alone on ``top-21``, each quad at its own run's 12.35 mW
+     -
+     -
+     -
+     -
+     -
+     - 190.5 mW; drop 1.23% on ``VDD``, 1.07% on ``VSS``
+
 Run records
 -----------
 

@@ -93,3 +93,19 @@ through the SRAMs rests on their typical-only views; the top is timed by
 the quad's Liberty views, not flat; the DRC deck ran on a sample of
 windows; equivalence compares with ``scan_en`` and ``scan_mode`` low; no
 bench run toggles ``scan_clk``.
+
+In this run the four quads counted 0 mW in the power check's instance
+table, since their timing views carry no power. The configuration then
+gave each quad the 12.35 mW of its own run over the same workload
+(``power.macro_mw``), and power and IR drop were run again alone with a
+folder of their own (``so-top-12p``, ``--only power,ir``, 27 minutes):
+
+.. code-block:: text
+
+   PASS  power        11 of 11 items passed, 1364 s
+   PASS  ir           2 of 2 items passed, 1598 s
+   figures: power_mw=190.46
+
+The block takes 190.5 mW over the workload at SS with the quads. The
+static drop stays 1.23% on ``VDD`` and 1.07% on ``VSS``, at the same SRAM
+nodes of lanes 1 and 0 on the north edge.

@@ -95,3 +95,8 @@ reason = "asynchronous reset assertion, released through the reset synchronizer 
 scheme = "other"
 from = ["rst_pma_n_*"]
 reason = "asynchronous reset of a quad, which passes straight to the quad's pin and is released by the quad's own synchronizers, checked at that level"
+
+# Each quad at the power of its own sign-off run over the same workload,
+# since its timing views carry none
+[power]
+macro_mw.pcs_quad = 12.35

@@ -60,11 +60,11 @@ command's, `ci-11` a dry run of CI on a clean clone of commit `20f4f28`,
 | `clk_cfg` tree | 450 ps from the `clk_core` port, 60 ps skew | 438.4 to 440.2 ps, skew 1.7 ps | `checks-13` on `top-21` |
 | clock-pin slew | 60 ps at TT (sign-off, ASAP7) | quad 26.5 ps; top 45.1 ps, 0 of 28,467 pins over | `so-quad-12`, `so-top-12` |
 | scan port skew in `shift` | 250 ps at the scan port registers (sign-off) | top 75.9 ps at SS | `so-top-12` |
-| static IR drop | 1.5% of the 3% at each level | quad 0.28%; top 1.23% on VDD, 1.07% on VSS (estimates, with the SRAMs' and quads' power from their views) | `so-quad-12`, `so-top-12` |
+| static IR drop | 1.5% of the 3% at each level | quad 0.28%; top 1.23% on VDD, 1.07% on VSS (estimates, with 3 mW per SRAM and 12.35 mW per quad) | `so-quad-12`, `so-top-12p` |
 | DRC, LVS | clean | quad: both pass; top: 0 router violations, sign-off DRC and LVS pass | `so-quad-12`, `top-21`, `so-top-12` |
 | placement legality | legal | quad: passes; top: the sign-off check stops with a range error (a fault of the command), the flow's own check passes | `so-quad-12`, `so-top-12` |
 | die area | quad 14,000 um2, top 112,000 um2 | quad 13,667 um2; top 108,083 um2 | `so-quad-12`, `so-top-12` |
-| power | | quad 12.35 mW over the workload; top 141.1 mW over the workload at SS, in which the quads count 0 mW because their timing views carry no power, so about 190.5 mW in all (an estimate, with 3 mW per SRAM) | `so-quad-12`, `so-top-12` |
+| power | | quad 12.35 mW over the workload; top 190.5 mW over the workload at SS with each quad at its own 12.35 mW (an estimate, with 3 mW per SRAM) | `so-quad-12`, `so-top-12p` |
 | cells | about 280,000 instances | 275,228 synthesized (quad 45,151, top's own 94,608, 16 SRAMs) | `quad-10`, `top-20` |
 | quad utilization | 68% | 68.1% at floorplan | `checks-4` |
 | channels | at most 12 um | 9.94 um | `ci-7` |
