@@ -60,3 +60,12 @@ than the block's last) and 12 (``raise_allow`` stuck at 1), for which
 
 CI took 36.7 minutes against the aim of 30. The design lane sets its
 length, and the Verilator build of the bench is most of that lane.
+
+Repeat on the last commit
+-------------------------
+
+Run ``ci-12`` is the same dry run on a clean clone of commit ``aad75f3``
+(the top's configuration with the quads' power), with nothing else
+running: 18 passed, 0 failed in 1914 s (31.9 minutes), ``check-route-top``
+again within its row, and the top's bench, coverage and mutant checks
+passing in 1892 s.

@@ -868,6 +868,16 @@ reports it, except in the sign-off runs (``so-*``), which give the sign-off comm
      -
      - 190.5 mW; drop 1.23% on ``VDD``, 1.07% on ``VSS``
 
+   * - ``ci-12``
+     - both
+     - dry run of CI on a clean clone of ``aad75f3``, alone
+     - routed ``clk_core`` -50.9 (top, listed)
+     -
+     - -3.0 (top, listed)
+     -
+     - 0
+     - 18 of 18 steps in 1914 s
+
 Run records
 -----------
 

@@ -72,7 +72,7 @@ command's, `ci-11` a dry run of CI on a clean clone of commit `20f4f28`,
 | scan chains | at most 1,500 registers | 12 quad chains of at most 1,329 registers and 20 top chains of their own (28,462 top registers); all 12 and 68 chains shift in the final netlists | `checks-13` |
 | RTL coverage | 90% of lines and branches | quad 99.29% and 98.46%; top 98.99% and 98.53% | `so-quad-12`, `so-top-12`, `ci-11` |
 | mutants | 26 of 30, 14 of 20 control | quad 29 of 30 and 19 of 20 (survivors 12 and 98); top 28 of 30 and 20 of 20 (survivors 7 and 12, which no port shows, `runs/bench-5.rst`) | `so-quad-12`, `so-top-12`, `ci-11` |
-| CI time | 30 minutes | 36.7 minutes in a dry run beside a sign-off run, 18 of 18 steps, `check-route-top` within its row | `ci-11` |
+| CI time | 30 minutes | 31.9 minutes in a dry run alone, 18 of 18 steps, `check-route-top` within its row (36.7 minutes beside a sign-off run) | `ci-12`, `ci-11` |
 
 Open items (each row of `signoff/pending` and its record in `runs/`):
 
@@ -119,8 +119,8 @@ Open items (each row of `signoff/pending` and its record in `runs/`):
   again for that (`runs/top-21.rst`).
 - Setup repair at placement adds about 32,000 buffers to the top, the
   largest class of added cells (`runs/cells-1.rst`).
-- CI took 36.7 minutes in its dry run beside a sign-off run, against the
-  aim of 30 (`ci-11`); the design lane's Verilator build sets its length.
+- CI took 31.9 minutes in its last dry run, against the aim of 30
+  (`ci-12`); the design lane's Verilator build sets its length.
 
 ## Hand-off
 
