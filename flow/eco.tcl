@@ -547,6 +547,119 @@ if {[info exists eco_divided_skew] && [llength $cts_trunk_taps]} {
     }
 }
 
+# Pull the latest clk_core sinks in toward the divided clock's registers,
+# since both clocks share one skew budget and the divided clock may not
+# come later. The tree cells above each late sink take the fastest
+# threshold voltage, up to a level whose cell reaches more sinks than the
+# settings allow. The flavours share their layout, so no wire changes.
+# Moving or sizing tree cells changed the loads and wires of the nets
+# above them, and thousands of sinks below came later (eco-12 to eco-17).
+if {[info exists eco_core_skew] && [llength $cts_trunk_taps]} {
+
+    # Route the changes so far, so that the clock is read on its wires
+    global_route -start_incremental
+    route_changes [note_cells] $rewired_nets
+    set rewired_nets {}
+
+    proc clock_input {inst} {
+        foreach name {A CLK} {
+            set iterm [$inst findITerm $name]
+            if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+                return $iterm
+            }
+        }
+        return ""
+    }
+    proc clock_output {inst} {
+        foreach name {Y GCLK} {
+            set iterm [$inst findITerm $name]
+            if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+                return $iterm
+            }
+        }
+        return ""
+    }
+    proc is_tree_cell {inst} {
+        return [expr {$inst ne "" && [regexp {^(BUF|ICG)} [[$inst getMaster] getName]]}]
+    }
+
+    # Count the clock pins that a net reaches through tree cells
+    set sink_counts {}
+    proc sinks_below {net} {
+        if {[dict exists $::sink_counts [$net getName]]} {
+            return [dict get $::sink_counts [$net getName]]
+        }
+        set count 0
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            set inst [$iterm getInst]
+            if {[is_tree_cell $inst] && [clock_output $inst] ne "" && [[$iterm getMTerm] getName] in {A CLK}} {
+                incr count [sinks_below [[clock_output $inst] getNet]]
+            } else {
+                incr count
+            }
+        }
+        dict set ::sink_counts [$net getName] $count
+        return $count
+    }
+    proc fast_flavour {master} {
+        set name [regsub {_ASAP7_75t_(R|L)$} $master {_ASAP7_75t_SL}]
+        if {$name eq $master || [[ord::get_db] findMaster $name] eq "NULL"} {
+            return ""
+        }
+        return $name
+    }
+
+    lassign [divided_range] divided_earliest divided_latest
+    set aim [expr {$divided_earliest + $eco_core_skew}]
+    set swapped {}
+    for {set pass 0} {$pass < $eco_core_passes} {incr pass} {
+        set late {}
+        set latest 0.0
+        foreach pin [all_registers -clock_pins -rise_clock $cts_trunk_master] {
+            if {[is_tap $pin]} {
+                continue
+            }
+            set arrival [get_property $pin arrival_max_rise]
+            if {[string is double -strict $arrival] && $arrival > $aim} {
+                lappend late $pin
+                set latest [expr {max($latest, $arrival)}]
+            }
+        }
+        puts [format "eco: pass %d, %d %s sinks later than %.1f ps, the latest at %.1f ps" \
+            $pass [llength $late] $cts_trunk_master $aim $latest]
+        if {![llength $late]} {
+            break
+        }
+        set count 0
+        foreach pin $late {
+            set sink [$block findInst [get_full_name [sta::Pin_instance $pin]]]
+            set cell [net_driver [[$sink findITerm [regsub {^.*/} [get_full_name $pin] {}]] getNet]]
+            while {[is_tree_cell $cell] && [sinks_below [[clock_output $cell] getNet]] <= $eco_core_swap_sinks} {
+                set fast [fast_flavour [[$cell getMaster] getName]]
+                if {$fast ne ""} {
+                    dict set swapped [$cell getName] [[$cell getMaster] getName]
+                    set held [$cell isDoNotTouch]
+                    $cell setDoNotTouch 0
+                    $cell swapMaster [[ord::get_db] findMaster $fast]
+                    $cell setDoNotTouch $held
+                    incr count
+                }
+                set input [clock_input $cell]
+                set cell [expr {$input eq "" ? "" : [net_driver [$input getNet]]}]
+            }
+        }
+        puts "eco: pass $pass, $count tree cells take the fastest flavour"
+        if {!$count} {
+            break
+        }
+    }
+    puts [format "eco: %d tree cells in the fastest flavour, for %s within %.1f ps of %s" \
+        [dict size $swapped] $cts_trunk_master $eco_core_skew $cts_trunk_divided]
+}
+
 set misses_before [timing_misses]
 lassign $misses_before setup_worst setup_total setup_count
 

@@ -144,10 +144,17 @@ set eco_trim_buffers {^BUFx[0-9]+f?_ASAP7_75t_[RL]$}
 # levels, and the quads' registers stayed 2 ps inside the top's (checks-7).
 set eco_divided_skew 114.0
 # The ECO reads clk_cfg about 3 ps later than the final layout gives it
-# (top-20: 437.9 against 434.7 ps), so this aim keeps about 5 ps under the
-# specification's 450 ps
-set eco_divided_insertion 448.0
+# (top-20: 437.9 against 434.7 ps, top-21: 443.5 against 440.2 ps), so
+# this aim keeps about 4 ps under the specification's 450 ps
+set eco_divided_insertion 449.0
 set eco_divided_buffers {BUFx2_ASAP7_75t_SL BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_L BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_L}
+# The ECO then gives the clk_core tree cells above every sink further than
+# this after the earliest clk_cfg register the fastest flavour, up to a
+# cell that reaches more sinks than the next figure. The specification
+# allows 120 ps, and the rest covers the routing of the repairs after it.
+set eco_core_skew 115.0
+set eco_core_passes 2
+set eco_core_swap_sinks 400
 
 # Views
 set view_mode pcie
