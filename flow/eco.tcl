@@ -552,8 +552,8 @@ if {[info exists eco_divided_skew] && [llength $cts_trunk_taps]} {
 # come later. The tree cells above each late sink take the fastest
 # threshold voltage, up to a level whose cell reaches more sinks than the
 # settings allow. The flavours share their layout, so no wire changes.
-# Moving or sizing tree cells changed the loads and wires of the nets
-# above them, and thousands of sinks below came later (eco-12 to eco-17).
+# Moving or sizing a tree cell instead changes the load and the wires of
+# the net above it, which delays every sink below that net.
 if {[info exists eco_core_skew] && [llength $cts_trunk_taps]} {
 
     # Route the changes so far, so that the clock is read on its wires
@@ -628,11 +628,12 @@ if {[info exists eco_core_skew] && [llength $cts_trunk_taps]} {
                 set latest [expr {max($latest, $arrival)}]
             }
         }
-        puts [format "eco: pass %d, %d %s sinks later than %.1f ps, the latest at %.1f ps" \
-            $pass [llength $late] $cts_trunk_master $aim $latest]
         if {![llength $late]} {
+            puts [format "eco: pass %d, no %s sink later than %.1f ps" $pass $cts_trunk_master $aim]
             break
         }
+        puts [format "eco: pass %d, %d %s sinks later than %.1f ps, the latest at %.1f ps" \
+            $pass [llength $late] $cts_trunk_master $aim $latest]
         set count 0
         foreach pin $late {
             set sink [$block findInst [get_full_name [sta::Pin_instance $pin]]]
