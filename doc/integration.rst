@@ -10,7 +10,7 @@ SRAMs. The ports and
 registers are specified in *Hankora-PCS interface*, and the function in
 *Hankora-PCS specification*.
 
-Figures named ``top-21`` were measured on the top's current layout with
+Figures named ``top-22`` were measured on the top's current layout with
 the quad of ``quad-10`` in place, using ``scripts/measure_clocks.tcl``
 (``make measure-clocks``). Figures named ``top-17`` are of the layout
 before the last RTL change; the floorplan, pins and grid did not change.
@@ -67,8 +67,8 @@ other clock and to each other.
 The arrivals below are taken from the rising edge at the block's own clock
 pin (``clk_core`` for the first four rows, ``pma_pcie_<q>`` for the last
 two). Each is midway between the early and the late arrival with 5% OCV, as
-the port budgets take it. They were measured on ``top-21`` in mode ``pcie``
-(``make measure-clocks``, run ``checks-13``).
+the port budgets take it. They were measured on ``top-22`` in mode ``pcie``
+(``make measure-clocks``, run ``checks-14``).
 
 .. list-table::
    :header-rows: 1
@@ -77,17 +77,17 @@ the port budgets take it. They were measured on ``top-21`` in mode ``pcie``
      - SS
      - FF
    * - ``clk_core``, mean over the top's registers and SRAMs
-     - 505.0 ps (484.3 to 534.1)
-     - 305.9 ps (292.8 to 332.1)
+     - 503.2 ps (469.4 to 521.8)
+     - 305.1 ps (285.1 to 324.9)
    * - ``clk_core``, mean over the quads' registers
-     - 510.4 ps
-     - 303.1 ps
+     - 509.0 ps
+     - 301.8 ps
    * - ``clk_cfg``, mean over its registers
-     - 409.6 ps
-     - 225.3 ps
+     - 415.3 ps
+     - 229.2 ps
    * - ``clk_cfg_out`` at its pin
-     - 437.8 ps (early 406.4, late 469.2)
-     - 240.4 ps (early 223.8, late 257.0)
+     - 443.6 ps (early 412.3, late 475.0)
+     - 244.4 ps (early 227.8, late 261.1)
    * - ``pma_pcie_<q>`` at the quad's pin
      - 30.1 to 30.4 ps
      - 16.9 to 17.0 ps
@@ -97,16 +97,16 @@ the port budgets take it. They were measured on ``top-21`` in mode ``pcie``
 
 Core lane words count from the mean ``clk_core`` arrival at the block's own
 registers, so you must balance the controller's and the MAC's registers to
-it: 505.0 ps after the edge at the ``clk_core`` pin at SS and 305.9 ps at
+it: 503.2 ps after the edge at the ``clk_core`` pin at SS and 305.1 ps at
 FF. The constraints of the hand-off name the register that stands for the
 mean (``-reference_pin``). The quads' registers are not in this mean. Across
 both levels the late ``clk_core`` arrivals, with the ``clk_cfg`` registers,
-span 438.4 to 574.2 ps at SS, a skew of 135.7 ps against the 120 ps of the
-specification (``checks-13``), which is an open miss of ``top-21``.
+span 444.1 to 559.0 ps at SS, a skew of 114.9 ps within the 120 ps of the
+specification (``checks-14``).
 
 AXI4-Lite counts from ``clk_cfg_out`` at its pin, so the master must run on
 ``clk_cfg_out`` and not on ``clk_core``. ``clk_cfg_out`` rises on every
-second ``clk_core`` edge, about 438 ps after it at SS. Which of the two
+second ``clk_core`` edge, about 444 ps after it at SS. Which of the two
 edges it takes is set when the core reset leaves its synchronizer. It may
 then stay low for one more ``clk_core`` cycle, but it never gives a pulse
 shorter than one ``clk_core`` period, and it runs through every reset. A
@@ -155,9 +155,9 @@ with a minimum of 0 ps in each direction.
      -
 
 Every input is timed as driven by a ``BUFx4_ASAP7_75t_R`` and every output
-into 4 fF. Flat timing of both levels on ``top-21`` (``checks-13``) meets
-``clk_core`` by 6.1 ps and ``pma_pcie`` by 84.4 ps in setup at SS, and hold
-by 6.1 ps at FF, in every mode, with no unconstrained endpoint.
+into 4 fF. Flat timing of both levels on ``top-22`` (``checks-14``) meets
+``clk_core`` by 10.3 ps and ``pma_pcie`` by 84.4 ps in setup at SS, and hold
+by 7.6 ps at FF, in every mode, with no unconstrained endpoint.
 
 Data on the ports
 -----------------

@@ -878,6 +878,46 @@ reports it, except in the sign-off runs (``so-*``), which give the sign-off comm
      - 0
      - 18 of 18 steps in 1914 s
 
+   * - ``eco-12`` to ``eco-17``
+     - top
+     - ECO trials on ``top-20``'s routed database: the late ``clk_core`` branches sized up, moved up the tree or given buffers of their own
+     - final +1.3 to -21.8
+     -
+     -
+     -
+     -
+     - latest ``clk_core`` sink 572.6 to 768.7 ps, 156 to 4,820 sinks over 560 ps; none taken
+
+   * - ``cts-3``
+     - top
+     - tree stage again on ``top-20``'s placement, skew bound 30 ps, SRAM clock pins hung 20 ps ahead
+     - routed -66.6 (428), final -73.7 (1,104)
+     - routed -7,056.0
+     - routed -4.2 (2)
+     -
+     -
+     - not taken
+
+   * - ``top-22``
+     - top
+     - ECO and final of commit ``c0f3bf9`` on ``top-20``'s routed database (trial eco-18, then ``make`` from a clean checkout, ``rebuild-2``)
+     - final +9.8
+     - 0
+     - +9.4
+     -
+     - 0
+     - 110 tree cells of the late ``clk_core`` branches in SLVT; ``clk_cfg`` taps on BUFx4
+
+   * - ``rebuild-2``
+     - both
+     - ``make gds-quad gds-top`` from a clean checkout of ``658e6db`` into an empty build folder, 25.8 min beside ``so-quad-13``
+     -
+     -
+     -
+     -
+     -
+     - quad GDS equal to ``quad-10``; top stages up to routing equal to ``top-20``, ECO and final equal to trial eco-18
+
 Run records
 -----------
 
@@ -941,3 +981,4 @@ Run records
    ci-11
    so-top-12
    so-quad-12
+   top-22
