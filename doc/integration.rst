@@ -343,8 +343,8 @@ shift at up to 200 MHz. In ``scan_mode`` every register runs on
 timed against the mean ``scan_clk`` arrival with 1,000 ps on each side.
 The constraints have no capture mode, so the timing of capture cycles with
 ``scan_en`` low has not been checked. The shift simulation through every
-chain passes on the final netlists of ``quad-10`` and ``top-21``
-(``checks-13``).
+chain passes on the final netlists of ``quad-10`` and ``top-22``
+(``checks-14``).
 
 The top's chain 10 holds the two registers of the ``clk_cfg`` divider near
 its end. They take ``scan_clk`` about 330 ps ahead of the other registers,

@@ -918,6 +918,36 @@ reports it, except in the sign-off runs (``so-*``), which give the sign-off comm
      -
      - quad GDS equal to ``quad-10``; top stages up to routing equal to ``top-20``, ECO and final equal to trial eco-18
 
+   * - ``checks-14``
+     - own checks on ``quad-10`` and ``top-22``: clock trees, flat timing, clock arrivals, scan shift, four-state reset
+     - flat ``clk_core`` +10.3 at SS, ``pma_pcie`` +84.4
+     -
+     -
+     - +7.6 (FF)
+     -
+     -
+     - ``clk_core`` with ``clk_cfg`` 444.1 to 559.0 ps, skew 114.9 ps; ``clk_cfg`` 444.1 to 446.0 ps
+
+   * - ``sot-22``
+     - top
+     - sign-off slack and electrical checks alone on ``top-22``, ``-j 4``
+     - +8.4 (SS)
+     -
+     - +8.6 (FF)
+     -
+     -
+     - electrical passes (19 of 19), slack 72 of 72
+
+   * - ``so-quad-13``
+     - quad
+     - whole sign-off of ``quad-10`` with ``--record`` at ``-j 6`` on the build folder of ``rebuild-2``, 58 min
+     - +36.4 (SS)
+     -
+     - +7.1 (FF)
+     -
+     - 0
+     - SIGNOFF PASS, 27 checks, figures as ``so-quad-12``
+
 Run records
 -----------
 
@@ -982,3 +1012,4 @@ Run records
    so-top-12
    so-quad-12
    top-22
+   so-quad-13
