@@ -273,14 +273,14 @@ pins, so the drop of your grid up to those pins comes on top of them.
    * - ``pcs_quad``
      - 1.5% of the supply
      - 0.28% on ``VDD`` and ``VSS``
-     - ``so-quad-12`` (``quad-10``)
+     - ``so-quad-13`` (``quad-10``)
    * - ``hankora_pcs``
      - 1.5% of the supply, with 3 mW for each SRAM
      - 1.23% on ``VDD``, 1.07% on ``VSS``
-     - ``so-top-12p`` (``top-21``)
+     - ``so-top-13`` (``top-22``)
 
-Over the workload at SS each quad takes 12.35 mW (``so-quad-12``). The
-block takes 190.5 mW on ``top-21`` (``so-top-12p``), with 3 mW for each
+Over the workload at SS each quad takes 12.35 mW (``so-quad-13``). The
+block takes 190.6 mW on ``top-22`` (``so-top-13``), with 3 mW for each
 SRAM and each quad at that figure.
 
 Floorplan, keep-outs and routing layers

@@ -948,6 +948,36 @@ reports it, except in the sign-off runs (``so-*``), which give the sign-off comm
      - 0
      - SIGNOFF PASS, 27 checks, figures as ``so-quad-12``
 
+   * - ``ci-13``
+     - both
+     - dry run of CI on a clean clone of ``30cfada``, beside ``so-top-13``; its first start stopped when the disk filled
+     - routed ``clk_core`` -50.9 (top, listed)
+     -
+     - -3.0 (top, listed)
+     -
+     - 0
+     - 18 of 18 steps in 2308 s
+
+   * - ``handoff-4``
+     - both
+     - ``make handoff`` on ``quad-10`` and ``top-22`` at commit ``dbfe74f``
+     -
+     -
+     -
+     -
+     -
+     - 24 files; both abstracts agree with their DEF
+
+   * - ``so-top-13``
+     - top
+     - whole sign-off of ``top-22`` with ``--record`` at ``-j 5``, commit ``dbfe74f``, 159 min; its first start stopped when the disk filled
+     - +8.4 (SS)
+     -
+     - +8.6 (FF)
+     -
+     - 0
+     - SIGNOFF OPEN: 28 pass, placement open (listed fault of the command); 190.6 mW, 1.23% drop
+
 Run records
 -----------
 
@@ -1013,3 +1043,4 @@ Run records
    so-quad-12
    top-22
    so-quad-13
+   so-top-13

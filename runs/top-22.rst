@@ -148,3 +148,26 @@ views (``checks-14``):
 The scripts of the trials eco-12 to eco-17 were not kept: each was a
 version of the same step of the ECO stage, and the record above gives what
 each did.
+
+Rebuild and hand-off
+--------------------
+
+``make gds-quad gds-top`` on a clean checkout of commit ``658e6db`` into
+an empty build folder (``rebuild-2``, 25.8 minutes beside the quad's
+sign-off run) wrote the quad's GDS equal to ``quad-10``
+(``966ba8e6...``), the top's stages up to routing equal to those of
+``top-20``, and the top's ECO and final stage equal to trial eco-18. Commit
+``c0f3bf9`` changed only a comment and a message of the ECO stage. After
+it, ``make`` ran both ECO stages again and wrote the same GDS of both
+levels (top ``0857597f...``).
+
+``make handoff`` at commit ``dbfe74f`` with a clean tree (``handoff-4``)
+wrote the top's abstract and timing views from ``top-22``, one session a
+corner, and gathered 24 files. Both abstracts agree with their final DEF:
+
+.. code-block:: text
+
+   hankora_pcs hankora_pcs.gds 292541802 439f168dc8d4bafa... layout
+   hankora_pcs hankora_pcs.v 19083230 00d1423206edd05d... netlist
+   pin_order: pcs_quad: 867 pins and the die of pcs_quad.lef agree with pcs_quad.def
+   pin_order: hankora_pcs: 2964 pins and the die of hankora_pcs.lef agree with hankora_pcs.def
