@@ -919,7 +919,7 @@ reports it, except in the sign-off runs (``so-*``), which give the sign-off comm
      - quad GDS equal to ``quad-10``; top stages up to routing equal to ``top-20``, ECO and final equal to trial eco-18
 
    * - ``checks-14``
-     - own checks on ``quad-10`` and ``top-22``: clock trees, flat timing, clock arrivals, scan shift, four-state reset
+     - own checks on ``quad-10`` and ``top-22``: clock trees, flat timing, clock arrivals, scan shift, four-state reset, targets
      - flat ``clk_core`` +10.3 at SS, ``pma_pcie`` +84.4
      -
      -
