@@ -978,6 +978,16 @@ reports it, except in the sign-off runs (``so-*``), which give the sign-off comm
      - 0
      - SIGNOFF OPEN: 28 pass, placement open (listed fault of the command); 190.6 mW, 1.23% drop
 
+   * - ``ci-14``
+     - both
+     - dry run of CI on a clean clone of ``1177ffe``, alone
+     - routed ``clk_core`` -50.9 (top, listed)
+     -
+     - -3.0 (top, listed)
+     -
+     - 0
+     - 18 of 18 steps in 2110 s
+
 Run records
 -----------
 

@@ -67,7 +67,7 @@ the project's own checks (`make own-checks`).
 | scan chains | at most 1,500 registers | 12 quad chains of at most 1,329 registers and 20 top chains of their own (28,462 top registers); all 12 and 68 chains shift in the final netlists | `checks-14` |
 | RTL coverage | 90% of lines and branches | quad 99.29% and 98.46%; top 98.99% and 98.53% | `so-quad-13`, `so-top-13`, `ci-13` |
 | mutants | 26 of 30, 14 of 20 control | quad 29 of 30 and 19 of 20 (survivors 12 and 98); top 28 of 30 and 20 of 20 (survivors 7 and 12, which no port shows, `runs/bench-5.rst`) | `so-quad-13`, `so-top-13`, `ci-13` |
-| CI time | 30 minutes | 38.5 minutes beside the top's whole sign-off run, 18 of 18 steps, `check-route-top` within its row; 31.9 minutes in a dry run alone | `ci-13`, `ci-12` |
+| CI time | 30 minutes | 35.2 minutes in a dry run alone, 18 of 18 steps, `check-route-top` within its row; 38.5 minutes beside the top's whole sign-off run | `ci-14`, `ci-13` |
 
 Open items (each row of `signoff/pending` and its record in `runs/`):
 
@@ -101,7 +101,7 @@ Open items (each row of `signoff/pending` and its record in `runs/`):
   was not laid out again for that (`runs/top-22.rst`).
 - Setup repair at placement adds about 32,000 buffers to the top, the
   largest class of added cells (`runs/cells-1.rst`).
-- CI took 31.9 minutes in a dry run alone (`ci-12`) and 38.5 minutes
+- CI took 35.2 minutes in a dry run alone (`ci-14`) and 38.5 minutes
   beside a sign-off run (`ci-13`), against the aim of 30; the design
   lane's Verilator build sets its length.
 
